@@ -1,0 +1,95 @@
+// ============================================================================
+// emp_input_buffer.sv
+// Two-entry request buffer of one stage port
+// ============================================================================
+
+module emp_input_buffer
+  import emp_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   enable,
+
+  // Stage request
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  logic [BUCKET_BITS-1:0] in_bucket,
+  input  logic [KEY_BITS-1:0]    in_key,
+  input  logic [HANDLE_BITS-1:0] in_handle,
+
+  // Head toward the launch
+  input  logic                   pop,
+  output logic                   head_valid,
+  output logic [BUCKET_BITS-1:0] head_bucket,
+  output logic [KEY_BITS-1:0]    head_key,
+  output logic [HANDLE_BITS-1:0] head_handle
+);
+
+  localparam int WIDTH = BUCKET_BITS + KEY_BITS + HANDLE_BITS;
+
+  logic             push;
+  logic [WIDTH-1:0] incoming;
+  logic [WIDTH-1:0] entry0;
+  logic [WIDTH-1:0] entry1;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic             full;
+  logic             head_valid_next;
+  logic             full_next;
+
+  assign push     = in_valid & in_ready;
+  assign incoming = {in_bucket, in_key, in_handle};
+
+  // ==========================================================================
+  // Occupancy and ready
+  // ==========================================================================
+
+  always_comb begin
+    head_valid_next = head_valid;
+    full_next       = full;
+    if (push & ~pop) begin
+      head_valid_next = 1'b1;
+      full_next       = head_valid;
+    end else if (pop & ~push) begin
+      head_valid_next = full;
+      full_next       = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid    <= 1'b0;
+      full          <= 1'b0;
+      in_ready      <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      head_valid    <= head_valid_next;
+      full          <= full_next;
+      in_ready      <= enable & ~full_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= read_pointer ^ pop;
+    end
+  end
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  // The entries load only on push and the head is picked by a register, so
+  // the late launch decision drives a few pointer flops and no data enables.
+  always_ff @(posedge clk) begin
+    if (push & ~write_pointer) begin
+      entry0 <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push & write_pointer) begin
+      entry1 <= incoming;
+    end
+  end
+
+  assign {head_bucket, head_key, head_handle} = read_pointer ? entry1 : entry0;
+
+endmodule
