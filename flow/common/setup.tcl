@@ -1,0 +1,99 @@
+# ==============================================================================
+# setup.tcl
+# Corners, views and design loading for every stage
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level    $::env(LEVEL)
+set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+set lib_dir  $platform/lib/NLDM
+set_thread_count $::env(FLOW_THREADS)
+
+# ------------------------------------------------------------------------------
+# Views by level
+# ------------------------------------------------------------------------------
+# LVT is the base library. The RVT sequential and buffer views serve only the
+# clock gate that the RTL instantiates and the SDC's port driver.
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set cell_libs {
+  asap7sc7p5t_AO_LVT_%s_nldm_211120.lib.gz
+  asap7sc7p5t_INVBUF_LVT_%s_nldm_220122.lib.gz
+  asap7sc7p5t_OA_LVT_%s_nldm_211120.lib.gz
+  asap7sc7p5t_SIMPLE_LVT_%s_nldm_211120.lib.gz
+  asap7sc7p5t_SEQ_LVT_%s_nldm_220123.lib
+  asap7sc7p5t_SEQ_RVT_%s_nldm_220123.lib
+  asap7sc7p5t_INVBUF_RVT_%s_nldm_220122.lib.gz
+}
+
+# The SRAM views are typical only and serve both corners
+if {$level eq "emp_slice"} {
+  set macro_lefs [list $platform/lef/fakeram_256x128.lef]
+  set macro_libs(slow) [list $lib_dir/fakeram_256x128.lib]
+  set macro_libs(fast) [list $lib_dir/fakeram_256x128.lib]
+} else {
+  set macro_lefs [list $platform/lef/fakeregfile_32x46.lef build/emp_slice/abstract/emp_slice.lef]
+  set macro_libs(slow) [list $lib_dir/fakeregfile_32x46.lib build/emp_slice/abstract/emp_slice_slow.lib]
+  set macro_libs(fast) [list $lib_dir/fakeregfile_32x46.lib build/emp_slice/abstract/emp_slice_fast.lib]
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+# The slice stops at M6. The top adds M7, its only layer over the slices.
+set signal_layers(emp_slice) M2-M6
+set signal_layers(emp_top)   M2-M7
+set clock_layers(emp_slice)  M4-M6
+set clock_layers(emp_top)    M4-M7
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} {
+  foreach pattern $cell_libs {
+    read_liberty -corner $corner $lib_dir/[format $pattern $tag]
+  }
+  foreach file $macro_libs($corner) {
+    read_liberty -corner $corner $file
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Design loading
+# ------------------------------------------------------------------------------
+proc read_physical_views {} {
+  global platform cell_lefs macro_lefs
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach file [concat $cell_lefs $macro_lefs] {
+    read_lef $file
+  }
+}
+
+# The flow leaves scan_en and test_mode free (see the functional SDC)
+proc read_constraints {} {
+  global level platform signal_layers clock_layers
+
+  # DFFHQx4 has no scan twin, and RVT cells stay where the RTL put them
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_R}
+
+  set ::flow_test_free 1
+  read_sdc constraints/$level.func.sdc
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
+}
+
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.partial.odb
+  file rename -force $build/$name.partial.odb $build/$name.odb
+}

@@ -1,0 +1,28 @@
+# ==============================================================================
+# detail_place.tcl
+# Slice legalization and setup repair
+# ==============================================================================
+
+source flow/common/setup.tcl
+source flow/common/reports.tcl
+load_stage global_place
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+report_stage legal_place
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+# Clocks are still ideal here, so only setup is repaired
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -max_utilization 70
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_stage detail_place
+save_stage detail_place

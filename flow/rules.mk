@@ -1,0 +1,100 @@
+# ==============================================================================
+# rules.mk
+# Physical flow stages of slice and top
+# ==============================================================================
+
+FLOW_THREADS ?= 8
+OPENROAD     ?= openroad
+FLOW_BUILD   ?= build
+
+# DFFHQx4 has no scan twin, and RVT cells stay where the RTL put them. The
+# platform overwrites DONT_USE_CELLS in a design's config, so it is set here.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and not on new dates. Each stamp
+# takes in the one before it, so a change restarts the flow at its own stage.
+define stamp_recipe
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# ------------------------------------------------------------------------------
+# Stage commands
+# ------------------------------------------------------------------------------
+# stage_run level, script, log name
+define stage_run
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(2) \
+	  > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# synth_run level
+define synth_run
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) clean_synth synth \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs \
+	  NUM_CORES=$(FLOW_THREADS) \
+	  "DONT_USE_CELLS=$(FLOW_DONT_USE)" > $(FLOW_BUILD)/$(1)/logs/synth.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/synth.log; exit 1; }
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/synth.v
+	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth_stat.txt
+endef
+
+COMMON_TCL = flow/common/setup.tcl flow/common/reports.tcl
+
+# ------------------------------------------------------------------------------
+# Slice
+# ------------------------------------------------------------------------------
+SLICE     = $(FLOW_BUILD)/emp_slice
+include flow/emp_slice/files.mk
+SLICE_SDC = constraints/emp_slice.func.sdc constraints/emp_slice.shift.sdc
+
+$(SLICE)/synth.stamp: $(EMP_SLICE_RTL) flow/emp_slice/files.mk flow/emp_slice/config.mk constraints/emp_slice.func.sdc FORCE
+	$(stamp_recipe)
+$(SLICE)/synth.v: $(SLICE)/synth.stamp
+	$(call synth_run,emp_slice)
+
+$(SLICE)/floorplan.stamp: $(SLICE)/synth.stamp $(SLICE_SDC) $(COMMON_TCL) flow/common/pins.tcl \
+                          flow/emp_slice/floorplan.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp $(SLICE)/synth.v
+	$(call stage_run,emp_slice,flow/emp_slice/floorplan.tcl,floorplan)
+
+$(SLICE)/pdn.stamp: $(SLICE)/floorplan.stamp flow/emp_slice/pdn.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/pdn.odb: $(SLICE)/pdn.stamp $(SLICE)/floorplan.odb
+	$(call stage_run,emp_slice,flow/emp_slice/pdn.tcl,pdn)
+
+$(SLICE)/scan.stamp: $(SLICE)/pdn.stamp flow/common/scan_replace.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/scan.odb: $(SLICE)/scan.stamp $(SLICE)/pdn.odb
+	$(call stage_run,emp_slice,flow/common/scan_replace.tcl,scan)
+
+$(SLICE)/global_place.stamp: $(SLICE)/scan.stamp flow/common/scan_chains.tcl \
+                             flow/emp_slice/global_place.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/global_place.odb: $(SLICE)/global_place.stamp $(SLICE)/scan.odb
+	$(call stage_run,emp_slice,flow/emp_slice/global_place.tcl,global_place)
+
+$(SLICE)/detail_place.stamp: $(SLICE)/global_place.stamp flow/emp_slice/detail_place.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/detail_place.odb: $(SLICE)/detail_place.stamp $(SLICE)/global_place.odb
+	$(call stage_run,emp_slice,flow/emp_slice/detail_place.tcl,detail_place)
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place
+slice-synth:        $(SLICE)/synth.v
+slice-floorplan:    $(SLICE)/floorplan.odb
+slice-pdn:          $(SLICE)/pdn.odb
+slice-scan:         $(SLICE)/scan.odb
+slice-global-place: $(SLICE)/global_place.odb
+slice-place:        $(SLICE)/detail_place.odb

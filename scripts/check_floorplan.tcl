@@ -1,0 +1,362 @@
+# ==============================================================================
+# check_floorplan.tcl
+# Placed design against floorplan and scan targets
+# ==============================================================================
+
+# Run from the repository root:
+#   CHECK_LEVEL=emp_slice CHECK_ODB=build/emp_slice/global_place.odb \
+#     openroad -exit -no_init scripts/check_floorplan.tcl
+
+set level $::env(CHECK_LEVEL)
+set odb   $::env(CHECK_ODB)
+if {![file exists $odb]} {
+  puts "FAIL database: $odb does not exist"
+  exit 1
+}
+read_db $odb
+
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDefUnits])}]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set passed 0
+set failed 0
+
+proc verdict {name ok detail} {
+  global passed failed
+  if {$ok} {
+    puts "PASS $name: $detail"
+    incr passed
+  } else {
+    puts "FAIL $name: $detail"
+    incr failed
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / $dbu}]
+}
+
+# ------------------------------------------------------------------------------
+# Targets by level
+# ------------------------------------------------------------------------------
+switch $level {
+  emp_slice {
+    set utilization_range {49.0 55.0}
+    set keep_out          1.0
+    set top_layer         M6
+    set supply_layer      M6
+    set chain_count       12
+    set macro_rule {
+      {^u_bank([0-3])\.u_sram_lo\.u_macro$} MY
+      {^u_bank([0-3])\.u_sram_hi\.u_macro$} R0
+    }
+    set macro_count 8
+    set channel_range {14.0 16.0}
+  }
+  default {
+    puts "FAIL level: no targets for $level"
+    exit 1
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+# Cells, taps and macros over the core, as the specification counts it
+set used 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $used / $core_area}]
+lassign $utilization_range low high
+verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.2f%% of %.1f um2 (target %.0f to %.0f%%)" $utilization $core_area $low $high]
+
+# ------------------------------------------------------------------------------
+# Placement status
+# ------------------------------------------------------------------------------
+set unplaced 0
+foreach inst $cells {
+  if {![$inst isPlaced]} { incr unplaced }
+}
+verdict placed [expr {$unplaced == 0}] "$unplaced of [llength $cells] cells unplaced"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+verdict macro_count [expr {[llength $macros] == $macro_count}] \
+  "[llength $macros] macros (target $macro_count)"
+
+set wrong {}
+set tiles {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  set matched 0
+  foreach {pattern orientation} $macro_rule {
+    if {[regexp $pattern $name -> index]} {
+      set matched 1
+      if {[$inst getOrient] ne $orientation} {
+        lappend wrong "$name is [$inst getOrient], not $orientation"
+      }
+      if {[$box yMin] != [$core yMin]} {
+        lappend wrong "$name is not on the south edge"
+      }
+      if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+        lappend wrong "$name is not fixed"
+      }
+      dict lappend tiles $index $box
+    }
+  }
+  if {!$matched} {
+    lappend wrong "$name matches no macro rule"
+  }
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+      [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    lappend wrong "$name lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend wrong "$name overlaps [$other getName]"
+    }
+  }
+}
+verdict macro_placement [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? [join [lsort -unique $wrong] "; "] : "orientation, row and overlap as planned"}]
+
+# Each bank's tile: lo on the left, a logic channel, hi on the right, tiles in bank order
+set wrong {}
+set previous_x -1
+foreach index [lsort -integer [dict keys $tiles]] {
+  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} [dict get $tiles $index]]
+  if {[llength $boxes] != 2} {
+    lappend wrong "bank $index has [llength $boxes] macros"
+    continue
+  }
+  lassign $boxes left right
+  set channel [um [expr {[$right xMin] - [$left xMax]}]]
+  lassign $channel_range low high
+  if {$channel < $low || $channel > $high} {
+    lappend wrong [format "bank %d channel %.2f um" $index $channel]
+  }
+  if {[$left xMin] <= $previous_x} {
+    lappend wrong "bank $index is out of order"
+  }
+  set previous_x [$left xMin]
+}
+verdict bank_tiles [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? [join $wrong "; "] : "[dict size $tiles] tiles, channels within $channel_range um"}]
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+set intruders 0
+set margin [expr {round($keep_out * $dbu)}]
+foreach inst $cells {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set halo [$macro getBBox]
+    if {[$box xMin] < [$halo xMax] + $margin && [$halo xMin] - $margin < [$box xMax] &&
+        [$box yMin] < [$halo yMax] + $margin && [$halo yMin] - $margin < [$box yMax]} {
+      incr intruders
+      break
+    }
+  }
+}
+verdict keep_out [expr {$intruders == 0}] "$intruders cells within $keep_out um of a macro"
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set off_edge {}
+set high_layer {}
+set positions {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMax] != [$die yMax]} { lappend off_edge $name }
+      if {[[$box getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
+        lappend high_layer $name
+      }
+      dict set positions $name [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+verdict pin_side [expr {[llength $off_edge] == 0}] \
+  "[llength [lsort -unique $off_edge]] of [dict size $positions] signal pins off the north edge"
+verdict pin_layer [expr {[llength $high_layer] == 0}] \
+  "[llength [lsort -unique $high_layer]] signal pins above $top_layer"
+
+# Lanes west to east, clock at the centre
+set wrong {}
+set previous_max -1
+for {set lane 0} {$lane < 4} {incr lane} {
+  set xs {}
+  dict for {name x} $positions {
+    if {[string match "lane${lane}_*" $name]} { lappend xs $x }
+  }
+  if {![llength $xs]} {
+    lappend wrong "lane $lane has no pins"
+    continue
+  }
+  set lane_min [tcl::mathfunc::min {*}$xs]
+  if {$lane_min <= $previous_max} { lappend wrong "lane $lane overlaps lane [expr {$lane - 1}]" }
+  set previous_max [tcl::mathfunc::max {*}$xs]
+}
+if {[dict exists $positions clk]} {
+  set offset [um [expr {[dict get $positions clk] - ([$die xMin] + [$die xMax]) / 2}]]
+  if {abs($offset) > 10.0} { lappend wrong [format "clk lies %.1f um from the centre" $offset] }
+} else {
+  lappend wrong "no clk pin"
+}
+verdict pin_order [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? [join $wrong "; "] : "lanes 0 to 3 west to east, clk at the centre"}]
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set high {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set layer [$shape getTechLayer]
+      if {[$shape isVia]} continue
+      if {[$layer getRoutingLevel] > $top_level} { lappend high "[$net getName] [$layer getName]" }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach layer [lsort -unique [lmap shape [odb::dbWire_getShapes $wire] {
+        expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}}]] {
+      if {$layer ne "" && [[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_level} {
+        lappend high "[$net getName] $layer"
+      }
+    }
+  }
+}
+verdict route_layers [expr {[llength $high] == 0}] \
+  [expr {[llength $high] ? "above $top_layer: [join [lrange [lsort -unique $high] 0 4] {, }]" : "nothing above $top_layer"}]
+
+set supply_layers {}
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    lappend supply_layers "$name has no pin"
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ne $supply_layer} { lappend supply_layers "$name on $layer" }
+    }
+  }
+}
+verdict supply_pins [expr {[llength $supply_layers] == 0}] \
+  [expr {[llength $supply_layers] ? [join [lsort -unique $supply_layers] "; "] : "VDD and VSS pins on $supply_layer"}]
+
+# The flow's own layer setting for signals
+set setting ""
+set file [open flow/common/setup.tcl]
+foreach line [split [read $file] "\n"] {
+  regexp "^\\s*set signal_layers\\($level\\)\\s+(\\S+)" $line -> setting
+}
+close $file
+verdict flow_layers [expr {[regexp {^M\d+-(M\d+)$} $setting -> highest] && $highest eq $top_layer}] \
+  "signal layers set to '$setting' (top $top_layer)"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Follows each chain from scan_in[c] through buffers and inverters to the SI
+# pins of the next flop, and ends at scan_out[c]
+proc scan_sinks {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen [$current getId]]} continue
+    dict set seen [$current getId] 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set flop_total 0
+foreach inst $cells {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_total }
+}
+set wrong {}
+set lengths {}
+set visited 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend wrong "scan_in\[$chain\] drives nothing"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set ended ""
+  while {1} {
+    set sinks [scan_sinks $net]
+    set flops [lsearch -all -inline -index 0 $sinks flop]
+    set ports [lsearch -all -inline -index 0 $sinks port]
+    if {[llength $flops] == 1} {
+      set inst [lindex $flops 0 1]
+      incr length
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL" || $length > 100000} break
+      continue
+    }
+    if {[llength $flops] == 0 && [llength $ports] == 1} { set ended [lindex $ports 0 1] }
+    break
+  }
+  incr visited $length
+  lappend lengths $length
+  if {$ended ne "scan_out\[$chain\]"} { lappend wrong "chain $chain ends at '$ended' after $length flops" }
+  if {$length > 500} { lappend wrong "chain $chain holds $length flops" }
+}
+verdict scan_chains [expr {[llength $wrong] == 0 && $visited == $flop_total}] \
+  [format "%d chains of %s flops, %d of %d scan flops stitched%s" $chain_count \
+    [join $lengths /] $visited $flop_total \
+    [expr {[llength $wrong] ? "; [join [lrange $wrong 0 4] {; }]" : ""}]]
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
