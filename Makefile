@@ -9,7 +9,7 @@ SIGNOFF    ?= signoff
 PYTHON     ?= python3
 OUT        := build
 
-.PHONY: all test ci bench mutants coverage model model-check early signoff clean
+.PHONY: all test ci bench mutants coverage model model-check cases four-state early signoff clean
 
 all: test
 
@@ -34,6 +34,9 @@ cases:
 
 model:
 	bash model/murphi/run.sh $(OUT)/murphi
+
+four-state:
+	bash scripts/four_state.sh
 
 # ----------------------------------------------------------------------------
 # Flow

@@ -110,13 +110,17 @@ bench run or script that covers it.
        enable always arrives with its group.
      - ``test=core_reset``
    * - R2-3
-     - After a management reset, a new core access can be acknowledged by the
-       core's acknowledge of the abandoned one, so a commit or configuration
-       write is acknowledged but never carried out.
-     - medium
-     - The management side starts no core access until it has seen the core's
-       acknowledge low.
-     - ``test=mgmt_reset``
+     - A reset synchronizer that asserts its output asynchronously drives the
+       synchronous resets of many flops. A reset that falls just before the
+       edge that raises a commit request clears the bucket address at some
+       flops and not at others, so the core can write a wrong bucket with
+       valid check bits. The assertion is not timed.
+     - high
+     - Each reset is captured asynchronously and then passes two ordinary
+       flops (``emp_reset_sync``). Every synchronous reset comes from the last
+       one, so assertion and release are both timed.
+     - ``test=mgmt_reset`` (resets at random offsets around commits), and
+       signoff's crossings and timing checks
    * - R2-4
      - A management reset clears the request and the staging registers at one
        edge, while the core, just leaving its own reset, still sees the

@@ -1,0 +1,89 @@
+{
+  "top": "emp_slice",
+  "files": [
+    "rtl/emp_pkg.sv",
+    "rtl/emp_sram_256x128.sv",
+    "rtl/emp_rf_32x46.sv",
+    "rtl/emp_clock_gate.sv",
+    "rtl/emp_sync.sv",
+    "rtl/emp_reset_sync.sv",
+    "rtl/emp_ecc_encode.sv",
+    "rtl/emp_ecc_decode.sv",
+    "rtl/emp_lane_fifo.sv",
+    "rtl/emp_bank_arbiter.sv",
+    "rtl/emp_bank.sv",
+    "rtl/emp_slice_result.sv",
+    "rtl/emp_slice.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "emp_tb",
+    "files": [
+      "rtl/emp_interleave.sv",
+      "rtl/emp_input_buffer.sv",
+      "rtl/emp_output_buffer.sv",
+      "rtl/emp_reorder.sv",
+      "rtl/emp_port.sv",
+      "rtl/emp_lane_middle.sv",
+      "rtl/emp_mgmt.sv",
+      "rtl/emp_core_ctl.sv",
+      "rtl/emp_reset_ctl.sv",
+      "rtl/emp_top.sv",
+      "tb/emp_tb_pkg.sv",
+      "tb/emp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=sharing",
+      "+test=ecc",
+      "+test=update",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=core_reset_control",
+      "+test=mgmt_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/emp_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/emp_slice/config.mk",
+    "sdc": [
+      "constraints/emp_slice.func.sdc",
+      "constraints/emp_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
