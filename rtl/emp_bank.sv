@@ -163,10 +163,14 @@ module emp_bank
   // Corrected entries (edge 6)
   // ==========================================================================
 
-  logic [WAYS-1:0][DATA_BITS-1:0] decoded;
-  logic [WAYS-1:0]                way_corrected;
-  logic [WAYS-1:0]                way_uncorrectable;
+  logic [WAYS-1:0][DATA_BITS-1:0]   decoded;
+  logic [WAYS-1:0]                  way_corrected;
+  logic [WAYS-1:0]                  way_uncorrectable;
+  logic [WAYS-1:0]                  way_usable;
+  logic [WAYS-1:0][KEY_BITS-1:0]    way_key;
+  logic [WAYS-1:0][ACTION_BITS-1:0] way_action;
 
+  // An uncorrectable way is stored as not valid, so it never matches
   for (genvar way = 0; way < WAYS; way++) begin : g_decode
     emp_ecc_decode u_decode (
       .entry         (raw_bucket[way*ENTRY_BITS +: ENTRY_BITS]),
@@ -174,6 +178,10 @@ module emp_bank
       .corrected     (way_corrected[way]),
       .uncorrectable (way_uncorrectable[way])
     );
+
+    assign way_usable[way] = decoded[way][0] && !way_uncorrectable[way];
+    assign way_key[way]    = decoded[way][KEY_BITS:1];
+    assign way_action[way] = decoded[way][DATA_BITS-1:KEY_BITS+1];
   end
 
   logic                              entry_clk;
@@ -202,18 +210,15 @@ module emp_bank
     end
   end
 
-  // An uncorrectable way is stored as not valid, so it never matches
   always_ff @(posedge entry_clk) begin
     entry_tag         <= raw_tag;
     entry_row         <= raw_row;
     entry_request_key <= raw_key;
-    for (int way = 0; way < WAYS; way++) begin
-      entry_usable[way] <= decoded[way][0] && !way_uncorrectable[way];
-      entry_key[way]    <= decoded[way][KEY_BITS:1];
-      entry_action[way] <= decoded[way][DATA_BITS-1:KEY_BITS+1];
-    end
-    entry_corrected <= |way_corrected;
-    entry_error     <= |way_uncorrectable;
+    entry_usable      <= way_usable;
+    entry_key         <= way_key;
+    entry_action      <= way_action;
+    entry_corrected   <= |way_corrected;
+    entry_error       <= |way_uncorrectable;
   end
 
   // ==========================================================================

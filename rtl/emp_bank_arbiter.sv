@@ -15,12 +15,13 @@ module emp_bank_arbiter
 
   // Lanes that come before lane `lane` when lane `last` was granted last
   function automatic logic [PORTS-1:0] ahead(input int last, input int lane);
+    int distance;
     ahead = '0;
+    distance = (lane - last + PORTS) % PORTS;
     for (int step = 1; step < PORTS; step++) begin
-      if ((last + step) % PORTS == lane) begin
-        break;
+      if (distance == 0 || step < distance) begin
+        ahead[(last + step) % PORTS] = 1'b1;
       end
-      ahead[(last + step) % PORTS] = 1'b1;
     end
   endfunction
 

@@ -12,27 +12,6 @@ module emp_ecc_decode
   output logic                  uncorrectable
 );
 
-  // Syndrome of a flip in each data bit, in the column order of emp_ecc_encode
-  function automatic logic [DATA_BITS-1:0][CHECK_BITS-1:0] syndrome_columns();
-    logic [DATA_BITS-1:0][CHECK_BITS-1:0] column;
-    int index;
-    column = '0;
-    index = 0;
-    for (int a = 0; a < CHECK_BITS; a++) begin
-      for (int b = a + 1; b < CHECK_BITS; b++) begin
-        for (int c = b + 1; c < CHECK_BITS; c++) begin
-          column[index][a] = 1'b1;
-          column[index][b] = 1'b1;
-          column[index][c] = 1'b1;
-          index++;
-        end
-      end
-    end
-    return column;
-  endfunction
-
-  localparam logic [DATA_BITS-1:0][CHECK_BITS-1:0] COLUMN = syndrome_columns();
-
   logic [CHECK_BITS-1:0] recomputed;
   logic [CHECK_BITS-1:0] syndrome;
   logic [3:0]            weight;
@@ -47,7 +26,8 @@ module emp_ecc_decode
 
   // Data correction
   for (genvar i = 0; i < DATA_BITS; i++) begin : g_bit
-    assign data[i] = entry[i] ^ (syndrome == COLUMN[i]);
+    localparam logic [CHECK_BITS-1:0] COLUMN = ecc_column(i);
+    assign data[i] = entry[i] ^ (syndrome == COLUMN);
   end
 
   // Every weight-3 syndrome names one data bit, and weight 1 is a flipped

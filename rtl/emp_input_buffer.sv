@@ -8,6 +8,7 @@ module emp_input_buffer
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   reset_next,
   input  logic                   enable,
 
   // Stage request
@@ -56,6 +57,8 @@ module emp_input_buffer
     end
   end
 
+  // Ready falls at the same edge as the reset register rises, so that no
+  // request transfers at an edge at which the buffer is held in reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid    <= 1'b0;
@@ -66,7 +69,7 @@ module emp_input_buffer
     end else begin
       head_valid    <= head_valid_next;
       full          <= full_next;
-      in_ready      <= enable & ~full_next;
+      in_ready      <= enable & ~full_next & ~reset_next;
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ pop;
     end

@@ -60,6 +60,7 @@ module emp_mgmt
   logic local_write;
   logic core_start;
   logic core_done;
+  logic core_abandon;
 
   assign idle         = ctl_req & ~ctl_ack & ~core_req & ~reset;
   assign core_address = (ctl_addr == REG_COMMIT) | (ctl_addr[7:2] == REG_PORT_CFG[7:2]);
@@ -70,7 +71,13 @@ module emp_mgmt
   // fall. After a management reset this also covers a handshake that the
   // reset abandoned.
   assign core_start = idle & core_address & ~core_ack_sync;
-  assign core_done  = core_req & core_ack_sync;
+
+  // The host holds ctl_req until the acknowledge, so a request that falls
+  // while a core access is open was dropped at a management reset. The core
+  // request is withdrawn at once, because the synchronized reset arrives
+  // two edges later and the late acknowledge must not answer the next access.
+  assign core_done    = core_req & core_ack_sync & ctl_req;
+  assign core_abandon = core_req & ~ctl_req;
 
   // ==========================================================================
   // Staging registers
@@ -169,7 +176,7 @@ module emp_mgmt
       core_req <= 1'b0;
     end else if (core_start) begin
       core_req <= 1'b1;
-    end else if (core_done) begin
+    end else if (core_done | core_abandon) begin
       core_req <= 1'b0;
     end
   end

@@ -32,7 +32,7 @@ package emp_pkg;
 
   // Scan chains
   localparam int SLICE_CHAINS   = 12;
-  localparam int TOP_CHAINS     = 10;
+  localparam int TOP_CHAINS     = 11;
   localparam int CHAINS         = TOP_CHAINS + SLICES * SLICE_CHAINS;
 
   // Control port register map (word addresses)
@@ -45,5 +45,24 @@ package emp_pkg;
 
   // Port configuration reset value: port P owns the four banks of slice P
   localparam logic [2:0] CFG_RESET_SIZE = 3'd2;
+
+  // Check bits covering data bit `index`, the index-th three-element subset
+  // of the check bits in lexicographic order. The 56 subsets are distinct
+  // and of odd weight, which gives single correction and double detection.
+  function automatic logic [CHECK_BITS-1:0] ecc_column(input int index);
+    int count;
+    ecc_column = '0;
+    count = 0;
+    for (int a = 0; a < CHECK_BITS; a++) begin
+      for (int b = a + 1; b < CHECK_BITS; b++) begin
+        for (int c = b + 1; c < CHECK_BITS; c++) begin
+          if (count == index) begin
+            ecc_column = CHECK_BITS'((1 << a) | (1 << b) | (1 << c));
+          end
+          count++;
+        end
+      end
+    end
+  endfunction
 
 endpackage

@@ -11,6 +11,7 @@ module emp_port
 ) (
   input  logic                                clk,
   input  logic                                reset,
+  input  logic                                reset_next,
 
   // Bank group from PORT_CFG
   input  logic [3:0]                          cfg_base,
@@ -85,6 +86,7 @@ module emp_port
   emp_input_buffer u_input (
     .clk         (clk),
     .reset       (reset),
+    .reset_next  (reset_next),
     .enable      (enable),
     .in_valid    (req_valid),
     .in_ready    (req_ready),

@@ -7,6 +7,7 @@ module emp_reset_ctl (
   input  logic clk,
   input  logic rst_n,
   output logic core_reset,
+  output logic core_reset_next,
   output logic slice_rst_n
 );
 
@@ -40,8 +41,12 @@ module emp_reset_ctl (
     end
   end
 
+  // The stage ports also see the next value, so that their ready falls at
+  // the edge at which the reset register rises
+  assign core_reset_next = ~rst_sync_n | (release_count != 5'(TOP_HOLD));
+
   always_ff @(posedge clk) begin
-    core_reset <= ~rst_sync_n | (release_count != 5'(TOP_HOLD));
+    core_reset <= core_reset_next;
   end
 
   // ==========================================================================

@@ -197,6 +197,7 @@ module emp_slice
 
   logic [BANKS-1:0][PORTS-1:0]          bank_request;
   logic [BANKS-1:0][PORTS-1:0]          bank_grant;
+  logic [PORTS-1:0][BANKS-1:0]          lane_grant;
   logic [BANKS-1:0][PORTS-1:0]          bank_lane;
   logic [BANKS-1:0][TAG_BITS-1:0]       bank_tag;
   logic [BANKS-1:0]                     bank_hit;
@@ -205,21 +206,17 @@ module emp_slice
   logic [BANKS-1:0]                     bank_ecc_corrected;
   logic [BANKS-1:0]                     bank_ecc_error;
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int lane = 0; lane < PORTS; lane++) begin
-        bank_request[bank][lane] = head_request[lane][bank];
-      end
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_lanes
+    for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane
+      assign bank_request[bank][lane] = head_request[lane][bank];
+      assign lane_grant[lane][bank]   = bank_grant[bank][lane];
     end
   end
 
   // A head waits for one bank, so at most one grant pops it
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++) begin
-      pop[lane] = 1'b0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        pop[lane] = pop[lane] | bank_grant[bank][lane];
-      end
+      pop[lane] = |lane_grant[lane];
     end
   end
 

@@ -32,12 +32,11 @@ module emp_slice_result
   // lane in a cycle. The select is cleared in reset, which also returns
   // every field to its idle value of zero.
   logic [PORTS-1:0][BANKS-1:0] select;
+  logic [BANKS-1:0]            lane_select;
 
-  always_comb begin
-    for (int lane = 0; lane < PORTS; lane++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        select[lane][bank] = bank_lane[bank][lane] && !reset;
-      end
+  for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign select[lane][bank] = bank_lane[bank][lane] && !reset;
     end
   end
 
@@ -51,6 +50,7 @@ module emp_slice_result
   // One-hot AND-OR select
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++) begin
+      lane_select              = select[lane];
       next_tag[lane]           = '0;
       next_hit[lane]           = 1'b0;
       next_action[lane]        = '0;
@@ -58,12 +58,12 @@ module emp_slice_result
       next_ecc_corrected[lane] = 1'b0;
       next_ecc_error[lane]     = 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        next_tag[lane]           = next_tag[lane] | (bank_tag[bank] & {TAG_BITS{select[lane][bank]}});
-        next_hit[lane]           = next_hit[lane] | (bank_hit[bank] & select[lane][bank]);
-        next_action[lane]        = next_action[lane] | (bank_action[bank] & {ACTION_BITS{select[lane][bank]}});
-        next_location[lane]      = next_location[lane] | (bank_location[bank] & {SLICE_LOC_BITS{select[lane][bank]}});
-        next_ecc_corrected[lane] = next_ecc_corrected[lane] | (bank_ecc_corrected[bank] & select[lane][bank]);
-        next_ecc_error[lane]     = next_ecc_error[lane] | (bank_ecc_error[bank] & select[lane][bank]);
+        next_tag[lane]           = next_tag[lane] | (bank_tag[bank] & {TAG_BITS{lane_select[bank]}});
+        next_hit[lane]           = next_hit[lane] | (bank_hit[bank] & lane_select[bank]);
+        next_action[lane]        = next_action[lane] | (bank_action[bank] & {ACTION_BITS{lane_select[bank]}});
+        next_location[lane]      = next_location[lane] | (bank_location[bank] & {SLICE_LOC_BITS{lane_select[bank]}});
+        next_ecc_corrected[lane] = next_ecc_corrected[lane] | (bank_ecc_corrected[bank] & lane_select[bank]);
+        next_ecc_error[lane]     = next_ecc_error[lane] | (bank_ecc_error[bank] & lane_select[bank]);
       end
     end
   end

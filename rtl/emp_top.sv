@@ -94,13 +94,15 @@ module emp_top
   // ==========================================================================
 
   logic core_reset;
+  logic core_reset_next;
   logic slice_rst_n;
 
   emp_reset_ctl u_reset (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .core_reset  (core_reset),
-    .slice_rst_n (slice_rst_n)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .core_reset      (core_reset),
+    .core_reset_next (core_reset_next),
+    .slice_rst_n     (slice_rst_n)
   );
 
   // Scan chains are stitched after placement
@@ -193,6 +195,7 @@ module emp_top
   ) u_port0 (
     .clk               (clk),
     .reset             (core_reset),
+    .reset_next        (core_reset_next),
     .cfg_base          (cfg_base[0]),
     .cfg_size          (cfg_size[0]),
     .cfg_enable        (cfg_enable[0]),
@@ -222,6 +225,7 @@ module emp_top
   ) u_port1 (
     .clk               (clk),
     .reset             (core_reset),
+    .reset_next        (core_reset_next),
     .cfg_base          (cfg_base[1]),
     .cfg_size          (cfg_size[1]),
     .cfg_enable        (cfg_enable[1]),
@@ -251,6 +255,7 @@ module emp_top
   ) u_port2 (
     .clk               (clk),
     .reset             (core_reset),
+    .reset_next        (core_reset_next),
     .cfg_base          (cfg_base[2]),
     .cfg_size          (cfg_size[2]),
     .cfg_enable        (cfg_enable[2]),
@@ -280,6 +285,7 @@ module emp_top
   ) u_port3 (
     .clk               (clk),
     .reset             (core_reset),
+    .reset_next        (core_reset_next),
     .cfg_base          (cfg_base[3]),
     .cfg_size          (cfg_size[3]),
     .cfg_enable        (cfg_enable[3]),
