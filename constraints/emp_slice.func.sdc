@@ -6,7 +6,7 @@
 # ------------------------------------------------------------------------------
 # Core clock
 # ------------------------------------------------------------------------------
-create_clock -name clk -period 833.3 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
@@ -52,7 +52,7 @@ set outside [at_mean_arrival clk]
 # Request lanes, bucket write and reset come from top registers
 set lane_inputs [get_ports {lane*_req_* wr_* rst_n}]
 set_input_delay {*}$outside -max 500 $lane_inputs
-set_input_delay {*}$outside -min  30 $lane_inputs
+set_input_delay {*}$outside -min  20 $lane_inputs
 
 # Credits and results leave from slice registers
 set lane_outputs [get_ports {lane*_credit lane*_rsp_*}]
@@ -62,6 +62,6 @@ set_output_delay {*}$outside -min   0 $lane_outputs
 # Test ports
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 100 $test_inputs
-set_input_delay {*}$outside -min  30 $test_inputs
+set_input_delay {*}$outside -min  20 $test_inputs
 set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]

@@ -41,14 +41,14 @@ set outside [at_mean_arrival clk]
 
 # Chains
 set_input_delay  {*}$outside -max 2000 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min   30 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min   20 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min    0 [get_ports {scan_out[*]}]
 
 # Functional ports stay at their functional budgets
 set lane_inputs [get_ports {lane*_req_* wr_* rst_n}]
 set_input_delay {*}$outside -max 500 $lane_inputs
-set_input_delay {*}$outside -min  30 $lane_inputs
+set_input_delay {*}$outside -min  20 $lane_inputs
 set lane_outputs [get_ports {lane*_credit lane*_rsp_*}]
 set_output_delay {*}$outside -max 500 $lane_outputs
 set_output_delay {*}$outside -min   0 $lane_outputs

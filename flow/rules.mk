@@ -48,6 +48,26 @@ define synth_run
 	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/synth.log; exit 1; }
 	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/synth.v
 	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth_stat.txt
+	ln -sf synth.v $(FLOW_BUILD)/$(1)/1_synth.v
+endef
+
+# view_run level, script, stage, corner, log name
+define view_run
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) VIEW_STAGE=$(3) FLOW_CORNERS=$(4) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(2) \
+	  > $(FLOW_BUILD)/$(1)/logs/$(5).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(5).log; exit 1; }
+endef
+
+# check_run level, script, stage, mode, physical checks, log name
+define check_run
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+	  CHECK_STAGE=$(3) CHECK_MODE=$(4) CHECK_PHYSICAL=$(5) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(2) \
+	  > $(FLOW_BUILD)/$(1)/logs/$(6).log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|ci_check|$(4) )' $(FLOW_BUILD)/$(1)/logs/$(6).log; \
+	  [ $$status -eq 0 ] || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(6).log; exit 1; }
 endef
 
 COMMON_TCL = flow/common/setup.tcl flow/common/reports.tcl
@@ -91,10 +111,49 @@ $(SLICE)/detail_place.stamp: $(SLICE)/global_place.stamp flow/emp_slice/detail_p
 $(SLICE)/detail_place.odb: $(SLICE)/detail_place.stamp $(SLICE)/global_place.odb
 	$(call stage_run,emp_slice,flow/emp_slice/detail_place.tcl,detail_place)
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place
+# Abstract and timing views for the top
+$(SLICE)/views/emp_slice.lef: $(SLICE)/pdn.odb flow/common/abstract.tcl
+	$(call view_run,emp_slice,flow/common/abstract.tcl,pdn,slow,abstract)
+
+$(SLICE)/views/emp_slice_%.lib: $(SLICE)/detail_place.odb flow/common/timing_view.tcl \
+                                constraints/emp_slice.func.sdc
+	$(call view_run,emp_slice,flow/common/timing_view.tcl,detail_place,$*,timing_view_$*)
+
+SLICE_VIEWS = $(SLICE)/views/emp_slice.lef $(foreach corner,slow fast typical,$(SLICE)/views/emp_slice_$(corner).lib)
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place \
+        slice-views slice-timing slice-ci slice-ci-odb slice-check slice-picture
 slice-synth:        $(SLICE)/synth.v
 slice-floorplan:    $(SLICE)/floorplan.odb
 slice-pdn:          $(SLICE)/pdn.odb
 slice-scan:         $(SLICE)/scan.odb
 slice-global-place: $(SLICE)/global_place.odb
 slice-place:        $(SLICE)/detail_place.odb
+slice-views:        $(SLICE_VIEWS)
+
+# Placed timing of each mode as sign-off reads its SDC
+slice-timing: $(SLICE)/detail_place.odb
+	$(call check_run,emp_slice,flow/common/mode_timing.tcl,detail_place,func,0,timing_func)
+	$(call check_run,emp_slice,flow/common/mode_timing.tcl,detail_place,shift,0,timing_shift)
+
+# Landing checks: the flow through global placement, then both modes'
+# constraints and the macros and supplies of the placed database
+slice-ci: $(SLICE)/global_place.odb
+	$(call check_run,emp_slice,flow/common/ci_check.tcl,global_place,func,1,ci_func)
+	$(call check_run,emp_slice,flow/common/ci_check.tcl,global_place,shift,0,ci_shift)
+
+slice-ci-odb:
+	@echo $(SLICE)/global_place.odb
+
+# Layout picture of the placed slice for runs/
+slice-picture: $(SLICE)/detail_place.odb flow/common/picture.tcl
+	PICTURE_ODB=$(SLICE)/detail_place.odb PICTURE_PNG=$(SLICE)/reports/detail_place.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/common/picture.tcl > $(SLICE)/logs/picture.log 2>&1
+	convert $(SLICE)/reports/detail_place.png -colors 16 runs/emp_slice_place.png
+
+# Floorplan and scan targets held against a placed database
+SLICE_CHECK_ODB ?= $(SLICE)/global_place.odb
+slice-check: $(SLICE_CHECK_ODB)
+	CHECK_LEVEL=emp_slice CHECK_ODB=$(SLICE_CHECK_ODB) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+-include flow/emp_top/rules.mk

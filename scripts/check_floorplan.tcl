@@ -43,17 +43,29 @@ proc um {value} {
 # ------------------------------------------------------------------------------
 switch $level {
   emp_slice {
-    set utilization_range {49.0 55.0}
-    set keep_out          1.0
-    set top_layer         M6
-    set supply_layer      M6
-    set chain_count       12
+    set utilization_target 52.0
+    set utilization_margin  2.0
+    set keep_out            1.08
+    set top_layer           M6
+    set supply_layer        M6
+    set pin_layer           M5
+    set chain_count         12
+    set chain_limit         500
     set macro_rule {
-      {^u_bank([0-3])\.u_sram_lo\.u_macro$} MY
-      {^u_bank([0-3])\.u_sram_hi\.u_macro$} R0
+      {^u_bank([0-3])\.u_sram_lo\.u_macro$}              MY
+      {^u_bank([0-3])\.(?:g_hi_used\.)?u_sram_hi\.u_macro$} R0
     }
-    set macro_count 8
+    set macro_count   8
     set channel_range {14.0 16.0}
+    set flow_settings {
+      utilization    flow/emp_slice/floorplan.tcl {^\s*set utilization\s+(\S+)}
+      keep_out       flow/emp_slice/floorplan.tcl {-halo_width_x\s+(\S+)}
+      chains         flow/emp_slice/global_place.tcl {^\s*set chains\s+(\S+)}
+      signal_layers  flow/common/setup.tcl {^\s*set signal_layers\(emp_slice\)\s+(\S+)}
+      clock_layers   flow/common/setup.tcl {^\s*set clock_layers\(emp_slice\)\s+(\S+)}
+      supply_pins    flow/emp_slice/pdn.tcl {define_pdn_grid -name core .*-pins\s+(\S+)}
+      pin_layer      flow/emp_slice/floorplan.tcl {place_pin_row \S+ north (\S+)}
+    }
   }
   default {
     puts "FAIL level: no targets for $level"
@@ -79,9 +91,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-lassign $utilization_range low high
-verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.2f%% of %.1f um2 (target %.0f to %.0f%%)" $utilization $core_area $low $high]
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
+  [format "%.2f%% of %.1f um2 (target %.1f%% +/- %.1f)" $utilization $core_area \
+    $utilization_target $utilization_margin]
 
 # ------------------------------------------------------------------------------
 # Placement status
@@ -116,7 +128,7 @@ foreach inst $macros {
       if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
         lappend wrong "$name is not fixed"
       }
-      dict lappend tiles $index $box
+      dict lappend tiles $index [list $box [expr {[string match *_lo.* $name] ? "lo" : "hi"}]]
     }
   }
   if {!$matched} {
@@ -142,12 +154,16 @@ verdict macro_placement [expr {[llength $wrong] == 0}] \
 set wrong {}
 set previous_x -1
 foreach index [lsort -integer [dict keys $tiles]] {
-  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} [dict get $tiles $index]]
-  if {[llength $boxes] != 2} {
-    lappend wrong "bank $index has [llength $boxes] macros"
+  set halves [lsort -command {apply {{a b} {expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}}}} \
+    [dict get $tiles $index]]
+  if {[llength $halves] != 2} {
+    lappend wrong "bank $index has [llength $halves] macros"
     continue
   }
-  lassign $boxes left right
+  if {[lmap half $halves {lindex $half 1}] ne {lo hi}} {
+    lappend wrong "bank $index has its hi macro on the left"
+  }
+  lassign [lmap half $halves {lindex $half 0}] left right
   set channel [um [expr {[$right xMin] - [$left xMax]}]]
   lassign $channel_range low high
   if {$channel < $low || $channel > $high} {
@@ -164,21 +180,49 @@ verdict bank_tiles [expr {[llength $wrong] == 0}] \
 # ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
-set intruders 0
+# No row may lie within the keep-out, so no legalized cell can. Cells are
+# judged too once they are legalized, that is on a site of a row.
 set margin [expr {round($keep_out * $dbu)}]
-foreach inst $cells {
-  if {![$inst isPlaced]} continue
-  set box [$inst getBBox]
+set rows_inside 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
   foreach macro $macros {
     set halo [$macro getBBox]
     if {[$box xMin] < [$halo xMax] + $margin && [$halo xMin] - $margin < [$box xMax] &&
         [$box yMin] < [$halo yMax] + $margin && [$halo yMin] - $margin < [$box yMax]} {
-      incr intruders
+      incr rows_inside
       break
     }
   }
 }
-verdict keep_out [expr {$intruders == 0}] "$intruders cells within $keep_out um of a macro"
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set legal 1
+foreach inst $cells {
+  lassign [$inst getOrigin] x y
+  if {($x - [$core xMin]) % $site_width || ($y - $row_origin) % $row_height} {
+    set legal 0
+    break
+  }
+}
+set intruders 0
+if {$legal} {
+  foreach inst $cells {
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set halo [$macro getBBox]
+      if {[$box xMin] < [$halo xMax] + $margin && [$halo xMin] - $margin < [$box xMax] &&
+          [$box yMin] < [$halo yMax] + $margin && [$halo yMin] - $margin < [$box yMax]} {
+        incr intruders
+        break
+      }
+    }
+  }
+}
+verdict keep_out [expr {$rows_inside == 0 && $intruders == 0}] \
+  [format "%d rows and %s within %.2f um of a macro" $rows_inside \
+    [expr {$legal ? "$intruders cells" : "no cells (cells not legalized, judged by rows)"}] $keep_out]
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -193,7 +237,7 @@ foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       if {[$box yMax] != [$die yMax]} { lappend off_edge $name }
-      if {[[$box getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
+      if {[[$box getTechLayer] getName] ne $pin_layer} {
         lappend high_layer $name
       }
       dict set positions $name [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -203,7 +247,7 @@ foreach bterm [$block getBTerms] {
 verdict pin_side [expr {[llength $off_edge] == 0}] \
   "[llength [lsort -unique $off_edge]] of [dict size $positions] signal pins off the north edge"
 verdict pin_layer [expr {[llength $high_layer] == 0}] \
-  "[llength [lsort -unique $high_layer]] signal pins above $top_layer"
+  "[llength [lsort -unique $high_layer]] signal pins off $pin_layer"
 
 # Lanes west to east, clock at the centre
 set wrong {}
@@ -273,15 +317,48 @@ foreach name {VDD VSS} {
 verdict supply_pins [expr {[llength $supply_layers] == 0}] \
   [expr {[llength $supply_layers] ? [join [lsort -unique $supply_layers] "; "] : "VDD and VSS pins on $supply_layer"}]
 
-# The flow's own layer setting for signals
-set setting ""
-set file [open flow/common/setup.tcl]
-foreach line [split [read $file] "\n"] {
-  regexp "^\\s*set signal_layers\\($level\\)\\s+(\\S+)" $line -> setting
+# ------------------------------------------------------------------------------
+# Flow settings
+# ------------------------------------------------------------------------------
+# The values that the flow scripts set, read from the scripts themselves
+set setting {}
+foreach {key file pattern} $flow_settings {
+  set value ""
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+      regexp -- $pattern $line -> value
+    }
+    close $handle
+  }
+  dict set setting $key $value
 }
-close $file
-verdict flow_layers [expr {[regexp {^M\d+-(M\d+)$} $setting -> highest] && $highest eq $top_layer}] \
-  "signal layers set to '$setting' (top $top_layer)"
+set wrong {}
+set value [dict get $setting utilization]
+if {![string is double -strict $value] || abs(100.0 * $value - $utilization_target) > 0.01} {
+  lappend wrong "utilization '$value'"
+}
+set value [dict get $setting keep_out]
+if {![string is double -strict $value] || $value < $keep_out} {
+  lappend wrong "keep-out '$value'"
+}
+if {[dict get $setting chains] ne $chain_count} {
+  lappend wrong "chains '[dict get $setting chains]'"
+}
+foreach key {signal_layers clock_layers} {
+  set value [dict get $setting $key]
+  if {![regexp {^M\d+-(M\d+)$} $value -> highest] || $highest ne $top_layer} {
+    lappend wrong "$key '$value'"
+  }
+}
+if {[dict get $setting supply_pins] ne $supply_layer} {
+  lappend wrong "supply pins '[dict get $setting supply_pins]'"
+}
+if {[dict get $setting pin_layer] ne $pin_layer} {
+  lappend wrong "pin layer '[dict get $setting pin_layer]'"
+}
+verdict flow_settings [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? "wrong: [join $wrong {, }]" : [join [lmap {key value} $setting {list $key=$value}] " "]}]
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -331,6 +408,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [$bterm getNet]
   set length 0
   set ended ""
+  unset -nocomplain inst
   while {1} {
     set sinks [scan_sinks $net]
     set flops [lsearch -all -inline -index 0 $sinks flop]
@@ -348,7 +426,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr visited $length
   lappend lengths $length
   if {$ended ne "scan_out\[$chain\]"} { lappend wrong "chain $chain ends at '$ended' after $length flops" }
-  if {$length > 500} { lappend wrong "chain $chain holds $length flops" }
+  if {$length > $chain_limit} { lappend wrong "chain $chain holds $length flops" }
+  if {[info exists inst] && [regexp {\.(stage1|capture1)(_reg)?(\$\S*)?$} [$inst getName]]} {
+    lappend wrong "chain $chain ends on the first synchronizer stage [$inst getName]"
+  }
 }
 verdict scan_chains [expr {[llength $wrong] == 0 && $visited == $flop_total}] \
   [format "%d chains of %s flops, %d of %d scan flops stitched%s" $chain_count \

@@ -39,9 +39,9 @@ step four_state     bash scripts/four_state.sh
 step function       signoff run signoff/emp_top.toml --only lock,design,bench,mutants -j "$JOBS" --out build/check/ci-function
 
 # Slice through global placement
-step slice_place    make slice-ci JOBS="$JOBS"
+step slice_place    make slice-ci FLOW_THREADS="$JOBS"
 step slice_early    bash -c 'signoff run signoff/emp_slice.toml --early "$(make -s slice-ci-odb)" -j '"$JOBS"' --out build/check/ci-slice-early'
-step slice_plan     python3 scripts/check_floorplan.py --level emp_slice
+step slice_plan     make slice-check
 
 # Top constraints on its netlist
 step top_synth      make top-synth JOBS="$JOBS"

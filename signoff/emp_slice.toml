@@ -24,33 +24,65 @@ sdc  = ["constraints/emp_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/emp_slice.shift.sdc"]
 
-# Port budgets: one set for all four slice positions
+# Port budgets: one set for all four slice positions, in force in both modes
 [[timing.port]]
 name      = "lane*_req_*"
-modes     = ["func"]
 input_ns  = [0.020, 0.500]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "wr_*"
-modes     = ["func"]
+input_ns  = [0.020, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "rst_n"
 input_ns  = [0.020, 0.500]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "lane*_credit"
-modes     = ["func"]
 output_ns = [0.000, 0.450]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "lane*_rsp_*"
-modes     = ["func"]
 output_ns = [0.000, 0.450]
 driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx2_ASAP7_75t_R"
+
+# Scan ports: a short budget in func, where only the chain's last flop
+# reaches scan_out, and a fifth of the shift period in shift
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.020, 0.100]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.000, 0.100]
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.020, 2.000]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.000, 2.000]
 load_ff   = 5
 
 # Scan is added by the flow after synthesis

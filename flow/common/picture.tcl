@@ -3,6 +3,8 @@
 # Layout picture of one stage database
 # ==============================================================================
 
+# Runs in the GUI (openroad -gui, offscreen Qt): save_image needs -area there
+
 read_db $::env(PICTURE_ODB)
 
 # Cells, macros and pins, without the supply nets

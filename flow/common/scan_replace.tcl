@@ -12,10 +12,11 @@ load_stage pdn
 # DFFHQNxN becomes SDFHxN with the same D, CLK and QN. The OpenROAD command
 # scan_replace crashes on this platform, so the swap is made in the database.
 # Synchronizer stages (emp_sync, emp_reset_sync) stay plain: a chain must not
-# end on a first stage, and the reset capture flops have no scan twin.
+# end on a first stage, and the reset capture flops have no scan twin. Yosys
+# names a second stage after the output wire (q, rst_sync_n).
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set synchronizer {\.(stage[12]|capture[12]|retime[12])(_reg)?(\$\S*)?$}
+set synchronizer {(^|\.)u_\w*sync\.(stage[12]|capture[12]|retime[12]|q|rst_sync_n)(_reg)?(\$\S*)?$}
 
 set scan_en [$block findNet scan_en]
 if {$scan_en eq "NULL"} {

@@ -27,15 +27,18 @@ set cell_libs {
   asap7sc7p5t_INVBUF_RVT_%s_nldm_220122.lib.gz
 }
 
-# The SRAM views are typical only and serve both corners
+# The SRAM views are typical only and serve every corner
 if {$level eq "emp_slice"} {
   set macro_lefs [list $platform/lef/fakeram_256x128.lef]
-  set macro_libs(slow) [list $lib_dir/fakeram_256x128.lib]
-  set macro_libs(fast) [list $lib_dir/fakeram_256x128.lib]
+  set macro_libs(slow)    [list $lib_dir/fakeram_256x128.lib]
+  set macro_libs(fast)    [list $lib_dir/fakeram_256x128.lib]
+  set macro_libs(typical) [list $lib_dir/fakeram_256x128.lib]
 } else {
-  set macro_lefs [list $platform/lef/fakeregfile_32x46.lef build/emp_slice/abstract/emp_slice.lef]
-  set macro_libs(slow) [list $lib_dir/fakeregfile_32x46.lib build/emp_slice/abstract/emp_slice_slow.lib]
-  set macro_libs(fast) [list $lib_dir/fakeregfile_32x46.lib build/emp_slice/abstract/emp_slice_fast.lib]
+  set views [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "build/emp_slice/views"}]
+  set macro_lefs [list $platform/lef/fakeregfile_32x46.lef $views/emp_slice.lef]
+  foreach corner {slow fast typical} {
+    set macro_libs($corner) [list $lib_dir/fakeregfile_32x46.lib $views/emp_slice_$corner.lib]
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -50,11 +53,14 @@ set clock_layers(emp_top)    M4-M7
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
+# Slow and fast for the flow. A timing view is written with one corner alone.
 source $platform/liberty_suppressions.tcl
-define_corners slow fast
-foreach corner {slow fast} tag {SS FF} {
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
+array set corner_tag {slow SS fast FF typical TT}
+define_corners {*}$corners
+foreach corner $corners {
   foreach pattern $cell_libs {
-    read_liberty -corner $corner $lib_dir/[format $pattern $tag]
+    read_liberty -corner $corner $lib_dir/[format $pattern $corner_tag($corner)]
   }
   foreach file $macro_libs($corner) {
     read_liberty -corner $corner $file
@@ -84,6 +90,16 @@ proc read_constraints {} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
+}
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift the registers behind a clock gate would go untimed. A shift session
+# holds SE at 0 on the gates instead. With ENA free the gate then passes the
+# clock through the same arcs, as it does in silicon with SE at 1.
+proc open_clock_gates {} {
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set_case_analysis 0 [get_pins -of_objects $gate -filter "name == SE"]
+  }
 }
 
 proc load_stage {name} {
