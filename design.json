@@ -81,7 +81,8 @@
   "model": "model/emp_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "emp_slice"
   ],
   "platform": "asap7",
   "flow": {

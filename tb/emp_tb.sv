@@ -7,44 +7,40 @@
 
 module emp_tb;
 
-  import emp_pkg::*;
   import emp_tb_pkg::*;
 
   // ==========================================================================
   // Constants
   // ==========================================================================
 
-  localparam longint NEVER               = 64'sh3FFF_FFFF_FFFF_FFFF;
-  localparam int     MGMT_PERIOD_PS      = 4000;
-  localparam real    CORE_DRIVE_NS       = 0.10;
-  localparam real    CORE_SAMPLE_NS      = 0.08;
-  localparam real    TEST_STEP_NS        = 0.05;
-  localparam real    MGMT_DRIVE_NS       = 0.30;
-  localparam real    MGMT_SAMPLE_NS      = 0.20;
+  localparam longint NEVER            = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam int     MGMT_PERIOD_PS   = 4000;
+  localparam int     MGMT_HALF_PS     = MGMT_PERIOD_PS / 2;
+  localparam int     MGMT_PHASE_PS    = 1370;
 
-  localparam int     RESET_ACT_EDGES     = 4;
-  localparam int     CORE_RELEASE_MIN    = 16;
-  localparam int     CORE_RELEASE_MAX    = 24;
-  localparam int     MGMT_RELEASE_MAX    = 5;
-  localparam int     PORT_CAPACITY       = 37;
-  localparam int     PIPE_LATENCY        = 12;
-  localparam int     LATENCY_LIMIT       = 13;
-  localparam int     STAGING_ACK_SAMPLES = 4;
-  localparam int     CORE_ACK_SAMPLES    = 18;
-  localparam int     ACK_TIMEOUT         = 400;
-  localparam int     BUCKETS             = SLICES * BANKS * ROWS;
+  localparam int     RESET_ACT_EDGES  = 4;
+  localparam int     CORE_RELEASE_MIN = 16;
+  localparam int     CORE_RELEASE_MAX = 24;
+  localparam int     MGMT_RELEASE_MAX = 5;
+  localparam int     PORT_CAPACITY    = 37;
+  localparam int     PIPE_LATENCY     = 12;
+  localparam int     LATENCY_LIMIT    = 13;
+  localparam int     STAGING_ACK_MAX  = 2;
+  localparam int     CORE_ACK_MAX     = 16;
+  localparam int     ACK_TIMEOUT      = 400;
+  localparam int     STAGING_COUNT    = 10;
 
-  localparam logic [31:0] ENTRY_HI_MASK  = 32'h807F_FFFF;
-  localparam logic [31:0] BUCKET_MASK    = 32'h0000_0FFF;
-  localparam logic [31:0] OVERRIDE_MASK  = 32'h000F_00FF;
-  localparam logic [31:0] PORT_CFG_MASK  = 32'h0000_017F;
+  localparam int     TRAFFIC_OFF      = 0;
+  localparam int     TRAFFIC_FULL     = 1;
+  localparam int     TRAFFIC_RANDOM   = 2;
+  localparam int     READY_HIGH       = 0;
+  localparam int     READY_LOW        = 1;
+  localparam int     READY_RANDOM     = 2;
+  localparam int     READY_TOGGLE     = 3;
 
-  localparam int TRAFFIC_OFF    = 0;
-  localparam int TRAFFIC_FULL   = 1;
-  localparam int TRAFFIC_RANDOM = 2;
-  localparam int READY_HIGH     = 0;
-  localparam int READY_LOW      = 1;
-  localparam int READY_RANDOM   = 2;
+  localparam int     CTL_IDLE         = 0;
+  localparam int     CTL_REQUEST      = 1;
+  localparam int     CTL_RELEASE      = 2;
 
   // ==========================================================================
   // Pins
@@ -76,10 +72,6 @@ module emp_tb;
   logic              ctl_ack;
   logic [31:0]       ctl_rdata;
 
-  logic              scan_en   = 1'b0;
-  logic              test_mode = 1'b0;
-  logic [CHAINS-1:0] scan_in   = '0;
-  logic [CHAINS-1:0] scan_out;
 
   emp_top dut (
     .clk                      (clk),
@@ -144,10 +136,10 @@ module emp_tb;
     .ctl_wdata                (ctl_wdata),
     .ctl_ack                  (ctl_ack),
     .ctl_rdata                (ctl_rdata),
-    .scan_en                  (scan_en),
-    .test_mode                (test_mode),
-    .scan_in                  (scan_in),
-    .scan_out                 (scan_out)
+    .scan_en                  (1'b0),
+    .test_mode                (1'b0),
+    .scan_in                  ('0),
+    .scan_out                 ()
   );
 
   // ==========================================================================
@@ -156,28 +148,36 @@ module emp_tb;
 
   string  test_name;
   int     seed;
+  bit     keep_going;
   int     errors;
   longint stop_cycle;
   real    period_ns;
   int     period_ps;
+  int     high_ps;
+  int     low_ps;
+  real    watchdog_ns;
 
-  // Core timeline
+  // Core timeline, counted in rising edges of clk
   longint cycle;
+  event   core_tick;
   bit     core_in_reset;
   bit     core_flush_pending;
   longint core_fall_cycle;
   longint core_fall_ps;
   longint core_rise_ps;
+  longint core_rise_cycle;
 
-  // Management timeline
+  // Management timeline, counted in rising edges of mgmt_clk
   longint mgmt_cycle;
+  event   mgmt_tick;
   bit     mgmt_in_reset;
   longint mgmt_fall_cycle;
+  longint mgmt_fall_ps;
   longint mgmt_release_cycle;
   longint mgmt_rise_ps;
   int     mgmt_reset_count;
   bit     core_access_abandoned;
-  event   mgmt_sampled;
+  int     random_half;
 
   // ==========================================================================
   // Scoreboard state
@@ -209,6 +209,7 @@ module emp_tb;
   cfg_version_t    cfg_hist    [PORTS][$];
   bucket_version_t bucket_hist [BUCKETS][$];
   bit              bucket_known[BUCKETS];
+  int              rows_written[GLOBAL_BANKS];
   logic [KEY_BITS-1:0] bucket_keys [BUCKETS][$];
   int              serial_count;
   int              min_cfg_serial    [PORTS];
@@ -219,19 +220,21 @@ module emp_tb;
   longint          vote_from_ps;
   int              votes [int];
 
-  // Staging registers as software wrote them
-  logic [31:0]     staged       [10];
-  bit              staged_known [10];
+  // Staging registers as the pool holds them
+  logic [31:0]     staged       [STAGING_COUNT];
+  bit              staged_known [STAGING_COUNT];
 
   // Stage port traffic
   int              traffic        [PORTS];
   int              valid_pct      [PORTS];
   int              ready_mode     [PORTS];
   int              ready_pct      [PORTS];
+  bit              ready_phase    [PORTS];
   int              special_key_pct;
-  logic [BUCKET_BITS-1:0] pool_address [PORTS][$];
-  int              pool_bucket    [PORTS][$];
-  logic [BUCKET_BITS-1:0] pool_free_mask [PORTS];
+  int              hot_pct;
+  logic [BUCKET_BITS-1:0] hot_address [PORTS][$];
+  port_cfg_t       hot_cfg        [PORTS];
+  bit              hot_stale      [PORTS];
 
   // Port checks
   bit              head_seen          [PORTS];
@@ -242,10 +245,69 @@ module emp_tb;
   bit              await_first        [PORTS];
   longint          accepted           [PORTS];
   longint          returned           [PORTS];
-  bit              strict_latency;
+  longint          last_return_cycle  [PORTS];
+  int              gap_limit          [PORTS];
+  int              expected_latency;
+  bit              late_check;
   int              latency_max;
   int              corrected_seen [2];
   int              error_seen     [2];
+
+  // ==========================================================================
+  // Control port server state
+  // ==========================================================================
+
+  // Flags of a job: raised even in reset, read data checked against the register map, failure if
+  // abandoned, result kept for the test, left out when the staging register holds the value, and a
+  // bucket write that the host turns into staging writes and a commit
+  localparam logic [5:0] IN_RESET  = 6'b000001;
+  localparam logic [5:0] CHECK     = 6'b000010;
+  localparam logic [5:0] REQUIRED  = 6'b000100;
+  localparam logic [5:0] KEEP      = 6'b001000;
+  localparam logic [5:0] SKIP_SAME = 6'b010000;
+  localparam logic [5:0] BUCKET    = 6'b100000;
+
+  typedef struct packed {
+    int          ticket;
+    bit          write;
+    logic [7:0]  addr;
+    logic [31:0] wdata;
+    logic [5:0]  flags;
+  } ctl_job_t;
+
+  typedef struct packed {
+    bit          done;
+    logic [31:0] rdata;
+    int          serial;
+    longint      raise_ps;
+    longint      ack_ps;
+  } ctl_result_t;
+
+  // Host queue. Every job has an entry in each field queue, and a bucket write also has its data queued.
+  int          queue_ticket  [$];
+  bit          queue_write   [$];
+  logic [7:0]  queue_addr    [$];
+  logic [31:0] queue_wdata   [$];
+  logic [5:0]  queue_flags   [$];
+  logic [11:0] queue_place   [$];
+  entries_t    queue_entries [$];
+  logic [11:0] queue_check   [$];
+  ctl_result_t ctl_results [int];
+  int          ctl_posted;
+  int          ctl_finished;
+  int          ctl_ticket;
+  int          ctl_state;
+  ctl_job_t    ctl_job;
+  ctl_result_t ctl_current;
+  int          ctl_pause;
+  int          ctl_min_pause;
+  int          ctl_max_pause;
+  int          ctl_samples;
+  int          ctl_resets_at_start;
+  bit          ctl_settled;
+  longint      ctl_raise_cycle;
+  bit          last_ack;
+  bit          last_req;
 
   // ==========================================================================
   // Failure report and watchdog
@@ -259,14 +321,18 @@ module emp_tb;
     errors++;
     if (errors <= 12)
       $display("[%0t] ERROR %s", $realtime, message);
-    if (stop_cycle == 0)
+    if (stop_cycle == 0 && !keep_going)
       stop_cycle = cycle + 200;
   endfunction
 
   initial begin : watchdog
-    #(400_000.0);
-    fail("watchdog: run did not finish");
-    $finish;
+    forever begin
+      #(10_000.0);
+      if (watchdog_ns > 0.0 && $realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: %s did not finish in %0.0f ns", test_name, watchdog_ns));
+        $finish;
+      end
+    end
   end
 
   final begin
@@ -283,36 +349,42 @@ module emp_tb;
 
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.8333;
+      period_ns = 0.833;
     period_ps = int'($rtoi(period_ns * 1000.0 + 0.5));
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
     forever begin
-      #(real'(period_ps - period_ps / 2) / 1000.0);
+      #(real'(low_ps) / 1000.0);
       clk = 1'b1;
-      #(real'(period_ps / 2) / 1000.0);
+      #(real'(high_ps) / 1000.0);
       clk = 1'b0;
     end
   end
 
   // The management clock starts at an odd phase to the core clock
   initial begin : management_clock
-    #(1.37);
+    #(real'(MGMT_PHASE_PS) / 1000.0);
     forever begin
       mgmt_clk = 1'b1;
-      #(MGMT_PERIOD_PS / 2000.0);
+      #(real'(MGMT_HALF_PS) / 1000.0);
       mgmt_clk = 1'b0;
-      #(MGMT_PERIOD_PS / 2000.0);
+      #(real'(MGMT_HALF_PS) / 1000.0);
     end
   end
 
-  task automatic wait_core(int count);
-    repeat (count) @(posedge clk);
-    #(TEST_STEP_NS);
-  endtask
+  initial begin : core_edges
+    forever begin
+      @(posedge clk);
+      cycle++;
+    end
+  end
 
-  task automatic wait_mgmt(int count);
-    repeat (count) @(posedge mgmt_clk);
-    #(TEST_STEP_NS);
-  endtask
+  initial begin : mgmt_edges
+    forever begin
+      @(posedge mgmt_clk);
+      mgmt_cycle++;
+    end
+  end
 
   // ==========================================================================
   // Scoreboard
@@ -331,7 +403,7 @@ module emp_tb;
   endfunction
 
   function automatic port_cfg_t reset_cfg(int p);
-    return make_cfg(4 * p, int'(CFG_RESET_SIZE), 1'b0);
+    return make_cfg(4 * p, RESET_SIZE, 1'b0);
   endfunction
 
   function automatic port_cfg_t current_cfg(int p);
@@ -340,6 +412,15 @@ module emp_tb;
 
   function automatic logic [BUCKET_DATA-1:0] latest_image(int b);
     return bucket_hist[b][bucket_hist[b].size() - 1].image;
+  endfunction
+
+  function automatic bit group_written(port_cfg_t cfg);
+    logic [15:0] banks;
+    banks = group_banks(cfg);
+    for (int g = 0; g < GLOBAL_BANKS; g++)
+      if (banks[g] && rows_written[g] != ROWS)
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic bit cfg_visible(int p, int index, longint from_ps, longint to_ps);
@@ -486,6 +567,8 @@ module emp_tb;
   function automatic void flush_core_model();
     cfg_version_t open_write;
     bit has_open;
+    // Loops over the ports are kept rolled, because every call in them is expanded in place
+    /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       has_open = 1'b0;
       if (cfg_hist[p].size() != 0 && cfg_hist[p][cfg_hist[p].size() - 1].ack_ps == NEVER) begin
@@ -501,87 +584,56 @@ module emp_tb;
   endfunction
 
   // ==========================================================================
-  // Request pools
+  // Stage ports
   // ==========================================================================
 
-  function automatic void build_pool(int p, port_cfg_t first, port_cfg_t second);
-    logic [BUCKET_BITS-1:0] address;
-    logic [11:0] other;
-    int k;
-    pool_address[p].delete();
-    pool_bucket[p].delete();
-    k = group_size(first.size);
-    if (group_size(second.size) > k)
-      k = group_size(second.size);
-    pool_free_mask[p] = (k + 8 >= BUCKET_BITS) ? '0 : BUCKET_BITS'(12'hFFF << (k + 8));
-    for (int b = 0; b < BUCKETS; b++) begin
-      if (!bucket_known[b] || !in_group(first, 4'(b >> 8)))
-        continue;
-      address = group_address(first, 4'(b >> 8), 8'(b));
-      if (int'(group_map(first, address)) != b)
-        fail($sformatf("bench map inverse broken for bucket %03h", b));
-      other = group_map(second, address);
-      if (!bucket_known[int'(other)])
-        continue;
-      pool_address[p].push_back(address);
-      pool_bucket[p].push_back(b);
-    end
-  endfunction
-
-  function automatic void use_pool(int p);
-    build_pool(p, current_cfg(p), current_cfg(p));
-  endfunction
-
-  function automatic logic [KEY_BITS-1:0] random_key();
-    return KEY_BITS'({$urandom, $urandom});
-  endfunction
-
-  function automatic bit pick_request(int p, output logic [BUCKET_BITS-1:0] bucket, output logic [KEY_BITS-1:0] key);
-    int index;
+  // A request goes to a hot bucket or anywhere in the table. Its key comes from the bucket, from a
+  // list of keys kept with the bucket, or at random.
+  function automatic void pick_request(int p, output logic [BUCKET_BITS-1:0] bucket,
+                                       output logic [KEY_BITS-1:0] key);
     int b;
     int roll;
     int version;
+    int position;
     logic [BUCKET_DATA-1:0] image;
-    bucket = '0;
-    key = '0;
-    if (pool_address[p].size() == 0)
-      return 1'b0;
-    index = $urandom_range(pool_address[p].size() - 1);
-    bucket = pool_address[p][index] | (BUCKET_BITS'($urandom) & pool_free_mask[p]);
-    b = pool_bucket[p][index];
+    if (hot_address[p].size() != 0 && $urandom_range(99) < hot_pct)
+      bucket = hot_address[p][$urandom_range(hot_address[p].size() - 1)];
+    else
+      bucket = BUCKET_BITS'($urandom);
+    b = int'(group_map(current_cfg(p), bucket));
     roll = $urandom_range(99);
     if (roll < special_key_pct && bucket_keys[b].size() != 0)
       key = bucket_keys[b][$urandom_range(bucket_keys[b].size() - 1)];
-    else if (roll < special_key_pct + 60) begin
+    else if (roll < special_key_pct + 60 && bucket_hist[b].size() != 0) begin
       version = bucket_hist[b].size() - 1;
       if (version > 0 && $urandom_range(3) == 0)
         version--;
       image = bucket_hist[b][version].image;
       key = image[ENTRY_BITS * $urandom_range(STAGED_WAYS - 1) + 1 +: KEY_BITS];
-      if ($urandom_range(9) == 0)
-        key[$urandom_range(KEY_BITS - 1)] ^= 1'b1;
+      if ($urandom_range(9) == 0) begin
+        position = $urandom_range(KEY_BITS - 1);
+        key[position] = ~key[position];
+      end
     end else
       key = random_key();
-    return 1'b1;
   endfunction
-
-  // ==========================================================================
-  // Stage ports
-  // ==========================================================================
 
   function automatic void drive_ports();
     logic [BUCKET_BITS-1:0] bucket;
     logic [KEY_BITS-1:0] key;
     bit valid;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
+      if (hot_stale[p])
+        collect_hot(p, hot_cfg[p]);
       valid = 1'b0;
       if (traffic[p] == TRAFFIC_FULL)
         valid = 1'b1;
       else if (traffic[p] == TRAFFIC_RANDOM)
         valid = $urandom_range(99) < valid_pct[p];
       if (valid)
-        valid = pick_request(p, bucket, key);
-      if (!valid) begin
+        pick_request(p, bucket, key);
+      else begin
         bucket = BUCKET_BITS'($urandom);
         key = random_key();
       end
@@ -590,9 +642,13 @@ module emp_tb;
       req_key[p] = key;
       req_handle[p] = HANDLE_BITS'($urandom);
       case (ready_mode[p])
-        READY_HIGH: rsp_ready[p] = 1'b1;
-        READY_LOW:  rsp_ready[p] = 1'b0;
-        default:    rsp_ready[p] = $urandom_range(99) < ready_pct[p];
+        READY_HIGH:   rsp_ready[p] = 1'b1;
+        READY_LOW:    rsp_ready[p] = 1'b0;
+        READY_TOGGLE: begin
+          ready_phase[p] = ~ready_phase[p];
+          rsp_ready[p] = ready_phase[p];
+        end
+        default:      rsp_ready[p] = $urandom_range(99) < ready_pct[p];
       endcase
     end
   endfunction
@@ -607,15 +663,13 @@ module emp_tb;
       fail($sformatf("port %0d: result with no request outstanding (handle %06h)", p, fields[55:32]));
       return;
     end
-    if (head_seen[p])
-      return;
     head_seen[p] = 1'b1;
     request = pending[p][0];
     latency = int'(cycle - request.accept_cycle);
     if (latency > latency_max)
       latency_max = latency;
-    if (strict_latency && latency != PIPE_LATENCY)
-      fail($sformatf("port %0d: latency %0d cycles, expected %0d (handle %06h)", p, latency, PIPE_LATENCY,
+    if (expected_latency != 0 && latency != expected_latency)
+      fail($sformatf("port %0d: latency %0d cycles, expected %0d (handle %06h)", p, latency, expected_latency,
                      request.handle));
     got = result_t'(fields[31:0]);
     if (fields[55:32] != request.handle)
@@ -636,79 +690,101 @@ module emp_tb;
       error_seen[got.hit]++;
   endfunction
 
-  function automatic void sample_ports();
+  // Runs at every falling edge of clk. Outputs are checked as the last rising edge left them, new
+  // inputs are driven, and the transfers of the next rising edge are recorded.
+  function automatic void port_step();
     logic [55:0] fields;
     bit quiet;
+    bit settling;
     request_t request;
+    longint gap;
     if (core_flush_pending && cycle >= core_fall_cycle + RESET_ACT_EDGES) begin
       core_flush_pending = 1'b0;
       flush_core_model();
     end
-    if (cycle < RESET_ACT_EDGES)
-      return;
-    quiet = core_in_reset && cycle >= core_fall_cycle + RESET_ACT_EDGES;
+    settling = core_in_reset || core_flush_pending;
+    quiet = cycle >= core_fall_cycle + RESET_ACT_EDGES && (core_in_reset || cycle < core_rise_cycle + CORE_RELEASE_MIN);
+
+    // Outputs
+    /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       fields = {rsp_handle[p], rsp_hit[p], rsp_action[p], rsp_location[p], rsp_corrected[p], rsp_error[p]};
+      if (cycle < RESET_ACT_EDGES)
+        continue;
       if (!rsp_valid[p] && fields != '0)
         fail($sformatf("port %0d: result fields %014h while rsp_valid is low", p, fields));
       if (quiet && (req_ready[p] || rsp_valid[p]))
         fail($sformatf("port %0d: req_ready %0d rsp_valid %0d while the core is in reset", p, req_ready[p],
                        rsp_valid[p]));
       if (ready_forbidden[p] && req_ready[p])
-        fail($sformatf("port %0d: req_ready high before the port was enabled", p));
+        fail($sformatf("port %0d: req_ready high while the port is not enabled", p));
       if (expect_ready_cycle[p] != 0 && cycle >= expect_ready_cycle[p]) begin
         if (!req_ready[p])
-          fail($sformatf("port %0d: req_ready still low after the enable was acknowledged", p));
+          fail($sformatf("port %0d: req_ready still low after the enable was acknowledged (%0d held, cfg %03b rst %0d)", p, pending[p].size(), current_cfg(p), rst_n));
         expect_ready_cycle[p] = 0;
+      end
+      if (held[p] && !settling) begin
+        if (!rsp_valid[p])
+          fail($sformatf("port %0d: rsp_valid fell before the result transferred", p));
+        else if (fields != held_fields[p])
+          fail($sformatf("port %0d: result changed while stalled (%014h to %014h)", p, held_fields[p], fields));
+      end
+      if (late_check && !settling && !rsp_valid[p] && pending[p].size() != 0
+          && cycle - pending[p][0].accept_cycle >= LATENCY_LIMIT)
+        fail($sformatf("port %0d: no result %0d cycles after request %06h", p,
+                       cycle - pending[p][0].accept_cycle, pending[p][0].handle));
+      if (rsp_valid[p] && !head_seen[p])
+        check_result(p, fields);
+    end
+
+    drive_ports();
+
+    // Transfers at the next rising edge
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      fields = {rsp_handle[p], rsp_hit[p], rsp_action[p], rsp_location[p], rsp_corrected[p], rsp_error[p]};
+      held[p] = 1'b0;
+      if (rsp_valid[p] && rsp_ready[p] && cycle >= RESET_ACT_EDGES) begin
+        if (pending[p].size() != 0)
+          void'(pending[p].pop_front());
+        head_seen[p] = 1'b0;
+        returned[p]++;
+        gap = cycle + 1 - last_return_cycle[p];
+        if (gap_limit[p] != 0 && last_return_cycle[p] != 0 && gap > gap_limit[p])
+          fail($sformatf("port %0d: %0d cycles between results on a bank shared by %0d ports", p, gap,
+                         gap_limit[p]));
+        last_return_cycle[p] = cycle + 1;
+      end else if (rsp_valid[p]) begin
+        held[p] = 1'b1;
+        held_fields[p] = fields;
       end
       if (await_first[p] && req_ready[p]) begin
         if (!req_valid[p])
           fail($sformatf("port %0d: bench had no request ready in the first cycle", p));
         await_first[p] = 1'b0;
       end
-      if (held[p]) begin
-        if (!rsp_valid[p])
-          fail($sformatf("port %0d: rsp_valid fell before the result transferred", p));
-        else if (fields != held_fields[p])
-          fail($sformatf("port %0d: result changed while stalled (%014h to %014h)", p, held_fields[p], fields));
-      end
-      if (rsp_valid[p])
-        check_result(p, fields);
-      held[p] = 1'b0;
-      if (rsp_valid[p] && rsp_ready[p]) begin
-        if (pending[p].size() != 0)
-          void'(pending[p].pop_front());
-        head_seen[p] = 1'b0;
-        returned[p]++;
-      end else if (rsp_valid[p]) begin
-        held[p] = 1'b1;
-        held_fields[p] = fields;
-      end
       if (req_valid[p] && req_ready[p]) begin
         request.bucket = req_bucket[p];
         request.key = req_key[p];
         request.handle = req_handle[p];
-        request.accept_ps = now_ps() + longint'(CORE_SAMPLE_NS * 1000.0);
+        request.accept_ps = now_ps() + longint'(low_ps);
         request.accept_cycle = cycle + 1;
         pending[p].push_back(request);
         accepted[p]++;
-        if (pending[p].size() > PORT_CAPACITY && ready_mode[p] == READY_LOW && returned[p] == 0)
+        if (pending[p].size() > PORT_CAPACITY && ready_mode[p] == READY_LOW)
           fail($sformatf("port %0d: accepted more than %0d requests with its result port stalled", p,
                          PORT_CAPACITY));
       end
     end
   endfunction
 
-  initial begin : core_cycle
+  initial begin : core_process
     forever begin
-      @(posedge clk);
-      cycle++;
+      @(negedge clk);
       if (stop_cycle != 0 && cycle >= stop_cycle)
         $finish;
-      #(CORE_DRIVE_NS);
-      drive_ports();
-      #(real'(period_ps) / 1000.0 - CORE_DRIVE_NS - CORE_SAMPLE_NS);
-      sample_ports();
+      port_step();
+      -> core_tick;
     end
   end
 
@@ -735,7 +811,7 @@ module emp_tb;
   function automatic entries_t staged_entries();
     entries_t entries;
     for (int w = 0; w < STAGED_WAYS; w++)
-      entries[w] = {staged[2*w+1][22:8], staged[2*w+1][7:0], staged[2*w], staged[2*w+1][31]};
+      entries[w] = entry_from_words(staged[2*w], staged[2*w+1]);
     return entries;
   endfunction
 
@@ -747,41 +823,24 @@ module emp_tb;
     return int'(staged[8][11:0]);
   endfunction
 
-  // Read value that the register map gives, or X where software cannot know it
-  function automatic logic [31:0] expected_read(logic [7:0] addr);
-    if (is_staging_register(addr))
-      return staged_known[addr] ? staged[addr] : 'x;
+  // Read value that the register map gives. A staging register whose last write was abandoned by a
+  // management reset is not known.
+  function automatic bit expected_read(logic [7:0] addr, output logic [31:0] value);
+    value = '0;
+    if (is_staging_register(addr)) begin
+      value = staged[addr];
+      return staged_known[addr];
+    end
     if (addr >= REG_PORT_CFG && addr < REG_PORT_CFG + 8'(PORTS))
-      return cfg_word(current_cfg(int'(addr - REG_PORT_CFG)));
-    return '0;
+      value = cfg_word(current_cfg(int'(addr - REG_PORT_CFG)));
+    return 1'b1;
   endfunction
 
-  initial begin : mgmt_monitor
-    bit last_ack;
-    bit last_req;
-    bit exempt;
-    last_ack = 1'b0;
-    last_req = 1'b0;
-    forever begin
-      @(posedge mgmt_clk);
-      mgmt_cycle++;
-      #(MGMT_PERIOD_PS / 1000.0 - MGMT_SAMPLE_NS);
-      if (mgmt_cycle >= RESET_ACT_EDGES) begin
-        if (!ctl_ack && ctl_rdata != '0)
-          fail($sformatf("ctl_rdata %08h while ctl_ack is low", ctl_rdata));
-        if (mgmt_in_reset && mgmt_cycle >= mgmt_fall_cycle + RESET_ACT_EDGES && ctl_ack)
-          fail("ctl_ack high while the management logic is in reset");
-        exempt = mgmt_in_reset || mgmt_cycle <= mgmt_release_cycle + MGMT_RELEASE_MAX + 1;
-        if (!exempt && ctl_ack && !last_ack && !last_req)
-          fail("ctl_ack rose without a request");
-        if (!exempt && !ctl_ack && last_ack && last_req)
-          fail("ctl_ack fell while ctl_req was high");
-      end
-      last_ack = ctl_ack;
-      last_req = ctl_req;
-      -> mgmt_sampled;
-    end
-  end
+  function automatic void check_read(logic [7:0] addr, logic [31:0] data);
+    logic [31:0] expected;
+    if (expected_read(addr, expected) && data != expected)
+      fail($sformatf("read of %02h returned %08h, expected %08h", addr, data, expected));
+  endfunction
 
   // Scoreboard effects of an access, at its request and at its acknowledge
   function automatic int access_begin(bit write, logic [7:0] addr, logic [31:0] wdata, longint raise_ps);
@@ -790,12 +849,18 @@ module emp_tb;
     if (!write)
       return -1;
     if (addr == REG_COMMIT) begin
+      for (int index = 0; index < STAGING_COUNT; index++)
+        if (!staged_known[index])
+          fail($sformatf("bench commits with staging register %0d unknown", index));
       push_bucket(staged_bucket(), staged_image(), raise_ps, NEVER);
       return serial_count;
     end
     if (addr >= REG_PORT_CFG && addr < REG_PORT_CFG + 8'(PORTS)) begin
       p = int'(addr - REG_PORT_CFG);
       cfg = port_cfg_t'({wdata[3:0], wdata[6:4], wdata[8]});
+      if (cfg.enable && !group_written(cfg))
+        fail($sformatf("bench enables port %0d on group base %0d size %0d before writing all its buckets", p,
+                       cfg.base, cfg.size));
       push_cfg(p, cfg, raise_ps, NEVER);
       if (cfg.enable)
         ready_forbidden[p] = 1'b0;
@@ -817,6 +882,8 @@ module emp_tb;
       index = find_bucket_version(b, serial);
       if (index >= 0)
         bucket_hist[b][index].ack_ps = ack_ps;
+      if (!bucket_known[b])
+        rows_written[b / ROWS]++;
       bucket_known[b] = 1'b1;
     end else if (addr >= REG_PORT_CFG && addr < REG_PORT_CFG + 8'(PORTS)) begin
       p = int'(addr - REG_PORT_CFG);
@@ -825,6 +892,10 @@ module emp_tb;
         cfg_hist[p][index].ack_ps = ack_ps;
         if (!cfg_hist[p][index].cfg.enable)
           ready_forbidden[p] = 1'b1;
+
+        // An empty port takes requests once its enable has taken effect
+        else if (pending[p].size() == 0 && !core_in_reset && !core_flush_pending)
+          expect_ready_cycle[p] = cycle + 2;
       end
     end else if (is_staging_register(addr)) begin
       staged[addr] = wdata & staging_mask(int'(addr));
@@ -832,299 +903,531 @@ module emp_tb;
     end
   endfunction
 
-  // One four-phase access. It returns done = 0 when a management reset abandons it.
-  task automatic ctl_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit done, output int serial,
-                            output longint raise_ps, output longint ack_ps);
-    int     samples;
-    int     resets_at_start;
-    int     bound;
-    bit     core_reg;
-    bit     settled;
-    done = 1'b0;
-    rdata = '0;
-    ack_ps = NEVER;
-    core_reg = is_core_register(addr);
-    resets_at_start = mgmt_reset_count;
+  function automatic int host_pause();
+    return ctl_max_pause <= ctl_min_pause ? ctl_min_pause : $urandom_range(ctl_min_pause, ctl_max_pause);
+  endfunction
 
-    @(posedge mgmt_clk);
-    #(MGMT_DRIVE_NS);
-    ctl_req = 1'b1;
-    ctl_write = write;
-    ctl_addr = addr;
-    ctl_wdata = wdata;
-    raise_ps = now_ps();
-    serial = access_begin(write, addr, wdata, raise_ps);
-    settled = !core_in_reset && raise_ps >= core_rise_ps + longint'(CORE_RELEASE_MAX + 4) * period_ps
-              && !core_access_abandoned
-              && raise_ps >= mgmt_rise_ps + longint'(MGMT_RELEASE_MAX + 1) * MGMT_PERIOD_PS;
+  function automatic void ctl_finish(bit done);
+    ctl_current.done = done;
+    if ((ctl_job.flags & REQUIRED) != 0 && !done)
+      fail($sformatf("%s of %02h did not complete", ctl_job.write ? "write" : "read", ctl_job.addr));
+    if ((ctl_job.flags & CHECK) != 0 && done && !ctl_job.write)
+      check_read(ctl_job.addr, ctl_current.rdata);
+    if ((ctl_job.flags & KEEP) != 0)
+      ctl_results[ctl_job.ticket] = ctl_current;
+    if (ctl_job.ticket != 0)
+      ctl_finished = ctl_job.ticket;
+    ctl_state = CTL_IDLE;
+    ctl_pause = host_pause();
+  endfunction
 
-    // Wait for the acknowledge
-    samples = 0;
-    forever begin
-      @(mgmt_sampled);
-      samples++;
-      if (mgmt_reset_count != resets_at_start) begin
-        if (core_reg)
-          core_access_abandoned = 1'b1;
-        if (write && is_staging_register(addr))
-          staged_known[addr] = 1'b0;
-        return;
-      end
-      if (ctl_ack)
-        break;
-      if (samples > ACK_TIMEOUT) begin
-        fail($sformatf("control access to %02h: no ctl_ack", addr));
-        ctl_req = 1'b0;
-        return;
-      end
+  function automatic void push_front_job(int ticket, bit write, logic [7:0] addr, logic [31:0] wdata,
+                                         logic [5:0] flags);
+    queue_ticket.push_front(ticket);
+    queue_write.push_front(write);
+    queue_addr.push_front(addr);
+    queue_wdata.push_front(wdata);
+    queue_flags.push_front(flags);
+  endfunction
+
+  function automatic ctl_job_t pop_job();
+    ctl_job_t job;
+    job.ticket = queue_ticket.pop_front();
+    job.write = queue_write.pop_front();
+    job.addr = queue_addr.pop_front();
+    job.wdata = queue_wdata.pop_front();
+    job.flags = queue_flags.pop_front();
+    return job;
+  endfunction
+
+  // A staging write of the value that the register already holds is left out
+  function automatic bit front_unchanged();
+    return (queue_flags[0] & SKIP_SAME) != 0 && staged_known[queue_addr[0]]
+           && staged[queue_addr[0]] == (queue_wdata[0] & staging_mask(int'(queue_addr[0])));
+  endfunction
+
+  function automatic logic [31:0] with_noise(int index, logic [31:0] value);
+    logic [31:0] mask;
+    mask = staging_mask(index);
+    return (value & mask) | ($urandom & ~mask);
+  endfunction
+
+  function automatic void staging_words(int bank, int row, entries_t entries, logic [7:0] check, logic [3:0] mask,
+                                        output logic [31:0] words [STAGING_COUNT]);
+    logic [63:0] pair;
+    for (int w = 0; w < STAGED_WAYS; w++) begin
+      pair = entry_words(entries[w]);
+      words[2 * w] = pair[31:0];
+      words[2 * w + 1] = pair[63:32];
     end
-    ack_ps = now_ps() - longint'(MGMT_PERIOD_PS) + longint'(MGMT_SAMPLE_NS * 1000.0);
-    rdata = ctl_rdata;
-    bound = core_reg ? CORE_ACK_SAMPLES : STAGING_ACK_SAMPLES;
-    if ((!core_reg || (settled && core_fall_ps < raise_ps)) && samples > bound)
-      fail($sformatf("control access to %02h: ctl_ack after %0d cycles", addr, samples - 1));
-    if (core_reg && core_fall_ps >= 0 && raise_ps > core_fall_ps + longint'(RESET_ACT_EDGES + 1) * period_ps
-        && (core_in_reset || ack_ps < core_rise_ps + longint'(CORE_RELEASE_MIN) * period_ps))
-      fail($sformatf("control access to %02h completed while the core was in reset", addr));
-    if (core_reg)
-      core_access_abandoned = 1'b0;
-    access_end(write, addr, wdata, ack_ps, serial);
+    words[8] = {20'h0, 4'(bank), 8'(row)};
+    words[9] = {12'h0, mask, 8'h00, check};
+  endfunction
 
-    // Release the request
-    @(posedge mgmt_clk);
-    #(MGMT_DRIVE_NS);
+  // A bucket write becomes its staging writes and a commit, which carries the job's ticket
+  function automatic void expand_bucket();
+    ctl_job_t    job;
+    logic [11:0] place;
+    logic [11:0] check;
+    logic [31:0] words [STAGING_COUNT];
+    job = pop_job();
+    place = queue_place.pop_front();
+    check = queue_check.pop_front();
+    staging_words(int'(place[11:8]), int'(place[7:0]), queue_entries.pop_front(), check[7:0], check[11:8], words);
+    push_front_job(job.ticket, 1'b1, REG_COMMIT, $urandom, job.flags & ~BUCKET);
+    /*verilator unroll_disable*/
+    for (int index = STAGING_COUNT - 1; index >= 0; index--)
+      push_front_job(0, 1'b1, 8'(index), with_noise(index, words[index]), REQUIRED | SKIP_SAME);
+  endfunction
+
+  function automatic void ctl_release_pins();
     ctl_req = 1'b0;
     ctl_write = 1'($urandom);
     ctl_addr = 8'($urandom);
     ctl_wdata = $urandom;
-    samples = 0;
-    forever begin
-      @(mgmt_sampled);
-      samples++;
-      if (mgmt_reset_count != resets_at_start || !ctl_ack)
-        break;
-      if (!write && ctl_rdata != rdata)
-        fail($sformatf("ctl_rdata changed from %08h to %08h while ctl_ack was high", rdata, ctl_rdata));
-      if (samples > ACK_TIMEOUT) begin
-        fail($sformatf("control access to %02h: ctl_ack stuck high", addr));
-        return;
+  endfunction
+
+  // The host side of the four-phase handshake, one step per falling edge of mgmt_clk. The host
+  // reacts to ctl_ack within the cycle, or after a random pause of up to ctl_max_pause cycles.
+  function automatic void ctl_step();
+    bit core_reg;
+    int cycles;
+    int bound;
+    longint raise_ps;
+    core_reg = is_core_register(ctl_job.addr);
+    case (ctl_state)
+      CTL_IDLE: begin
+        if (ctl_pause > 0)
+          ctl_pause--;
+        else begin
+          while (queue_flags.size() != 0 && ((queue_flags[0] & BUCKET) != 0 || front_unchanged())) begin
+            if ((queue_flags[0] & BUCKET) != 0)
+              expand_bucket();
+            else begin
+              ctl_job = pop_job();
+              if (ctl_job.ticket != 0)
+                ctl_finished = ctl_job.ticket;
+            end
+          end
+        end
+        if (ctl_pause == 0 && queue_flags.size() != 0 && (!mgmt_in_reset || (queue_flags[0] & IN_RESET) != 0)) begin
+          ctl_job = pop_job();
+          if (ctl_job.ticket != 0)
+            ctl_ticket = ctl_job.ticket;
+          ctl_req = 1'b1;
+          ctl_write = ctl_job.write;
+          ctl_addr = ctl_job.addr;
+          ctl_wdata = ctl_job.wdata;
+          raise_ps = now_ps();
+          ctl_current.rdata = '0;
+          ctl_current.raise_ps = raise_ps;
+          ctl_current.ack_ps = NEVER;
+          ctl_current.serial = access_begin(ctl_job.write, ctl_job.addr, ctl_job.wdata, raise_ps);
+          ctl_raise_cycle = mgmt_cycle;
+          ctl_resets_at_start = mgmt_reset_count;
+          ctl_samples = 0;
+          // The response limits hold once both domains have left reset
+          ctl_settled = !mgmt_in_reset && raise_ps >= mgmt_rise_ps + longint'(MGMT_RELEASE_MAX + 1) * MGMT_PERIOD_PS;
+          if (core_reg)
+            ctl_settled &= !core_in_reset && !core_access_abandoned
+                           && raise_ps >= core_rise_ps + longint'(CORE_RELEASE_MAX + 4) * period_ps;
+          ctl_state = CTL_REQUEST;
+        end
       end
+
+      CTL_REQUEST: begin
+        ctl_samples++;
+        if (mgmt_reset_count != ctl_resets_at_start && !ctl_req) begin
+          // Abandoned by a management reset
+          if (core_reg)
+            core_access_abandoned = 1'b1;
+          if (ctl_job.write && is_staging_register(ctl_job.addr))
+            staged_known[ctl_job.addr] = 1'b0;
+          ctl_finish(1'b0);
+        end else if (ctl_ack && !(mgmt_reset_count != ctl_resets_at_start
+                                  && mgmt_cycle <= mgmt_fall_cycle + RESET_ACT_EDGES)) begin
+          // An acknowledge while a reset takes effect is not taken: the request, held through the
+          // reset, is a new access once the management logic has restarted.
+          ctl_current.ack_ps = now_ps() - MGMT_HALF_PS;
+          ctl_current.rdata = ctl_rdata;
+          cycles = int'(mgmt_cycle - ctl_raise_cycle - 1);
+          bound = core_reg ? CORE_ACK_MAX : is_staging_register(ctl_job.addr) ? STAGING_ACK_MAX : ACK_TIMEOUT;
+          if (mgmt_reset_count == ctl_resets_at_start && ctl_settled && core_fall_ps < ctl_current.raise_ps
+              && cycles > bound)
+            fail($sformatf("control access to %02h: ctl_ack %0d cycles after the request, limit %0d",
+                           ctl_job.addr, cycles, bound));
+          if (core_reg && core_fall_ps >= 0
+              && ctl_current.raise_ps > core_fall_ps + longint'(RESET_ACT_EDGES + 1) * period_ps
+              && (core_in_reset || ctl_current.ack_ps < core_rise_ps + longint'(CORE_RELEASE_MIN) * period_ps))
+            fail($sformatf("control access to %02h completed while the core was in reset", ctl_job.addr));
+          if (core_reg)
+            core_access_abandoned = 1'b0;
+          access_end(ctl_job.write, ctl_job.addr, ctl_job.wdata, ctl_current.ack_ps, ctl_current.serial);
+          ctl_samples = 0;
+          ctl_resets_at_start = mgmt_reset_count;
+          ctl_pause = host_pause();
+          ctl_state = CTL_RELEASE;
+          if (ctl_pause == 0)
+            ctl_release_pins();
+        end else if (ctl_samples > ACK_TIMEOUT) begin
+          fail($sformatf("control access to %02h: no ctl_ack", ctl_job.addr));
+          ctl_release_pins();
+          ctl_finish(1'b0);
+        end
+      end
+
+      default: begin
+        ctl_samples++;
+        if (ctl_req && mgmt_reset_count != ctl_resets_at_start) begin
+          // A reset while the host still holds its request makes the request a new access
+          ctl_samples = 0;
+          ctl_state = CTL_REQUEST;
+        end else if (ctl_req) begin
+          if (!ctl_job.write && ctl_rdata != ctl_current.rdata)
+            fail($sformatf("ctl_rdata changed from %08h to %08h while ctl_ack was high", ctl_current.rdata,
+                           ctl_rdata));
+          if (ctl_pause > 0)
+            ctl_pause--;
+          if (ctl_pause == 0)
+            ctl_release_pins();
+        end else if (mgmt_reset_count != ctl_resets_at_start || !ctl_ack)
+          ctl_finish(1'b1);
+        else if (!ctl_job.write && ctl_rdata != ctl_current.rdata)
+          fail($sformatf("ctl_rdata changed from %08h to %08h while ctl_ack was high", ctl_current.rdata,
+                         ctl_rdata));
+        else if (ctl_samples > ACK_TIMEOUT) begin
+          fail($sformatf("control access to %02h: ctl_ack stuck high", ctl_job.addr));
+          ctl_finish(1'b0);
+        end
+      end
+    endcase
+  endfunction
+
+  // Runs at every falling edge of mgmt_clk: pin checks, then the host
+  function automatic void mgmt_step();
+    bit exempt;
+    if (mgmt_cycle >= RESET_ACT_EDGES) begin
+      if (!ctl_ack && ctl_rdata != '0)
+        fail($sformatf("ctl_rdata %08h while ctl_ack is low", ctl_rdata));
+      if (ctl_ack && mgmt_cycle >= mgmt_fall_cycle + RESET_ACT_EDGES
+          && (mgmt_in_reset || mgmt_cycle <= mgmt_release_cycle + 2 || mgmt_cycle == mgmt_fall_cycle + RESET_ACT_EDGES))
+        fail("ctl_ack high from the fourth edge after mgmt_rst_n fell");
+      exempt = mgmt_in_reset || mgmt_cycle <= mgmt_fall_cycle + RESET_ACT_EDGES;
+      if (!exempt && ctl_ack && !last_ack && !last_req)
+        fail("ctl_ack rose without a request");
+      if (!exempt && !ctl_ack && last_ack && last_req)
+        fail("ctl_ack fell while ctl_req was high");
     end
-    done = 1'b1;
+    ctl_step();
+    last_ack = ctl_ack;
+    last_req = ctl_req;
+  endfunction
+
+  initial begin : mgmt_process
+    forever begin
+      @(negedge mgmt_clk);
+      mgmt_step();
+      -> mgmt_tick;
+    end
+  end
+
+  // ==========================================================================
+  // Test primitives
+  // ==========================================================================
+
+  // Timed steps are kept to a few small tasks, because every call of a timed task is expanded in
+  // place. Control accesses are posted to the host's queue and checked by the host when they end.
+
+  task automatic wait_core(int count);
+    repeat (count) @(core_tick);
   endtask
 
+  task automatic wait_mgmt(int count);
+    repeat (count) @(mgmt_tick);
+  endtask
+
+  task automatic ctl_sync();
+    while (ctl_finished != ctl_posted)
+      @(mgmt_tick);
+  endtask
+
+  task automatic ctl_wait(int ticket, output ctl_result_t result);
+    while (ctl_finished < ticket)
+      @(mgmt_tick);
+    result = ctl_results[ticket];
+    ctl_results.delete(ticket);
+  endtask
+
+  function automatic int ctl_post(bit write, logic [7:0] addr, logic [31:0] wdata, logic [5:0] flags);
+    ctl_posted++;
+    queue_ticket.push_back(ctl_posted);
+    queue_write.push_back(write);
+    queue_addr.push_back(addr);
+    queue_wdata.push_back(wdata);
+    queue_flags.push_back(flags);
+    return ctl_posted;
+  endfunction
+
+  // An access whose outcome the test judges itself
+  function automatic int post_access(bit write, logic [7:0] addr, logic [31:0] wdata, bit in_reset);
+    return ctl_post(write, addr, wdata, in_reset ? (KEEP | IN_RESET) : KEEP);
+  endfunction
+
+  function automatic void post_write(logic [7:0] addr, logic [31:0] data);
+    void'(ctl_post(1'b1, addr, data, REQUIRED));
+  endfunction
+
+  function automatic void post_read_check(logic [7:0] addr);
+    void'(ctl_post(1'b0, addr, 32'h0, REQUIRED | CHECK));
+  endfunction
+
+  // Unlisted bits carry noise, because the register map makes them ignore writes
+  function automatic void stage(int index, logic [31:0] value);
+    void'(ctl_post(1'b1, 8'(index), with_noise(index, value), REQUIRED | SKIP_SAME));
+  endfunction
+
+  function automatic void post_port(int p, port_cfg_t cfg);
+    post_write(REG_PORT_CFG + 8'(p), cfg_word(cfg) | ($urandom & ~PORT_CFG_MASK));
+  endfunction
+
+  function automatic void post_commit();
+    post_write(REG_COMMIT, $urandom);
+  endfunction
+
+  function automatic void post_bucket(int bank, int row, entries_t entries, logic [7:0] check, logic [3:0] mask);
+    void'(ctl_post(1'b1, REG_COMMIT, 32'h0, REQUIRED | BUCKET));
+    queue_place.push_back({4'(bank), 8'(row)});
+    queue_entries.push_back(entries);
+    queue_check.push_back({mask, check});
+  endfunction
+
   task automatic write_register(logic [7:0] addr, logic [31:0] data);
-    logic [31:0] rdata;
-    bit          done;
-    int          serial;
-    longint      raise_ps;
-    longint      ack_ps;
-    ctl_access(1'b1, addr, data, rdata, done, serial, raise_ps, ack_ps);
-    if (!done)
-      fail($sformatf("write to %02h did not complete", addr));
+    post_write(addr, data);
+    ctl_sync();
   endtask
 
   task automatic read_register(logic [7:0] addr, output logic [31:0] data);
-    bit          done;
-    int          serial;
-    longint      raise_ps;
-    longint      ack_ps;
-    ctl_access(1'b0, addr, 32'h0, data, done, serial, raise_ps, ack_ps);
-    if (!done)
-      fail($sformatf("read of %02h did not complete", addr));
+    ctl_result_t result;
+    ctl_wait(ctl_post(1'b0, addr, 32'h0, REQUIRED | KEEP), result);
+    data = result.rdata;
   endtask
 
   task automatic read_check(logic [7:0] addr);
-    logic [31:0] data;
-    logic [31:0] expected;
-    read_register(addr, data);
-    expected = expected_read(addr);
-    if (!$isunknown(expected) && data !== expected)
-      fail($sformatf("read of %02h returned %08h, expected %08h", addr, data, expected));
-  endtask
-
-  // Unlisted bits carry noise, because the register map makes them ignore writes
-  task automatic stage(int index, logic [31:0] value);
-    logic [31:0] mask;
-    mask = staging_mask(index);
-    if (staged_known[index] && staged[index] == (value & mask))
-      return;
-    write_register(8'(index), (value & mask) | ($urandom & ~mask));
+    post_read_check(addr);
+    ctl_sync();
   endtask
 
   task automatic set_port(int p, port_cfg_t cfg);
-    write_register(REG_PORT_CFG + 8'(p), cfg_word(cfg) | ($urandom & ~PORT_CFG_MASK));
+    post_port(p, cfg);
+    ctl_sync();
   endtask
 
   task automatic commit();
-    write_register(REG_COMMIT, $urandom);
+    post_commit();
+    ctl_sync();
   endtask
 
   task automatic write_bucket(int bank, int row, entries_t entries, logic [7:0] check, logic [3:0] mask);
-    for (int w = 0; w < STAGED_WAYS; w++) begin
-      stage(2 * w, entries[w][32:1]);
-      stage(2 * w + 1, {entries[w][0], 8'h00, entries[w][55:41], entries[w][40:33]});
-    end
-    stage(8, {20'h0, 4'(bank), 8'(row)});
-    stage(9, {12'h0, mask, 8'h00, check});
-    commit();
+    post_bucket(bank, row, entries, check, mask);
+    ctl_sync();
   endtask
 
   // ==========================================================================
   // Resets
   // ==========================================================================
 
+  // rst_n falls and rises at random points before a rising edge of clk, and stays low for at least
+  // length cycles
   task automatic core_reset_pulse(int length);
-    @(posedge clk);
-    #(CORE_DRIVE_NS);
+    int fall_offset;
+    @(core_tick);
+    fall_offset = $urandom_range(low_ps - 20);
+    #(real'(fall_offset) / 1000.0);
     rst_n = 1'b0;
     core_in_reset = 1'b1;
     core_fall_cycle = cycle;
     core_fall_ps = now_ps();
     core_flush_pending = 1'b1;
-    repeat (length) @(posedge clk);
-    #(CORE_DRIVE_NS);
+    repeat (length) @(core_tick);
+    #(real'($urandom_range(fall_offset, low_ps - 20)) / 1000.0);
     rst_n = 1'b1;
     core_in_reset = 1'b0;
     core_rise_ps = now_ps();
+    core_rise_cycle = cycle;
   endtask
 
-  // The host is reset with the pool, so its request drops too
-  task automatic mgmt_reset_pulse(int length);
-    @(posedge mgmt_clk);
-    #(MGMT_DRIVE_NS);
+  // mgmt_rst_n falls offset_ps after a falling edge of mgmt_clk. The host drops its request with it,
+  // unless keep is set: the request is then taken as a new access after the reset.
+  task automatic mgmt_assert(int offset_ps, bit keep);
+    #(real'(offset_ps) / 1000.0);
     mgmt_rst_n = 1'b0;
-    ctl_req = 1'b0;
+    if (!keep)
+      ctl_req = 1'b0;
     mgmt_in_reset = 1'b1;
     mgmt_fall_cycle = mgmt_cycle;
+    mgmt_fall_ps = now_ps();
     mgmt_reset_count++;
-    repeat (length) @(posedge mgmt_clk);
-    #(MGMT_DRIVE_NS);
-    mgmt_rst_n = 1'b1;
-    mgmt_in_reset = 1'b0;
-    mgmt_release_cycle = mgmt_cycle;
-    mgmt_rise_ps = now_ps();
+  endtask
+
+  // The pulse lasts length cycles of mgmt_clk and up to one more, so that at least one rising edge
+  // samples it low
+  task automatic mgmt_release(int length);
+    longint release_ps;
+    release_ps = mgmt_fall_ps + longint'(length) * MGMT_PERIOD_PS + longint'($urandom_range(MGMT_PERIOD_PS - 20));
+    if (release_ps > now_ps())
+      #(real'(release_ps - now_ps()) / 1000.0);
+    release_mgmt();
+  endtask
+
+  // A pulse shorter than a cycle, between two rising edges of mgmt_clk
+  task automatic mgmt_short_pulse(bit keep);
+    @(mgmt_tick);
+    mgmt_assert($urandom_range(100, 900), keep);
+    #(real'($urandom_range(100, 900)) / 1000.0);
+    release_mgmt();
+  endtask
+
+  task automatic mgmt_reset_pulse(int length, bit keep);
+    @(mgmt_tick);
+    mgmt_assert($urandom_range(MGMT_PERIOD_PS - 20), keep);
+    mgmt_release(length);
   endtask
 
   // ==========================================================================
   // Setup helpers
   // ==========================================================================
 
+  task automatic release_core();
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_rise_ps = now_ps();
+    core_rise_cycle = cycle;
+  endtask
+
+  function automatic void release_mgmt();
+    mgmt_rst_n = 1'b1;
+    mgmt_in_reset = 1'b0;
+    mgmt_rise_ps = now_ps();
+    mgmt_release_cycle = mgmt_cycle;
+  endfunction
+
+  // Power-up: both resets from time 0, released in either order, then every staging register
   task automatic bring_up();
     wait_mgmt(8);
     if ($urandom_range(1)) begin
-      @(posedge mgmt_clk);
-      #(MGMT_DRIVE_NS);
-      mgmt_rst_n = 1'b1;
-      mgmt_in_reset = 1'b0;
-      mgmt_rise_ps = now_ps();
-      mgmt_release_cycle = mgmt_cycle;
+      release_mgmt();
       wait_core(7);
-      @(posedge clk);
-      #(CORE_DRIVE_NS);
-      rst_n = 1'b1;
-      core_in_reset = 1'b0;
-      core_rise_ps = now_ps();
+      release_core();
     end else begin
-      @(posedge clk);
-      #(CORE_DRIVE_NS);
-      rst_n = 1'b1;
-      core_in_reset = 1'b0;
-      core_rise_ps = now_ps();
+      release_core();
       wait_mgmt(2);
-      @(posedge mgmt_clk);
-      #(MGMT_DRIVE_NS);
-      mgmt_rst_n = 1'b1;
-      mgmt_in_reset = 1'b0;
-      mgmt_rise_ps = now_ps();
-      mgmt_release_cycle = mgmt_cycle;
+      release_mgmt();
     end
     wait_core(CORE_RELEASE_MAX + 4);
     wait_mgmt(MGMT_RELEASE_MAX + 1);
-
-    // Staging
-    for (int index = 0; index < 10; index++)
+    for (int index = 0; index < STAGING_COUNT; index++)
       stage(index, index == 9 ? 32'h0 : $urandom);
+    ctl_sync();
   endtask
 
-  function automatic logic [DATA_BITS-1:0] random_entry(int valid_pct);
-    if ($urandom_range(19) == 0)
-      return '0;
-    return {ACTION_BITS'($urandom), random_key(), 1'($urandom_range(99) < valid_pct)};
-  endfunction
+  // Every bucket of the banks that is not written yet. One way's key changes from one bucket to the
+  // next, and now and then a whole entry, so that few staging writes are needed.
+  task automatic fill_banks(logic [15:0] banks);
+    entries_t entries;
+    int pause;
+    pause = ctl_max_pause;
+    ctl_max_pause = 0;
+    ctl_sync();
+    entries = staged_entries();
+    for (int g = 0; g < GLOBAL_BANKS; g++) begin
+      if (!banks[g])
+        continue;
+      for (int r = 0; r < ROWS; r++) begin
+        if (bucket_known[g * ROWS + r])
+          continue;
+        entries[r % STAGED_WAYS][32:1] = $urandom;
+        if (r % 16 == 5)
+          entries[(r / 16) % STAGED_WAYS] = random_entry(80);
+        post_bucket(g, r, entries, 8'h00, 4'h0);
+      end
+    end
+    ctl_sync();
+    ctl_max_pause = pause;
+  endtask
 
-  // Writes rows of the given banks, changing only a few staging registers from one bucket to the
-  // next to keep setup short
-  task automatic write_tables(logic [15:0] banks, int rows, int valid_pct, int duplicate_pct);
+  // Buckets with repeated keys, misses and empty ways, kept as hot buckets of the ports
+  task automatic write_special(int bank, int count, int duplicate_pct);
     entries_t entries;
     int row;
     int way;
     int other;
-    for (int g = 0; g < SLICES * BANKS; g++) begin
-      if (!banks[g])
-        continue;
-      for (int r = 0; r < rows; r++) begin
-        row = $urandom_range(ROWS - 1);
-        for (int tries = 0; tries < 8 && bucket_known[g * ROWS + row]; tries++)
-          row = $urandom_range(ROWS - 1);
-        entries = staged_entries();
-        way = $urandom_range(STAGED_WAYS - 1);
-        entries[way] = random_entry(valid_pct);
-        other = $urandom_range(STAGED_WAYS - 1);
-        entries[other][32:1] = $urandom;
-        if ($urandom_range(99) < duplicate_pct) begin
+    int b;
+    for (int i = 0; i < count; i++) begin
+      row = $urandom_range(ROWS - 1);
+      b = bank * ROWS + row;
+      for (int w = 0; w < STAGED_WAYS; w++)
+        entries[w] = random_entry(75);
+      way = $urandom_range(STAGED_WAYS - 1);
+      entries[way][0] = 1'b1;
+      if ($urandom_range(99) < duplicate_pct) begin
+        for (int copies = 0; copies < 2; copies++) begin
           other = $urandom_range(STAGED_WAYS - 1);
           entries[other][KEY_BITS:1] = entries[way][KEY_BITS:1];
           entries[other][0] = 1'($urandom);
         end
-        write_bucket(g, row, entries, 8'h00, 4'h0);
       end
+      write_bucket(bank, row, entries, 8'h00, 4'h0);
+      bucket_keys[b].delete();
+      for (int w = 0; w < STAGED_WAYS; w++)
+        bucket_keys[b].push_back(entries[w][KEY_BITS:1]);
     end
   endtask
+
+  // Hot buckets of a port: the special buckets of its group. The list is rebuilt by the port
+  // process, so that this loop is expanded once.
+  function automatic void refresh_hot(int p, port_cfg_t cfg);
+    hot_cfg[p] = cfg;
+    hot_stale[p] = 1'b1;
+  endfunction
+
+  function automatic void collect_hot(int p, port_cfg_t cfg);
+    hot_stale[p] = 1'b0;
+    hot_address[p].delete();
+    for (int b = 0; b < BUCKETS; b++)
+      if (bucket_keys[b].size() != 0 && in_group(cfg, 4'(b / ROWS)))
+        hot_address[p].push_back(group_address(cfg, 4'(b / ROWS), 8'(b)));
+  endfunction
 
   task automatic enable_port(int p, port_cfg_t cfg);
     set_port(p, cfg);
-    use_pool(p);
+    refresh_hot(p, cfg);
   endtask
 
-  task automatic drain(int timeout = 3000);
-    int waited;
-    bit busy;
-    for (int p = 0; p < PORTS; p++) begin
-      traffic[p] = TRAFFIC_OFF;
-      ready_mode[p] = READY_HIGH;
-    end
-    waited = 0;
-    do begin
-      wait_core(1);
-      waited++;
-      busy = 1'b0;
-      for (int p = 0; p < PORTS; p++)
-        if (pending[p].size() != 0)
-          busy = 1'b1;
-    end while (busy && waited < timeout);
-    if (busy)
-      fail("results still missing after the drain time");
-    wait_core(4);
-  endtask
-
-  task automatic set_traffic(int mode, int valid, int ready, int ready_percent);
+  function automatic void set_traffic(int mode, int valid, int ready, int ready_percent);
     for (int p = 0; p < PORTS; p++) begin
       traffic[p] = mode;
       valid_pct[p] = valid;
       ready_mode[p] = ready;
       ready_pct[p] = ready_percent;
     end
-  endtask
+  endfunction
 
-  task automatic count_window(int length, output longint counts [PORTS]);
-    longint start [PORTS];
+  function automatic bit ports_busy();
     for (int p = 0; p < PORTS; p++)
-      start[p] = accepted[p];
-    wait_core(length);
-    for (int p = 0; p < PORTS; p++)
-      counts[p] = accepted[p] - start[p];
+      if (pending[p].size() != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic drain();
+    longint limit;
+    set_traffic(TRAFFIC_OFF, 0, READY_HIGH, 100);
+    limit = cycle + 3000;
+    while (ports_busy() && cycle < limit)
+      @(core_tick);
+    if (ports_busy())
+      fail("results still missing after the drain time");
+    wait_core(4);
   endtask
 
   // ==========================================================================
@@ -1134,7 +1437,7 @@ module emp_tb;
   logic [15:0] interleave_table [5 * 4096];
   logic [63:0] ecc_table        [4096];
 
-  task automatic check_reference_tables();
+  function automatic void check_reference_tables();
     logic [11:0] place;
     logic [DATA_BITS-1:0] data;
     logic [DATA_BITS-1:0] corrected;
@@ -1147,6 +1450,7 @@ module emp_tb;
       interleave_table[i] = 16'hF000;
     $readmemh("tests/cases/interleave.memh", interleave_table);
     mismatches = 0;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 5; k++)
       for (int a = 0; a < 4096; a++) begin
         place = prim_map(k, 12'(a));
@@ -1158,7 +1462,7 @@ module emp_tb;
         end
       end
 
-    // Worked examples of the register map
+    // Worked examples of the interface document
     if (group_map(make_cfg(4, 2, 1), 12'hABC) != 12'h4AF || group_map(make_cfg(8, 3, 1), 12'h5A3) != 12'hCB4
         || group_map(make_cfg(0, 4, 1), 12'hFFF) != 12'hBFF || group_map(make_cfg(13, 0, 1), 12'h123) != 12'hD23
         || group_map(make_cfg(2, 1, 1), 12'h7E1) != 12'h3F0)
@@ -1178,6 +1482,7 @@ module emp_tb;
           fail($sformatf("ECC line %0d: reference %016h, bench check bits %02h", lines, word, ecc_encode(data)));
         mismatches++;
       end
+      /*verilator unroll_disable*/
       for (int b = 0; b < ENTRY_BITS; b++)
         if (ecc_decode(word ^ (64'h1 << b), corrected) != 1 || corrected != data)
           mismatches++;
@@ -1189,47 +1494,61 @@ module emp_tb;
       fail($sformatf("ECC reference has %0d codewords, expected at least 64", lines));
     if (mismatches != 0)
       fail($sformatf("%0d disagreements with the ECC reference", mismatches));
-  endtask
+  endfunction
 
   // ==========================================================================
   // Run: workload
   // ==========================================================================
 
   task automatic test_workload();
-    longint counts [PORTS];
-    longint total;
-    real start_ns;
-    real end_ns;
-    int window;
+    port_cfg_t   cfgs [PORTS];
+    longint      first_accepted [PORTS];
+    longint      first_returned [PORTS];
+    longint      took;
+    longint      gave;
+    longint      total;
+    real         start_ns;
+    real         end_ns;
+    int          window;
     window = 2400;
 
-    bring_up();
-    write_tables(16'hFFFF, 4, 85, 10);
+    // Port P looks up its table in slice 3 - P, the longest lanes for ports 0 and 3
+    for (int p = 0; p < PORTS; p++)
+      cfgs[p] = make_cfg(4 * (3 - p), 1, 1'b1);
     special_key_pct = 0;
-    strict_latency = 1'b1;
+    expected_latency = PIPE_LATENCY;
+    late_check = 1'b1;
     set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
     for (int p = 0; p < PORTS; p++)
-      enable_port(p, make_cfg(4 * (3 - p), 2, 1'b1));
+      enable_port(p, cfgs[p]);
     wait_core(40);
 
     // Steady window
     start_ns = $realtime;
-    count_window(window, counts);
+    for (int p = 0; p < PORTS; p++) begin
+      first_accepted[p] = accepted[p];
+      first_returned[p] = returned[p];
+    end
+    wait_core(window);
     end_ns = $realtime;
     total = 0;
     for (int p = 0; p < PORTS; p++) begin
-      total += counts[p];
-      if (counts[p] != window)
-        fail($sformatf("port %0d accepted %0d lookups in %0d cycles", p, counts[p], window));
+      took = accepted[p] - first_accepted[p];
+      gave = returned[p] - first_returned[p];
+      total += took;
+      if (took != window)
+        fail($sformatf("port %0d accepted %0d lookups in %0d cycles", p, took, window));
+      if (gave != window)
+        fail($sformatf("port %0d returned %0d results in %0d cycles", p, gave, window));
     end
 
     // Every port against every other slice
     for (int shift = 1; shift < SLICES; shift++) begin
       drain();
-      set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
       for (int p = 0; p < PORTS; p++)
-        enable_port(p, make_cfg(4 * ((3 - p + shift) % SLICES), 2, 1'b1));
-      wait_core(120);
+        enable_port(p, make_cfg(4 * ((3 - p + shift) % SLICES), 1, 1'b1));
+      set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
+      wait_core(150);
     end
     drain();
 
@@ -1243,44 +1562,54 @@ module emp_tb;
   // Run: shared banks, misses and duplicate keys
   // ==========================================================================
 
+  // Round robin: every port gets its share, and no port waits more than one turn of the others
   task automatic check_share(int ports, int window);
+    longint start [PORTS];
     longint counts [PORTS];
     longint total;
     longint share;
-    count_window(window, counts);
+    for (int p = 0; p < ports; p++) begin
+      start[p] = accepted[p];
+      last_return_cycle[p] = 0;
+      gap_limit[p] = ports;
+    end
+    wait_core(window);
     total = 0;
-    for (int p = 0; p < ports; p++)
+    for (int p = 0; p < ports; p++) begin
+      counts[p] = accepted[p] - start[p];
       total += counts[p];
+      gap_limit[p] = 0;
+    end
     if (total < window - 8)
       fail($sformatf("%0d ports on one bank took %0d lookups in %0d cycles", ports, total, window));
     share = window / ports;
     for (int p = 0; p < ports; p++)
-      if (counts[p] < share - 12 || counts[p] > share + 12)
+      if (counts[p] < share - 8 || counts[p] > share + 8)
         fail($sformatf("port %0d took %0d of %0d bank cycles shared by %0d ports", p, counts[p], window, ports));
   endtask
 
   task automatic register_check();
     logic [7:0] addr;
-    for (int index = 0; index < 10; index++)
+    for (int index = 0; index < STAGING_COUNT; index++)
       read_check(8'(index));
     read_check(REG_COMMIT);
     for (int p = 0; p < PORTS; p++)
       read_check(REG_PORT_CFG + 8'(p));
-    for (int i = 0; i < 4; i++) begin
-      addr = 8'($urandom_range(8'h14, 8'hFF));
-      write_register(addr, $urandom);
-      read_check(addr);
-      addr = 8'($urandom_range(8'h0B, 8'h0F));
+    for (int i = 0; i < 8; i++) begin
+      addr = i % 2 == 0 ? 8'($urandom_range(8'h14, 8'hFF)) : 8'($urandom_range(8'h0B, 8'h0F));
       write_register(addr, $urandom);
       read_check(addr);
     end
   endtask
 
   task automatic test_sharing();
-    bring_up();
-    write_tables(16'hFFFF, 3, 75, 40);
-    write_tables(16'h0020, 3, 90, 60);
-    special_key_pct = 0;
+    int special_banks [4] = '{5, 3, 9, 14};
+
+    // Sizes 4 to 7 take the whole pool, so every bucket was written first
+    for (int i = 0; i < 4; i++)
+      write_special(special_banks[i], i == 0 ? 24 : 6, 60);
+    special_key_pct = 30;
+    hot_pct = 30;
 
     // Two ports on bank 5
     set_traffic(TRAFFIC_OFF, 100, READY_HIGH, 100);
@@ -1292,13 +1621,15 @@ module emp_tb;
     check_share(2, 600);
     drain();
 
-    // Four ports on bank 5
-    enable_port(2, make_cfg(5, 0, 1'b1));
-    enable_port(3, make_cfg(5, 0, 1'b1));
-    set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
-    wait_core(60);
-    check_share(4, 800);
-    drain();
+    // Four ports on each bank in turn
+    for (int g = 0; g < GLOBAL_BANKS; g++) begin
+      for (int p = 0; p < PORTS; p++)
+        enable_port(p, make_cfg((g + 5) % GLOBAL_BANKS, 0, 1'b1));
+      set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
+      wait_core(60);
+      check_share(4, g == 0 ? 800 : 200);
+      drain();
+    end
 
     // Overlapping groups of every size
     enable_port(0, make_cfg(3, 4, 1'b1));
@@ -1306,11 +1637,15 @@ module emp_tb;
     enable_port(2, make_cfg(7, 1, 1'b1));
     enable_port(3, make_cfg(0, 6, 1'b1));
     set_traffic(TRAFFIC_RANDOM, 75, READY_RANDOM, 85);
+    ctl_max_pause = 2;
     register_check();
-    wait_core(1200);
+    wait_core(800);
     enable_port(1, make_cfg(14, 7, 1'b1));
     enable_port(2, make_cfg(12, 0, 1'b1));
-    wait_core(600);
+    enable_port(3, make_cfg(6, 2, 1'b1));
+    wait_core(500);
+    enable_port(0, make_cfg(10, 5, 1'b1));
+    wait_core(300);
     drain();
     register_check();
   endtask
@@ -1319,129 +1654,46 @@ module emp_tb;
   // Run: ECC
   // ==========================================================================
 
-  function automatic logic [7:0] flip_checks(int weight);
-    logic [7:0] bits;
-    bits = '0;
-    while ($countones(bits) < weight)
-      bits[$urandom_range(7)] = 1'b1;
-    return bits;
-  endfunction
-
-  function automatic entries_t fresh_entries();
-    entries_t entries;
-    for (int w = 0; w < STAGED_WAYS; w++)
-      entries[w] = {ACTION_BITS'($urandom), random_key(), 1'b1};
-    return entries;
-  endfunction
-
-  // One bucket with a chosen fault; the keys worth looking up are kept with the bucket
-  task automatic write_fault(int kind, int bank, int row);
+  // One bucket with a chosen fault, with the keys worth looking up kept beside it
+  function automatic void post_fault(int kind, int bank, int row);
     entries_t   intended;
     entries_t   stored;
     logic [7:0] check;
     logic [3:0] mask;
-    int         way;
-    int         other;
-    int         position;
     int         b;
-    intended = fresh_entries();
-    stored = intended;
-    way = $urandom_range(WAYS - 1);
-    check = '0;
-    mask = '0;
-    case (kind)
-      0: begin
-        check = ecc_encode(intended[way]) ^ flip_checks(1);
-        mask = 4'(1 << way);
-      end
-      1: begin
-        position = $urandom_range(1, KEY_BITS);
-        stored[way][position] ^= 1'b1;
-        check = ecc_encode(intended[way]);
-        mask = 4'(1 << way);
-      end
-      2: begin
-        stored[way][0] = 1'b0;
-        check = ecc_encode(intended[way]);
-        mask = 4'(1 << way);
-      end
-      3: begin
-        intended[way][0] = 1'b0;
-        stored[way][0] = 1'b1;
-        check = ecc_encode(intended[way]);
-        mask = 4'(1 << way);
-      end
-      4: begin
-        position = $urandom_range(KEY_BITS + 1, DATA_BITS - 1);
-        stored[way][position] ^= 1'b1;
-        check = ecc_encode(intended[way]);
-        mask = 4'(1 << way);
-      end
-      5: begin
-        way = 0;
-        other = $urandom_range(1, WAYS - 1);
-        stored[other][KEY_BITS:1] = stored[0][KEY_BITS:1];
-        check = ecc_encode(stored[0]) ^ flip_checks(2);
-        mask = 4'b0001;
-      end
-      6: begin
-        check = ecc_encode(stored[way]) ^ flip_checks(2 * $urandom_range(1, 4));
-        mask = 4'(1 << way);
-      end
-      7: begin
-        check = ecc_encode(stored[way]) ^ flip_checks($urandom_range(0, 1) ? 5 : 7);
-        mask = 4'(1 << way);
-      end
-      8: begin
-        position = $urandom_range(DATA_BITS - 1);
-        other = (position + $urandom_range(1, DATA_BITS - 1)) % DATA_BITS;
-        stored[way][position] ^= 1'b1;
-        stored[way][other] ^= 1'b1;
-        check = ecc_encode(intended[way]);
-        mask = 4'(1 << way);
-      end
-      9: begin
-        other = (way + 1) % WAYS;
-        stored[other][KEY_BITS:1] = stored[way][KEY_BITS:1];
-        stored[way][$urandom_range(1, KEY_BITS)] ^= 1'b1;
-        check = ecc_encode(intended[way]);
-        mask = 4'(1 << way);
-      end
-      default: begin
-        check = 8'($urandom);
-        mask = 4'($urandom);
-      end
-    endcase
-    write_bucket(bank, row, stored, check, mask);
+    reference::fault_bucket(kind, intended, stored, check, mask);
+    post_bucket(bank, row, stored, check, mask);
     b = bank * ROWS + row;
     bucket_keys[b].delete();
     for (int w = 0; w < STAGED_WAYS; w++) begin
       bucket_keys[b].push_back(intended[w][KEY_BITS:1]);
       bucket_keys[b].push_back(stored[w][KEY_BITS:1]);
     end
-  endtask
+  endfunction
 
   task automatic test_ecc();
-    int bank;
-    int row;
-    bring_up();
-    write_tables(16'hFFFF, 1, 80, 20);
-    for (int i = 0; i < 28; i++) begin
-      bank = i % (SLICES * BANKS);
-      row = $urandom_range(ROWS - 1);
-      write_fault(i % 12, bank, row);
-    end
+    port_cfg_t   cfgs [PORTS];
+    int          p;
+    int          row;
+
+    for (int q = 0; q < PORTS; q++)
+      cfgs[q] = make_cfg(4 * q + 2, 0, 1'b1);
+    for (int i = 0; i < 36; i++)
+      post_fault(i % 12, 4 * (i % PORTS) + 2, $urandom_range(ROWS - 1));
+    ctl_sync();
     special_key_pct = 60;
+    hot_pct = 70;
     set_traffic(TRAFFIC_RANDOM, 85, READY_RANDOM, 90);
-    for (int p = 0; p < PORTS; p++)
-      enable_port(p, make_cfg(4 * p, 2, 1'b1));
+    for (int q = 0; q < PORTS; q++)
+      enable_port(q, cfgs[q]);
     wait_core(1000);
 
     // Faults written while the same buckets are looked up
     for (int i = 0; i < 8; i++) begin
-      bank = $urandom_range(SLICES * BANKS - 1);
-      row = pool_bucket[bank / BANKS][$urandom_range(pool_bucket[bank / BANKS].size() - 1)] % ROWS;
-      write_fault($urandom_range(11), bank, row);
+      p = $urandom_range(PORTS - 1);
+      row = int'(hot_address[p][$urandom_range(hot_address[p].size() - 1)][7:0]);
+      post_fault($urandom_range(11), 4 * p + 2, row);
+      ctl_sync();
     end
     wait_core(400);
     drain();
@@ -1454,7 +1706,7 @@ module emp_tb;
   // Run: bucket writes and group changes in traffic
   // ==========================================================================
 
-  task automatic rewrite_bucket(int b);
+  function automatic void post_rewrite(int b);
     logic [BUCKET_DATA-1:0] image;
     entries_t entries;
     int way;
@@ -1467,69 +1719,54 @@ module emp_tb;
     entries[way][KEY_BITS:1] = random_key();
     way = $urandom_range(STAGED_WAYS - 1);
     entries[way][0] = ~entries[way][0];
-    write_bucket(b / ROWS, b % ROWS, entries, 8'h00, 4'h0);
-  endtask
+    post_bucket(b / ROWS, b % ROWS, entries, 8'h00, 4'h0);
+  endfunction
+
+  function automatic int random_bucket(port_cfg_t cfg);
+    return int'(group_map(cfg, BUCKET_BITS'($urandom)));
+  endfunction
 
   task automatic test_update();
     port_cfg_t first  [PORTS];
     port_cfg_t second [PORTS];
-    logic [11:0] address;
-    int hot [PORTS][$];
-    int b;
+    int        hot    [PORTS][2];
+    int        b;
 
-    bring_up();
-    write_tables(16'hFFFF, 3, 80, 20);
-
-    // Bucket writes while the same buckets are looked up
-    first[0] = make_cfg(0, 2, 1'b1);
-    first[1] = make_cfg(4, 2, 1'b1);
+    first[0] = make_cfg(0, 1, 1'b1);
+    first[1] = make_cfg(0, 2, 1'b1);
     first[2] = make_cfg(9, 0, 1'b1);
     first[3] = make_cfg(9, 0, 1'b1);
-    for (int p = 0; p < PORTS; p++)
-      enable_port(p, first[p]);
+    second[0] = make_cfg(2, 1, 1'b1);
+    second[1] = make_cfg(8, 0, 1'b1);
+    second[2] = make_cfg(0, 2, 1'b1);
+    second[3] = make_cfg(8, 1, 1'b1);
+
+    // Bucket writes while the same buckets are looked up
     for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < 2; i++)
-        hot[p].push_back(pool_bucket[p][$urandom_range(pool_bucket[p].size() - 1)]);
-      pool_address[p].delete();
-      pool_bucket[p].delete();
-      foreach (hot[p][i]) begin
-        pool_address[p].push_back(group_address(first[p], 4'(hot[p][i] >> 8), 8'(hot[p][i])));
-        pool_bucket[p].push_back(hot[p][i]);
+      enable_port(p, first[p]);
+      hot_stale[p] = 1'b0;
+      hot_address[p].delete();
+      for (int i = 0; i < 2; i++) begin
+        hot[p][i] = random_bucket(first[p]);
+        hot_address[p].push_back(group_address(first[p], 4'(hot[p][i] / ROWS), 8'(hot[p][i])));
       end
-      pool_free_mask[p] = '0;
     end
     special_key_pct = 0;
+    hot_pct = 100;
+    ctl_max_pause = 2;
     set_traffic(TRAFFIC_RANDOM, 90, READY_RANDOM, 90);
     wait_core(50);
     for (int i = 0; i < 16; i++) begin
       b = hot[i % PORTS][(i / PORTS) % 2];
-      rewrite_bucket(b);
+      post_rewrite(b);
+      ctl_sync();
       wait_core($urandom_range(30));
     end
     wait_core(100);
     drain();
 
     // Group changes while the port runs
-    second[0] = make_cfg(8, 2, 1'b1);
-    second[1] = make_cfg(8, 3, 1'b1);
-    second[2] = make_cfg(12, 2, 1'b1);
-    second[3] = make_cfg(0, 1, 1'b1);
-    first[2] = make_cfg(0, 4, 1'b1);
-    first[3] = make_cfg(4, 2, 1'b1);
-    for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < 6; i++) begin
-        address = 12'($urandom);
-        for (int side = 0; side < 2; side++) begin
-          b = int'(group_map(side == 0 ? first[p] : second[p], address));
-          if (!bucket_known[b])
-            write_bucket(b / ROWS, b % ROWS, fresh_entries(), 8'h00, 4'h0);
-        end
-      end
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      set_port(p, first[p]);
-      build_pool(p, first[p], second[p]);
-    end
+    hot_pct = 0;
     set_traffic(TRAFFIC_FULL, 100, READY_RANDOM, 95);
     wait_core(60);
     for (int round = 0; round < 4; round++)
@@ -1537,6 +1774,13 @@ module emp_tb;
         set_port(p, round % 2 == 0 ? second[p] : first[p]);
         wait_core($urandom_range(40));
       end
+
+    // Bucket writes and group changes together
+    set_traffic(TRAFFIC_RANDOM, 80, READY_RANDOM, 90);
+    for (int i = 0; i < 8; i++) begin
+      post_rewrite(random_bucket(i % 2 == 0 ? second[i % PORTS] : first[i % PORTS]));
+      set_port(i % PORTS, i % 2 == 0 ? first[i % PORTS] : second[i % PORTS]);
+    end
     wait_core(100);
     drain();
   endtask
@@ -1545,17 +1789,29 @@ module emp_tb;
   // Run: result port back-pressure
   // ==========================================================================
 
-  task automatic test_backpressure();
-    longint counts [PORTS];
+  task automatic count_results(int window, output longint took [PORTS], output longint gave [PORTS]);
+    longint first_accepted [PORTS];
+    longint first_returned [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      first_accepted[p] = accepted[p];
+      first_returned[p] = returned[p];
+    end
+    wait_core(window);
+    for (int p = 0; p < PORTS; p++) begin
+      took[p] = accepted[p] - first_accepted[p];
+      gave[p] = returned[p] - first_returned[p];
+    end
+  endtask
 
-    bring_up();
-    write_tables(16'hFFFF, 3, 80, 20);
+  task automatic test_backpressure();
+    longint took [PORTS];
+    longint gave [PORTS];
 
     // Random ready on groups that cross slices, so that results arrive out of order
-    enable_port(0, make_cfg(0, 4, 1'b1));
-    enable_port(1, make_cfg(0, 3, 1'b1));
-    enable_port(2, make_cfg(8, 3, 1'b1));
-    enable_port(3, make_cfg(5, 5, 1'b1));
+    enable_port(0, make_cfg(0, 3, 1'b1));
+    enable_port(1, make_cfg(4, 2, 1'b1));
+    enable_port(2, make_cfg(0, 3, 1'b1));
+    enable_port(3, make_cfg(6, 1, 1'b1));
     special_key_pct = 0;
     set_traffic(TRAFFIC_FULL, 100, READY_RANDOM, 50);
     wait_core(600);
@@ -1565,11 +1821,10 @@ module emp_tb;
     wait_core(400);
     drain();
 
-    // Long stall from empty ports, so that each one fills exactly
+    // Long stall from empty ports on their own banks, so that each one fills exactly
     for (int p = 0; p < PORTS; p++)
-      enable_port(p, make_cfg(4 * p, 2, 1'b1));
-    for (int p = 0; p < PORTS; p++)
-      returned[p] = 0;
+      enable_port(p, make_cfg(p, 0, 1'b1));
+    late_check = 1'b1;
     set_traffic(TRAFFIC_FULL, 100, READY_LOW, 0);
     wait_core(150);
     for (int p = 0; p < PORTS; p++) begin
@@ -1583,10 +1838,30 @@ module emp_tb;
     // Recovery at full rate
     set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
     wait_core(60);
-    count_window(300, counts);
+    count_results(300, took, gave);
     for (int p = 0; p < PORTS; p++)
-      if (counts[p] != 300)
-        fail($sformatf("port %0d took %0d lookups in 300 cycles after a stall", p, counts[p]));
+      if (took[p] != 300 || gave[p] != 300)
+        fail($sformatf("port %0d took %0d lookups and returned %0d results in 300 cycles after a stall", p,
+                       took[p], gave[p]));
+
+    // Ready falling at full rate: every other cycle, then at random
+    for (int p = 0; p < PORTS; p++)
+      ready_mode[p] = READY_TOGGLE;
+    count_results(300, took, gave);
+    for (int p = 0; p < PORTS; p++)
+      if (gave[p] != 150)
+        fail($sformatf("port %0d returned %0d results in 300 cycles with ready every other cycle", p, gave[p]));
+    set_traffic(TRAFFIC_FULL, 100, READY_RANDOM, 70);
+    wait_core(300);
+    set_traffic(TRAFFIC_FULL, 100, READY_RANDOM, 97);
+    wait_core(300);
+    set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
+    wait_core(30);
+    count_results(100, took, gave);
+    for (int p = 0; p < PORTS; p++)
+      if (took[p] != 100 || gave[p] != 100)
+        fail($sformatf("port %0d took %0d lookups and returned %0d results in 100 cycles after ready toggled", p,
+                       took[p], gave[p]));
 
     // One port stalled while the others run
     ready_mode[2] = READY_LOW;
@@ -1595,48 +1870,52 @@ module emp_tb;
     ready_pct[2] = 60;
     wait_core(200);
     drain();
+    late_check = 1'b0;
   endtask
 
   // ==========================================================================
   // Run: core reset
   // ==========================================================================
 
+  // A port waits for its enable after a core reset, with a request held from the first cycle
   task automatic reenable_ports(port_cfg_t cfgs [PORTS]);
     for (int p = 0; p < PORTS; p++)
       read_check(REG_PORT_CFG + 8'(p));
     for (int p = 0; p < PORTS; p++) begin
       await_first[p] = traffic[p] == TRAFFIC_FULL;
-      set_port(p, cfgs[p]);
-      expect_ready_cycle[p] = cycle + 2;
-      use_pool(p);
+      enable_port(p, cfgs[p]);
     end
   endtask
 
   task automatic core_reset_in_traffic(int length, port_cfg_t cfgs [PORTS]);
-    longint counts [PORTS];
+    longint took [PORTS];
+    longint gave [PORTS];
     set_traffic(TRAFFIC_FULL, 100, READY_RANDOM, 85);
     wait_core(150 + $urandom_range(40));
     core_reset_pulse(length);
+
+    // Control access in the first cycle after rst_n rises, carried out on the reset values
+    read_check(REG_PORT_CFG + 8'($urandom_range(PORTS - 1)));
     wait_core($urandom_range(40));
-    ready_mode[0] = READY_HIGH;
     for (int p = 0; p < PORTS; p++)
       ready_mode[p] = READY_HIGH;
     reenable_ports(cfgs);
     wait_core(60);
-    count_window(300, counts);
+    count_results(300, took, gave);
     for (int p = 0; p < PORTS; p++)
-      if (counts[p] != 300)
-        fail($sformatf("port %0d took %0d lookups in 300 cycles after a core reset", p, counts[p]));
+      if (took[p] != 300)
+        fail($sformatf("port %0d took %0d lookups in 300 cycles after a core reset", p, took[p]));
   endtask
 
   task automatic test_core_reset();
-    port_cfg_t cfgs [PORTS];
+    port_cfg_t   cfgs [PORTS];
     logic [31:0] data;
+    port_cfg_t   shared [PORTS];
+    longint      took [PORTS];
+    longint      gave [PORTS];
 
-    bring_up();
-    write_tables(16'hFFFF, 3, 80, 20);
     for (int p = 0; p < PORTS; p++) begin
-      cfgs[p] = make_cfg(4 * (3 - p), 2, 1'b1);
+      cfgs[p] = make_cfg(4 * (3 - p) + 1, 0, 1'b1);
       enable_port(p, cfgs[p]);
     end
     special_key_pct = 0;
@@ -1644,20 +1923,57 @@ module emp_tb;
     // Short and long pulses in traffic
     core_reset_in_traffic(1, cfgs);
     core_reset_in_traffic(60, cfgs);
-    for (int index = 0; index < 10; index++)
+    for (int index = 0; index < STAGING_COUNT; index++)
       read_check(8'(index));
 
-    // Reset between a group written without its enable and the next write
+    // A group and enable written before a reset are cleared by it together
+    set_traffic(TRAFFIC_OFF, 0, READY_HIGH, 100);
+    traffic[0] = TRAFFIC_FULL;
+    enable_port(0, make_cfg(5, 0, 1'b1));
+    wait_core(60);
+    core_reset_pulse(3);
+    read_check(REG_PORT_CFG);
+    wait_core(200);
+    if (accepted[0] != 0 && pending[0].size() != 0)
+      fail("port 0 holds requests after a core reset without a new enable");
     set_port(0, make_cfg(12, 2, 1'b0));
     read_check(REG_PORT_CFG);
-    core_reset_pulse(3);
+    wait_core(40);
+    core_reset_pulse(2);
     wait_core(CORE_RELEASE_MAX + 2);
-    cfgs[0] = make_cfg(8, 3, 1'b1);
-    cfgs[1] = make_cfg(0, 1, 1'b1);
-    cfgs[2] = make_cfg(0, 4, 1'b1);
+    read_check(REG_PORT_CFG);
+    wait_core(100);
+    cfgs[0] = make_cfg(9, 0, 1'b1);
+    cfgs[1] = make_cfg(13, 0, 1'b1);
+    cfgs[2] = make_cfg(1, 0, 1'b1);
+    cfgs[3] = make_cfg(5, 0, 1'b1);
+    set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
     reenable_ports(cfgs);
     set_traffic(TRAFFIC_RANDOM, 80, READY_RANDOM, 80);
-    wait_core(600);
+    wait_core(500);
+
+    // Reset with the lane buffers of one bank full, so that the slices hold more work than the top's
+    // reset lasts, then the same bank shared again, so that the lanes fill to their credits
+    for (int p = 0; p < PORTS; p++) begin
+      shared[p] = make_cfg(13, 0, 1'b1);
+      enable_port(p, shared[p]);
+    end
+    set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
+    wait_core(100);
+    core_reset_pulse(1);
+    wait_core(CORE_RELEASE_MAX);
+    reenable_ports(shared);
+    wait_core(100);
+    check_share(4, 400);
+    drain();
+    set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
+    reenable_ports(cfgs);
+    wait_core(60);
+    count_results(300, took, gave);
+    for (int p = 0; p < PORTS; p++)
+      if (took[p] != 300 || gave[p] != 300)
+        fail($sformatf("port %0d took %0d lookups and returned %0d results in 300 cycles after a reset with full lanes",
+                       p, took[p], gave[p]));
 
     // Reset with results held in stalled ports
     set_traffic(TRAFFIC_FULL, 100, READY_LOW, 0);
@@ -1669,6 +1985,7 @@ module emp_tb;
     wait_core(200);
     drain();
     read_register(REG_PORT_CFG, data);
+    check_read(REG_PORT_CFG, data);
   endtask
 
   // ==========================================================================
@@ -1678,59 +1995,52 @@ module emp_tb;
   // A read or write that the core took before the reset finishes on the old state, one that reached
   // it during the reset on the reset state, and one in between may do either.
   task automatic control_under_core_reset(int kind, int offset, int length);
-    logic [31:0] data;
+    ctl_result_t result;
     logic [31:0] old_word;
     logic [31:0] written;
     logic [31:0] new_word;
-    bit          done;
-    int          serial;
-    longint      raise_ps;
-    longint      ack_ps;
+    logic [31:0] words [STAGING_COUNT];
+    entries_t    entries;
     longint      fall_ps;
     bit          took_before;
     bit          reached_in_reset;
+    int          ticket;
     int          p;
     p = 1 + kind % 2;
     old_word = cfg_word(current_cfg(p));
     written = cfg_word(make_cfg($urandom_range(15), $urandom_range(7), 1'b0));
     if (kind == 2) begin
-      entries_t entries;
       entries = fresh_entries();
-      for (int w = 0; w < STAGED_WAYS; w++) begin
-        stage(2 * w, entries[w][32:1]);
-        stage(2 * w + 1, {entries[w][0], 8'h00, entries[w][55:41], entries[w][40:33]});
-      end
-      stage(8, {20'h0, 4'($urandom_range(4, 7)), 8'($urandom_range(ROWS - 1))});
+      staging_words(5, $urandom_range(ROWS - 1), entries, 8'h00, 4'h0, words);
+      for (int index = 0; index < STAGING_COUNT; index++)
+        stage(index, words[index]);
+      ctl_sync();
     end
-    fork
-      begin
-        case (kind)
-          0: ctl_access(1'b0, REG_PORT_CFG + 8'(p), 32'h0, data, done, serial, raise_ps, ack_ps);
-          1: ctl_access(1'b1, REG_PORT_CFG + 8'(p), written, data, done, serial, raise_ps, ack_ps);
-          default: ctl_access(1'b1, REG_COMMIT, $urandom, data, done, serial, raise_ps, ack_ps);
-        endcase
-      end
-      begin
-        wait_core(offset);
-        core_reset_pulse(length);
-      end
-    join
+    case (kind)
+      0:       ticket = post_access(1'b0, REG_PORT_CFG + 8'(p), 32'h0, 1'b0);
+      1:       ticket = post_access(1'b1, REG_PORT_CFG + 8'(p), written, 1'b0);
+      default: ticket = post_access(1'b1, REG_COMMIT, $urandom, 1'b0);
+    endcase
+    wait_core(offset);
+    core_reset_pulse(length);
+    ctl_wait(ticket, result);
     fall_ps = core_fall_ps;
     wait_core(CORE_RELEASE_MAX + 4);
-    if (!done) begin
+    if (!result.done) begin
       fail("control access did not complete across a core reset");
       return;
     end
-    took_before = ack_ps < fall_ps;
-    reached_in_reset = raise_ps > fall_ps + longint'(RESET_ACT_EDGES + 1) * period_ps;
+    took_before = result.ack_ps < fall_ps;
+    reached_in_reset = result.raise_ps > fall_ps + longint'(RESET_ACT_EDGES + 1) * period_ps;
     case (kind)
       0: begin
-        if (took_before && data != old_word)
-          fail($sformatf("read before a core reset returned %08h, expected %08h", data, old_word));
-        if (reached_in_reset && data != cfg_word(reset_cfg(p)))
-          fail($sformatf("read during a core reset returned %08h, expected the reset value", data));
-        if (data != old_word && data != cfg_word(reset_cfg(p)))
-          fail($sformatf("read across a core reset returned %08h, neither %08h nor the reset value", data, old_word));
+        if (took_before && result.rdata != old_word)
+          fail($sformatf("read before a core reset returned %08h, expected %08h", result.rdata, old_word));
+        if (reached_in_reset && result.rdata != cfg_word(reset_cfg(p)))
+          fail($sformatf("read during a core reset returned %08h, expected the reset value", result.rdata));
+        if (result.rdata != old_word && result.rdata != cfg_word(reset_cfg(p)))
+          fail($sformatf("read across a core reset returned %08h, neither %08h nor the reset value",
+                         result.rdata, old_word));
       end
       1: begin
         read_register(REG_PORT_CFG + 8'(p), new_word);
@@ -1748,13 +2058,10 @@ module emp_tb;
   endtask
 
   task automatic test_core_reset_control();
-    int offsets [] = '{0, 3, 6, 9, 12, 15, 20, 30, 45, 70};
-    int lengths [] = '{1, 2, 4, 8, 30};
+    int        offsets [10] = '{0, 3, 6, 9, 12, 15, 20, 30, 45, 70};
+    int        lengths [5] = '{1, 2, 4, 8, 30};
     port_cfg_t cfgs [PORTS];
-    longint rise_ps;
 
-    bring_up();
-    write_tables(16'h00F0, 2, 80, 20);
     set_port(1, make_cfg(5, 1, 1'b0));
     set_port(2, make_cfg(11, 6, 1'b0));
     for (int i = 0; i < 30; i++)
@@ -1767,17 +2074,26 @@ module emp_tb;
     read_check(REG_BUCKET);
     read_check(REG_PORT_CFG + 8'd1);
     core_reset_pulse(4);
-    rewrite_bucket(staged_bucket());
+    post_rewrite(staged_bucket());
+    ctl_sync();
     core_reset_pulse(9);
     stage(9, 32'h0);
     commit();
 
-    // Buckets written around resets, looked up
+    // Every bucket written around the resets, looked up
     for (int p = 0; p < PORTS; p++)
-      cfgs[p] = make_cfg(4, 2, 1'b1);
+      cfgs[p] = make_cfg(5, 0, 1'b1);
     special_key_pct = 0;
     set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
     reenable_ports(cfgs);
+    for (int p = 0; p < PORTS; p++) begin
+      hot_stale[p] = 1'b0;
+      hot_address[p].delete();
+      for (int row = 0; row < ROWS; row++)
+        if (bucket_hist[5 * ROWS + row].size() > 1)
+          hot_address[p].push_back(BUCKET_BITS'(row));
+    end
+    hot_pct = 80;
     wait_core(400);
     drain();
   endtask
@@ -1786,38 +2102,48 @@ module emp_tb;
   // Run: management reset
   // ==========================================================================
 
-  // An abandoned commit is carried out once or not at all, so lookups after it settle on one whole
-  // version of the bucket.
+  // Lookups of a bucket on port 3 after a commit under reset. An abandoned commit is carried out once
+  // or not at all, so the lookups settle on one whole version of the bucket, with clean check bits.
   task automatic settle_bucket(int b, int serial);
-    int index;
-    bit saw_new;
-    bit saw_old;
-    longint start;
+    logic [BUCKET_BITS-1:0] saved_hot [$];
+    int     saved_hot_pct;
+    int     saved_special;
+    int     saved_traffic;
+    int     saved_ready;
+    int     index;
+    bit     open;
+    bit     saw_new;
+    bit     saw_old;
     index = find_bucket_version(b, serial);
-    if (index < 0 || bucket_hist[b][index].ack_ps != NEVER)
+    if (index < 0)
       return;
-    build_pool(3, current_cfg(3), current_cfg(3));
-    pool_address[3].delete();
-    pool_bucket[3].delete();
-    pool_address[3].push_back(group_address(current_cfg(3), 4'(b >> 8), 8'(b)));
-    pool_bucket[3].push_back(b);
+    open = bucket_hist[b][index].ack_ps == NEVER;
+    saved_hot = hot_address[3];
+    saved_hot_pct = hot_pct;
+    saved_special = special_key_pct;
+    saved_traffic = traffic[3];
+    saved_ready = ready_mode[3];
+    hot_stale[3] = 1'b0;
+    hot_address[3].delete();
+    hot_address[3].push_back(group_address(current_cfg(3), 4'(b / ROWS), 8'(b)));
     bucket_keys[b].delete();
     for (int i = 0; i < bucket_hist[b].size(); i++)
       for (int w = 0; w < STAGED_WAYS; w++)
         bucket_keys[b].push_back(bucket_hist[b][i].image[ENTRY_BITS * w + 1 +: KEY_BITS]);
+    hot_pct = 100;
     special_key_pct = 100;
     votes.delete();
     vote_from_ps = now_ps();
-    voting = 1'b1;
-    start = returned[3];
+    voting = open;
     traffic[3] = TRAFFIC_FULL;
     ready_mode[3] = READY_HIGH;
     wait_core(80);
     voting = 1'b0;
-    special_key_pct = 10;
     saw_new = votes.exists(serial);
     saw_old = index > 0 && votes.exists(bucket_hist[b][index - 1].serial);
-    if (saw_new && saw_old)
+    if (!open)
+      ;
+    else if (saw_new && saw_old)
       fail($sformatf("bucket %03h shows a mix of the old and the new contents after an abandoned commit", b));
     else if (!saw_new && !saw_old)
       fail($sformatf("bucket %03h could not be settled after an abandoned commit", b));
@@ -1825,7 +2151,11 @@ module emp_tb;
       bucket_hist[b][index].ack_ps = vote_from_ps;
     else
       bucket_hist[b].delete(index);
-    use_pool(3);
+    hot_address[3] = saved_hot;
+    hot_pct = saved_hot_pct;
+    special_key_pct = saved_special;
+    traffic[3] = saved_traffic;
+    ready_mode[3] = saved_ready;
   endtask
 
   task automatic settle_cfg(int p, int serial);
@@ -1841,65 +2171,124 @@ module emp_tb;
       cfg_hist[p].delete(index);
     else
       fail($sformatf("PORT_CFG_%0d reads %08h after an abandoned write", p, data));
-    use_pool(p);
+  endtask
+
+  // A bucket of port 3 rewritten in full, then staged again for the commit under test
+  task automatic prepare_commit(output int b);
+    b = random_bucket(current_cfg(3));
+    post_rewrite(b);
+    for (int w = 0; w < STAGED_WAYS; w++)
+      stage(2 * w, $urandom);
+    ctl_sync();
   endtask
 
   task automatic test_mgmt_reset();
-    port_cfg_t cfgs  [PORTS];
-    port_cfg_t other;
-    logic [31:0] data;
-    bit          done;
-    int          serial;
-    longint      raise_ps;
-    longint      ack_ps;
+    port_cfg_t   cfgs [PORTS];
+    port_cfg_t   other;
+    ctl_result_t result;
+    int          ticket;
     int          kind;
     int          b;
+    int          edge_index;
+    int          offset;
+    logic [7:0]  addr;
 
-    bring_up();
-    write_tables(16'hFFFF, 2, 80, 20);
+    other = make_cfg(1, 0, 1'b1);
     for (int p = 0; p < PORTS; p++) begin
-      cfgs[p] = make_cfg(4 * (3 - p), 2, 1'b1);
+      cfgs[p] = make_cfg(4 * (3 - p), 0, 1'b1);
       enable_port(p, cfgs[p]);
     end
-    other = make_cfg(0, 3, 1'b1);
-    build_pool(2, cfgs[2], other);
     special_key_pct = 10;
+    ctl_max_pause = 2;
     set_traffic(TRAFFIC_RANDOM, 80, READY_RANDOM, 90);
 
+    // Resets in mid-handshake of commits, reads and configuration writes
     for (int i = 0; i < 18; i++) begin
       kind = i % 3;
-      if (kind == 0) begin
-        b = pool_bucket[3][$urandom_range(pool_bucket[3].size() - 1)];
-        rewrite_bucket(b);
-        for (int w = 0; w < STAGED_WAYS; w++)
-          stage(2 * w, $urandom);
-      end
-      fork
-        case (kind)
-          0: ctl_access(1'b1, REG_COMMIT, $urandom, data, done, serial, raise_ps, ack_ps);
-          1: ctl_access(1'b0, REG_PORT_CFG + 8'd1, 32'h0, data, done, serial, raise_ps, ack_ps);
-          default: ctl_access(1'b1, REG_PORT_CFG + 8'd2, cfg_word((i / 3) % 2 == 0 ? other : cfgs[2]), data,
-                              done, serial, raise_ps, ack_ps);
-        endcase
-        begin
-          wait_mgmt(i / 3 + (i % 2));
-          mgmt_reset_pulse(1 + i % 4);
-        end
-      join
+      if (kind == 0)
+        prepare_commit(b);
+      case (kind)
+        0:       ticket = post_access(1'b1, REG_COMMIT, $urandom, 1'b0);
+        1:       ticket = post_access(1'b0, REG_PORT_CFG + 8'd1, 32'h0, 1'b0);
+        default: ticket = post_access(1'b1, REG_PORT_CFG + 8'd2, cfg_word((i / 3) % 2 == 0 ? other : cfgs[2]), 1'b0);
+      endcase
+      wait_mgmt(i / 3 + (i % 2));
+      mgmt_reset_pulse(1 + i % 4, i % 5 == 4);
+      ctl_wait(ticket, result);
 
       // First access after the reset, then settle what was abandoned
       if (i % 2 == 0)
         stage(0, $urandom);
       read_check(REG_PORT_CFG + 8'd3);
       read_check(REG_PORT_CFG + 8'd0);
-      if (kind == 0 && !done)
-        settle_bucket(b, serial);
-      if (kind == 1 && done && data != cfg_word(current_cfg(1)))
-        fail($sformatf("PORT_CFG_1 read %08h", data));
-      if (kind == 2 && !done)
-        settle_cfg(2, serial);
-      build_pool(2, cfgs[2], other);
+      if (kind == 0 && !result.done)
+        settle_bucket(b, result.serial);
+      if (kind == 1 && result.done && result.rdata != cfg_word(current_cfg(1)))
+        fail($sformatf("PORT_CFG_1 read %08h", result.rdata));
+      if (kind == 2 && !result.done)
+        settle_cfg(2, result.serial);
     end
+
+    // Resets a few picoseconds before and after each edge of a commit, and later while the core
+    // carries it out: the bucket keeps its old image or takes the whole new one
+    ctl_max_pause = 0;
+    for (int i = 0; i < 32; i++) begin
+      prepare_commit(b);
+      ticket = post_access(1'b1, REG_COMMIT, $urandom, 1'b0);
+      while (ctl_ticket < ticket)
+        @(mgmt_tick);
+      edge_index = i % 4;
+      if (i < 24)
+        offset = MGMT_HALF_PS + MGMT_PERIOD_PS * edge_index
+                 + ((i / 4) % 2 == 0 ? -1 : 1) * $urandom_range(1, 300);
+      else
+        offset = $urandom_range(MGMT_PERIOD_PS * 12);
+      mgmt_assert(offset, 1'b0);
+      mgmt_release(1 + $urandom_range(3));
+      ctl_wait(ticket, result);
+      read_check(REG_BUCKET);
+      read_check(REG_PORT_CFG + 8'd2);
+      settle_bucket(b, result.serial);
+    end
+
+    // Pulses shorter than a cycle while the host holds its request and ctl_ack is high: ctl_ack
+    // falls, and the request is taken again after the reset
+    ctl_min_pause = 6;
+    ctl_max_pause = 6;
+    for (int i = 0; i < 6; i++) begin
+      addr = i % 2 == 0 ? REG_PORT_CFG + 8'd1 : REG_OVERRIDE;
+      ticket = post_access(1'b0, addr, 32'h0, 1'b0);
+      while (ctl_ticket != ticket || ctl_state != CTL_RELEASE)
+        @(mgmt_tick);
+      mgmt_short_pulse(1'b1);
+      ctl_wait(ticket, result);
+      if (!result.done)
+        fail($sformatf("read of %02h held through a short management reset did not complete", addr));
+      else
+        check_read(addr, result.rdata);
+    end
+    ctl_min_pause = 0;
+    ctl_max_pause = 0;
+
+    // A request raised during the reset is taken as a new access when it ends
+    @(mgmt_tick);
+    mgmt_assert($urandom_range(MGMT_PERIOD_PS - 20), 1'b0);
+    ticket = post_access(1'b0, REG_PORT_CFG + 8'd1, 32'h0, 1'b1);
+    mgmt_release(3);
+    ctl_wait(ticket, result);
+    if (!result.done)
+      fail("read raised during a management reset did not complete");
+    else
+      check_read(REG_PORT_CFG + 8'd1, result.rdata);
+    prepare_commit(b);
+    @(mgmt_tick);
+    mgmt_assert($urandom_range(MGMT_PERIOD_PS - 20), 1'b0);
+    ticket = post_access(1'b1, REG_COMMIT, $urandom, 1'b1);
+    mgmt_release(2);
+    ctl_wait(ticket, result);
+    if (!result.done)
+      fail("commit raised during a management reset did not complete");
+    settle_bucket(b, result.serial);
     wait_core(100);
     drain();
   endtask
@@ -1908,23 +2297,26 @@ module emp_tb;
   // Run: random mix
   // ==========================================================================
 
-  function automatic port_cfg_t random_cfg(bit enable);
-    int size;
-    size = $urandom_range(7);
-    return make_cfg($urandom_range(15), size, enable);
+  // Groups stay within the half of the pool that the run writes
+  function automatic port_cfg_t random_cfg(int half, bit enable);
+    return make_cfg(8 * half + $urandom_range(7), $urandom_range(3), enable);
   endfunction
 
   task automatic test_random();
     port_cfg_t cfg;
     port_cfg_t cfgs [PORTS];
-    int action;
-    int p;
-    int b;
+    longint    limit;
+    int        half;
+    int        action;
+    int        p;
+    int        b;
 
-    bring_up();
-    write_tables(16'hFFFF, 3, 80, 20);
+    half = random_half;
+    for (int i = 0; i < 12; i++)
+      post_fault($urandom_range(11), 8 * half + $urandom_range(7), $urandom_range(ROWS - 1));
+    ctl_sync();
     for (int q = 0; q < PORTS; q++) begin
-      cfgs[q] = random_cfg(1'b1);
+      cfgs[q] = random_cfg(half, 1'b1);
       enable_port(q, cfgs[q]);
       traffic[q] = TRAFFIC_RANDOM;
       valid_pct[q] = $urandom_range(40, 100);
@@ -1932,58 +2324,54 @@ module emp_tb;
       ready_pct[q] = $urandom_range(40, 100);
     end
     special_key_pct = 15;
+    hot_pct = 20;
+    ctl_max_pause = 2;
 
     for (int step = 0; step < 40; step++) begin
       action = $urandom_range(99);
       p = $urandom_range(PORTS - 1);
       if (action < 25) begin
-        b = $urandom_range(BUCKETS - 1);
-        if ($urandom_range(1) && pool_bucket[p].size() != 0)
-          b = pool_bucket[p][$urandom_range(pool_bucket[p].size() - 1)];
+        b = (8 * half + $urandom_range(7)) * ROWS + $urandom_range(ROWS - 1);
+        if ($urandom_range(1))
+          b = random_bucket(cfgs[p]);
         if ($urandom_range(4) == 0)
-          write_fault($urandom_range(11), b / ROWS, b % ROWS);
+          post_fault($urandom_range(11), b / ROWS, b % ROWS);
         else
-          write_bucket(b / ROWS, b % ROWS, fresh_entries(), 8'h00, 4'h0);
+          post_bucket(b / ROWS, b % ROWS, fresh_entries(), 8'h00, 4'h0);
+        ctl_sync();
         for (int q = 0; q < PORTS; q++)
-          if (in_group(cfgs[q], 4'(b / ROWS)))
-            use_pool(q);
+          refresh_hot(q, cfgs[q]);
       end else if (action < 40) begin
-        cfg = random_cfg(1'b1);
-        build_pool(p, cfgs[p], cfg);
-        if (pool_address[p].size() >= 4) begin
-          set_port(p, cfg);
-          cfgs[p] = cfg;
-        end
+        cfgs[p] = random_cfg(half, 1'b1);
+        enable_port(p, cfgs[p]);
         wait_core($urandom_range(60));
-        use_pool(p);
       end else if (action < 52) begin
         traffic[p] = $urandom_range(2);
         valid_pct[p] = $urandom_range(20, 100);
-        ready_mode[p] = $urandom_range(2);
+        ready_mode[p] = $urandom_range(3);
         ready_pct[p] = $urandom_range(20, 100);
       end else if (action < 60) begin
         read_check(8'($urandom_range(8'h14)));
       end else if (action < 66) begin
         traffic[p] = TRAFFIC_OFF;
         ready_mode[p] = READY_HIGH;
-        while (pending[p].size() != 0)
-          wait_core(1);
+        limit = cycle + 2000;
+        while (pending[p].size() != 0 && cycle < limit)
+          @(core_tick);
         set_port(p, make_cfg(cfgs[p].base, cfgs[p].size, 1'b0));
         traffic[p] = TRAFFIC_FULL;
         wait_core($urandom_range(10, 60));
-        cfgs[p] = random_cfg(1'b1);
+        cfgs[p] = random_cfg(half, 1'b1);
         await_first[p] = 1'b1;
-        set_port(p, cfgs[p]);
-        use_pool(p);
-        expect_ready_cycle[p] = cycle + 2;
+        enable_port(p, cfgs[p]);
       end else if (action < 70) begin
         core_reset_pulse($urandom_range(1, 40));
         wait_core($urandom_range(30));
         for (int q = 0; q < PORTS; q++)
-          cfgs[q] = random_cfg(1'b1);
+          cfgs[q] = random_cfg(half, 1'b1);
         reenable_ports(cfgs);
       end else if (action < 74) begin
-        mgmt_reset_pulse($urandom_range(1, 6));
+        mgmt_reset_pulse($urandom_range(1, 6), 1'($urandom));
         read_check(8'($urandom_range(8'h13)));
       end
       wait_core($urandom_range(20, 120));
@@ -1996,8 +2384,10 @@ module emp_tb;
   // ==========================================================================
 
   initial begin : main
+    logic [15:0] banks;
     errors = 0;
     stop_cycle = 0;
+    watchdog_ns = 0.0;
     cycle = 0;
     mgmt_cycle = 0;
     core_in_reset = 1'b1;
@@ -2005,6 +2395,7 @@ module emp_tb;
     core_fall_cycle = 0;
     core_fall_ps = -1;
     core_rise_ps = 0;
+    core_rise_cycle = 0;
     mgmt_in_reset = 1'b1;
     mgmt_fall_cycle = 0;
     mgmt_release_cycle = 0;
@@ -2015,18 +2406,31 @@ module emp_tb;
     voting = 1'b0;
     vote_from_ps = 0;
     special_key_pct = 10;
-    strict_latency = 1'b0;
+    hot_pct = 0;
+    expected_latency = 0;
+    late_check = 1'b0;
     latency_max = 0;
+    ctl_posted = 0;
+    ctl_finished = 0;
+    ctl_ticket = 0;
+    ctl_state = CTL_IDLE;
+    ctl_pause = 0;
+    ctl_min_pause = 0;
+    ctl_max_pause = 0;
+    last_ack = 1'b0;
+    last_req = 1'b0;
     for (int i = 0; i < 2; i++) begin
       corrected_seen[i] = 0;
       error_seen[i] = 0;
     end
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < STAGING_COUNT; i++) begin
       staged[i] = '0;
       staged_known[i] = 1'b0;
     end
     for (int b = 0; b < BUCKETS; b++)
       bucket_known[b] = 1'b0;
+    for (int g = 0; g < GLOBAL_BANKS; g++)
+      rows_written[g] = 0;
     for (int p = 0; p < PORTS; p++) begin
       req_valid[p] = 1'b0;
       req_bucket[p] = '0;
@@ -2037,10 +2441,13 @@ module emp_tb;
       valid_pct[p] = 0;
       ready_mode[p] = READY_HIGH;
       ready_pct[p] = 100;
-      pool_free_mask[p] = '0;
+      ready_phase[p] = 1'b0;
       await_first[p] = 1'b0;
       accepted[p] = 0;
       returned[p] = 0;
+      last_return_cycle[p] = 0;
+      gap_limit[p] = 0;
+      hot_stale[p] = 1'b0;
       reset_port_model(p);
       push_cfg(p, reset_cfg(p), 0, 0);
     end
@@ -2049,10 +2456,30 @@ module emp_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    keep_going = $test$plusargs("keep_going");
     void'($urandom(seed));
-    $display("emp_tb: test %s seed %0d", test_name, seed);
+    $display("emp_tb: test %s seed %0d period %0d ps", test_name, seed, period_ps);
 
+    watchdog_ns = 400_000.0;
     check_reference_tables();
+
+    // Power-up, then every bucket of the groups that the run enables
+    random_half = $urandom_range(1);
+    bring_up();
+    case (test_name)
+      "workload":           banks = 16'h3333;
+      "sharing":            banks = 16'hFFFF;
+      "ecc":                banks = 16'h4444;
+      "update":             banks = 16'h030F;
+      "backpressure":       banks = 16'h00FF;
+      "core_reset":         banks = 16'h2222;
+      "core_reset_control": banks = 16'h0020;
+      "mgmt_reset":         banks = 16'h1113;
+      "random":             banks = random_half == 0 ? 16'h00FF : 16'hFF00;
+      default:              banks = 16'h0000;
+    endcase
+    fill_banks(banks);
+
     case (test_name)
       "workload":           test_workload();
       "sharing":            test_sharing();
@@ -2068,6 +2495,7 @@ module emp_tb;
     wait_core(10);
     $display("emp_tb: %0d cycles, %0d/%0d/%0d/%0d lookups, latency up to %0d", cycle, returned[0], returned[1],
              returned[2], returned[3], latency_max);
+    $display("FIGURE cycles %0d", cycle);
     $finish;
   end
 
