@@ -8,7 +8,7 @@ const
   SLICE_COUNT : 2;
   TAG_COUNT   : 2;
   CREDITS     : 1;
-  ACCESS_IDS  : 3;
+  ACCESS_IDS  : 2;
 
 type
   port_t      : scalarset(PORT_COUNT);
@@ -22,7 +22,7 @@ type
   part_t      : enum {LANES, CONTROL};
   tag_state_t : enum {FREE, SENT, DONE};
   phase_t     : enum {IDLE, WAIT_ACK, WAIT_RELEASE};
-  kind_t      : enum {COMMIT, CONFIG_WRITE, CONFIG_READ};
+  kind_t      : enum {STAGE_WRITE, COMMIT, CONFIG_WRITE, CONFIG_READ};
 
   -- lane message: request, result or credit
   message_t : record
@@ -47,18 +47,21 @@ type
     credits    : array [slice_t] of credit_t;
   end;
 
-  -- version of each macro half of the staged bucket
-  staging_t : record
-    low  : boolean;
-    high : boolean;
+  -- host access at the ctl_* pins
+  access_record_t : record
+    kind   : kind_t;
+    target : slice_t;
+    serial : boolean;
   end;
 
+  -- command register toward the core
   command_t : record
-    kind   : kind_t;
-    value  : boolean;
-    target : slice_t;
-    id     : access_t;
-    raised : staging_t;
+    kind    : kind_t;
+    target  : slice_t;
+    id      : access_t;
+    serial  : boolean;
+    staged  : boolean;
+    written : boolean;
   end;
 
 var
@@ -77,13 +80,21 @@ var
   credit_lane   : array [port_t] of array [slice_t] of queue_t;
   lane_buffer   : array [slice_t] of array [port_t] of queue_t;
 
+  -- host
+  host_phase    : phase_t;
+  host_access   : access_record_t;
+  host_serial   : boolean;
+  ctl_req       : boolean;
+
   -- management side
+  reset_pending : boolean;
   mgmt_reset    : boolean;
-  mgmt_phase    : phase_t;
-  mgmt_request  : boolean;
+  ctl_ack       : boolean;
+  ack_serial    : boolean;
+  core_req      : boolean;
   mgmt_command  : command_t;
   next_id       : access_t;
-  staging       : staging_t;
+  staging       : boolean;
   ack_sync      : boolean;
   ack_sync_id   : access_t;
 
@@ -95,16 +106,13 @@ var
   core_ack_id   : access_t;
   core_command  : command_t;
   read_data_id  : access_t;
-  port_config   : boolean;
 
   -- write bus and bucket
   write_pending : boolean;
   write_slice   : slice_t;
-  write_data    : staging_t;
+  write_data    : boolean;
   write_id      : access_t;
-  bucket        : staging_t;
-  bucket_id     : access_t;
-  bucket_valid  : boolean;
+  bucket        : boolean;
 
 -- =============================================================================
 -- Queues
@@ -164,6 +172,14 @@ begin
   undefine read_data_id;
 end;
 
+procedure ClearWrite();
+begin
+  write_pending := false;
+  undefine write_slice;
+  undefine write_data;
+  undefine write_id;
+end;
+
 -- =============================================================================
 -- Checks
 -- =============================================================================
@@ -181,6 +197,15 @@ begin
   return forall p: port_t do forall s: slice_t do
            result_lane[p][s].count = 0 & credit_lane[p][s].count = 0
          end end;
+end;
+
+-- The core follows every change of core_req within three clk cycles (two
+-- synchronizer stages and one register), which is less than one mgmt_clk
+-- cycle. The host and the management block act only at mgmt_clk edges, so
+-- they see the core caught up.
+function CoreSettled(): boolean;
+begin
+  return request_sync = core_req & (core_ack -> request_sync);
 end;
 
 -- copies of a tag in requests, buffers and results
@@ -235,14 +260,20 @@ begin
     end;
   end;
 
-  mgmt_reset   := false;
-  mgmt_phase   := IDLE;
-  mgmt_request := false;
+  host_phase  := IDLE;
+  undefine host_access;
+  host_serial := false;
+  ctl_req     := false;
+
+  reset_pending := false;
+  mgmt_reset    := false;
+  ctl_ack       := false;
+  undefine ack_serial;
+  core_req   := false;
   undefine mgmt_command;
-  next_id      := 0;
-  staging.low  := false;
-  staging.high := false;
-  ack_sync     := false;
+  next_id    := 0;
+  staging    := false;
+  ack_sync   := false;
   undefine ack_sync_id;
 
   request_sync := false;
@@ -250,16 +281,9 @@ begin
   core_abandon := false;
   ClearCoreAck();
   undefine core_command;
-  port_config  := false;
 
-  write_pending := false;
-  undefine write_slice;
-  undefine write_data;
-  undefine write_id;
-  bucket.low    := false;
-  bucket.high   := false;
-  bucket_valid  := false;
-  undefine bucket_id;
+  ClearWrite();
+  bucket := false;
 end;
 
 startstate "lanes"
@@ -389,6 +413,7 @@ end;
 -- Core reset
 -- =============================================================================
 
+-- A pulse of any length, also while the pool is still held from an earlier one
 rule "core reset asserted"
   true
 ==>
@@ -408,7 +433,7 @@ begin
   -- acknowledge and read data are held while the request is high
   core_busy    := false;
   core_abandon := false;
-  port_config := false;
+  undefine core_command;
   if !request_sync then
     ClearCoreAck();
   end;
@@ -425,11 +450,10 @@ ruleset s: slice_t do
       ClearQueue(lane_buffer[s][p]);
       ClearQueue(request_lane[p][s]);
     end;
-    if write_pending & write_slice = s then
-      write_pending := false;
-      undefine write_slice;
-      undefine write_data;
-      undefine write_id;
+    if write_pending then
+      if write_slice = s then
+        ClearWrite();
+      end;
     end;
   end;
 
@@ -443,7 +467,8 @@ ruleset s: slice_t do
 
 end;
 
--- The stretch outlasts every slice reset and the two-cycle return lanes
+-- The top is held 16 cycles, past the slices' reset and the two-cycle return
+-- lanes, whose registers the top clears while it is held.
 rule "core reset released"
   core_reset &
   (forall s: slice_t do slice_cycled[s] & !slice_reset[s] end) &
@@ -454,79 +479,166 @@ begin
 end;
 
 -- =============================================================================
--- Management side of the control port
+-- Host at the control port
 -- =============================================================================
 
-rule "host writes low staging half"
-  part = CONTROL & !mgmt_reset & mgmt_phase = IDLE
-==>
+procedure HostRequest(kind: kind_t);
 begin
-  staging.low := !staging.low;
+  host_access.kind   := kind;
+  host_access.serial := host_serial;
+  host_serial        := !host_serial;
+  ctl_req            := true;
+  host_phase         := WAIT_ACK;
 end;
 
-rule "host writes high staging half"
-  part = CONTROL & !mgmt_reset & mgmt_phase = IDLE
+rule "host writes staging"
+  part = CONTROL & host_phase = IDLE & !ctl_ack & CoreSettled()
 ==>
 begin
-  staging.high := !staging.high;
+  HostRequest(STAGE_WRITE);
 end;
 
-ruleset kind: kind_t; value: boolean; target: slice_t do
-
-  rule "host starts core access"
-    part = CONTROL & !mgmt_reset & mgmt_phase = IDLE & !ack_sync &
-    (kind = CONFIG_WRITE | !value)
+ruleset target: slice_t do
+  rule "host writes commit"
+    part = CONTROL & host_phase = IDLE & !ctl_ack & CoreSettled()
   ==>
   begin
-    mgmt_command.kind   := kind;
-    mgmt_command.value  := value;
-    mgmt_command.target := target;
-    mgmt_command.id     := next_id;
-    mgmt_command.raised := staging;
-    next_id             := (next_id + 1) % ACCESS_IDS;
-    mgmt_request        := true;
-    mgmt_phase          := WAIT_ACK;
+    HostRequest(COMMIT);
+    host_access.target := target;
   end;
+end;
 
+rule "host writes port configuration"
+  part = CONTROL & host_phase = IDLE & !ctl_ack & CoreSettled()
+==>
+begin
+  HostRequest(CONFIG_WRITE);
+end;
+
+rule "host reads port configuration"
+  part = CONTROL & host_phase = IDLE & !ctl_ack & CoreSettled()
+==>
+begin
+  HostRequest(CONFIG_READ);
 end;
 
 rule "host takes acknowledge"
-  part = CONTROL & !mgmt_reset & mgmt_phase = WAIT_ACK & ack_sync
+  part = CONTROL & host_phase = WAIT_ACK & ctl_ack & CoreSettled()
+==>
+begin
+  assert ack_serial = host_access.serial "acknowledge for another host access";
+  ctl_req    := false;
+  host_phase := WAIT_RELEASE;
+end;
+
+rule "host sees acknowledge fall"
+  part = CONTROL & host_phase = WAIT_RELEASE & !ctl_ack & CoreSettled()
+==>
+begin
+  host_phase := IDLE;
+  undefine host_access;
+end;
+
+-- A host that is reset with the pool drops its access, possibly before the
+-- management logic is in reset. One that is not keeps it, and the pool then
+-- takes it as a new access.
+rule "host abandons access"
+  part = CONTROL & (reset_pending | mgmt_reset) & host_phase = WAIT_ACK & CoreSettled()
+==>
+begin
+  ctl_req    := false;
+  host_phase := IDLE;
+  undefine host_access;
+
+  -- The block samples ctl_req low at its next edge, before the host can
+  -- raise it again, and withdraws an open core request at once.
+  if !mgmt_reset & core_req then
+    core_req := false;
+  end;
+end;
+
+-- =============================================================================
+-- Management block
+-- =============================================================================
+
+rule "management acknowledges staging write"
+  part = CONTROL & !mgmt_reset & ctl_req & !ctl_ack & !core_req &
+  host_access.kind = STAGE_WRITE & CoreSettled()
+==>
+begin
+  staging    := !staging;
+  ctl_ack    := true;
+  ack_serial := host_access.serial;
+end;
+
+-- Waiting for the old acknowledge to fall also covers a handshake that a
+-- management reset abandoned.
+rule "management starts core access"
+  part = CONTROL & !mgmt_reset & ctl_req & !ctl_ack & !core_req &
+  host_access.kind != STAGE_WRITE & !ack_sync & CoreSettled()
+==>
+begin
+  mgmt_command.kind    := host_access.kind;
+  mgmt_command.serial  := host_access.serial;
+  mgmt_command.staged  := staging;
+  mgmt_command.written := false;
+  mgmt_command.id      := next_id;
+  if host_access.kind = COMMIT then
+    mgmt_command.target := host_access.target;
+  else
+    undefine mgmt_command.target;
+  end;
+  next_id  := (next_id + 1) % ACCESS_IDS;
+  core_req := true;
+end;
+
+rule "management completes core access"
+  part = CONTROL & !mgmt_reset & core_req & ack_sync & ctl_req & CoreSettled()
 ==>
 begin
   assert ack_sync_id = mgmt_command.id "acknowledge taken for another access";
   if mgmt_command.kind = CONFIG_READ then
+    assert !isundefined(read_data_id) "read data not held with the acknowledge";
     assert read_data_id = mgmt_command.id "read completed with another access's data";
   end;
   if mgmt_command.kind = COMMIT then
-    assert bucket_valid & bucket_id = mgmt_command.id & bucket = mgmt_command.raised
+    assert mgmt_command.written & bucket = mgmt_command.staged
       "commit acknowledged before its bucket was written";
   end;
-  mgmt_request := false;
-  mgmt_phase   := WAIT_RELEASE;
+  core_req   := false;
+  ctl_ack    := true;
+  ack_serial := mgmt_command.serial;
 end;
 
-rule "host sees acknowledge fall"
-  part = CONTROL & !mgmt_reset & mgmt_phase = WAIT_RELEASE & !ack_sync
+rule "management drops acknowledge"
+  part = CONTROL & !mgmt_reset & ctl_ack & !ctl_req & CoreSettled()
 ==>
 begin
-  mgmt_phase := IDLE;
+  ctl_ack := false;
+  undefine ack_serial;
 end;
 
+-- The pin is captured at once, and the logic runs on for up to three edges
 rule "management reset asserted"
-  part = CONTROL
+  part = CONTROL & !reset_pending & !mgmt_reset
 ==>
 begin
-  mgmt_reset   := true;
-  mgmt_request := false;
-  mgmt_phase   := IDLE;
+  reset_pending := true;
 end;
 
--- The management domain stays in reset for two mgmt_clk cycles after it clears
--- its request, long enough for the core to see the request fall and drop its
--- acknowledge.
+rule "management reset takes effect"
+  part = CONTROL & reset_pending
+==>
+begin
+  reset_pending := false;
+  mgmt_reset    := true;
+  ctl_ack       := false;
+  undefine ack_serial;
+  core_req      := false;
+end;
+
 rule "management reset released"
-  part = CONTROL & mgmt_reset & !request_sync & !core_ack
+  part = CONTROL & mgmt_reset
 ==>
 begin
   mgmt_reset := false;
@@ -537,12 +649,12 @@ end;
 -- =============================================================================
 
 rule "request crosses to core"
-  part = CONTROL & request_sync != mgmt_request
+  part = CONTROL & request_sync != core_req
 ==>
 begin
-  request_sync := mgmt_request;
-  if core_reset & !request_sync then
-    ClearCoreAck();
+  request_sync := core_req;
+  if request_sync then
+    assert !core_ack "request raised while the core still acknowledges";
   end;
 
   -- a request that falls before the acknowledge was abandoned by a management reset
@@ -571,40 +683,41 @@ rule "core accepts request"
   part = CONTROL & !core_reset & !core_busy & !core_ack & request_sync
 ==>
 begin
-  assert !core_reset "core access during core reset";
   core_command := mgmt_command;
   core_busy    := true;
+  core_abandon := false;
   switch core_command.kind
-  case CONFIG_WRITE:
-    port_config := core_command.value;
-  case CONFIG_READ:
-    read_data_id := core_command.id;
   case COMMIT:
-    assert staging = mgmt_command.raised "commit copied staging that changed after it was raised";
+    assert staging = core_command.staged "commit copied staging that changed after it was raised";
+    assert !write_pending "bucket write launched over a pending one";
     write_pending := true;
     write_slice   := core_command.target;
     write_data    := staging;
     write_id      := core_command.id;
+  else
   end;
 end;
 
 -- The fixed wait before the acknowledge covers the slice write
-rule "core raises acknowledge"
+rule "core finishes access"
   part = CONTROL & !core_reset & core_busy &
   (core_command.kind != COMMIT | !write_pending)
 ==>
 begin
   core_busy := false;
-  if core_abandon then
-    core_abandon := false;
-  else
+  if !core_abandon & request_sync then
     core_ack    := true;
     core_ack_id := core_command.id;
+    if core_command.kind = CONFIG_READ then
+      read_data_id := core_command.id;
+    end;
   end;
+  core_abandon := false;
+  undefine core_command;
 end;
 
 rule "core drops acknowledge"
-  part = CONTROL & !core_reset & core_ack & !request_sync
+  part = CONTROL & core_ack & !request_sync
 ==>
 begin
   ClearCoreAck();
@@ -616,13 +729,13 @@ ruleset s: slice_t do
     part = CONTROL & write_pending & write_slice = s & !slice_reset[s]
   ==>
   begin
-    bucket        := write_data;
-    bucket_id     := write_id;
-    bucket_valid  := true;
-    write_pending := false;
-    undefine write_slice;
-    undefine write_data;
-    undefine write_id;
+    bucket := write_data;
+    if !isundefined(mgmt_command.id) then
+      if write_id = mgmt_command.id then
+        mgmt_command.written := true;
+      end;
+    end;
+    ClearWrite();
   end;
 
 end;
@@ -646,5 +759,5 @@ invariant "tag owned once"
 liveness "returns to idle"
   (part = LANES & !core_reset & LanesEmpty() &
    forall p: port_t do forall t: tag_t do ports[p].state[t] = FREE end end) |
-  (part = CONTROL & !core_reset & !mgmt_reset & mgmt_phase = IDLE & !mgmt_request &
-   !request_sync & !core_busy & !core_ack & !ack_sync & !write_pending);
+  (part = CONTROL & !core_reset & !reset_pending & !mgmt_reset & host_phase = IDLE & !ctl_ack &
+   !core_req & !request_sync & !core_busy & !core_ack & !ack_sync & !write_pending);
