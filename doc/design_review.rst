@@ -7,7 +7,12 @@ requirements and the plan. Each worked concrete cases through it (ordinary
 operation, limits and mode changes, budgets) and reported faults with a
 failing case. Findings DR-1 to DR-8 come from that review. The revised plan
 was reviewed again, and cases R2-1 to R2-5 come from that second review.
-The specification and the interface document carry every fix.
+M1 is a counterexample that the Murphi model of the control handshake found
+after the RTL was written. The specification and the interface document
+carry every fix.
+
+Bench runs are named by their ``+test`` argument, as listed in
+``design.json``.
 
 
 ===========
@@ -19,7 +24,7 @@ bench run or script that covers it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 36 8 30 20
+   :widths: 6 34 8 28 24
 
    * - ID
      - Failing case
@@ -34,7 +39,9 @@ bench run or script that covers it.
      - ``stageN_rsp_ready`` drives only the output buffer's load select and
        count through one gate. The reorder read depends on the registered
        count alone.
-     - ``test=ready_toggle``, ``test=workload``
+     - ``+test=backpressure`` (random ready, and ready every other cycle
+       with 150 results checked in 300 cycles), ``+test=workload`` (one
+       result a cycle on every port)
    * - DR-2
      - A one-cycle ``rst_n`` pulse restarts the top before the slices reset,
        so an old result retires a new tag and a ninth credit overruns an
@@ -42,7 +49,8 @@ bench run or script that covers it.
      - high
      - The core reset is stretched, and the top leaves reset only after every
        slice has entered and left its own.
-     - ``test=core_reset`` (one-cycle and long pulses in mid-traffic)
+     - ``+test=core_reset`` (one-cycle and 60-cycle pulses in traffic, and a
+       pulse with the lane buffers of one bank full), ``+test=random``
    * - DR-3
      - After a core reset alone, port 0 looks up port 3's buckets in the
        default banks and returns a false hit with port 3's action pointer.
@@ -50,7 +58,8 @@ bench run or script that covers it.
      - Per-port enable in the core domain, cleared by core reset and readable.
        ``stageN_req_ready`` stays low until the group is rewritten with the
        enable set.
-     - ``test=core_reset``
+     - ``+test=core_reset`` (groups off their defaults, ready checked low
+       until each port is enabled again)
    * - DR-4
      - ``rst_n`` during a control read clears the core's acknowledge and read
        data while the management synchronizer still shows the acknowledge,
@@ -59,7 +68,8 @@ bench run or script that covers it.
      - The core's acknowledge and read data are kept while the synchronized
        request is high. No new control access starts while the core is in
        reset.
-     - ``test=ctl_reset``
+     - ``+test=core_reset_control`` (resets at ten offsets and five lengths
+       across reads and writes of ``PORT_CFG_P`` and commits)
    * - DR-5
      - The top's own flops and register-file clock pins arrive at 300 ps to
        350 ps against 500 ps for slice flops, a spread of 150 ps to 200 ps
@@ -67,8 +77,10 @@ bench run or script that covers it.
      - high
      - One window of 480 ps +/- 40 ps for every sink at both levels, with the
        top's leaves built out by delay buffers. Worst sink 546 ps with derate.
-     - Flat insertion and skew script (``scripts/clock_window.tcl``), after
-       clock tree and after routing, both corners
+     - Not covered yet. No clock tree has been built at either level, and
+       the script that measures insertion and skew over both levels is not
+       written. Signoff's ``clocks`` check sees each level's own registers
+       only.
    * - DR-6
      - Counted on the plan's registers, the credit loop is 6 to 8 cycles, not
        5, and at 8 cycles the 8 credits leave no margin.
@@ -76,66 +88,90 @@ bench run or script that covers it.
      - The lane input register is the buffer's write port, the credit
        register loads at the pop edge, and a received credit is usable at
        once. The loop is 6 cycles with 2 credits to spare.
-     - Murphi pipeline model (``model/murphi/emp_pipeline.m``), and a bench
-       assertion that no lane buffer holds more than 8 in ``test=shared_bank``
-       and ``test=workload``
+     - ``model/murphi/run.sh`` (pipeline model with invariant "credits
+       conserved", and a copy that returns the credit early, which fails).
+       ``+test=sharing`` and ``+test=core_reset`` fill lanes to their credits
+       with four ports on one bank. The bench has no assertion on lane buffer
+       occupancy, so an overrun shows only as a lost result.
    * - DR-7
      - The top's registers, lane and write-bus repeaters and register-file
        hold buffers come to 18,000 to 19,000 cells against 15,000.
      - medium
      - The plan expects about 19,000 and the first synthesis decides. Nothing
        is padded or cut.
-     - Cell count in ``runs/`` at the first synthesis and after routing
+     - Cell counts of runs emp_slice r01 and emp_top r01 (synthesis, by
+       unit) and emp_slice r08 and emp_top r05 (placement). The plan now
+       records about 27,000 cells for the top's own logic.
    * - DR-8
      - Point-fed bumps drop 1.9% to 2.5% in the top grid against a 2.0%
        share, while a slice drops only about 0.2%.
      - medium
      - Split of 0.5% in the slice and 2.5% in the top, with each bump
        modelled as source points along the M9 straps on a stated pitch.
-     - Signoff's ir check at both levels
+     - Signoff's ``ir`` check at both levels. Not run yet, because neither
+       level is routed.
    * - R2-1
-     - A two-entry output buffer holds one result and one read in flight at
-       full rate, so the count of 2 blocks the next read and the port returns
-       a result every other cycle.
+     - A two-entry output buffer either loses a result when the stage stops
+       taking them, or, if a read waits for a free entry, returns only two
+       results in three cycles while the stage is ready.
      - high
-     - Three entries. A read is issued while held results plus reads in
-       flight are below three.
-     - ``test=workload``, ``test=ready_toggle``, ``test=stall``
+     - Three entries. A reorder read is issued only when held results plus
+       reads in flight are below three.
+     - ``+test=workload``, ``+test=backpressure``, ``model/murphi/run.sh``
+       (a copy that counts held results only fails)
    * - R2-2
-     - With enable and group in separate registers, a core reset between the
-       group write and the enable write enables the port on the default
-       banks.
+     - With group and enable in separate registers, a core reset between the
+       group write and the enable write returns the group to its default,
+       and the enable then starts the port on the wrong banks.
      - high
-     - Base, size and enable lie in one register (``PORT_CFG_P``), so an
+     - ``PORT_CFG_P`` holds base, size and enable in one register, so an
        enable always arrives with its group.
-     - ``test=core_reset``
+     - ``+test=core_reset`` (group and enable written, then a reset, with
+       ready and ``PORT_CFG_0`` checked)
    * - R2-3
-     - A reset synchronizer that asserts its output asynchronously drives the
-       synchronous resets of many flops. A reset that falls just before the
-       edge that raises a commit request clears the bucket address at some
-       flops and not at others, so the core can write a wrong bucket with
-       valid check bits. The assertion is not timed.
+     - An asynchronously asserted reset drives the synchronous resets of many
+       flops without timing. A reset that falls just before the edge that
+       raises a commit clears some bits of the command and not others, so
+       the core can write a wrong bucket with valid check bits.
      - high
-     - Each reset is captured asynchronously and then passes two ordinary
-       flops (``emp_reset_sync``). Every synchronous reset comes from the last
-       one, so assertion and release are both timed.
-     - ``test=mgmt_reset`` (resets at random offsets around commits), and
-       signoff's crossings and timing checks
+     - ``emp_reset_sync`` captures each reset asynchronously and passes it
+       through two ordinary flops. Every synchronous reset comes from the
+       last one, so assertion and release are both timed.
+     - ``+test=mgmt_reset`` (resets a few picoseconds before and after each
+       edge of a commit), ``+test=core_reset_control``, signoff's
+       ``crossings`` and ``slack`` checks
    * - R2-4
-     - A management reset clears the request and the staging registers at one
-       edge, while the core, just leaving its own reset, still sees the
-       request and copies staging as it changes, writing a mixed bucket over
-       live entries.
+     - A management reset clears the write command while the core is copying
+       it, so the core writes a mix of old and cleared staging over live
+       entries.
      - medium
-     - The staging registers have no reset. A commit that the core takes
-       always writes the bucket that software staged.
-     - ``test=mgmt_reset``
+     - The staging, ``BUCKET``, ``OVERRIDE`` and command registers are kept
+       out of the management reset, and the core copies the whole command
+       at the edge at which it accepts it.
+     - ``+test=mgmt_reset`` (each bucket under test must read back as its
+       whole old or whole new contents)
    * - R2-5
-     - SRAM contents are random at power-up, so a lookup of a bucket never
-       written can return a false hit or an ECC flag.
+     - A bucket that was never written holds whatever the SRAM powered up
+       with, so its lookups report uncorrectable ECC errors.
      - medium
-     - Software writes every bucket of a group before setting its enable.
-       The SRAM is not cleared in hardware, because software loads every
-       table before use in any case.
-     - ``test=random``, ``test=workload`` (both write every bucket they look
-       up)
+     - The specification requires software to write every bucket of a
+       port's group before setting the port's enable. The SRAM is not
+       cleared in hardware.
+     - Every bench run writes the buckets of its groups first, and fails on
+       an enable before its group is written and on a lookup of a bucket it
+       never wrote.
+   * - M1
+     - After a management reset shorter than the synchronizer delay, the
+       management side withdraws its core request and raises the next one a
+       ``mgmt_clk`` cycle later. A core that has not yet seen the request low
+       completes the old access, and its acknowledge answers the new one.
+       An abandoned commit can likewise copy staging written after it.
+     - high
+     - A withdrawn core request stays low for at least one ``mgmt_clk``
+       cycle. The core drops its acknowledge within three ``clk`` cycles of
+       seeing the request low, and ``clk`` must run at least three times as
+       fast as ``mgmt_clk`` (4.8 times at 1.2 GHz).
+     - ``model/murphi/run.sh`` (the messages model, and a copy in which the
+       core need not follow its request, which fails). The model assumes
+       that the core follows within one ``mgmt_clk`` cycle, which the
+       three-times rule gives. ``+test=mgmt_reset`` runs at 1.2 GHz.

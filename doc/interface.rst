@@ -62,9 +62,16 @@ Signal           Dir  Width  Clock     Meaning
 ``ctl_rdata``    out  32     mgmt_clk  Read data, valid while ``ctl_ack`` is high
 ===============  ===  =====  ========  =============================================
 
-Both resets are asserted asynchronously and released synchronously inside
-the pool. The clock of a domain must run while its reset is asserted and
-for 24 cycles after release.
+Each reset is captured asynchronously, so that a pulse of any length is
+kept, and reaches the logic of its domain through two ordinary flops, so
+that it asserts and releases on a clock edge. The clock of a domain must run
+while its reset is asserted.
+
+While the control port is in use, ``clk`` must run at least three times as
+fast as ``mgmt_clk`` (750 MHz against 250 MHz). At 1.2 GHz it runs 4.8 times
+as fast. The core then drops its side of an abandoned handshake within one
+``mgmt_clk`` cycle, before the management logic can start the next one
+(section 7.2).
 
 1.3 Test
 ========
@@ -77,14 +84,23 @@ Signal         Dir  Width  Meaning
 =============  ===  =====  =====================================================
 ``scan_en``    in   1      Shift enable for every chain
 ``test_mode``  in   1      Test mode, forces clock gates open
-``scan_in``    in   58     Chain inputs
-``scan_out``   out  58     Chain outputs
+``scan_in``    in   59     Chain inputs
+``scan_out``   out  59     Chain outputs
 =============  ===  =====  =====================================================
 
-In shift mode both clocks run at 100 MHz. Chains 0 to 8 belong to the
-top's core logic and chain 9 to its management logic. Chain 10 + 12s + c
-is chain c of slice s. Every chain holds at most 500 flops and lies in one
-clock domain.
+In shift mode both clocks run at 100 MHz. The chains are assigned as
+listed below. Every chain holds at most 500 flops and lies in one clock
+domain.
+
+==================  ========  ===============================  ===================
+Chains              Clock     Contents                         Flops a chain
+==================  ========  ===============================  ===================
+0 to 9              clk       Top core logic                   452 or 453
+10                  mgmt_clk  Top management logic             299
+11 + 12s + c        clk       Chain c (0 to 11) of slice s     405
+==================  ========  ===============================  ===================
+
+The chain lengths come from runs emp_top r05 and emp_slice r08.
 
 
 ===============================
@@ -100,9 +116,11 @@ comes straight from a register and does not depend on
 ``stageN_req_valid``. The stage may drop or change a request that has not
 transferred. ``stageN_req_ready`` is low in three cases:
 
-* the core is in reset,
+* the core is in reset (section 7.1),
 * the enable bit of ``PORT_CFG_N`` is 0,
-* the port holds as many requests as it can (section 2.4).
+* the port's two-entry input buffer is full, because its oldest request
+  cannot be launched for want of a free reorder tag or of a credit on the
+  lane to its slice.
 
 2.2 Result handshake
 ====================
@@ -160,17 +178,20 @@ Lookups per port                                  1 per cycle
 Lookups for the pool, groups on disjoint banks    4 per cycle (4.8 G/s)
 Sustained workload figure (the specification's)   at least 3.96 per cycle
 Lookups per port, all ports on one shared bank    1/2 (two ports), 1/4 (four ports)
-Requests held by a port                           37 (2 buffered, 32 tags, 3 results)
+Requests held by a port, at most                  37 (2 buffered, 32 tags, 3 results)
 Control access to a staging register              ``ctl_ack`` at most 2 cycles after
 Control access to ``COMMIT`` or ``PORT_CFG_P``    ``ctl_ack`` at most 16 cycles after
 ================================================  ========================================
 
 A port holds at most 37 requests: two in its input buffer that have no
 tag yet, 32 that own a reorder tag, and three finished results in its
-output buffer. With ``stageN_rsp_ready`` held low, the port therefore
-accepts 37 requests and then holds ``stageN_req_ready`` low. Control
-figures count ``mgmt_clk`` cycles from the edge at which ``ctl_req`` is
-sampled high, with the core out of reset and ``clk`` running.
+output buffer. This is a bound, not the point at which ready falls. With
+``stageN_rsp_ready`` held low and no other port on its banks, the port
+accepts 37 requests and then holds ``stageN_req_ready`` low. Under bank
+contention ready can fall earlier, when the lane to the oldest request's
+slice has no credit left (section 2.1). Control figures count ``mgmt_clk``
+cycles from the edge at which ``ctl_req`` is sampled high, with the core
+out of reset and ``clk`` running.
 
 
 =============================
@@ -304,6 +325,12 @@ acknowledge pair through two-flop synchronizers. The core raises its
 acknowledge only after the access has taken effect in the core, including
 the bank write of a commit.
 
+If ``ctl_req`` falls while an access to ``COMMIT`` or ``PORT_CFG_P`` is open
+in the core, which a host does only together with a management reset, the
+management logic withdraws its request to the core at once and gives that
+access no acknowledge. A core acknowledge reaches ``ctl_ack`` only while
+``ctl_req`` is high.
+
 5.2 Register map
 ================
 
@@ -405,14 +432,19 @@ Output                                       Condition                         V
 7. Resets and Power-Up
 =======================
 
+Reset figures count rising clock edges of the reset's own domain from the
+first edge at which the reset pin is sampled low, which is the first or the
+second edge after it falls. Release figures count in the same way from the
+first edge at which the pin is sampled high.
+
 7.1 Core reset alone
 ====================
 
-A pulse on ``rst_n`` of any length from one ``clk`` cycle has the
-following effects:
+A pulse on ``rst_n`` of any length has the following effects:
 
-* From the fourth ``clk`` edge after ``rst_n`` falls, ``stageN_req_ready``
-  and ``stageN_rsp_valid`` are low on every port.
+* From the third edge ``stageN_req_ready`` is low on every port, so no
+  request transfers into logic that is in reset. From the fourth edge
+  ``stageN_rsp_valid`` is low on every port.
 * Every lookup whose result has not transferred by then is dropped, and no
   result will be returned for it.
 * Reorder tags and lane credits are reloaded, and every ``PORT_CFG_P``
@@ -421,34 +453,42 @@ following effects:
 * The management domain keeps running. Accesses to staging registers
   complete normally, and core accesses wait as in section 8.
 
-The core logic leaves reset 16 to 24 ``clk`` cycles after ``rst_n`` rises.
-The pool holds its own logic in reset until every slice has entered and
-left its own reset, so a short pulse cannot let an old result or credit
-reach the restarted logic. No lookup transfers after a core reset until
-software has written ``PORT_CFG_P`` with the enable set, because a table
-must not be looked up in the default banks by accident. A stage request
-held high from the first cycle after the reset ends therefore waits for
-that write.
+The core logic leaves reset between the 16th and the 24th edge after
+``rst_n`` rises. The pool holds its own logic in reset until every slice
+has entered and left its own reset, so a short pulse cannot let an old
+result or credit reach the restarted logic. No lookup transfers after a
+core reset until software has written ``PORT_CFG_P`` with the enable set,
+because a table must not be looked up in the default banks by accident. A
+stage request held high from the first cycle after the reset ends therefore
+waits for that write.
 
 7.2 Management reset alone
 ==========================
 
-A pulse on ``mgmt_rst_n`` has the following effects:
+A pulse on ``mgmt_rst_n`` of any length, including one shorter than a
+``mgmt_clk`` cycle, has the following effects:
 
-* From the fourth ``mgmt_clk`` edge after ``mgmt_rst_n`` falls, ``ctl_ack``
-  is low, and no access completes while the management logic is in reset.
+* From the fourth edge ``ctl_ack`` is low, and no access completes while
+  the management logic is in reset.
 * An open access is abandoned. A write to a staging register may or may
   not have taken effect. A write to ``COMMIT`` or ``PORT_CFG_P`` is carried
-  out once or not at all. Read data is lost.
+  out once or not at all. Read data is lost. If ``ctl_req`` is still high
+  when the management logic leaves reset, the access is taken again, so a
+  write to ``COMMIT`` or ``PORT_CFG_P`` can be carried out twice in all.
 * The staging registers keep their values.
 * The core is not affected. Lookups continue, and ``PORT_CFG_P`` and the
   SRAM are unchanged.
 
-The management logic leaves reset within five ``mgmt_clk`` cycles after
-``mgmt_rst_n`` rises. A request that is high then is taken as a new
-access. The pool starts no core access until it has seen the core's
-acknowledge of the abandoned access low, so the new access may take
-longer than section 2.4 states but completes normally.
+The management logic leaves reset within five edges after ``mgmt_rst_n``
+rises. A request that is high then is taken as a new access. The
+management logic holds its request to the core low for at least one
+``mgmt_clk`` cycle after it withdraws it, however short the reset pulse.
+The core drops its acknowledge within three ``clk`` cycles of seeing that
+request low, which is inside that cycle because ``clk`` runs at least three
+times as fast as ``mgmt_clk`` (section 1.2). The pool then starts no core
+access until it has seen the core's acknowledge of the abandoned access
+low, so the new access may take longer than section 2.4 states but
+completes normally.
 
 7.3 Power-up
 ============
@@ -506,9 +546,10 @@ testbench must accept every order.
    * - Control access and core reset
      - An access that the core had taken before the reset finishes with its
        own data, because the core's acknowledge and read data are kept while
-       the request is high. A ``PORT_CFG_P`` write that took effect before
-       the reset is undone by it, and one that had not is carried out after
-       it. A ``COMMIT`` is written before or after the reset,
+       the request is high. A ``PORT_CFG_P`` write whose core acknowledge was
+       raised before the reset is undone by it. Any other is carried out
+       after the reset, on the reset values, even if it had already taken
+       effect before it. A ``COMMIT`` is written before or after the reset,
        possibly twice, and ``ctl_ack`` rises only after a complete write. An
        access that reaches the core while it is in reset waits and is carried
        out after the core leaves reset, on the reset values.
@@ -537,11 +578,16 @@ testbench must accept every order.
        arrives with its group. A core reset clears both together.
    * - R2-3: new access after a management reset
      - The management side starts no core access until it has seen the
-       core's acknowledge low, so the abandoned access cannot acknowledge
-       the new one.
+       core's acknowledge low. The core drops an acknowledge within three
+       ``clk`` cycles of seeing its request low, less than the two
+       ``mgmt_clk`` cycles for which the management logic holds it low
+       (sections 1.2 and 7.2), so an acknowledge raised for the abandoned
+       access has fallen before the new request reaches the core.
    * - R2-4: management reset during a commit
-     - The staging registers have no reset. A commit that the core takes
-       after the reset still writes the bucket that software staged.
+     - The staging, ``BUCKET`` and ``OVERRIDE`` registers have no reset, and
+       the core copies the whole command when it accepts it. A commit that
+       the core takes writes the bucket that software staged, never a mix
+       of old and new staging.
    * - R2-5: lookup of a bucket never written
      - Software writes every bucket of a group before setting the enable.
        The pool does not clear its SRAM.
@@ -554,7 +600,10 @@ testbench must accept every order.
 ``emp_slice`` is hardened once and placed four times. All its ports lie on
 its north edge, lanes 0 to 3 from west to east, and are synchronous to
 ``clk``. Lane P carries requests from stage port P and results back to it.
-Inputs go straight to registers and outputs come straight from registers.
+Every input is taken by a register at the next edge, through no more than
+that register's write select, reset or clock gate, and every output comes
+straight from a register. The port budgets of section 8 of the
+specification apply. The slice's ports are listed below.
 
 =============================  ===  =====  ====================================================
 Signal                         Dir  Width  Meaning

@@ -39,14 +39,23 @@ drives the stage's result port. A management block on ``mgmt_clk`` holds
 the staging registers of a bucket write and passes commits and port
 configuration to the core through a four-phase handshake.
 
-The design levels and their names are given below.
+The design levels and their sizes are given below. The estimate is the
+plan's, made before synthesis, and section 9.6 gives both levels by unit.
 
-=======  =============  ============================  ==========================
-Level    Module         Instances                     Planned cells (estimate)
-=======  =============  ============================  ==========================
-Top      ``emp_top``    1                             19,000 own logic
-Slice    ``emp_slice``  ``u_slice0`` to ``u_slice3``  26,000 each
-=======  =============  ============================  ==========================
+=======  =============  ============================  ==================  ============================================
+Level    Module         Instances                     Estimate (cells)    Measured (cells)
+=======  =============  ============================  ==================  ============================================
+Top      ``emp_top``    1                             19,000 own logic    17,602 synthesized (run emp_top r01),
+                                                                          22,346 placed (run emp_top r05)
+Slice    ``emp_slice``  ``u_slice0`` to ``u_slice3``  26,000 each         20,761 synthesized (run emp_slice r01),
+                                                                          21,840 placed (run emp_slice r08)
+=======  =============  ============================  ==================  ============================================
+
+The planned size of the top's own logic is corrected to about 27,000
+cells, which it is expected to reach once the clock tree, its build-out
+buffers and the register files' hold buffers are in (run emp_top r01). The
+planned size of the slice stays at 26,000. Placed counts leave out tie, tap
+and end-cap cells.
 
 
 =============================
@@ -135,17 +144,27 @@ trunk takes 250 ps to the slice clock pins, and the slice tree adds
 pins sit 300 ps to 350 ps from the root on the trunk, so their leaves are
 built out to the window with delay buffers. Macro clock pins hang on the
 register tree, so that they are balanced with the flops that feed them.
-The management clock has its own tree at the west end, which also stays
+The management clock has its own tree from the west edge, which also stays
 inside the 600 ps insertion limit.
 
-Each domain has a reset synchronizer (``emp_reset_sync``) with asynchronous
-assertion and synchronous release. Every other flop has a synchronous
-reset, because the ASAP7 scan flops have no asynchronous reset. In the core
-the synchronized reset holds the top's logic for 16 further cycles, and
-feeds the slices through a two-flop pipeline after an 8-cycle stretch. Every
-slice therefore enters and leaves its own reset while the top is still held,
-and no old result or credit can reach a restarted top. What a reset of each
-domain alone does is specified in the interface document.
+Each reset is captured asynchronously, so that a pulse of any length is
+kept, and reaches the logic of its domain through two ordinary flops, so
+that it asserts and releases on a clock edge (``emp_reset_sync``). The
+clock of a domain must run while its reset is asserted. Every other flop
+has a synchronous reset taken from the last of those two flops, because the
+ASAP7 scan flops have no asynchronous reset. In the core the synchronized
+reset holds the top's logic for 16 further cycles, and feeds the slices
+through a two-flop pipeline after an 8-cycle stretch. Every slice therefore
+enters and leaves its own reset while the top is still held, and no old
+result or credit can reach a restarted top. What a reset of each
+domain alone does is specified in the interface document, section 7.
+
+While the control port is in use, ``clk`` must run at least three times as
+fast as ``mgmt_clk`` (750 MHz against 250 MHz), and at 1.2 GHz it runs 4.8
+times as fast. A withdrawn request to the core stays low for at least one
+``mgmt_clk`` cycle, and the core drops its acknowledge within three ``clk``
+cycles of seeing it low, so an abandoned handshake is closed before the
+next one starts.
 
 
 ===========
@@ -162,9 +181,14 @@ shift      100 MHz              100 MHz             ``scan_en`` = 1, ``test_mode
 =========  ===================  ==================  ==========================================
 
 Scan chains hold at most 500 flops, and each lies within one slice or within
-the top, and within one clock domain. The slice has 12 chains. The top has 9
-core chains and one management chain. The chains are stitched by the flow
-after placement. Clock gates (``emp_clock_gate``, with its test enable on
+the top, and within one clock domain. The slice has 12 chains of 405 flops
+(run emp_slice r08). The top's first synthesis has 4,525 scan flops on
+``clk`` and 301 on ``mgmt_clk`` (run emp_top r01), which would fill nine
+core chains with 502 or 503 flops each. The top therefore has 10 core chains
+(0 to 9) and one management chain (10), and the pool has 11 + 4 x 12 = 59
+scan ports. Run emp_top r05 stitches ten core chains of 452 or 453 flops
+and a management chain of 299. The chains are stitched by the flow after
+placement. Clock gates (``emp_clock_gate``, with its test enable on
 ``test_mode``) gate the wide registers that load rarely, such as the write
 command, the write bus and the staging registers.
 
@@ -176,31 +200,48 @@ command, the write bus and the staging registers.
 6.1 Slice
 =========
 
-The slice is about 200 um wide and 150 um high, with its utilization set to
-52%. The eight macros stand in one row along the south side. Each bank is a
-tile of two macros with the left one mirrored, so that the pins of both face
-a logic channel of 15 um between them. The channel holds the bank's read
-registers, ECC decoders and compare. Neighbouring tiles meet back to back,
-where no pins lie. The lane buffers, arbiters and result multiplexers form a
-band above the macros, under the north edge. Every signal pin lies on the
-north edge, lanes 0 to 3 from west to east, with the bucket write pins and
-the clock pin at the centre.
+The slice outline is 200.016 um wide and 145.800 um high (run emp_slice
+r08). The core starts 2.16 um above the south edge and is 143.64 um high.
+The eight SRAMs stand on the core's south edge as four bank tiles of
+48.6 um, banks 0 to 3 from west to east, with 2.808 um left at each end. In
+each tile the lo macro is mirrored (MY) and the hi macro upright (R0), so
+that the pins of both face a channel of 15.16 um between them. The channel
+holds the bank's read registers, ECC decoders and compare. Neighbouring
+tiles meet back to back, where no pins lie. Every SRAM has a keep-out of
+1.08 um. The lane buffers, arbiters and result registers form a band above
+the macros, under the north edge.
+
+The 667 signal pins lie on the north edge on M5 at a 0.288 um pitch. Lanes
+0 and 1 lie to the west, the bucket write, clock, reset and test pins in the
+middle, and lanes 2 and 3 to the east. The power grid reaches M6, and
+signals are routed on M2 to M6. The utilization at detailed placement is
+52.01% (run emp_slice r08). The pin order is given in the integration notes,
+section 4.
 
 6.2 Top
 =======
 
-The top is about 830 um wide and 240 um high (3.5:1). The four slices stand
-unmirrored in a row along the south edge, slice 0 at the west, with plain
-channels of 8 um between them. Each port's front end and its five register
-files lie under that port's pins, and the stage groups lie on the north
-edge in stage order from west to east, 136 pins each, port N above slice N.
-``clk`` and ``rst_n`` lie at the centre of the north edge. The control
-port, ``mgmt_clk`` and ``mgmt_rst_n`` lie on the west edge, and the test
-ports on the east edge. The management block lies at the west end. The core
-side of the control port (``u_core_ctl``) lies at the centre beside the
-clock root, so that the write bus reaches every slice within about 420 um.
-Lane middle registers are placed at the midpoints of their lanes. The
-longest lane, port 0 to slice 3, is about 800 um in two cycles.
+The top outline is 824.364 um wide and 235.440 um high, 3.501:1 (run
+emp_top r02). The four slices stand unmirrored in a row on the south edge
+at 208.116 um steps, slice 0 at the west, flush with the west and east
+edges. The plain channels of 8.10 um between them hold no rows. Each port's
+front end and its five register files lie above that port's slice, under
+its pins. The files stand upright in one row with their pins to the west,
+in the order result files 0 and 1, handle file, result files 2 and 3.
+
+The stage groups lie on the north edge on M5 at a 0.576 um pitch, 136 pins
+each, in stage order from west to east, port N centred over slice N.
+``clk`` and ``rst_n`` lie at the centre of the north edge, over the channel
+between slices 1 and 2. The control port, ``mgmt_clk`` and ``mgmt_rst_n``
+lie on the west edge and the test ports on the east edge, both on M4. The
+core stops 2.16 um below the north edge, so that no supply strap reaches the
+stage pins. The core side of the control port (``u_core_ctl``) lies at the
+centre beside the clock root, so that the write bus reaches every slice
+from the middle. The management block lies beside it (run emp_top r05),
+not at the west end as first planned, so the 78 control-port wires run
+about 350 um from the west edge with 2.0 ns each way, and the 224 staging
+bits stay short. Lane middle registers are placed at the midpoints of their
+lanes. The longest lane, port 0 to slice 3, is about 800 um in two cycles.
 
 The routing layers of both levels are given below.
 
@@ -208,12 +249,12 @@ The routing layers of both levels are given below.
 Layer       Slice                   Top
 ==========  ======================  ===========================================
 M1 to M6    Signals and grid        Signals and grid outside the slices
-M7          None                    Signals, over the slices too
-M8, M9      None                    Power grid
+M7          None                    Signals and grid, over the slices too
+M8, M9      None                    Power grid, M9 straps as supply pins
 ==========  ======================  ===========================================
 
-The slice's supply pins are its M6 straps, and the top reaches them from M8
-through M7.
+The slice's supply pins are its M6 straps, and the top's M7 straps land on
+them under its M8 and M9 grid (run emp_top r02).
 
 
 ==========
@@ -245,30 +286,51 @@ points on the M9 straps that pass under it.
 8. Timing Budgets
 ===================
 
-Stage delays are taken from the mean clock arrival at the port registers.
-OCV is 5% on cells and nets. Hold is checked at SS and FF with an
-uncertainty of 8 ps. SLVT cells stay under 25% of the cells, with LVT as
-the base library. The budgets are listed below.
+Port delays are taken from the mean clock arrival at the port registers.
+OCV is 5% on cells and nets. Setup uncertainty is 25 ps on ``clk`` and
+120 ps on ``mgmt_clk``. Hold is checked at SS and FF with an uncertainty of
+8 ps. SLVT cells stay under 25% of the cells, with LVT as the base library.
 
-=================================  =========  =======  ===========  =====================================
-Interface                          Clock      Input    Output       Note
-=================================  =========  =======  ===========  =====================================
-Stage request and result           clk        330 ps   375 ps       Setup uncertainty 25 ps
-``stageN_rsp_ready``               clk        330 ps                One gate level, about 450 ps left
-Control port                       mgmt_clk   2.0 ns   2.0 ns       Setup uncertainty 120 ps
-Slice lane and write inputs        clk        500 ps                Registered at the pin
-Slice lane and credit outputs      clk                 500 ps       Straight from registers
-=================================  =========  =======  ===========  =====================================
+The top's port budgets are listed below, as minimum and maximum delay
+outside the pool. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every
+output drives 5 fF.
+
+=================================  =========  ================  ================  ================================
+Interface                          Clock      Input             Output            Note
+=================================  =========  ================  ================  ================================
+Stage request and result           clk        0 to 330 ps       0 to 375 ps
+``stageN_rsp_ready``               clk        0 to 330 ps                         One gate level, about 450 ps left
+Control port                       mgmt_clk   0 to 2.0 ns       0 to 2.0 ns
+=================================  =========  ================  ================  ================================
 
 Every stage output comes straight from a register, and every stage input
-goes straight to one, except ``stageN_rsp_ready``. The slice budgets are one
-set for all four positions. The slice is constrained with minimum delays of
-0 ns, so hold at the slice boundary is fixed on the top side, where the
-short lanes lie, and checked in the flat run. No flat boundary figure may
-exceed the budget of its slice. The staging registers cross to the core
-only while the synchronized request is high, so that path is held to a
-maximum delay of one ``clk`` period, less than the synchronizer's two
-cycles.
+goes straight to one, except ``stageN_rsp_ready``. The staging registers
+cross to the core only while the synchronized request is high, so that path
+is held to a maximum delay of one ``clk`` period, less than the
+synchronizer's two cycles.
+
+The slice's port budgets are one set for all four positions and for both
+modes, and are listed below as they stand in ``signoff/emp_slice.toml``.
+Every input, ``clk`` included, is driven by a ``BUFx2_ASAP7_75t_R``, and
+every output drives 5 fF.
+
+=========================================  =====  ================  ================
+Slice ports                                Mode   Input             Output
+=========================================  =====  ================  ================
+``laneP_req_*``, ``wr_*``, ``rst_n``       both   20 to 500 ps
+``laneP_credit``, ``laneP_rsp_*``          both                     0 to 450 ps
+``scan_in``, ``scan_out``                  func   20 to 100 ps      0 to 100 ps
+``scan_in``, ``scan_out``                  shift  20 to 2,000 ps    0 to 2,000 ps
+=========================================  =====  ================  ================
+
+The top must therefore deliver every slice input between 20 ps and 500 ps
+after the mean clock arrival, and must capture every slice output with no
+more than 450 ps of its own wire, logic and setup. The slice's own SDC times
+its lane outputs against 500 ps, 50 ps more than the budget. ``scan_en``
+and ``test_mode`` are static in every mode and have no budget. Hold at the
+slice boundary is fixed on the top side, where the short lanes lie, and is
+checked in the flat run. No flat boundary figure may exceed the budget of
+its slice.
 
 
 ===================================
@@ -278,26 +340,58 @@ cycles.
 9.1 Slice outline
 =================
 
-The eight macros cover 8 x 16.72 x 84.0 = 11,236 um2, and the standard
-cells come to about 4,000 um2 after scan, clock tree and repair (estimate).
-At 52% utilization the slice needs 15,236 / 0.52 = 29,300 um2. The width is
-set by the macro row: four tiles of 2 x 16.72 + 15 = 48.4 um make 194 um,
-and 3 um at each edge gives 200 um. The height is then
-29,300 / 200 = 147 um, rounded up to 150 um. That leaves a band of about
-60 um above the 84 um macros for the lane buffers and arbiters. The height
-is trimmed after the first synthesis, so that the placed utilization is 52%.
+The eight macros cover 8 x 16.72 x 84.0 = 11,236 um2. The plan estimated
+about 4,000 um2 of standard cells. The floorplan is sized for 3,700 um2, the
+placed area of cells and taps in run emp_slice r04, and run emp_slice r08
+placed 3,705.4 um2.
+
+The width is set by the macro row. Four tiles of 2 x 16.72 + 15.16 =
+48.60 um make 194.40 um, and 2.808 um (52 sites) at each end gives
+200.016 um. At 52% utilization the core needs (11,236 + 3,700) / 0.52 =
+28,723 um2, which is 143.60 um of height, rounded up to an even number of
+0.27 um rows, 143.64 um. The core starts eight rows (2.16 um) above the die
+edge, because a supply rail on the die edge loses its vias (run emp_slice
+r01), so the outline is 145.80 um high. That leaves a band of 59.64 um
+above the 84 um macros for the lane buffers and arbiters.
+
+Run emp_slice r08 places the slice at 52.01% of its 28,730.3 um2 core. The
+table below gives its timing at detailed placement with an ideal clock. The
+SRAM arcs rest on the typical-only view with a 10% derate, so every figure
+is an estimate. The clock tree, hold repair and routing had not been run.
+
+=====  ======  ==========  ==========
+Mode   Corner  Setup WNS   Hold WNS
+=====  ======  ==========  ==========
+func   SS      +6.2 ps     +12.0 ps
+func   FF      +138.8 ps   +10.2 ps
+shift  SS      +7690.6 ps  +12.0 ps
+shift  FF      +7809.4 ps  +10.2 ps
+=====  ======  ==========  ==========
+
+The worst setup paths are the lane buffer's write port (from
+``laneP_req_valid`` at its 500 ps input delay) and the key compare into the
+result registers, both single planned stages.
 
 9.2 Top outline
 ===============
 
-The slice row is 4 x 200 + 3 x 8 = 824 um, and 3 um at each edge gives
-830 um. The channels of 8 um stay inside the 12 um limit. An outline of
-3.5:1 then needs 830 / 3.5 = 237 um, rounded to 240 um, which leaves a band
-of 90 um above the slices. The band holds 20 register files (2,040 um2) and
-about 19,000 cells (about 2,900 um2), so it is less than a tenth filled.
-Its height is set by the aspect ratio rather than by area, and the space
-serves the repeaters and the 1,755 lane and write-bus bits that run east to
-west across it.
+The slice row is 4 x 200.016 + 3 x 8.10 = 824.364 um, flush with the west
+and east edges. The channels of 8.10 um (150 sites) stay inside the 12 um
+limit. An outline of 3.5:1 then needs 824.364 / 3.5 = 235.53 um, which is
+rounded to an even number of rows, 235.44 um (3.501:1, run emp_top r02).
+The core stops 2.16 um below the north edge, so the band above the slices
+runs from 146.88 um to 233.28 um and is 86.4 um high. The band holds
+20 register files (2,043 um2) and the top's standard cells, which cover
+2,467 um2 at synthesis (run emp_top r01), so it is less than a tenth
+filled. Its height is set by the aspect ratio rather than by area, and the
+space serves the repeaters and the 1,755 lane and write-bus bits that run
+east to west across it.
+
+Run emp_top r05 places the top on the slice views with ideal clocks. Setup
+slack at SS is +61.0 ps in the functional mode, on the slice reset, and
+hold slack at FF is -13.7 ps before hold repair. Both rest on the
+typical-only register-file view and the slice abstract, so they are
+estimates.
 
 9.3 Credits and lane buffers
 ============================
@@ -323,57 +417,90 @@ The input buffer holds two requests, so that ``stageN_req_ready`` can come
 from a register. The output buffer needs three entries. While the stage is
 ready, one result sits in entry 0 and one reorder read is in flight, so the
 registered count is 2. With two entries no read could be issued in that
-state, and the port would return a result every other cycle. With three,
+state, and the port would return two results in three cycles. With three,
 a read is issued every cycle, and when ``stageN_rsp_ready`` falls the
 result in flight still finds a free entry.
 
-9.6 Cell estimate by unit
-=========================
+9.6 Cell counts by unit
+=======================
 
-The unit estimates below count flops and all cells. They are estimates
-until the first synthesis, whose counts are recorded in the last rows.
+Both levels were first synthesized flat, and then again with the module
+boundaries kept, which gives the counts by unit. The second netlist holds
+more cells than the flat one, because logic is not merged across the
+boundaries.
 
-===============================================================  ==================  ==================
-Top unit                                                         Flops               Cells
-===============================================================  ==================  ==================
-Input buffers, 4 ports of 2 x 76 bits                            610                 900
-Launch, map, tags and credits, 4 ports                           340                 1,200
-Lane middle registers, 16 lanes of 56 + 36 + 1 bits              1,490               1,600
-Result receive registers, 16 lanes                               590                 650
-Reorder state and output buffers, 4 ports                        870                 1,900
-Core control (port configuration, command, ECC encode, bus)      600                 1,500
-Management block (staging registers, control port)               350                 700
-Reset and synchronizers                                          30                  50
-Lane repeaters                                                                       4,500
-Write-bus repeaters                                                                  2,000
-Register-file hold buffers                                                           2,400
-Clock tree and build-out buffers                                                     1,500
-Total (estimate)                                                 4,880               18,900
-First synthesis                                                  Recorded after the first synthesis
----------------------------------------------------------------  --------------------------------------
-===============================================================  ==================  ==================
+The top's units are listed below against the plan's estimates, grouped as
+the plan estimated them. The counts come from run emp_top r01, whose
+hierarchical netlist holds 18,853 cells against 17,602 in the flat one.
 
-The top's core flops come to about 4,530, just above the 4,500 that nine
-core chains of 500 flops hold. The first synthesis decides whether a tenth
-core chain is needed.
+=============================================================  =========  ======  ======  ==========  ==========
+Top unit                                                       Instances  Flops   Cells   Estimate    Estimate
+                                                                                          (flops)     (cells)
+=============================================================  =========  ======  ======  ==========  ==========
+Input buffers (``emp_input_buffer``)                           4          628     3,120   610         900
+Launch, map, credits and receive registers                     4          932     3,420   930         1,850
+Tags, done bits and output buffers                             4          884     6,108   870         1,900
+Lane middle registers (``emp_lane_middle``)                    16         1,488   3,056   1,490       1,600
+Core control (``emp_core_ctl``)                                1          585     1,943   600         1,500
+Management block (``emp_mgmt``)                                1          305     1,135   350         700
+Reset control (``emp_reset_ctl``)                              1          12      39      30          50
+Register-file wrappers and top-level buffers                              0       32
+Total by unit                                                             4,834   18,853  4,880       8,500
+Flat synthesis                                                                    17,602
+Lane and write-bus repeaters, hold buffers, clock build-out                                           10,400
+Placed, own logic cells (run emp_top r05)                                         22,346              18,900
+=============================================================  =========  ======  ======  ==========  ==========
 
-===============================================================  ==================  ==================
-Slice unit                                                       Flops               Cells
-===============================================================  ==================  ==================
-Lane buffers and credits, 4 lanes of 8 x 55 bits                 1,800               4,500
-Arbiters and macro address select, 4 banks                       40                  600
-Raw read registers, 4 banks of 256 + 56 bits                     1,250               2,500
-ECC decoders, 16 ways                                                                7,500
-Corrected entry registers, 4 banks                               1,150               1,200
-Key compare and way select, 4 banks                                                  1,300
-Result registers and lane multiplexers                           150                 750
-Bucket write input, 267 bits                                     270                 900
-Reset and pipeline control                                       50                  200
-Macro hold buffers, timing repair and clock tree                                     6,500
-Total (estimate)                                                 4,710               25,950
-First synthesis, with the chosen ``WAYS``                        Recorded after the first synthesis
----------------------------------------------------------------  --------------------------------------
-===============================================================  ==================  ==================
+The placed count of run emp_top r05 adds 4,746 buffers to the netlist,
+most of them repeaters on the lanes and the write bus, and leaves out 1,262
+tie cells and 8,331 tap and end-cap cells. The flops match the estimate
+within 1%, and the logic comes to twice it. The ASAP7 plain flop has only
+an inverted output, so 4,221 of the cells are output inverters, and it has
+no enable flop, so every loaded register bit carries its own multiplexer
+(run emp_top r01).
+
+The slice was synthesized with ``WAYS`` = 4, 3 and 2 (run emp_slice r01).
+Each way adds about 2,200 cells and 550 flops, as listed below. ``WAYS``
+stays at 4, which comes nearest to the specification's estimate of 26,000
+cells a slice. At 2 ways synthesis removes the idle hi macros, which the
+specification keeps at two a bank, so that build was not placed.
+
+=====  ============  =======  ===================
+WAYS   Flat cells    Flops    SRAMs kept
+=====  ============  =======  ===================
+2      16,382        3,768    4
+3      18,602        4,316    8
+4      20,761        4,860    8
+=====  ============  =======  ===================
+
+The slice units are listed below against the plan's estimates. The counts
+come from run emp_slice r01, whose hierarchical netlist holds 22,436 cells
+against 20,761 in the flat one.
+
+=====================================================  =========  ========  ========  ==========
+Slice unit                                             Instances  Flops     Cells     Estimate
+                                                                                      (cells)
+=====================================================  =========  ========  ========  ==========
+Lane buffers and credits (``emp_lane_fifo``)           4          1,820     9,680     4,500
+Bank registers, grant select, compare and way select   4          2,612     6,087     5,000
+ECC decoders with their syndrome encoders              16         0         5,136     7,500
+Bank arbiters                                          4          16        176       600
+Lane result registers (``emp_slice_result``)           1          144       780       750
+Bucket write register and reset                        1          268       560       1,100
+Clock gates                                            9          0         9
+Total by unit                                                     4,860     22,436    19,450
+Flat synthesis                                                    4,860     20,761
+Macro hold buffers, timing repair and clock tree                                      6,500
+Placed, logic cells (run emp_slice r08)                                     21,840    25,950
+Placed, tap and end-cap cells (run emp_slice r08)                           3,832
+=====================================================  =========  ========  ========  ==========
+
+The lane buffers come to twice the estimate, because every body flop needs
+a load multiplexer (ASAP7 has no enable flop) and the head is reloaded from
+a 7:1 read multiplexer. The ECC decoders come to a third less. The placed
+count of run emp_slice r08 holds a later netlist of 20,807 cells and 1,033
+repair buffers, and its 2,960 end caps and 872 taps are counted apart. The
+clock tree and the SRAM hold buffers are still to come.
 
 9.7 Clock window
 ================
