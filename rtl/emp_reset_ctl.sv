@@ -3,12 +3,14 @@
 // Core reset synchronizer, stretch and slice reset
 // ============================================================================
 
-module emp_reset_ctl (
-  input  logic clk,
-  input  logic rst_n,
-  output logic core_reset,
-  output logic core_reset_next,
-  output logic slice_rst_n
+module emp_reset_ctl
+  import emp_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  output logic [PORTS:0]    core_reset,
+  output logic              core_reset_next,
+  output logic [SLICES-1:0] slice_rst_n
 );
 
   // The slices leave reset 8 cycles after the synchronizer and two pipeline
@@ -20,8 +22,8 @@ module emp_reset_ctl (
 
   logic       rst_sync_n;
   logic [4:0] release_count;
-  logic       slice_reset_stage1;
-  logic       slice_reset_stage2;
+  logic              slice_reset_stage1;
+  logic [SLICES-1:0] slice_reset_stage2;
 
   emp_reset_sync u_sync (
     .clk         (clk),
@@ -45,8 +47,14 @@ module emp_reset_ctl (
   // the edge at which the reset register rises
   assign core_reset_next = ~rst_sync_n | (release_count != 5'(TOP_HOLD));
 
-  always_ff @(posedge clk) begin
-    core_reset <= core_reset_next;
+  // One reset register for each port and one for core control, and one last
+  // slice stage for each slice, so that each can be placed at its loads. The
+  // copies are kept apart, since synthesis would merge equal registers.
+  for (genvar copy = 0; copy <= PORTS; copy++) begin : g_core_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      core_reset[copy] <= core_reset_next;
+    end
   end
 
   // ==========================================================================
@@ -55,7 +63,13 @@ module emp_reset_ctl (
 
   always_ff @(posedge clk) begin
     slice_reset_stage1 <= ~rst_sync_n | (release_count < 5'(SLICE_HOLD));
-    slice_reset_stage2 <= slice_reset_stage1;
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_reset_stage2[slice] <= slice_reset_stage1;
+    end
   end
 
   assign slice_rst_n = ~slice_reset_stage2;

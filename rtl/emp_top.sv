@@ -93,9 +93,9 @@ module emp_top
   // Resets
   // ==========================================================================
 
-  logic core_reset;
-  logic core_reset_next;
-  logic slice_rst_n;
+  logic [PORTS:0]    core_reset;
+  logic              core_reset_next;
+  logic [SLICES-1:0] slice_rst_n;
 
   emp_reset_ctl u_reset (
     .clk             (clk),
@@ -156,7 +156,7 @@ module emp_top
 
   emp_core_ctl u_core_ctl (
     .clk            (clk),
-    .reset          (core_reset),
+    .reset          (core_reset[PORTS]),
     .test_mode      (test_mode),
     .core_req       (core_req),
     .command_write  (command_write),
@@ -194,7 +194,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_port0 (
     .clk               (clk),
-    .reset             (core_reset),
+    .reset             (core_reset[0]),
     .reset_next        (core_reset_next),
     .cfg_base          (cfg_base[0]),
     .cfg_size          (cfg_size[0]),
@@ -224,7 +224,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_port1 (
     .clk               (clk),
-    .reset             (core_reset),
+    .reset             (core_reset[1]),
     .reset_next        (core_reset_next),
     .cfg_base          (cfg_base[1]),
     .cfg_size          (cfg_size[1]),
@@ -254,7 +254,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_port2 (
     .clk               (clk),
-    .reset             (core_reset),
+    .reset             (core_reset[2]),
     .reset_next        (core_reset_next),
     .cfg_base          (cfg_base[2]),
     .cfg_size          (cfg_size[2]),
@@ -284,7 +284,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_port3 (
     .clk               (clk),
-    .reset             (core_reset),
+    .reset             (core_reset[3]),
     .reset_next        (core_reset_next),
     .cfg_base          (cfg_base[3]),
     .cfg_size          (cfg_size[3]),
@@ -324,7 +324,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p0_s0 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[0]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[0][0]),
     .req_data_in   (launch_data[0]),
@@ -343,7 +343,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p0_s1 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[0]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[0][1]),
     .req_data_in   (launch_data[0]),
@@ -362,7 +362,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p0_s2 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[0]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[0][2]),
     .req_data_in   (launch_data[0]),
@@ -381,7 +381,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p0_s3 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[0]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[0][3]),
     .req_data_in   (launch_data[0]),
@@ -400,7 +400,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p1_s0 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[1]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[1][0]),
     .req_data_in   (launch_data[1]),
@@ -419,7 +419,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p1_s1 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[1]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[1][1]),
     .req_data_in   (launch_data[1]),
@@ -438,7 +438,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p1_s2 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[1]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[1][2]),
     .req_data_in   (launch_data[1]),
@@ -457,7 +457,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p1_s3 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[1]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[1][3]),
     .req_data_in   (launch_data[1]),
@@ -476,7 +476,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p2_s0 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[2]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[2][0]),
     .req_data_in   (launch_data[2]),
@@ -495,7 +495,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p2_s1 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[2]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[2][1]),
     .req_data_in   (launch_data[2]),
@@ -514,7 +514,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p2_s2 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[2]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[2][2]),
     .req_data_in   (launch_data[2]),
@@ -533,7 +533,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p2_s3 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[2]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[2][3]),
     .req_data_in   (launch_data[2]),
@@ -552,7 +552,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p3_s0 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[3]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[3][0]),
     .req_data_in   (launch_data[3]),
@@ -571,7 +571,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p3_s1 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[3]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[3][1]),
     .req_data_in   (launch_data[3]),
@@ -590,7 +590,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p3_s2 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[3]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[3][2]),
     .req_data_in   (launch_data[3]),
@@ -609,7 +609,7 @@ module emp_top
     .RESULT_BITS  (RESULT_BITS)
   ) u_lane_p3_s3 (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[3]),
     .test_mode     (test_mode),
     .req_valid_in  (launch_valid[3][3]),
     .req_data_in   (launch_data[3]),
@@ -647,7 +647,7 @@ module emp_top
 
   emp_slice u_slice0 (
     .clk                      (clk),
-    .rst_n                    (slice_rst_n),
+    .rst_n                    (slice_rst_n[0]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .scan_in                  (scan_in[TOP_CHAINS + 0 * SLICE_CHAINS +: SLICE_CHAINS]),
@@ -712,7 +712,7 @@ module emp_top
 
   emp_slice u_slice1 (
     .clk                      (clk),
-    .rst_n                    (slice_rst_n),
+    .rst_n                    (slice_rst_n[1]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .scan_in                  (scan_in[TOP_CHAINS + 1 * SLICE_CHAINS +: SLICE_CHAINS]),
@@ -777,7 +777,7 @@ module emp_top
 
   emp_slice u_slice2 (
     .clk                      (clk),
-    .rst_n                    (slice_rst_n),
+    .rst_n                    (slice_rst_n[2]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .scan_in                  (scan_in[TOP_CHAINS + 2 * SLICE_CHAINS +: SLICE_CHAINS]),
@@ -842,7 +842,7 @@ module emp_top
 
   emp_slice u_slice3 (
     .clk                      (clk),
-    .rst_n                    (slice_rst_n),
+    .rst_n                    (slice_rst_n[3]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .scan_in                  (scan_in[TOP_CHAINS + 3 * SLICE_CHAINS +: SLICE_CHAINS]),
