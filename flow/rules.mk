@@ -51,10 +51,10 @@ define synth_run
 	ln -sf synth.v $(FLOW_BUILD)/$(1)/1_synth.v
 endef
 
-# view_run level, script, stage, corner, log name
+# view_run level, script, stage, corner, log name, SPEF (CORNER for the corner)
 define view_run
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
-	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) VIEW_STAGE=$(3) FLOW_CORNERS=$(4) \
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) VIEW_STAGE=$(3) FLOW_CORNERS=$(4) VIEW_SPEF=$(6) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(2) \
 	  > $(FLOW_BUILD)/$(1)/logs/$(5).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(5).log; exit 1; }
 endef
@@ -111,30 +111,85 @@ $(SLICE)/detail_place.stamp: $(SLICE)/global_place.stamp flow/emp_slice/detail_p
 $(SLICE)/detail_place.odb: $(SLICE)/detail_place.stamp $(SLICE)/global_place.odb
 	$(call stage_run,emp_slice,flow/emp_slice/detail_place.tcl,detail_place)
 
-# Abstract and timing views for the top
-$(SLICE)/views/emp_slice.lef: $(SLICE)/pdn.odb flow/common/abstract.tcl
-	$(call view_run,emp_slice,flow/common/abstract.tcl,pdn,slow,abstract)
+$(SLICE)/cts.stamp: $(SLICE)/detail_place.stamp flow/emp_slice/clock_tree.tcl flow/emp_slice/cts.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/cts.odb: $(SLICE)/cts.stamp $(SLICE)/detail_place.odb
+	$(call stage_run,emp_slice,flow/emp_slice/cts.tcl,cts)
 
-$(SLICE)/views/emp_slice_%.lib: $(SLICE)/detail_place.odb flow/common/timing_view.tcl \
-                                constraints/emp_slice.func.sdc
-	$(call view_run,emp_slice,flow/common/timing_view.tcl,detail_place,$*,timing_view_$*)
+$(SLICE)/global_route.stamp: $(SLICE)/cts.stamp flow/emp_slice/route_report.tcl flow/emp_slice/global_route.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/global_route.odb: $(SLICE)/global_route.stamp $(SLICE)/cts.odb
+	$(call stage_run,emp_slice,flow/emp_slice/global_route.tcl,global_route)
 
-SLICE_VIEWS = $(SLICE)/views/emp_slice.lef $(foreach corner,slow fast typical,$(SLICE)/views/emp_slice_$(corner).lib)
+$(SLICE)/route.stamp: $(SLICE)/global_route.stamp flow/emp_slice/detail_route.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/route.odb: $(SLICE)/route.stamp $(SLICE)/global_route.odb
+	$(call stage_run,emp_slice,flow/emp_slice/detail_route.tcl,detail_route)
+
+# Fill, final database, netlist and SPEF, then the GDS merged with the cells'
+# layouts. The SRAM has no layout in the kit, so its cell stays empty.
+SLICE_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+                  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+SLICE_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+$(SLICE)/final.stamp: $(SLICE)/route.stamp flow/emp_slice/final.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/6_final.odb: $(SLICE)/final.stamp $(SLICE)/route.odb
+	$(call stage_run,emp_slice,flow/emp_slice/final.tcl,final)
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(SLICE)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(SLICE)/klayout.lyt \
+	  --lef-files $(SLICE)/klayout_tech.lef $(SLICE_LEF_FILES) --reference-dir $(SLICE) \
+	  --map-files $(wildcard $(FLOW_HOME)/platforms/asap7/*map)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=emp_slice \
+	  -rd in_def=$(SLICE)/6_final.def -rd in_files="$(SLICE_GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$(SLICE)/6_final.partial.gds -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE)/logs/gds.log 2>&1 || { tail -20 $(SLICE)/logs/gds.log; exit 1; }
+	mv $(SLICE)/6_final.partial.gds $@
+
+# Abstract and timing views for the top, from the final database and its
+# extracted parasitics, one corner a session. The view files themselves have
+# no rule, because the top's stages list them as inputs: a top build then
+# reads the views as they stand and never starts the slice flow.
+SLICE_VIEW_CORNERS = slow fast typical
+$(SLICE)/views.stamp: $(SLICE)/final.stamp flow/common/abstract.tcl flow/common/timing_view.tcl \
+                      constraints/emp_slice.func.sdc FORCE
+	$(stamp_recipe)
+$(SLICE)/views/views.done: $(SLICE)/views.stamp $(SLICE)/6_final.odb
+	$(call view_run,emp_slice,flow/common/abstract.tcl,6_final,slow,abstract)
+	$(foreach corner,$(SLICE_VIEW_CORNERS),$(call view_run,emp_slice,flow/common/timing_view.tcl,6_final,$(corner),timing_view_$(corner),$(SLICE)/views/emp_slice_CORNER.spef)
+	)
+	date -u +%Y-%m-%dT%H:%MZ > $@
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place \
-        slice-views slice-timing slice-ci slice-ci-odb slice-check slice-picture
+        slice-cts slice-global-route slice-route slice-final slice-views slice-timing \
+        slice-timing-final slice-ci slice-ci-odb slice-check slice-picture slice-picture-final
 slice-synth:        $(SLICE)/synth.v
 slice-floorplan:    $(SLICE)/floorplan.odb
 slice-pdn:          $(SLICE)/pdn.odb
 slice-scan:         $(SLICE)/scan.odb
 slice-global-place: $(SLICE)/global_place.odb
 slice-place:        $(SLICE)/detail_place.odb
-slice-views:        $(SLICE_VIEWS)
+slice-cts:          $(SLICE)/cts.odb
+slice-global-route: $(SLICE)/global_route.odb
+slice-route:        $(SLICE)/route.odb
+slice-final:        $(SLICE)/6_final.odb $(SLICE)/6_final.gds
+slice-views:        $(SLICE)/views/views.done
 
 # Placed timing of each mode as sign-off reads its SDC
 slice-timing: $(SLICE)/detail_place.odb
 	$(call check_run,emp_slice,flow/common/mode_timing.tcl,detail_place,func,0,timing_func)
 	$(call check_run,emp_slice,flow/common/mode_timing.tcl,detail_place,shift,0,timing_shift)
+
+# Routed timing of each mode on the extracted parasitics
+slice-timing-final: export CHECK_SPEF = $(SLICE)/views/emp_slice_CORNER.spef
+slice-timing-final: $(SLICE)/6_final.odb
+	$(call check_run,emp_slice,flow/common/mode_timing.tcl,6_final,func,0,timing_final_func)
+	$(call check_run,emp_slice,flow/common/mode_timing.tcl,6_final,shift,0,timing_final_shift)
 
 # Landing checks: the flow through global placement, then both modes'
 # constraints and the macros and supplies of the placed database
@@ -150,6 +205,12 @@ slice-picture: $(SLICE)/detail_place.odb flow/common/picture.tcl
 	PICTURE_ODB=$(SLICE)/detail_place.odb PICTURE_PNG=$(SLICE)/reports/detail_place.png PICTURE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/common/picture.tcl > $(SLICE)/logs/picture.log 2>&1
 	convert $(SLICE)/reports/detail_place.png -colors 16 runs/emp_slice_place.png
+
+# Layout picture of the routed slice for runs/
+slice-picture-final: $(SLICE)/6_final.odb flow/common/picture.tcl
+	PICTURE_ODB=$(SLICE)/6_final.odb PICTURE_PNG=$(SLICE)/reports/final.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/common/picture.tcl > $(SLICE)/logs/picture_final.log 2>&1
+	convert $(SLICE)/reports/final.png -colors 32 runs/emp_slice_final.png
 
 # Floorplan and scan targets held against a placed database
 SLICE_CHECK_ODB ?= $(SLICE)/global_place.odb

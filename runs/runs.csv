@@ -6,3 +6,9 @@ emp_slice_r04,emp_slice,detail_place,2026-12-20T14:59Z,c72d552-dirty,0.0158,0.00
 emp_slice_r05,emp_slice,global_place,2026-12-20T15:08Z,c72d552-dirty,,,,,,,,landing checks: first runs failed on the checks' own faults; figures not kept (emp_slice_r05_ci.rst)
 emp_slice_r07,emp_slice,detail_place,2026-12-20T15:16Z,c72d552-dirty,0.0062,0.0000,0.0102,,,3705.4,21840,SDC and budgets fixed after the early run (emp_slice_r06_early.rst); early verdict PARTIAL; global placement -0.0683 before repair
 emp_slice_r08,emp_slice,detail_place,2026-12-20T15:30Z,c72d552-dirty,0.0062,0.0000,0.0102,0,,3705.4,21840,clean rebuild with stage times (emp_slice_r08_place.rst); shift WNS 7.6906 ns; scratch global route 0 overflow; floorplan check pass and fail (emp_slice_r08_check.rst)
+emp_top_r01,emp_top,synth,2026-12-20T16:43Z,25e38a1-dirty,,,,,,2467.2,17602,first synthesis 17527 cells at 14:44; 4834 flops; cells by unit and early run PARTIAL with nothing failed (emp_top_r01_synth.rst)
+emp_top_r02,emp_top,detail_place,2026-12-20T15:10Z,2c52497-dirty,-0.1937,-4.2454,-0.0113,,,3596.6,30018,stub slice views; channel rows on the die edge lost their VSS vias (PSM-0069) and were dropped; every miss on a scan port (emp_top_r02_floorplan.rst)
+emp_top_r03,emp_top,detail_place,2026-12-20T15:38Z,2c52497-dirty,0.0102,0.0000,-0.0116,0,,3486.4,29928,first slice views; no guides; core control beside slice 0 and lane middles near the slices; scratch global route -0.0818 on scan ports
+emp_top_r04,emp_top,detail_place,2026-12-20T15:50Z,1119694-dirty,0.0046,0.0000,-0.0134,,,3620.1,30620,core control guided to the centre; a region kept to legalization failed (DPL-0036 and check_placement); scratch global route: longest lane +0.0112
+emp_top_r05,emp_top,detail_place,2026-12-20T16:51Z,25e38a1-dirty,0.0610,0.0000,-0.0137,0,,3695.4,31939,lane and core control guides; 10 core chains of 452 to 453 flops and one of 299; shift WNS 0.6216; scratch global route -0.0868 on the slice reset (emp_top_r05_place.rst)
+emp_top_r06,emp_top,detail_place,2026-12-20T17:17Z,b58bf68-dirty,0.0542,0.0000,-0.0138,0,,3699.7,31958,reset registers at their loads (RTL b58bf68); scratch global route worst +0.0005 on the write bus to slice 3; early run on the placed database PARTIAL (emp_top_r06_reset.rst)
