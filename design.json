@@ -73,6 +73,7 @@
       "+test=core_reset",
       "+test=core_reset_control",
       "+test=mgmt_reset",
+      "+test=clock_ratio",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -17,8 +17,11 @@ module emp_tb;
   localparam int     MGMT_PERIOD_PS   = 4000;
   localparam int     MGMT_HALF_PS     = MGMT_PERIOD_PS / 2;
   localparam int     MGMT_PHASE_PS    = 1370;
+  localparam int     RATIO_PERIOD_PS  = 1333;
+  localparam int     EDGE_GAP_PS      = 3;
 
   localparam int     RESET_ACT_EDGES  = 4;
+  localparam int     READY_OFF_EDGES  = 3;
   localparam int     CORE_RELEASE_MIN = 16;
   localparam int     CORE_RELEASE_MAX = 24;
   localparam int     MGMT_RELEASE_MAX = 5;
@@ -178,6 +181,7 @@ module emp_tb;
   int     mgmt_reset_count;
   bit     core_access_abandoned;
   int     random_half;
+  bit     span_edge;
 
   // ==========================================================================
   // Scoreboard state
@@ -308,6 +312,7 @@ module emp_tb;
   longint      ctl_raise_cycle;
   bit          last_ack;
   bit          last_req;
+  bit          req_sampled;
 
   // ==========================================================================
   // Failure report and watchdog
@@ -361,6 +366,12 @@ module emp_tb;
     end
   end
 
+  function automatic void set_core_period(int ps);
+    period_ps = ps;
+    high_ps = ps / 2;
+    low_ps = ps - high_ps;
+  endfunction
+
   // The management clock starts at an odd phase to the core clock
   initial begin : management_clock
     #(real'(MGMT_PHASE_PS) / 1000.0);
@@ -382,6 +393,7 @@ module emp_tb;
   initial begin : mgmt_edges
     forever begin
       @(posedge mgmt_clk);
+      req_sampled = ctl_req;
       mgmt_cycle++;
     end
   end
@@ -578,8 +590,10 @@ module emp_tb;
       reset_port_model(p);
       cfg_hist[p].delete();
       push_cfg(p, reset_cfg(p), 0, 0);
-      if (has_open)
+      if (has_open) begin
         cfg_hist[p].push_back(open_write);
+        ready_forbidden[p] = !open_write.cfg.enable;
+      end
     end
   endfunction
 
@@ -695,6 +709,7 @@ module emp_tb;
   function automatic void port_step();
     logic [55:0] fields;
     bit quiet;
+    bit closed;
     bit settling;
     request_t request;
     longint gap;
@@ -704,6 +719,10 @@ module emp_tb;
     end
     settling = core_in_reset || core_flush_pending;
     quiet = cycle >= core_fall_cycle + RESET_ACT_EDGES && (core_in_reset || cycle < core_rise_cycle + CORE_RELEASE_MIN);
+
+    // Edges are counted from the first that samples rst_n low. Ready is low from the third, so that
+    // no request transfers into logic in reset, and rsp_valid from the fourth.
+    closed = cycle >= core_fall_cycle + READY_OFF_EDGES && (core_in_reset || cycle < core_rise_cycle + CORE_RELEASE_MIN);
 
     // Outputs
     /*verilator unroll_disable*/
@@ -716,6 +735,8 @@ module emp_tb;
       if (quiet && (req_ready[p] || rsp_valid[p]))
         fail($sformatf("port %0d: req_ready %0d rsp_valid %0d while the core is in reset", p, req_ready[p],
                        rsp_valid[p]));
+      if (closed && req_ready[p])
+        fail($sformatf("port %0d: req_ready high at the third edge after rst_n fell", p));
       if (ready_forbidden[p] && req_ready[p])
         fail($sformatf("port %0d: req_ready high while the port is not enabled", p));
       if (expect_ready_cycle[p] != 0 && cycle >= expect_ready_cycle[p]) begin
@@ -771,9 +792,8 @@ module emp_tb;
         request.accept_cycle = cycle + 1;
         pending[p].push_back(request);
         accepted[p]++;
-        if (pending[p].size() > PORT_CAPACITY && ready_mode[p] == READY_LOW)
-          fail($sformatf("port %0d: accepted more than %0d requests with its result port stalled", p,
-                         PORT_CAPACITY));
+        if (pending[p].size() > PORT_CAPACITY)
+          fail($sformatf("port %0d: holds more than %0d requests", p, PORT_CAPACITY));
       end
     end
   endfunction
@@ -893,8 +913,10 @@ module emp_tb;
         if (!cfg_hist[p][index].cfg.enable)
           ready_forbidden[p] = 1'b1;
 
-        // An empty port takes requests once its enable has taken effect
-        else if (pending[p].size() == 0 && !core_in_reset && !core_flush_pending)
+        // An empty port takes requests once its enable has taken effect. A write that was open when
+        // rst_n fell may have been undone by the reset, so its test reads the register back instead.
+        else if (pending[p].size() == 0 && !core_in_reset && !core_flush_pending
+                 && !(ctl_current.raise_ps < core_fall_ps && ack_ps > core_fall_ps))
           expect_ready_cycle[p] = cycle + 2;
       end
     end else if (is_staging_register(addr)) begin
@@ -987,67 +1009,89 @@ module emp_tb;
     ctl_wdata = $urandom;
   endfunction
 
+  // Next queued access onto the pins. Bucket writes are expanded first, and staging writes of the
+  // value that the register already holds are dropped.
+  function automatic void ctl_raise();
+    longint raise_ps;
+    bit     core_reg;
+    while (queue_flags.size() != 0 && ((queue_flags[0] & BUCKET) != 0 || front_unchanged())) begin
+      if ((queue_flags[0] & BUCKET) != 0)
+        expand_bucket();
+      else begin
+        ctl_job = pop_job();
+        if (ctl_job.ticket != 0)
+          ctl_finished = ctl_job.ticket;
+      end
+    end
+    if (queue_flags.size() == 0 || (mgmt_in_reset && (queue_flags[0] & IN_RESET) == 0))
+      return;
+    ctl_job = pop_job();
+    if (ctl_job.ticket != 0)
+      ctl_ticket = ctl_job.ticket;
+    core_reg = is_core_register(ctl_job.addr);
+    ctl_req = 1'b1;
+    ctl_write = ctl_job.write;
+    ctl_addr = ctl_job.addr;
+    ctl_wdata = ctl_job.wdata;
+    raise_ps = now_ps();
+    ctl_current.rdata = '0;
+    ctl_current.raise_ps = raise_ps;
+    ctl_current.ack_ps = NEVER;
+    ctl_current.serial = access_begin(ctl_job.write, ctl_job.addr, ctl_job.wdata, raise_ps);
+    ctl_raise_cycle = mgmt_cycle;
+    ctl_resets_at_start = mgmt_reset_count;
+    ctl_samples = 0;
+
+    // The response limits hold once both domains have left reset
+    ctl_settled = !mgmt_in_reset && raise_ps >= mgmt_rise_ps + longint'(MGMT_RELEASE_MAX + 1) * MGMT_PERIOD_PS;
+    if (core_reg)
+      ctl_settled &= !core_in_reset && !core_access_abandoned
+                     && raise_ps >= core_rise_ps + longint'(CORE_RELEASE_MAX + 4) * period_ps;
+    ctl_state = CTL_REQUEST;
+  endfunction
+
+  // An access whose request the host dropped at a management reset
+  function automatic void ctl_abandon();
+    if (is_core_register(ctl_job.addr))
+      core_access_abandoned = 1'b1;
+    if (ctl_job.write && is_staging_register(ctl_job.addr))
+      staged_known[ctl_job.addr] = 1'b0;
+    ctl_finish(1'b0);
+  endfunction
+
+  // The host abandons its open access and raises the next one at once, without waiting for a
+  // falling edge of mgmt_clk
+  function automatic void ctl_follow_now();
+    if (ctl_state == CTL_REQUEST && !ctl_req && mgmt_reset_count != ctl_resets_at_start)
+      ctl_abandon();
+    if (ctl_state == CTL_IDLE) begin
+      ctl_pause = 0;
+      ctl_raise();
+    end
+  endfunction
+
   // The host side of the four-phase handshake, one step per falling edge of mgmt_clk. The host
   // reacts to ctl_ack within the cycle, or after a random pause of up to ctl_max_pause cycles.
   function automatic void ctl_step();
     bit core_reg;
     int cycles;
     int bound;
-    longint raise_ps;
     core_reg = is_core_register(ctl_job.addr);
     case (ctl_state)
       CTL_IDLE: begin
         if (ctl_pause > 0)
           ctl_pause--;
-        else begin
-          while (queue_flags.size() != 0 && ((queue_flags[0] & BUCKET) != 0 || front_unchanged())) begin
-            if ((queue_flags[0] & BUCKET) != 0)
-              expand_bucket();
-            else begin
-              ctl_job = pop_job();
-              if (ctl_job.ticket != 0)
-                ctl_finished = ctl_job.ticket;
-            end
-          end
-        end
-        if (ctl_pause == 0 && queue_flags.size() != 0 && (!mgmt_in_reset || (queue_flags[0] & IN_RESET) != 0)) begin
-          ctl_job = pop_job();
-          if (ctl_job.ticket != 0)
-            ctl_ticket = ctl_job.ticket;
-          ctl_req = 1'b1;
-          ctl_write = ctl_job.write;
-          ctl_addr = ctl_job.addr;
-          ctl_wdata = ctl_job.wdata;
-          raise_ps = now_ps();
-          ctl_current.rdata = '0;
-          ctl_current.raise_ps = raise_ps;
-          ctl_current.ack_ps = NEVER;
-          ctl_current.serial = access_begin(ctl_job.write, ctl_job.addr, ctl_job.wdata, raise_ps);
-          ctl_raise_cycle = mgmt_cycle;
-          ctl_resets_at_start = mgmt_reset_count;
-          ctl_samples = 0;
-          // The response limits hold once both domains have left reset
-          ctl_settled = !mgmt_in_reset && raise_ps >= mgmt_rise_ps + longint'(MGMT_RELEASE_MAX + 1) * MGMT_PERIOD_PS;
-          if (core_reg)
-            ctl_settled &= !core_in_reset && !core_access_abandoned
-                           && raise_ps >= core_rise_ps + longint'(CORE_RELEASE_MAX + 4) * period_ps;
-          ctl_state = CTL_REQUEST;
-        end
+        if (ctl_pause == 0)
+          ctl_raise();
       end
 
       CTL_REQUEST: begin
         ctl_samples++;
-        if (mgmt_reset_count != ctl_resets_at_start && !ctl_req) begin
-          // Abandoned by a management reset
-          if (core_reg)
-            core_access_abandoned = 1'b1;
-          if (ctl_job.write && is_staging_register(ctl_job.addr))
-            staged_known[ctl_job.addr] = 1'b0;
-          ctl_finish(1'b0);
-        end else if (ctl_ack && !(mgmt_reset_count != ctl_resets_at_start
-                                  && mgmt_cycle <= mgmt_fall_cycle + RESET_ACT_EDGES)) begin
-          // An acknowledge while a reset takes effect is not taken: the request, held through the
-          // reset, is a new access once the management logic has restarted.
+        if (mgmt_reset_count != ctl_resets_at_start && !ctl_req)
+          ctl_abandon();
+        else if (ctl_ack && !(mgmt_reset_count != 0 && mgmt_cycle <= mgmt_fall_cycle + RESET_ACT_EDGES)) begin
+          // An acknowledge while a reset takes effect is not taken: a request that is high through
+          // the reset, or raised during it, is a new access once the management logic has restarted.
           ctl_current.ack_ps = now_ps() - MGMT_HALF_PS;
           ctl_current.rdata = ctl_rdata;
           cycles = int'(mgmt_cycle - ctl_raise_cycle - 1);
@@ -1115,6 +1159,10 @@ module emp_tb;
       exempt = mgmt_in_reset || mgmt_cycle <= mgmt_fall_cycle + RESET_ACT_EDGES;
       if (!exempt && ctl_ack && !last_ack && !last_req)
         fail("ctl_ack rose without a request");
+
+      // A request that falls before its acknowledge is abandoned at once, reset or not
+      if (ctl_ack && !last_ack && !req_sampled)
+        fail("ctl_ack rose at an edge that sampled ctl_req low");
       if (!exempt && !ctl_ack && last_ack && last_req)
         fail("ctl_ack fell while ctl_req was high");
     end
@@ -1604,12 +1652,22 @@ module emp_tb;
 
   task automatic test_sharing();
     int special_banks [4] = '{5, 3, 9, 14};
+    int extra_kinds [5] = '{0, 2, 3, 8, 9};
 
     // Sizes 4 to 7 take the whole pool, so every bucket was written first
     for (int i = 0; i < 4; i++)
       write_special(special_banks[i], i == 0 ? 24 : 6, 60);
     special_key_pct = 30;
     hot_pct = 30;
+
+    // Faults in every way of every bank: an uncorrectable one, a corrected data bit and one more kind
+    for (int g = 0; g < GLOBAL_BANKS; g++)
+      for (int w = 0; w < WAYS; w++) begin
+        post_fault_way(w % 2 == 0 ? 6 : 7, w, g, $urandom_range(ROWS - 1));
+        post_fault_way(w % 2 == 0 ? 1 : 4, w, g, $urandom_range(ROWS - 1));
+        post_fault_way(extra_kinds[(g + w) % 5], w, g, $urandom_range(ROWS - 1));
+      end
+    ctl_sync();
 
     // Two ports on bank 5
     set_traffic(TRAFFIC_OFF, 100, READY_HIGH, 100);
@@ -1621,15 +1679,19 @@ module emp_tb;
     check_share(2, 600);
     drain();
 
-    // Four ports on each bank in turn
+    // Four ports on each bank in turn, mostly on the buckets with faults
+    special_key_pct = 60;
+    hot_pct = 70;
     for (int g = 0; g < GLOBAL_BANKS; g++) begin
       for (int p = 0; p < PORTS; p++)
         enable_port(p, make_cfg((g + 5) % GLOBAL_BANKS, 0, 1'b1));
       set_traffic(TRAFFIC_FULL, 100, READY_HIGH, 100);
       wait_core(60);
-      check_share(4, g == 0 ? 800 : 200);
+      check_share(4, g == 0 ? 800 : 400);
       drain();
     end
+    special_key_pct = 30;
+    hot_pct = 30;
 
     // Overlapping groups of every size
     enable_port(0, make_cfg(3, 4, 1'b1));
@@ -1656,12 +1718,16 @@ module emp_tb;
 
   // One bucket with a chosen fault, with the keys worth looking up kept beside it
   function automatic void post_fault(int kind, int bank, int row);
+    post_fault_way(kind, -1, bank, row);
+  endfunction
+
+  function automatic void post_fault_way(int kind, int way, int bank, int row);
     entries_t   intended;
     entries_t   stored;
     logic [7:0] check;
     logic [3:0] mask;
     int         b;
-    reference::fault_bucket(kind, intended, stored, check, mask);
+    reference::fault_bucket(kind, way, intended, stored, check, mask);
     post_bucket(bank, row, stored, check, mask);
     b = bank * ROWS + row;
     bucket_keys[b].delete();
@@ -1726,6 +1792,39 @@ module emp_tb;
     return int'(group_map(cfg, BUCKET_BITS'($urandom)));
   endfunction
 
+  // Each bucket write takes the bank from the lookups for one cycle. A port alone on the bank at full
+  // rate then returns one result fewer per write, because its lane never runs empty.
+  task automatic write_cost(int p, port_cfg_t cfg, int writes);
+    longint start_cycle;
+    longint start_count;
+    longint expected;
+    longint got;
+    int     b;
+    drain();
+    for (int q = 0; q < PORTS; q++)
+      traffic[q] = TRAFFIC_OFF;
+    enable_port(p, cfg);
+    hot_pct = 0;
+    special_key_pct = 0;
+    traffic[p] = TRAFFIC_FULL;
+    ready_mode[p] = READY_HIGH;
+    wait_core(60);
+    start_cycle = cycle;
+    start_count = returned[p];
+    b = int'(group_map(cfg, BUCKET_BITS'($urandom)));
+    post_rewrite(b);
+    for (int i = 1; i < writes; i++)
+      post_commit();
+    ctl_sync();
+    wait_core(40);
+    expected = cycle - start_cycle - longint'(writes);
+    got = returned[p] - start_count;
+    if (got != expected)
+      fail($sformatf("port %0d returned %0d results in %0d cycles with %0d bucket writes to its bank, expected %0d",
+                     p, got, cycle - start_cycle, writes, expected));
+    drain();
+  endtask
+
   task automatic test_update();
     port_cfg_t first  [PORTS];
     port_cfg_t second [PORTS];
@@ -1774,6 +1873,12 @@ module emp_tb;
         set_port(p, round % 2 == 0 ? second[p] : first[p]);
         wait_core($urandom_range(40));
       end
+
+    // Bank cycles taken by bucket writes
+    write_cost(0, make_cfg(1, 0, 1'b1), 12);
+    write_cost(2, make_cfg(9, 0, 1'b1), 5);
+    enable_port(0, first[0]);
+    enable_port(2, first[2]);
 
     // Bucket writes and group changes together
     set_traffic(TRAFFIC_RANDOM, 80, READY_RANDOM, 90);
@@ -2057,6 +2162,99 @@ module emp_tb;
     endcase
   endtask
 
+  // A PORT_CFG write with the enable set, or a commit, with rst_n pulsed step clk cycles after
+  // ctl_req rose. A write that the core acknowledged before the reset is undone, and any other is
+  // carried out after it, so the register holds the written or the reset value and the port takes
+  // lookups exactly when the write stands. A commit is in the bank before ctl_ack rises.
+  task automatic core_reset_step(int kind, int step, inout string outcomes);
+    ctl_result_t result;
+    logic [31:0] words [STAGING_COUNT];
+    logic [31:0] word;
+    port_cfg_t   written;
+    port_cfg_t   found;
+    entries_t    entries;
+    longint      fall_ps;
+    longint      start;
+    int          ticket;
+    int          p;
+    int          row;
+    int          b;
+    p = 1 + step % 2;
+    written = make_cfg(5, 0, 1'b1);
+    row = 0;
+    b = 0;
+    if (kind == 1) begin
+      row = $urandom_range(ROWS - 1);
+      b = 5 * ROWS + row;
+      entries = fresh_entries();
+      staging_words(5, row, entries, 8'h00, 4'h0, words);
+      for (int index = 0; index < STAGING_COUNT; index++)
+        stage(index, words[index]);
+      ctl_sync();
+      bucket_keys[b].delete();
+      for (int w = 0; w < STAGED_WAYS; w++)
+        bucket_keys[b].push_back(entries[w][KEY_BITS:1]);
+      ticket = post_access(1'b1, REG_COMMIT, $urandom, 1'b0);
+    end else
+      ticket = post_access(1'b1, REG_PORT_CFG + 8'(p), cfg_word(written) | ($urandom & ~PORT_CFG_MASK), 1'b0);
+    while (ctl_ticket != ticket)
+      @(mgmt_tick);
+    wait_core(step);
+    core_reset_pulse(1 + step % 3);
+    fall_ps = core_fall_ps;
+    ctl_wait(ticket, result);
+    wait_core(CORE_RELEASE_MAX + 4);
+    if (!result.done) begin
+      fail("control access did not complete across a core reset");
+      return;
+    end
+
+    if (kind == 0) begin
+      read_register(REG_PORT_CFG + 8'(p), word);
+      // The core acknowledge is never raised in reset, and reaches ctl_ack within three mgmt_clk
+      // edges, so a late ctl_ack comes from an acknowledge raised after the reset
+      if (result.ack_ps < fall_ps && word != cfg_word(reset_cfg(p)))
+        fail($sformatf("PORT_CFG_%0d write acknowledged before a core reset left %08h", p, word));
+      else if (result.ack_ps > fall_ps + longint'(RESET_ACT_EDGES) * (period_ps + MGMT_PERIOD_PS)
+               && word != cfg_word(written))
+        fail($sformatf("PORT_CFG_%0d write acknowledged after a core reset left %08h", p, word));
+      else if (word != cfg_word(written) && word != cfg_word(reset_cfg(p)))
+        fail($sformatf("PORT_CFG_%0d write across a core reset left %08h", p, word));
+      found = port_cfg_t'({word[3:0], word[6:4], word[8]});
+      cfg_hist[p].delete();
+      push_cfg(p, found, 0, 0);
+      ready_forbidden[p] = !found.enable;
+      outcomes = {outcomes, found.enable ? "W" : "R"};
+      start = accepted[p];
+      traffic[p] = TRAFFIC_FULL;
+      wait_core(60);
+      if (found.enable && accepted[p] == start)
+        fail($sformatf("port %0d took no lookups after its enable was carried out across a core reset", p));
+    end else begin
+      set_port(3, written);
+      hot_stale[3] = 1'b0;
+      hot_address[3].delete();
+      hot_address[3].push_back(group_address(written, 4'd5, 8'(row)));
+      special_key_pct = 100;
+      hot_pct = 100;
+      traffic[3] = TRAFFIC_FULL;
+      wait_core(60);
+      outcomes = {outcomes, "C"};
+    end
+    drain();
+    hot_pct = 0;
+    special_key_pct = 0;
+  endtask
+
+  task automatic core_reset_sweep(int kind, int steps);
+    string outcomes;
+    outcomes = "";
+    for (int step = 0; step < steps; step++)
+      core_reset_step(kind, step, outcomes);
+    $display("core reset %0d to %0d cycles after the %s request: %s", 0, steps - 1,
+             kind == 0 ? "PORT_CFG" : "COMMIT", outcomes);
+  endtask
+
   task automatic test_core_reset_control();
     int        offsets [10] = '{0, 3, 6, 9, 12, 15, 20, 30, 45, 70};
     int        lengths [5] = '{1, 2, 4, 8, 30};
@@ -2066,6 +2264,10 @@ module emp_tb;
     set_port(2, make_cfg(11, 6, 1'b0));
     for (int i = 0; i < 30; i++)
       control_under_core_reset(i % 3, offsets[i % 10], lengths[i % 5]);
+
+    // A reset at every cycle of an enabling write and of a commit
+    core_reset_sweep(0, 24);
+    core_reset_sweep(1, 24);
 
     // Accesses in the first cycle after a reset ends
     core_reset_pulse(20);
@@ -2176,10 +2378,176 @@ module emp_tb;
   // A bucket of port 3 rewritten in full, then staged again for the commit under test
   task automatic prepare_commit(output int b);
     b = random_bucket(current_cfg(3));
+    restage(b);
+  endtask
+
+  // Every staged way is valid with a new key, so that each lookup tells the two images apart
+  task automatic restage(int b);
     post_rewrite(b);
-    for (int w = 0; w < STAGED_WAYS; w++)
+    for (int w = 0; w < STAGED_WAYS; w++) begin
       stage(2 * w, $urandom);
+      stage(2 * w + 1, {1'b1, 8'h00, 15'($urandom), 8'($urandom)});
+    end
     ctl_sync();
+  endtask
+
+  // Port 3 looks up one bucket with the keys of every version and of the staged bucket, so that a
+  // commit acknowledged before its write shows up as a stale result
+  function automatic void watch_bucket(int b);
+    logic [BUCKET_DATA-1:0] image;
+    hot_stale[3] = 1'b0;
+    hot_address[3].delete();
+    hot_address[3].push_back(group_address(current_cfg(3), 4'(b / ROWS), 8'(b)));
+    bucket_keys[b].delete();
+    image = staged_image();
+    for (int w = 0; w < STAGED_WAYS; w++)
+      bucket_keys[b].push_back(image[ENTRY_BITS * w + 1 +: KEY_BITS]);
+    for (int i = 0; i < bucket_hist[b].size(); i++)
+      for (int w = 0; w < STAGED_WAYS; w++)
+        bucket_keys[b].push_back(bucket_hist[b][i].image[ENTRY_BITS * w + 1 +: KEY_BITS]);
+    hot_pct = 100;
+    special_key_pct = 100;
+    traffic[3] = TRAFFIC_FULL;
+    ready_mode[3] = READY_HIGH;
+  endfunction
+
+  // A pulse shorter than a cycle, which covers the next rising edge of mgmt_clk when span_edge is set
+  function automatic int short_pulse_ps();
+    int to_edge;
+    if (!span_edge)
+      return $urandom_range(100, 900);
+    to_edge = MGMT_PERIOD_PS - int'((now_ps() - longint'(MGMT_PHASE_PS)) % longint'(MGMT_PERIOD_PS));
+    if (to_edge > MGMT_PERIOD_PS - 100)
+      return to_edge + 20;
+    return to_edge + $urandom_range(20, MGMT_PERIOD_PS - 40 - to_edge);
+  endfunction
+
+  task automatic wait_after_raise(int ticket, int delay_ps);
+    longint fall_ps;
+    while (ctl_ticket != ticket)
+      @(mgmt_tick);
+    fall_ps = ctl_current.raise_ps + longint'(delay_ps);
+    if (fall_ps > now_ps())
+      #(real'(fall_ps - now_ps()) / 1000.0);
+  endtask
+
+  // A PORT_CFG_0 write or a commit is abandoned by a management reset shorter than a cycle. The host
+  // raises the next access at the fall (mode 0), at the release (mode 1) or at its next falling edge
+  // of mgmt_clk (mode 2). That access must complete on its own: a read returns its register, and a
+  // commit is acknowledged only once its bucket is in the bank.
+  task automatic follow_abandoned(int b, int old_kind, int new_kind, int mode, int delay_ps);
+    ctl_result_t old_result;
+    ctl_result_t new_result;
+    int          old_ticket;
+    int          new_ticket;
+    int          index;
+    logic [7:0]  addr;
+    if (old_kind == 1 || new_kind == 1) begin
+      restage(b);
+      watch_bucket(b);
+    end
+    if (old_kind == 0)
+      old_ticket = post_access(1'b1, REG_PORT_CFG, cfg_word(make_cfg($urandom_range(15), $urandom_range(7), 1'b0)),
+                               1'b0);
+    else
+      old_ticket = post_access(1'b1, REG_COMMIT, $urandom, 1'b0);
+    wait_after_raise(old_ticket, delay_ps);
+
+    mgmt_assert(0, 1'b0);
+    addr = REG_PORT_CFG + ((delay_ps / 1000) % 2 == 0 ? 8'd1 : 8'd3);
+    if (new_kind == 0)
+      new_ticket = ctl_post(1'b0, addr, 32'h0, KEEP | IN_RESET | REQUIRED | CHECK);
+    else
+      new_ticket = ctl_post(1'b1, REG_COMMIT, $urandom, KEEP | IN_RESET | REQUIRED);
+    if (mode == 0)
+      ctl_follow_now();
+    #(real'(short_pulse_ps()) / 1000.0);
+    release_mgmt();
+    if (mode == 1)
+      ctl_follow_now();
+    ctl_wait(old_ticket, old_result);
+    ctl_wait(new_ticket, new_result);
+
+    // Settle what was abandoned
+    if (old_kind == 0 && !old_result.done)
+      settle_cfg(0, old_result.serial);
+    if (old_kind == 1 && !old_result.done) begin
+      index = find_bucket_version(b, old_result.serial);
+      // Both commits carry the same staged bucket
+      if (new_kind == 1 && index >= 0)
+        bucket_hist[b].delete(index);
+      else if (new_kind == 0)
+        settle_bucket(b, old_result.serial);
+    end
+    if (new_kind == 1)
+      wait_core(40);
+  endtask
+
+  // Every pairing of old and new access, with the reset swept in steps over the old handshake
+  task automatic abandoned_sweep(int window_ps, int step_ps);
+    int b;
+    int count;
+    int saved_special;
+    int saved_hot;
+    b = random_bucket(current_cfg(3));
+    saved_special = special_key_pct;
+    saved_hot = hot_pct;
+    traffic[0] = TRAFFIC_OFF;
+    ctl_min_pause = 0;
+    ctl_max_pause = 0;
+    count = 0;
+    for (int combo = 0; combo < 4; combo++)
+      for (int delay = EDGE_GAP_PS; delay <= window_ps; delay += step_ps) begin
+        follow_abandoned(b, combo % 2, combo / 2, count % 3, count % 2 == 0 ? delay : delay - 2 * EDGE_GAP_PS);
+        count++;
+      end
+    hot_address[3].delete();
+    special_key_pct = saved_special;
+    hot_pct = saved_hot;
+  endtask
+
+  // A write held through a management reset is taken again when the reset ends, so it always takes
+  // effect and ctl_ack rises once after the reset
+  task automatic held_through_reset(int b, int kind, int delay_ps, int length);
+    ctl_result_t result;
+    int          ticket;
+    if (kind == 0)
+      ticket = post_access(1'b1, REG_PORT_CFG, cfg_word(make_cfg($urandom_range(15), $urandom_range(7), 1'b0)), 1'b0);
+    else begin
+      restage(b);
+      watch_bucket(b);
+      ticket = post_access(1'b1, REG_COMMIT, $urandom, 1'b0);
+    end
+    wait_after_raise(ticket, delay_ps);
+    mgmt_assert(0, 1'b1);
+    if (length == 0) begin
+      #(real'(short_pulse_ps()) / 1000.0);
+      release_mgmt();
+    end else
+      mgmt_release(length);
+    ctl_wait(ticket, result);
+    if (!result.done)
+      fail($sformatf("%s held through a management reset did not complete", kind == 0 ? "PORT_CFG_0 write" : "commit"));
+    else if (kind == 0)
+      read_check(REG_PORT_CFG);
+    else
+      wait_core(40);
+  endtask
+
+  task automatic held_sweep(int window_ps, int step_ps);
+    int b;
+    int count;
+    b = random_bucket(current_cfg(3));
+    traffic[0] = TRAFFIC_OFF;
+    ctl_min_pause = 0;
+    ctl_max_pause = 0;
+    count = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int delay = EDGE_GAP_PS; delay <= window_ps; delay += step_ps) begin
+        held_through_reset(b, kind, count % 2 == 0 ? delay : delay - 2 * EDGE_GAP_PS, count % 3);
+        count++;
+      end
+    hot_address[3].delete();
   endtask
 
   task automatic test_mgmt_reset();
@@ -2289,6 +2657,41 @@ module emp_tb;
     if (!result.done)
       fail("commit raised during a management reset did not complete");
     settle_bucket(b, result.serial);
+
+    // Abandoned accesses followed at once by the next one, and writes held through a reset
+    abandoned_sweep(14000, 500);
+    held_sweep(12000, 1000);
+    enable_port(0, cfgs[0]);
+    set_traffic(TRAFFIC_RANDOM, 80, READY_RANDOM, 90);
+    wait_core(100);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Run: management reset with the slowest core clock allowed
+  // ==========================================================================
+
+  // The specification lets clk run down to three times mgmt_clk. The sweeps of the management reset
+  // run are repeated at that ratio, where the core is slowest to follow its request. Every reset pulse
+  // here covers a rising edge of mgmt_clk, because the mutant netlists of the sign-off tool lose a
+  // pulse between edges on the gated asynchronous reset of the synchronizer. Pulses between edges
+  // are run at full speed in the management reset run.
+  task automatic test_clock_ratio();
+    port_cfg_t cfgs [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      cfgs[p] = make_cfg(4 * (3 - p), 0, 1'b1);
+      enable_port(p, cfgs[p]);
+    end
+    special_key_pct = 10;
+    set_traffic(TRAFFIC_RANDOM, 80, READY_RANDOM, 90);
+    wait_core(50);
+    set_core_period(RATIO_PERIOD_PS);
+    span_edge = 1'b1;
+    wait_core(20);
+    abandoned_sweep(26000, 500);
+    held_sweep(24000, 1000);
+    enable_port(0, cfgs[0]);
+    set_traffic(TRAFFIC_RANDOM, 80, READY_RANDOM, 90);
     wait_core(100);
     drain();
   endtask
@@ -2402,6 +2805,7 @@ module emp_tb;
     mgmt_rise_ps = 0;
     mgmt_reset_count = 0;
     core_access_abandoned = 1'b0;
+    span_edge = 1'b0;
     serial_count = 0;
     voting = 1'b0;
     vote_from_ps = 0;
@@ -2419,6 +2823,7 @@ module emp_tb;
     ctl_max_pause = 0;
     last_ack = 1'b0;
     last_req = 1'b0;
+    req_sampled = 1'b0;
     for (int i = 0; i < 2; i++) begin
       corrected_seen[i] = 0;
       error_seen[i] = 0;
@@ -2475,6 +2880,7 @@ module emp_tb;
       "core_reset":         banks = 16'h2222;
       "core_reset_control": banks = 16'h0020;
       "mgmt_reset":         banks = 16'h1113;
+      "clock_ratio":        banks = 16'h1113;
       "random":             banks = random_half == 0 ? 16'h00FF : 16'hFF00;
       default:              banks = 16'h0000;
     endcase
@@ -2489,6 +2895,7 @@ module emp_tb;
       "core_reset":         test_core_reset();
       "core_reset_control": test_core_reset_control();
       "mgmt_reset":         test_mgmt_reset();
+      "clock_ratio":        test_clock_ratio();
       "random":             test_random();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase

@@ -243,14 +243,15 @@ package emp_tb_pkg;
 
     // A bucket with a chosen fault in one way. The check bits are those of the intended way, with
     // the chosen bits inverted, and the stored way may differ from the intended one in data bits.
-    static function void fault_bucket(int kind, output entries_t intended, output entries_t stored,
-                                      output logic [7:0] check, output logic [3:0] mask);
+    static function void fault_bucket(int kind, int way_choice, output entries_t intended,
+                                      output entries_t stored, output logic [7:0] check,
+                                      output logic [3:0] mask);
       int weight;
       int way;
       int other;
       int position;
       intended = fresh_entries();
-      way = $urandom_range(WAYS - 1);
+      way = way_choice < 0 ? $urandom_range(WAYS - 1) : way_choice;
       weight = 0;
       position = -1;
       other = -1;
