@@ -9,7 +9,7 @@ SIGNOFF    ?= signoff
 PYTHON     ?= python3
 OUT        := build
 
-.PHONY: all test ci bench mutants coverage model model-check cases four-state early signoff clean
+.PHONY: all test ci bench mutants coverage model model-check cases four-state scan-shift flat-timing signoff clean
 
 all: test
 
@@ -43,6 +43,31 @@ four-state:
 # ----------------------------------------------------------------------------
 
 -include flow/rules.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Every level to GDS, signoff on each, then the project's own checks on the
+# netlists and parasitics that signoff wrote. The slice runs first, because
+# the top's check of its levels reads the slice's run.
+
+SLICE_SIGNOFF := $(OUT)/signoff/emp_slice
+TOP_SIGNOFF   := $(OUT)/signoff/emp_top
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --top emp_slice --chains 12 --out $(OUT)/scan_shift/emp_slice \
+	  $(SLICE_SIGNOFF)/layout/final.v
+	$(PYTHON) scripts/scan_shift.py --top emp_top --chains 59 --block emp_slice=12 --out $(OUT)/scan_shift/emp_top \
+	  $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --slice $(SLICE_SIGNOFF) --top $(TOP_SIGNOFF) --out $(OUT)/flat
+
+signoff:
+	$(MAKE) slice-final slice-views top-final
+	$(SIGNOFF) run signoff/emp_slice.toml -j $(JOBS) --out $(SLICE_SIGNOFF)
+	$(SIGNOFF) run signoff/emp_top.toml -j $(JOBS) --out $(TOP_SIGNOFF)
+	$(MAKE) flat-timing scan-shift four-state
 
 # ----------------------------------------------------------------------------
 # Continuous integration
