@@ -134,9 +134,15 @@ SLICE_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.l
                   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-$(SLICE)/final.stamp: $(SLICE)/route.stamp flow/emp_slice/final.tcl FORCE
+# Last repairs on the routed database, before the fill
+$(SLICE)/eco.stamp: $(SLICE)/route.stamp flow/emp_slice/eco.tcl FORCE
 	$(stamp_recipe)
-$(SLICE)/6_final.odb: $(SLICE)/final.stamp $(SLICE)/route.odb
+$(SLICE)/eco.odb: $(SLICE)/eco.stamp $(SLICE)/route.odb
+	$(call stage_run,emp_slice,flow/emp_slice/eco.tcl,eco)
+
+$(SLICE)/final.stamp: $(SLICE)/eco.stamp flow/emp_slice/final.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/6_final.odb: $(SLICE)/final.stamp $(SLICE)/eco.odb
 	$(call stage_run,emp_slice,flow/emp_slice/final.tcl,final)
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
@@ -155,18 +161,18 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
 # extracted parasitics, one corner a session. The view files themselves have
 # no rule, because the top's stages list them as inputs: a top build then
 # reads the views as they stand and never starts the slice flow.
-SLICE_VIEW_CORNERS = slow fast typical
 $(SLICE)/views.stamp: $(SLICE)/final.stamp flow/common/abstract.tcl flow/common/timing_view.tcl \
                       constraints/emp_slice.func.sdc FORCE
 	$(stamp_recipe)
 $(SLICE)/views/views.done: $(SLICE)/views.stamp $(SLICE)/6_final.odb
 	$(call view_run,emp_slice,flow/common/abstract.tcl,6_final,slow,abstract)
-	$(foreach corner,$(SLICE_VIEW_CORNERS),$(call view_run,emp_slice,flow/common/timing_view.tcl,6_final,$(corner),timing_view_$(corner),$(SLICE)/views/emp_slice_CORNER.spef)
-	)
+	$(call view_run,emp_slice,flow/common/timing_view.tcl,6_final,slow,timing_view_slow,$(SLICE)/views/emp_slice_CORNER.spef)
+	$(call view_run,emp_slice,flow/common/timing_view.tcl,6_final,fast,timing_view_fast,$(SLICE)/views/emp_slice_CORNER.spef)
+	$(call view_run,emp_slice,flow/common/timing_view.tcl,6_final,typical,timing_view_typical,$(SLICE)/views/emp_slice_CORNER.spef)
 	date -u +%Y-%m-%dT%H:%MZ > $@
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place \
-        slice-cts slice-global-route slice-route slice-final slice-views slice-timing \
+        slice-cts slice-global-route slice-route slice-eco slice-final slice-views slice-timing \
         slice-timing-final slice-ci slice-ci-odb slice-check slice-picture slice-picture-final
 slice-synth:        $(SLICE)/synth.v
 slice-floorplan:    $(SLICE)/floorplan.odb
@@ -177,6 +183,7 @@ slice-place:        $(SLICE)/detail_place.odb
 slice-cts:          $(SLICE)/cts.odb
 slice-global-route: $(SLICE)/global_route.odb
 slice-route:        $(SLICE)/route.odb
+slice-eco:          $(SLICE)/eco.odb
 slice-final:        $(SLICE)/6_final.odb $(SLICE)/6_final.gds
 slice-views:        $(SLICE)/views/views.done
 

@@ -15,6 +15,12 @@ gds   = "build/emp_slice/6_final.gds"
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
+# The slice is tested inside the top's bench, whose register files need their
+# model too
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.v"]
+
 # Modes
 [[mode]]
 name = "func"

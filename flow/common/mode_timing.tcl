@@ -9,13 +9,38 @@ source flow/common/setup.tcl
 set stage $::env(CHECK_STAGE)
 set mode  $::env(CHECK_MODE)
 read_db $build/$stage.odb
+
+# A database with a clock tree is timed on it, with the port budgets counted
+# from the registers' mean arrival
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set ::clock_tree_built 1
+    break
+  }
+}
+
+# Parasitics come first, so that the SDC picks its reference register as
+# sign-off does: extracted ones where the stage has them (CHECK_SPEF holds one
+# file name with CORNER in place of the corner), else the placement estimate.
+# They are read again after the SDC, whose loads they must see.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+proc annotate {} {
+  global corners
+  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner [string map [list CORNER $corner] $::env(CHECK_SPEF)]
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+annotate
 read_sdc constraints/$level.$mode.sdc
 if {$mode eq "shift"} {
   open_clock_gates
 }
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+annotate
 
 file mkdir $build/reports
 set report $build/reports/$stage.$mode.rpt

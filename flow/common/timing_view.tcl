@@ -8,14 +8,35 @@
 source flow/common/setup.tcl
 read_db $build/$::env(VIEW_STAGE).odb
 
+# A database with a clock tree is modelled on it, clock latency included
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set ::clock_tree_built 1
+    break
+  }
+}
+
+# The routed database is read with its extracted parasitics (VIEW_SPEF holds
+# one file name with CORNER in place of the corner), before the SDC so that
+# the SDC picks its reference register as sign-off does, and again after it
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set corner [lindex $corners 0]
+proc annotate {} {
+  global corner
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(VIEW_SPEF)]
+  } else {
+    estimate_parasitics -placement
+  }
+}
+annotate
+
 # Without the port drivers, because write_timing_model counts the clock
 # port's driver into every arc
 set timing_model_view 1
 read_sdc constraints/$level.func.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+annotate
 
-set corner [lindex $corners 0]
 file mkdir $build/views
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib

@@ -8,6 +8,13 @@ source flow/common/reports.tcl
 load_stage global_place
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every port that switches meets a buffer first, so that the top sees one
+# buffer's pin and drive at each port, whatever logic lies behind it
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
 detailed_placement

@@ -11,19 +11,65 @@ read_verilog $build/1_synth.v
 link_design emp_top
 
 # ------------------------------------------------------------------------------
+# Slice pin band
+# ------------------------------------------------------------------------------
+# The slice abstract obstructs M5 and M6 over its whole outline and 23 nm past
+# its north edge, so over its pins too, and the router then finds no access
+# to the slice clock pin (DRT-0073). The top's copy of the abstract stops both
+# obstructions 54 nm below the pins. It is written out beside the database for
+# the GDS and for sign-off, and blockages on the top keep its wires out of the
+# slice's own wiring in that band (see the slice row).
+set slice_master [[ord::get_db] findMaster emp_slice]
+set pin_bottom 1e9
+foreach mterm [$slice_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M5"} { set pin_bottom [expr {min($pin_bottom, [$box yMin])}] }
+    }
+  }
+}
+set band_cut [expr {$pin_bottom - 54}]
+foreach box [$slice_master getObstructions] {
+  set layer [$box getTechLayer]
+  if {[$layer getName] ni {M5 M6}} continue
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMax], $band_cut)}]]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $slice_master $layer {*}$corners
+}
+set lef_in  [open $views/emp_slice.lef]
+set lef_out [open $build/emp_slice.lef w]
+set in_obs 0
+set obs_layer ""
+set band_top [expr {$band_cut / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach line [split [string trimright [read $lef_in] "\n"] "\n"] {
+  if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+  if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+  regexp {^\s*LAYER\s+(\S+)\s*;} $line -> obs_layer
+  if {$in_obs && $obs_layer in {M5 M6} &&
+      [regexp {^(\s*RECT\s+\S+\s+\S+\s+\S+\s+)(\S+)(\s*;.*)$} $line -> head top tail]} {
+    set line [format "%s%.3f%s" $head [expr {min($top, $band_top)}] $tail]
+  }
+  puts $lef_out $line
+}
+close $lef_in
+close $lef_out
+
+# ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 # Width: the four slices of the abstract, flush with the west and east edges,
-# with plain channels of 150 sites (8.10 um) between them. Height: the nearest
+# with plain channels of 150 sites (8.10 um) between them, rounded down to the
+# M5 track pitch (8.064 um, 149.3 sites). The slice is a whole number of tracks wide, so
+# every slice's pins then lie on the top's M5 tracks. Height: the nearest
 # even number of rows to 3.5:1. The core stops eight rows below the north
 # edge, so that no supply strap reaches the stage pins.
 set dbu          [[ord::get_db_block] getDefUnits]
-set slice_master [[ord::get_db] findMaster emp_slice]
 set slice_width  [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 set site_width   0.054
 set row_height   0.270
-set channel      [expr {150 * $site_width}]
+set track_pitch  0.048
+set channel      [expr {$track_pitch * floor(150 * $site_width / $track_pitch)}]
 set die_width    [expr {4 * $slice_width + 3 * $channel}]
 set die_height   [expr {2 * $row_height * round($die_width / 3.5 / (2 * $row_height))}]
 set north_margin [expr {8 * $row_height}]
@@ -42,6 +88,7 @@ read_constraints
 # Slice s stands at s x (slice width + channel) on the south edge, unmirrored,
 # so that lane P of every slice lies under the same quarter of its north edge
 set slice_pitch [expr {$slice_width + $channel}]
+set tech [ord::get_db_tech]
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "emp_slice"} continue
@@ -56,6 +103,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$placed != 4} {
   error "found $placed of 4 slices"
+}
+
+# The band that the top's copy of the abstract opens is blocked again on the
+# top, below the pins on M5, and on M6 everywhere but at the clock pin, where
+# the router reaches the pin through M6
+set block [ord::get_db_block]
+set clock_pin [lindex [[$slice_master findMTerm clk] getMPins] 0]
+set clock_box [lindex [$clock_pin getGeometry] 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "emp_slice"} continue
+  set box [$inst getBBox]
+  set y0  [expr {[$box yMin] + $band_cut}]
+  set pin_x0 [expr {[$box xMin] + [$clock_box xMin] - 250}]
+  set pin_x1 [expr {[$box xMin] + [$clock_box xMax] + 250}]
+  odb::dbObstruction_create $block [$tech findLayer M5] [$box xMin] $y0 [$box xMax] [expr {[$box yMin] + $pin_bottom}]
+  odb::dbObstruction_create $block [$tech findLayer M6] [$box xMin] $y0 $pin_x0 [expr {[$box yMax] + 23}]
+  odb::dbObstruction_create $block [$tech findLayer M6] $pin_x1 $y0 [$box xMax] [expr {[$box yMax] + 23}]
 }
 
 # ------------------------------------------------------------------------------

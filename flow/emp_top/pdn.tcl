@@ -18,7 +18,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 # The M9 straps are the top's supply pins and lie under the bumps, which
-# stand 50 um apart for each rail with the rails offset by 25 um. M5 to M7
+# stand 50 um apart for each rail with the rails offset by 25 um, so each
+# rail's straps are 50 um apart and 25 um from the other rail's. M5 to M7
 # carry the band's rails up to M8. The default via arrays break the cut
 # spacing of V6 to V8, so their cut pitch is given.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -28,7 +29,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 25.0 -offset 6.25
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

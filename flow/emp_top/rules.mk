@@ -19,6 +19,9 @@ TOP_SLICE_VIEWS     = $(wildcard $(TOP_SLICE_VIEW_DIR)/emp_slice.lef \
 TOP_STAGES = $(addprefix $(TOP)/,floorplan.odb pdn.odb scan.odb global_place.odb detail_place.odb)
 $(TOP_STAGES): override FLOW_THREADS := 4
 $(TOP_STAGES): export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
+TOP_ROUTE_STAGES = $(addprefix $(TOP)/,cts.odb global_route.odb route.odb eco.odb 6_final.odb)
+$(TOP_ROUTE_STAGES): override FLOW_THREADS := 6
+$(TOP_ROUTE_STAGES): export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -81,12 +84,73 @@ $(TOP)/detail_place.stamp: $(TOP)/global_place.stamp flow/emp_top/detail_place.t
 $(TOP)/detail_place.odb: $(TOP)/detail_place.stamp $(TOP)/global_place.odb
 	$(call stage_run,emp_top,flow/emp_top/detail_place.tcl,detail_place)
 
+$(TOP)/cts.stamp: $(TOP)/detail_place.stamp flow/emp_top/clock_tree.tcl flow/emp_top/cts.tcl FORCE
+	$(stamp_recipe)
+$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/detail_place.odb
+	$(call stage_run,emp_top,flow/emp_top/cts.tcl,cts)
+
+$(TOP)/global_route.stamp: $(TOP)/cts.stamp flow/emp_slice/route_report.tcl flow/emp_top/global_route.tcl FORCE
+	$(stamp_recipe)
+$(TOP)/global_route.odb: $(TOP)/global_route.stamp $(TOP)/cts.odb
+	$(call stage_run,emp_top,flow/emp_top/global_route.tcl,global_route)
+
+$(TOP)/route.stamp: $(TOP)/global_route.stamp flow/emp_top/detail_route.tcl FORCE
+	$(stamp_recipe)
+$(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/global_route.odb
+	$(call stage_run,emp_top,flow/emp_top/detail_route.tcl,detail_route)
+
+# Timing ECO on the routed database, ahead of fill
+$(TOP)/eco.stamp: $(TOP)/route.stamp flow/emp_top/eco.tcl FORCE
+	$(stamp_recipe)
+$(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/route.odb
+	$(call stage_run,emp_top,flow/emp_top/eco.tcl,eco)
+
+$(TOP)/final.stamp: $(TOP)/eco.stamp flow/emp_top/final.tcl FORCE
+	$(stamp_recipe)
+$(TOP)/6_final.odb: $(TOP)/final.stamp $(TOP)/eco.odb
+	$(call stage_run,emp_top,flow/emp_top/final.tcl,final)
+
+# The GDS holds the slice's own GDS and the kit's cells. The register file
+# has no layout in the kit, so its cell stays empty.
+TOP_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+                $(FLOW_BUILD)/emp_slice/6_final.gds
+TOP_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
+                $(TOP_SLICE_VIEW_DIR)/emp_slice.lef
+$(TOP)/6_final.gds: $(TOP)/6_final.odb
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP)/klayout.lyt \
+	  --lef-files $(TOP)/klayout_tech.lef $(TOP_LEF_FILES) --reference-dir $(TOP) \
+	  --map-files $(wildcard $(FLOW_HOME)/platforms/asap7/*map)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=emp_top \
+	  -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$(TOP)/6_final.partial.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	mv $(TOP)/6_final.partial.gds $@
+
 # Placed timing of each mode as sign-off reads its SDC
 top-timing: override FLOW_THREADS := 4
 top-timing: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 top-timing: $(TOP)/detail_place.odb
 	$(call check_run,emp_top,flow/common/mode_timing.tcl,detail_place,func,0,timing_func)
 	$(call check_run,emp_top,flow/common/mode_timing.tcl,detail_place,shift,0,timing_shift)
+
+# Routed timing of each mode on the extracted parasitics
+top-timing-final: override FLOW_THREADS := 4
+top-timing-final: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
+top-timing-final: export CHECK_SPEF = $(TOP)/6_final_CORNER.spef
+top-timing-final: $(TOP)/6_final.odb
+	$(call check_run,emp_top,flow/common/mode_timing.tcl,6_final,func,0,timing_final_func)
+	$(call check_run,emp_top,flow/common/mode_timing.tcl,6_final,shift,0,timing_final_shift)
+
+# Layout picture of the routed top for runs/
+top-picture-final: $(TOP)/6_final.odb flow/common/picture.tcl
+	PICTURE_ODB=$(TOP)/6_final.odb PICTURE_PNG=$(TOP)/reports/final.png PICTURE_WIDTH=1650 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/common/picture.tcl > $(TOP)/logs/picture_final.log 2>&1
+	convert $(TOP)/reports/final.png -resize 1000x -colors 32 runs/emp_top_final.png
 
 # Layout picture of the placed top for runs/. Cells are drawn only at about
 # 0.25 um a pixel, so the image is made at that scale and then halved.
@@ -95,7 +159,8 @@ top-picture: $(TOP)/detail_place.odb flow/common/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1
 	convert $(TOP)/reports/detail_place.png -resize 1650x -colors 16 runs/emp_top_place.png
 
-.PHONY: top-synth top-units top-floorplan top-pdn top-scan top-global-place top-place top-timing top-picture
+.PHONY: top-synth top-units top-floorplan top-pdn top-scan top-global-place top-place top-timing top-picture \
+        top-cts top-global-route top-route top-eco top-final top-timing-final top-check top-picture-final
 top-synth:        $(TOP)/1_synth.v
 top-units:        $(TOP)/units_stat.txt
 top-floorplan:    $(TOP)/floorplan.odb
@@ -103,3 +168,13 @@ top-pdn:          $(TOP)/pdn.odb
 top-scan:         $(TOP)/scan.odb
 top-global-place: $(TOP)/global_place.odb
 top-place:        $(TOP)/detail_place.odb
+top-cts:          $(TOP)/cts.odb
+top-global-route: $(TOP)/global_route.odb
+top-route:        $(TOP)/route.odb
+top-eco:          $(TOP)/eco.odb
+top-final:        $(TOP)/6_final.odb $(TOP)/6_final.gds
+
+# Floorplan, layer and scan targets held against a placed or final database
+TOP_CHECK_ODB ?= $(TOP)/detail_place.odb
+top-check: $(TOP_CHECK_ODB)
+	CHECK_ODB=$(TOP_CHECK_ODB) $(OPENROAD) -exit -no_init -threads 4 scripts/check_floorplan_top.tcl

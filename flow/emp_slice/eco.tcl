@@ -1,0 +1,137 @@
+# ==============================================================================
+# eco.tcl
+# Slice ECO round on the routed database
+# ==============================================================================
+
+source flow/common/setup.tcl
+source flow/emp_slice/clock_tree.tcl
+source flow/emp_slice/route_report.tcl
+read_db $build/route.odb
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Routed parasitics
+# ------------------------------------------------------------------------------
+# Read before the SDC, so that it picks its reference register as sign-off
+# does, and again after it for the SDC's loads
+file mkdir $build/eco
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/route.spef
+proc annotate {} {
+  global build corners
+  foreach corner $corners {
+    read_spef -corner $corner $build/eco/route.spef
+  }
+}
+annotate
+set ::clock_tree_built 1
+read_constraints
+annotate
+clock_report routed
+report_routed_stage eco_before
+
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Clock window
+# ------------------------------------------------------------------------------
+# Extracted wires are lighter than the estimate that the tree was balanced
+# on, so the routed sinks come out early. One buffer after the clock port
+# moves every sink alike, and its size is chosen for the mean nearest the
+# target of 230 ps from the pin.
+proc sink_mean {} {
+  set origin [clock_port_arrival]
+  set sum 0.0
+  set count 0
+  foreach sink [clock_sinks] {
+    set sum [expr {$sum + [pin_arrival [lindex $sink 0]]}]
+    incr count
+  }
+  return [expr {$sum / $count - $origin}]
+}
+
+set clock_target 230.0
+set mean [sink_mean]
+puts [format "eco: clock sinks at %.1f ps mean before the root buffer" $mean]
+if {$clock_target - $mean > 5.0} {
+  set port_net [[$block findBTerm clk] getNet]
+  lassign [[lindex [$port_net getITerms] 0] getAvgXY] - x y
+  set root [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    -net [get_nets [$port_net getName]] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name clkroot]]
+  [[$root findITerm Y] getNet] setSigType CLOCK
+  set best ""
+  set best_error 1e9
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
+    $root swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    set error [expr {abs([sink_mean] - $clock_target)}]
+    if {$error < $best_error} {
+      set best $size
+      set best_error $error
+    }
+  }
+  $root swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_L]
+  puts [format "eco: %s at the clock root, sinks at %.1f ps mean" $best [sink_mean]]
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# Hold to 12 ps at every corner, which leaves the top its own margin
+repair_timing -setup -setup_margin 3 -max_utilization 70
+repair_timing -hold -hold_margin 12 -max_utilization 70
+
+# ------------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ------------------------------------------------------------------------------
+# Unchanged cells are locked, so that only new and resized ones move
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} continue
+  if {[lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Rerouting
+# ------------------------------------------------------------------------------
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $build/reports/eco_route_drc.rpt \
+  -output_maze $build/reports/eco_route_maze.log
+check_antennas -report_file $build/reports/eco_antennas.rpt
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+save_stage eco

@@ -1,0 +1,98 @@
+# ==============================================================================
+# eco.tcl
+# Timing ECO on the routed top database
+# ==============================================================================
+
+source flow/common/setup.tcl
+source flow/emp_top/clock_tree.tcl
+source flow/emp_slice/route_report.tcl
+set ::clock_tree_built 1
+read_db $build/route.odb
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+# The routed database is extracted as sign-off extracts it. The SPEF is read
+# before the SDC, so that the SDC picks its reference register on real wires,
+# and again after it for the SDC's loads.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/eco
+write_spef $build/eco/route.spef
+proc annotate {} {
+  global build corners
+  foreach corner $corners {
+    read_spef -corner $corner $build/eco/route.spef
+  }
+}
+annotate
+read_constraints
+annotate
+report_routed_stage eco_before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set locations {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 2 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70
+
+# Unchanged cells are locked through legalization, so that only new and
+# resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $locations $name] &&
+      [lindex [dict get $locations $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net on a new, moved or resized cell are removed, so that
+# the router connects them afresh
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] &&
+      [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $build/reports/eco_route_drc.rpt
+for {set round 0} {$round < 3} {incr round} {
+  if {![repair_antennas]} break
+  detailed_route -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $build/reports/eco_antennas.rpt
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+global_connect
+save_stage eco
