@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/emp_top/config.mk",
     "sdc": [
-      "constraints/emp_top.func.sdc",
-      "constraints/emp_top.shift.sdc"
+      "constraints/emp_top.func.sdc"
     ]
   },
   "goal": {

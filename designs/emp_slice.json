@@ -74,8 +74,7 @@
   "flow": {
     "config": "flow/emp_slice/config.mk",
     "sdc": [
-      "constraints/emp_slice.func.sdc",
-      "constraints/emp_slice.shift.sdc"
+      "constraints/emp_slice.func.sdc"
     ]
   },
   "goal": {
