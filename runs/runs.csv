@@ -12,3 +12,10 @@ emp_top_r03,emp_top,detail_place,2026-12-20T15:38Z,2c52497-dirty,0.0102,0.0000,-
 emp_top_r04,emp_top,detail_place,2026-12-20T15:50Z,1119694-dirty,0.0046,0.0000,-0.0134,,,3620.1,30620,core control guided to the centre; a region kept to legalization failed (DPL-0036 and check_placement); scratch global route: longest lane +0.0112
 emp_top_r05,emp_top,detail_place,2026-12-20T16:51Z,25e38a1-dirty,0.0610,0.0000,-0.0137,0,,3695.4,31939,lane and core control guides; 10 core chains of 452 to 453 flops and one of 299; shift WNS 0.6216; scratch global route -0.0868 on the slice reset (emp_top_r05_place.rst)
 emp_top_r06,emp_top,detail_place,2026-12-20T17:17Z,b58bf68-dirty,0.0542,0.0000,-0.0138,0,,3699.7,31958,reset registers at their loads (RTL b58bf68); scratch global route worst +0.0005 on the write bus to slice 3; early run on the placed database PARTIAL (emp_top_r06_reset.rst)
+emp_top_r07,emp_top,detail_place,2026-12-20T18:09Z,310b583-dirty,0.0664,0.0000,-0.0123,,,3766.6,32089,routed slice views (clock pin 7.1 fF and 221.6 ps); M9 straps under each rail's bumps; slices on the M5 tracks (channels 8.064 um); floorplan check pass and fail (emp_top_r07_views.rst)
+emp_top_r08,emp_top,cts,2026-12-20T18:17Z,310b583-dirty,0.0036,0.0000,0.0185,,,4522.4,40911,core tree built out to 480 ps (flops 471 to 532 ps; register files 478 to 546 ps; slice registers 466 to 468 ps); 5982 hold buffers (emp_top_r08_cts.rst)
+emp_top_r09,emp_top,global_route,2026-12-20T18:25Z,310b583-dirty,,,,,,,,DRT-0073 on every slice pin (abstract obstructs the pin band); abstract copy with the band open and top blockages (emp_top_r09_pin_access.rst)
+emp_slice_r09,emp_slice,cts,2026-12-20T16:20Z,1119694-dirty,0.0031,0.0000,0.0129,,,4092.8,29667,clock tree balanced to 212.6-244.7 ps from the pin on the placement estimate (late/1.05 figure); SRAM taps on the nearest leaf; 2928 hold buffers (emp_slice_r09_cts.rst)
+emp_slice_r10,emp_slice,global_route,2026-12-20T16:57Z,1119694-dirty,-0.0050,-0.0686,0.0151,0,,4420.4,33971,hold repair on global routes crashed (DRT-0073); hold on the placement estimate at 25 ps; SDC read after parasitics (emp_slice_r10_global_route.rst)
+emp_slice_r11,emp_slice,final,2026-12-20T17:29Z,1119694-dirty,0.0056,0.0000,0.0018,0,0,4420.4,33971,first routed slice; signoff FAIL: SRAM clocks behind an entry clock gate (equiv) 215 ports without buffer bench model missing; sinks 193.5-224.8 ps from the pin (emp_slice_r11_first_route.rst)
+emp_top_r10,emp_top,global_route,2026-12-20T18:56Z,3845258-dirty,-0.0211,-0.2118,-0.0078,0,,4715.3,43050,abstract copy from run r09; 12.4% of resources used; repair stopped twice on RSZ-0025 (utilization limit) and now runs without one; 1870 hold buffers (emp_top_r10_route.rst)

@@ -20,9 +20,11 @@ model = ["tb/macros/fakeram_256x128.v"]
 name  = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
 
+# The top's copy of the slice abstract, whose obstructions stop below the
+# pins (flow/emp_top/floorplan.tcl)
 [[macro]]
 name = "emp_slice"
-lef  = "build/emp_slice/views/emp_slice.lef"
+lef  = "build/emp_top/emp_slice.lef"
 gds  = "build/emp_slice/6_final.gds"
 lib  = { slow = "build/emp_slice/views/emp_slice_slow.lib", fast = "build/emp_slice/views/emp_slice_fast.lib", typical = "build/emp_slice/views/emp_slice_typical.lib" }
 

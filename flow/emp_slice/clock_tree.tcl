@@ -335,14 +335,6 @@ proc remove_clock_buffer {inst} {
   odb::dbNet_destroy $out_net
 }
 
-proc smallest_size {inst} {
-  while {[resize_clock_cell $inst -1]} {}
-}
-
-proc largest_size {inst} {
-  while {[resize_clock_cell $inst 1]} {}
-}
-
 # The cells that size a branch: the buffer right under its anchor, where the
 # anchor drives that one buffer alone, then the anchor itself
 proc branch_knobs {anchor} {
@@ -362,9 +354,9 @@ proc branch_knobs {anchor} {
 }
 
 # Each branch is moved to the target at its anchor: by the sizes of its knobs
-# first, then by a delay buffer more or less above it. A branch may change
-# its delay chain four times at most, so that a target between two chain
-# lengths cannot make it swing for ever.
+# one step a round, and by a delay buffer more or less above it once the
+# knobs are at the end of their range. A branch may change its delay chain
+# four times at most, so that it cannot swing for ever.
 proc balance_branches {target tolerance delay_buffer} {
   global clock_chain_moves
   set block [ord::get_db_block]
@@ -398,12 +390,10 @@ proc balance_branches {target tolerance delay_buffer} {
       set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkdelay]
       [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
-      foreach knob $knobs { largest_size $knob }
     } else {
       set chain [delay_chain_above $inst]
       if {$chain eq ""} continue
       remove_clock_buffer $chain
-      foreach knob $knobs { smallest_size $knob }
     }
     incr clock_chain_moves($anchor)
     incr moved
@@ -411,9 +401,10 @@ proc balance_branches {target tolerance delay_buffer} {
   return $moved
 }
 
-# Target and tolerances are from the pin, in ps
+# Target and tolerances are from the pin, in ps. Each pass ends with the
+# moved cells legalized, and the next pass starts from their legal places.
 proc balance_clock {target branch_tolerance sibling_tolerance delay_buffer} {
-  for {set pass 0} {$pass < 3} {incr pass} {
+  for {set pass 0} {$pass < 4} {incr pass} {
     for {set round 0} {$round < 6} {incr round} {
       estimate_parasitics -placement
       set resized [balance_siblings $sibling_tolerance]
@@ -421,13 +412,16 @@ proc balance_clock {target branch_tolerance sibling_tolerance delay_buffer} {
       if {!$resized} break
     }
     set total 0
-    for {set round 0} {$round < 12} {incr round} {
+    for {set round 0} {$round < 24} {incr round} {
       estimate_parasitics -placement
       set moved [balance_branches $target $branch_tolerance $delay_buffer]
       puts "clock: pass $pass branch round $round, $moved branches moved"
       incr total $moved
       if {!$moved} break
     }
-    if {!$total} break
+    detailed_placement
+    estimate_parasitics -placement
+    clock_branch_report "pass $pass"
+    if {!$total && !$resized} break
   }
 }

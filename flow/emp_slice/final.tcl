@@ -24,6 +24,13 @@ global_connect
 # router's patches
 write_db $build/6_final.partial.odb
 file rename -force $build/6_final.partial.odb $build/6_final.odb
+
+# The pin band's routing obstructions stay in the database, where the
+# abstract finds them, and are left out of the DEF that the GDS is streamed
+# from
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
 write_def $build/6_final.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

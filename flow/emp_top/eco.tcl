@@ -34,6 +34,14 @@ report_routed_stage eco_before
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# A database that meets setup and hold on its own extraction is saved as it
+# stands, without a new route
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  puts "eco: no setup or hold violation, nothing to repair"
+  save_stage eco
+  exit
+}
+
 set locations {}
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -41,8 +49,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 2 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
+repair_timing -setup -setup_margin 2
+repair_timing -hold -hold_margin 5
 
 # Unchanged cells are locked through legalization, so that only new and
 # resized cells move

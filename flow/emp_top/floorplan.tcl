@@ -6,53 +6,40 @@
 source flow/common/setup.tcl
 source flow/common/pins.tcl
 
-read_physical_views
-read_verilog $build/1_synth.v
-link_design emp_top
-
 # ------------------------------------------------------------------------------
-# Slice pin band
+# Slice abstract
 # ------------------------------------------------------------------------------
-# The slice abstract obstructs M5 and M6 over its whole outline and 23 nm past
-# its north edge, so over its pins too, and the router then finds no access
-# to the slice clock pin (DRT-0073). The top's copy of the abstract stops both
-# obstructions 54 nm below the pins. It is written out beside the database for
-# the GDS and for sign-off, and blockages on the top keep its wires out of the
-# slice's own wiring in that band (see the slice row).
-set slice_master [[ord::get_db] findMaster emp_slice]
+# The slice abstract obstructs every layer over its whole outline and 23 nm
+# past its north edge, so over its pins too, and the router then finds no
+# access to any slice pin (DRT-0073). The top reads a copy whose obstructions
+# stop 54 nm below the pins, and blocks that band again on the top around the
+# pins (see the slice row). The copy is the abstract for the GDS and sign-off.
+set lef_in [open $views/emp_slice.lef]
+set lef_text [read $lef_in]
+close $lef_in
 set pin_bottom 1e9
-foreach mterm [$slice_master getMTerms] {
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq "M5"} { set pin_bottom [expr {min($pin_bottom, [$box yMin])}] }
-    }
-  }
+set pin_text [string range $lef_text 0 [string first "\n  OBS" $lef_text]]
+foreach {- bottom} [regexp -all -inline {LAYER M5 ;\s+RECT\s+\S+\s+(\S+)\s+\S+\s+\S+\s*;} $pin_text] {
+  set pin_bottom [expr {min($pin_bottom, $bottom)}]
 }
-set band_cut [expr {$pin_bottom - 54}]
-foreach box [$slice_master getObstructions] {
-  set layer [$box getTechLayer]
-  if {[$layer getName] ni {M5 M6}} continue
-  set corners [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMax], $band_cut)}]]
-  odb::dbBox_destroy $box
-  odb::dbBox_create $slice_master $layer {*}$corners
-}
-set lef_in  [open $views/emp_slice.lef]
+set band_cut [expr {$pin_bottom - 0.054}]
 set lef_out [open $build/emp_slice.lef w]
 set in_obs 0
-set obs_layer ""
-set band_top [expr {$band_cut / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-foreach line [split [string trimright [read $lef_in] "\n"] "\n"] {
+foreach line [split [string trimright $lef_text "\n"] "\n"] {
   if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
   if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
-  regexp {^\s*LAYER\s+(\S+)\s*;} $line -> obs_layer
-  if {$in_obs && $obs_layer in {M5 M6} &&
-      [regexp {^(\s*RECT\s+\S+\s+\S+\s+\S+\s+)(\S+)(\s*;.*)$} $line -> head top tail]} {
-    set line [format "%s%.3f%s" $head [expr {min($top, $band_top)}] $tail]
+  if {$in_obs && [regexp {^(\s*RECT\s+\S+\s+\S+\s+\S+\s+)(\S+)(\s*;.*)$} $line -> head top tail]} {
+    set line [format "%s%.3f%s" $head [expr {min($top, $band_cut)}] $tail]
   }
   puts $lef_out $line
 }
-close $lef_in
 close $lef_out
+set macro_lefs [list $platform/lef/fakeregfile_32x46.lef $build/emp_slice.lef]
+
+read_physical_views
+read_verilog $build/1_synth.v
+link_design emp_top
+set slice_master [[ord::get_db] findMaster emp_slice]
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -105,21 +92,20 @@ if {$placed != 4} {
   error "found $placed of 4 slices"
 }
 
-# The band that the top's copy of the abstract opens is blocked again on the
-# top, below the pins on M5, and on M6 everywhere but at the clock pin, where
-# the router reaches the pin through M6
+# The band that the top's copy of the abstract opens holds the slice's own
+# wires at its edge. It is blocked on the top on every layer up to M6 but M5,
+# and on M5 below the pins, so the top's wires reach only the pins there.
 set block [ord::get_db_block]
-set clock_pin [lindex [[$slice_master findMTerm clk] getMPins] 0]
-set clock_box [lindex [$clock_pin getGeometry] 0]
+set band_cut   [expr {round($band_cut * $dbu)}]
+set pin_bottom [expr {round($pin_bottom * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "emp_slice"} continue
   set box [$inst getBBox]
-  set y0  [expr {[$box yMin] + $band_cut}]
-  set pin_x0 [expr {[$box xMin] + [$clock_box xMin] - 250}]
-  set pin_x1 [expr {[$box xMin] + [$clock_box xMax] + 250}]
+  set y0 [expr {[$box yMin] + $band_cut}]
+  foreach layer {M1 M2 M3 M4 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] [expr {[$box yMax] + 23}]
+  }
   odb::dbObstruction_create $block [$tech findLayer M5] [$box xMin] $y0 [$box xMax] [expr {[$box yMin] + $pin_bottom}]
-  odb::dbObstruction_create $block [$tech findLayer M6] [$box xMin] $y0 $pin_x0 [expr {[$box yMax] + 23}]
-  odb::dbObstruction_create $block [$tech findLayer M6] $pin_x1 $y0 [$box xMax] [expr {[$box yMax] + 23}]
 }
 
 # ------------------------------------------------------------------------------

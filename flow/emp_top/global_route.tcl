@@ -38,15 +38,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# The resizer counts the slices against the rows of the band alone, so any
+# utilization limit stops it (RSZ-0025), and none is set
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 20 -max_utilization 70
+repair_timing -setup -setup_margin 5 -repair_tns 20
 
 # Hold is repaired on the placement estimate, with the buffers legalized
 # before they are routed, because a buffer routed where the resizer drops it
 # can lie on a macro pin that has no access then (DRT-0073 in the slice)
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 25 -max_utilization 70
+repair_timing -hold -hold_margin 25
 detailed_placement
 global_route -end_incremental
 

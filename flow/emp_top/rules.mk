@@ -118,7 +118,7 @@ TOP_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 TOP_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
-                $(TOP_SLICE_VIEW_DIR)/emp_slice.lef
+                $(TOP)/emp_slice.lef
 $(TOP)/6_final.gds: $(TOP)/6_final.odb
 	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP)/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \

@@ -1,0 +1,251 @@
+# ==============================================================================
+# flat_timing.tcl
+# Flat timing and clock tree of the top with its slices
+# ==============================================================================
+# Run by scripts/flat_timing.py, which sets FLAT_* in the environment and
+# writes the slice budgets to $FLAT_OUT/budgets.tcl.
+
+package require json
+
+set corner    $::env(FLAT_CORNER)
+set mode      $::env(FLAT_MODE)
+set slice_dir $::env(FLAT_SLICE)
+set top_dir   $::env(FLAT_TOP)
+set out       $::env(FLAT_OUT)
+set lib_dir   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+array set corner_tag {slow SS fast FF typical TT}
+set tag $corner_tag($corner)
+
+# ------------------------------------------------------------------------------
+# Libraries of this corner
+# ------------------------------------------------------------------------------
+foreach vt {LVT RVT SLVT} {
+  foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $pattern $vt $tag]
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeregfile_32x46.lib
+
+# ------------------------------------------------------------------------------
+# Netlists and parasitics of both levels
+# ------------------------------------------------------------------------------
+read_verilog $slice_dir/layout/final.v
+read_verilog $top_dir/layout/final.v
+link_design emp_top
+
+set slices [get_cells -filter "ref_name == emp_slice" *]
+if {[llength $slices] != 4} {
+  error "flat_timing: [llength $slices] slice instances, 4 expected"
+}
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $slice_dir/parasitics/$corner.spef
+}
+read_spef $top_dir/parasitics/$corner.spef
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# The top's SDC covers ports and clocks. The slice's SRAM derate is by library
+# cell, so it is repeated here for the slices' macros.
+set ::clock_tree_built 1
+read_sdc constraints/emp_top.$mode.sdc
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Whole design
+# ------------------------------------------------------------------------------
+set summary [open $out/summary.txt w]
+set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts $summary "design setup_wns_ps [format %.1f $setup_wns]"
+puts $summary "design hold_wns_ps [format %.1f $hold_wns]"
+with_output_to_variable worst { report_checks -path_delay max_min -group_path_count 3 -fields {slew cap} -digits 1 }
+set report [open $out/worst_paths.rpt w]
+puts $report $worst
+close $report
+
+# ------------------------------------------------------------------------------
+# Boundary paths against the slice budgets
+# ------------------------------------------------------------------------------
+# budgets.tcl sets budget(PATTERN) {direction min_ps max_ps}
+source $out/budgets.tcl
+
+proc budget_of {port} {
+  global budget
+  foreach pattern [lsort -decreasing [array names budget]] {
+    if {[string match $pattern $port]} { return $budget($pattern) }
+  }
+  return {}
+}
+
+# One path through a pin, as parsed JSON, or an empty dict
+proc path_through {pin delay} {
+  with_output_to_variable text { report_checks -through $pin -path_delay $delay -format json -group_path_count 1 }
+  set start [string first "\{" $text]
+  if {$start < 0} { error "flat_timing: no JSON for $pin" }
+  set checks [dict get [json::json2dict [string range $text $start end]] checks]
+  if {[llength $checks] == 0} { return {} }
+  return [lindex $checks 0]
+}
+
+# Arrival at the boundary: the first point inside the slice for late paths
+# into it, the last point inside it for paths out of it. For early paths the
+# other side of the boundary is taken. Each choice counts the pin's wire
+# against the figure being judged.
+proc boundary_arrival {path prefix direction delay} {
+  set points [dict get $path source_path]
+  set inside_first ""
+  set inside_last ""
+  set outside_before ""
+  set outside_after ""
+  foreach point $points {
+    set name [dict get $point pin]
+    set time [dict get $point arrival]
+    if {[string first $prefix $name] == 0} {
+      if {$inside_first eq ""} { set inside_first $time }
+      set inside_last $time
+    } elseif {$inside_first eq ""} {
+      set outside_before $time
+    } elseif {$outside_after eq ""} {
+      set outside_after $time
+    }
+  }
+  if {$inside_first eq ""} { error "flat_timing: path through $prefix has no point inside it" }
+  if {$direction eq "input"} {
+    return [expr {$delay eq "max" || $outside_before eq "" ? $inside_first : $outside_before}]
+  }
+  return [expr {$delay eq "max" || $outside_after eq "" ? $inside_last : $outside_after}]
+}
+
+# Clock arrival at the slice's own register on a path
+proc slice_register_clock {path prefix direction} {
+  set key [expr {$direction eq "input" ? "target_clock_path" : "source_clock_path"}]
+  set clock_points [dict get $path $key]
+  set last [lindex $clock_points end]
+  if {[string first $prefix [dict get $last pin]] != 0} { return "" }
+  return [dict get $last arrival]
+}
+
+# ------------------------------------------------------------------------------
+# Clock insertion and skew over every sink of both levels
+# ------------------------------------------------------------------------------
+# Flops come from the timer's latency report. Each macro's clock pin is read
+# from the capture clock path of a check on one of its inputs.
+set insertion_limit_ps 600.0
+set skew_limit_ps      100.0
+set clock_failures 0
+
+proc latency_range {clock} {
+  with_output_to_variable text { report_clock_latency -clock $clock -include_internal_latency -digits 2 }
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $text -> low high]} {
+    error "flat_timing: no latency line for $clock"
+  }
+  return [list $low $high]
+}
+
+set macro_arrivals {}
+array set probe_pin {clk ce_in rclk ren_in wclk wen_in}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach clock_pin {clk rclk wclk} {
+    set probe [get_pins -quiet [get_full_name $macro]/$probe_pin($clock_pin)]
+    if {[llength [get_pins -quiet [get_full_name $macro]/$clock_pin]] == 0} { continue }
+    if {[llength $probe] == 0} { error "flat_timing: [get_full_name $macro] has no $probe_pin($clock_pin)" }
+    set path [path_through $probe max]
+    if {$path eq ""} { error "flat_timing: no path into [get_full_name $probe]" }
+    lappend macro_arrivals [expr {[dict get [lindex [dict get $path target_clock_path] end] arrival] * 1e12}]
+  }
+}
+set macros [llength $macro_arrivals]
+
+if {$mode eq "func"} {
+  foreach clock {clk mgmt_clk} {
+    lassign [latency_range $clock] low high
+    if {$clock eq "clk" && $macros > 0} {
+      set low  [tcl::mathfunc::min $low {*}$macro_arrivals]
+      set high [tcl::mathfunc::max $high {*}$macro_arrivals]
+    }
+    set skew [expr {$high - $low}]
+    set verdict ok
+    if {$high > $insertion_limit_ps || ($clock eq "clk" && $skew > $skew_limit_ps)} {
+      set verdict OVER
+      incr clock_failures
+    }
+    puts $summary "clock $clock insertion_min_ps [format %.1f $low] insertion_max_ps [format %.1f $high] skew_ps [format %.1f $skew] $verdict"
+  }
+  puts $summary "clock clk macro_pins $macros"
+  if {$macros != 72} {
+    puts $summary "clock clk macro pin count $macros, 72 expected OVER"
+    incr clock_failures
+  }
+}
+
+set period [expr {[get_property [get_clocks clk] period] * 1e-12}]
+set failures 0
+set judged 0
+foreach slice $slices {
+  set name [get_full_name $slice]
+  set prefix "$name/"
+  set records {}
+  set clock_arrivals {}
+
+  foreach pin [get_pins -of_objects $slice] {
+    set port [string range [get_full_name $pin] [string length $prefix] end]
+    set limits [budget_of $port]
+    if {$limits eq ""} { continue }
+    lassign $limits direction min_ps max_ps
+    foreach delay {max min} {
+      set path [path_through $pin $delay]
+      if {$path eq "" || [dict get $path path_group] ne "clk"} { continue }
+      set clock [slice_register_clock $path $prefix $direction]
+      if {$clock eq ""} { continue }
+      lappend clock_arrivals $clock
+      lappend records [list $port $direction $delay $min_ps $max_ps [boundary_arrival $path $prefix $direction $delay] \
+        [dict get $path slack]]
+    }
+  }
+  if {[llength $clock_arrivals] == 0} { error "flat_timing: no boundary path of $name reaches a register" }
+
+  # The budgets count from the mean clock arrival at the slice's registers
+  set mean [expr {[tcl::mathop::+ {*}$clock_arrivals] / [llength $clock_arrivals]}]
+  puts $summary "$name mean_clock_ps [format %.1f [expr {$mean * 1e12}]] ports [llength $records]"
+
+  array unset worst
+  foreach record $records {
+    lassign $record port direction delay min_ps max_ps arrival slack
+    if {$direction eq "input"} {
+      set figure [expr {($arrival - $mean) * 1e12}]
+    } elseif {$delay eq "max"} {
+      set figure [expr {($period + $mean - $slack - $arrival) * 1e12}]
+    } else {
+      set figure [expr {($mean - $arrival + $slack) * 1e12}]
+    }
+    set limit [expr {$delay eq "max" ? $max_ps : $min_ps}]
+    set over [expr {$delay eq "max" ? $figure > $limit : $figure < $limit}]
+    incr judged
+    set group "$direction/$delay"
+    if {![info exists worst($group)] || ($delay eq "max" ? $figure > [lindex $worst($group) 1] : $figure < [lindex $worst($group) 1])} {
+      set worst($group) [list $port $figure $limit]
+    }
+    if {$over} {
+      incr failures
+      puts $summary "$name/$port $direction $delay figure_ps [format %.1f $figure] budget_ps $limit OVER"
+    }
+  }
+  foreach group [lsort [array names worst]] {
+    lassign $worst($group) port figure limit
+    puts $summary "$name worst $group $port figure_ps [format %.1f $figure] budget_ps $limit"
+  }
+}
+
+puts $summary "judged $judged boundary paths, $failures over budget"
+close $summary
+if {$judged == 0} { error "flat_timing: no boundary path judged" }
+if {$failures > 0 || $clock_failures > 0 || $setup_wns < 0 || $hold_wns < 0} {
+  puts "FLAT FAIL $corner $mode: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps, $failures over budget, $clock_failures clock limits missed"
+} else {
+  puts "FLAT PASS $corner $mode: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps, $judged boundary paths within budget"
+}
