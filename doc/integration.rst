@@ -175,9 +175,9 @@ Lane 3                                                     93     169.404 to 195
 
 ``clk`` lies at 98.556 um. The top's lane wires reach a slice only through
 its north edge, and the top's M7 straps land on the slice's M6 supply pins.
-The slices stand on the top's south edge at 208.116 um steps, slice 0 flush
-with the west edge, with plain channels of 8.10 um between them (run
-emp_top r02).
+The slices stand on the top's south edge at 208.080 um steps, slice 0 flush
+with the west edge, with plain channels of 8.064 um between them (run
+emp_top r07).
 
 The slice's port budgets are given in the specification, section 8, and
 stand in ``signoff/emp_slice.toml``. The top must deliver every slice input

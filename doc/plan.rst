@@ -221,10 +221,11 @@ section 4.
 6.2 Top
 =======
 
-The top outline is 824.364 um wide and 235.440 um high, 3.501:1 (run
-emp_top r02). The four slices stand unmirrored in a row on the south edge
-at 208.116 um steps, slice 0 at the west, flush with the west and east
-edges. The plain channels of 8.10 um between them hold no rows. Each port's
+The top outline is 824.256 um wide and 235.440 um high, 3.501:1 (run
+emp_top r07). The four slices stand unmirrored in a row on the south edge
+at 208.080 um steps, slice 0 at the west, flush with the west and east
+edges, so that every slice pin lies on the M5 tracks. The plain channels of
+8.064 um between them hold no rows. Each port's
 front end and its five register files lie above that port's slice, under
 its pins. The files stand upright in one row with their pins to the west,
 in the order result files 0 and 1, handle file, result files 2 and 3.
@@ -375,10 +376,11 @@ result registers, both single planned stages.
 9.2 Top outline
 ===============
 
-The slice row is 4 x 200.016 + 3 x 8.10 = 824.364 um, flush with the west
-and east edges. The channels of 8.10 um (150 sites) stay inside the 12 um
-limit. An outline of 3.5:1 then needs 824.364 / 3.5 = 235.53 um, which is
-rounded to an even number of rows, 235.44 um (3.501:1, run emp_top r02).
+The slice row is 4 x 200.016 + 3 x 8.064 = 824.256 um, flush with the west
+and east edges (run emp_top r07). The channels of 8.064 um stay inside the
+12 um limit and keep the slice pins on the M5 tracks. An outline of 3.5:1
+then needs 824.256 / 3.5 = 235.50 um, which is rounded to an even number of
+rows, 235.44 um (3.501:1).
 The core stops 2.16 um below the north edge, so the band above the slices
 runs from 146.88 um to 233.28 um and is 86.4 um high. The band holds
 20 register files (2,043 um2) and the top's standard cells, which cover

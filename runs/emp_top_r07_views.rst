@@ -66,10 +66,11 @@ placed database every check passed:
 
 .. code-block:: text
 
-   PASS slice_row: slices 0 to 3 west to east on the south edge, channels 8.10, 8.10, 8.10 um
+   PASS slice_row: slices 0 to 3 west to east on the south edge, channels 8.06, 8.06, 8.06 um
    PASS pins: 743 signal pins on M7 or below, stage groups 0 to 3 west to east on the north edge, ...
    PASS scan_chains: 11 chains of 453/453/453/453/453/453/453/453/453/453/299 flops, 4829 of 4829 scan flops stitched
-   14 passed, 0 failed
+   SKIP route_layers: the database holds no routed net
+   12 passed, 0 failed, 2 not judged
 
 A copy of the placed database with slice 3 mirrored (MY) and moved 4 um
 west, and ``stage1_req_valid`` moved to the west end of the north edge,
@@ -80,8 +81,9 @@ failed three checks:
    FAIL macro_placement: u_slice2 overlaps u_slice3; u_slice3 is MY, not R0; u_slice3 is not fixed; ...
    FAIL slice_row: channel -195.92 um west of u_slice3; u_slice3 is not on the east edge
    FAIL pins: stage 1 overlaps stage 0
-   11 passed, 3 failed
+   11 passed, 3 failed (before the SKIP rule, the routed checks passed on no nets)
 
-The check was run on the placed database before the channel change. Its
-routed checks (layers over the slices) were not exercised on this database,
-which holds no routing.
+The good run above is that of the global-route database of run r10, whose
+floorplan is this run's. On a database without detailed routing the two
+routed-layer checks print SKIP and are counted as not judged. The bad copy
+was made from the placed database before the channel change.

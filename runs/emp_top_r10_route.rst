@@ -67,3 +67,23 @@ Management flops                267.4       409.7       380.4
 Every sink stays under the 600 ps insertion limit, and the skew across
 both levels is 86.8 ps. The four trunk ends, equal on the placement
 estimate, spread by 36.8 ps on their routes.
+
+Detailed routing
+================
+
+Detailed routing (``flow/emp_top/detail_route.tcl``, six threads) was
+stopped at the day's deadline, in its second iteration, so no routed
+database was written. Its first iteration took 19.6 minutes and left 8,841
+violations, most of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       10    213      0    314      0    241      0    150      0     33      0      1
+   Short                0    851     29    168      1    283     27    104     21    190     15      4
+   eolKeepOut           0   1971      0    244      0    316      0    168      0     36      0     12
+
+The second iteration was down to 119 violations at 60% of its work. The
+ECO round, fill, final database, GDS and the sign-off run were not reached.
+The floorplan check passes on the global-route database (12 passed, and the
+two routed-layer checks not judged, since it holds no detailed routing).

@@ -19,3 +19,4 @@ emp_slice_r09,emp_slice,cts,2026-12-20T16:20Z,1119694-dirty,0.0031,0.0000,0.0129
 emp_slice_r10,emp_slice,global_route,2026-12-20T16:57Z,1119694-dirty,-0.0050,-0.0686,0.0151,0,,4420.4,33971,hold repair on global routes crashed (DRT-0073); hold on the placement estimate at 25 ps; SDC read after parasitics (emp_slice_r10_global_route.rst)
 emp_slice_r11,emp_slice,final,2026-12-20T17:29Z,1119694-dirty,0.0056,0.0000,0.0018,0,0,4420.4,33971,first routed slice; signoff FAIL: SRAM clocks behind an entry clock gate (equiv) 215 ports without buffer bench model missing; sinks 193.5-224.8 ps from the pin (emp_slice_r11_first_route.rst)
 emp_top_r10,emp_top,global_route,2026-12-20T18:56Z,3845258-dirty,-0.0211,-0.2118,-0.0078,0,,4715.3,43050,abstract copy from run r09; 12.4% of resources used; repair stopped twice on RSZ-0025 (utilization limit) and now runs without one; 1870 hold buffers (emp_top_r10_route.rst)
+emp_top_r11,emp_top,detail_route,2026-12-20T19:50Z,3845258-dirty,,,,,,,,first iteration 8841 violations in 19.6 min (M2 shorts and end-of-line); 119 violations at 60% of the second; stopped at the deadline with no database written (emp_top_r10_route.rst)

@@ -20,6 +20,7 @@ set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set passed 0
 set failed 0
+set skipped 0
 
 proc verdict {name ok detail} {
   global passed failed
@@ -312,12 +313,19 @@ foreach net [$block getNets] {
     }
   }
 }
-verdict route_layers [expr {[llength $high] == 0}] \
-  [expr {[llength $high] ? "above $top_layer: [join [lrange [lsort -unique $high] 0 4] {, }]" : \
-    "nothing above $top_layer on $routed routed nets"}]
-verdict slice_layers [expr {[llength $over_slice] == 0}] \
-  [expr {[llength $over_slice] ? "over a slice: [join [lrange [lsort -unique $over_slice] 0 4] {, }]" : \
-    "only $slice_layer over the slices on $routed routed nets"}]
+# A database without routing is placed only, and these two are not judged
+if {$routed == 0} {
+  puts "SKIP route_layers: the database holds no routed net"
+  puts "SKIP slice_layers: the database holds no routed net"
+  incr skipped 2
+} else {
+  verdict route_layers [expr {[llength $high] == 0}] \
+    [expr {[llength $high] ? "above $top_layer: [join [lrange [lsort -unique $high] 0 4] {, }]" : \
+      "nothing above $top_layer on $routed routed nets"}]
+  verdict slice_layers [expr {[llength $over_slice] == 0}] \
+    [expr {[llength $over_slice] ? "over a slice: [join [lrange [lsort -unique $over_slice] 0 4] {, }]" : \
+      "only $slice_layer over the slices on $routed routed nets"}]
+}
 
 # ------------------------------------------------------------------------------
 # Flow settings
@@ -428,5 +436,5 @@ verdict scan_chains [expr {[llength $wrong] == 0 && $visited == $flop_total}] \
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $skipped not judged"
 exit [expr {$failed > 0}]

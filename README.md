@@ -35,7 +35,7 @@ of each run that decided something.
 | Core clock, top after clock tree | +3.6 ps setup, +18.5 ps hold | run emp_top r08 |
 | Core clock, top at global route | -21.1 ps setup, -7.8 ps hold (open) | run emp_top r10 |
 | Clock insertion at most 600 ps, skew within 100 ps | top sinks 466 to 546 ps at SS, 80 ps spread (after the tree, before routing) | run emp_top r08 |
-| Outline about 3.5:1 | 824.364 x 235.440 um, 3.501:1 | run emp_top r07 |
+| Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
 | Slice layers M1 to M6 | routed on M2 to M6, 0 DRC faults | run emp_slice r11 |
 | Chains of at most 500 flops | slice 12 x 405; top 10 x 453 and 1 x 299 | runs emp_slice r08, emp_top r05 |
@@ -53,8 +53,9 @@ The design is not signed off. The state of each part is as follows.
 - Routed, not signed off: the slice is routed to a GDS (run emp_slice r11). Its first full sign-off run
   failed on four items (bench model of the register file, SRAM clocks behind a clock gate, port buffers,
   record); the fixes are in the flow, and the rerun is listed in `signoff/pending`.
-- In progress: the top has its clock tree and a global route, and was being routed in detail when this
-  commit was made. Its full sign-off has not run. IR drop, flat timing across both levels, and the scan
+- In progress: the top has its clock tree and a global route with no overflow (run emp_top r10). Its
+  detailed routing was stopped in the second iteration, at 119 violations, so it has no final database,
+  and its full sign-off has not run. IR drop, flat timing across both levels, and the scan
   shift simulation of the routed netlists have not run; the scripts for them are `scripts/flat_timing.py`
   and `scripts/scan_shift.py` (the latter passes on the placed slice, run checks r01).
 - Known weaknesses: the SRAM and register-file timing views are typical only, so every slack that
