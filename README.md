@@ -27,7 +27,7 @@ of each run that decided something.
 | Mutants caught: 26 of 30, 14 of 20 in control | 30/30 and 20/20 (default draw) | 650b7c4, signoff `mutants` in CI |
 | Coverage: 90% of lines and branches | 100% and 100% | 650b7c4, signoff `coverage` in CI |
 | Slice size about 26,000 cells (WAYS 2 to 4) | 20,761 synthesized, WAYS = 4 | run emp_slice r01 |
-| Top's own logic, planned 19,000 cells | 17,602 synthesized, 43,050 after hold repair at global route | runs emp_top r01, r10 |
+| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000) | 17,602 synthesized, 43,050 with buffers and taps at global route | runs emp_top r01, r10 |
 | Slice utilization 52% | 52.01% at detailed placement | run emp_slice r08 |
 | Core clock 833 ps at SS with OCV, slice | setup +5.6 ps, hold +1.8 ps at FF, routed and extracted | run emp_slice r11 (signoff `slack`) |
 | Core clock 833 ps at SS with OCV, slice placed | +6.2 ps (ideal clock) | run emp_slice r08 |
