@@ -68,7 +68,8 @@
   "spec": "doc/plan.rst",
   "model": "model/emp_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeregfile_32x46"
   ],
   "platform": "asap7",
   "flow": {

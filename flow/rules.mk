@@ -134,10 +134,15 @@ SLICE_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.l
                   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-# Last repairs on the routed database, before the fill
-$(SLICE)/eco.stamp: $(SLICE)/route.stamp flow/emp_slice/eco.tcl FORCE
+# Last repairs on the routed database, before the fill, timed on its own
+# extraction
+$(SLICE)/route.spef: export EXTRACT_STAGE = route
+$(SLICE)/route.spef: $(SLICE)/route.odb flow/emp_slice/extract.tcl
+	$(call stage_run,emp_slice,flow/emp_slice/extract.tcl,extract_route)
+
+$(SLICE)/eco.stamp: $(SLICE)/route.stamp flow/emp_slice/extract.tcl flow/emp_slice/eco.tcl FORCE
 	$(stamp_recipe)
-$(SLICE)/eco.odb: $(SLICE)/eco.stamp $(SLICE)/route.odb
+$(SLICE)/eco.odb: $(SLICE)/eco.stamp $(SLICE)/route.odb $(SLICE)/route.spef
 	$(call stage_run,emp_slice,flow/emp_slice/eco.tcl,eco)
 
 $(SLICE)/final.stamp: $(SLICE)/eco.stamp flow/emp_slice/final.tcl FORCE

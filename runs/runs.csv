@@ -20,3 +20,4 @@ emp_slice_r10,emp_slice,global_route,2026-12-20T16:57Z,1119694-dirty,-0.0050,-0.
 emp_slice_r11,emp_slice,final,2026-12-20T17:29Z,1119694-dirty,0.0056,0.0000,0.0018,0,0,4420.4,33971,first routed slice; signoff FAIL: SRAM clocks behind an entry clock gate (equiv) 215 ports without buffer bench model missing; sinks 193.5-224.8 ps from the pin (emp_slice_r11_first_route.rst)
 emp_top_r10,emp_top,global_route,2026-12-20T18:56Z,3845258-dirty,-0.0211,-0.2118,-0.0078,0,,4715.3,43050,abstract copy from run r09; 12.4% of resources used; repair stopped twice on RSZ-0025 (utilization limit) and now runs without one; 1870 hold buffers (emp_top_r10_route.rst)
 emp_top_r11,emp_top,detail_route,2026-12-20T19:50Z,3845258-dirty,,,,,,,,first iteration 8841 violations in 19.6 min (M2 shorts and end-of-line); 119 violations at 60% of the second; stopped at the deadline with no database written (emp_top_r10_route.rst)
+emp_slice_r12,emp_slice,final,2026-12-20T21:30Z,3845258-dirty,0.0021,0.0000,0.0138,0,0,4452.8,34361,port buffers; SRAM taps on free leaves; pin band; ECO root BUFx12f: sinks 211.9-253.0 ps from the pin; signoff FAIL on VSS drop 2.55% (top row rail on the die edge) and design.json macros (emp_slice_r12_eco.rst)

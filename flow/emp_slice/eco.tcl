@@ -12,16 +12,13 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Routed parasitics
 # ------------------------------------------------------------------------------
-# Read before the SDC, so that it picks its reference register as sign-off
-# does, and again after it for the SDC's loads
-file mkdir $build/eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/route.spef
+# Extracted in a session of their own (extract.tcl), because extraction drops
+# the router's patches. Read before the SDC, so that it picks its reference
+# register as sign-off does, and again after it for the SDC's loads.
 proc annotate {} {
   global build corners
   foreach corner $corners {
-    read_spef -corner $corner $build/eco/route.spef
+    read_spef -corner $corner $build/route.spef
   }
 }
 annotate
@@ -42,41 +39,50 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 # Extracted wires are lighter than the estimate that the tree was balanced
 # on, so the routed sinks come out early. One buffer after the clock port
-# moves every sink alike, and its size is chosen for the mean nearest the
-# target of 230 ps from the pin.
-proc sink_mean {} {
+# moves every sink alike, and its size is chosen to centre the sinks' range
+# on 230 ps from the pin. Its output net has no extracted parasitics yet, so
+# it is given the port net's extracted wire capacitance. Judged so, each size
+# came out 2.6 ps to 4.8 ps short of its routed shift (run r12), so the
+# target here is 227 ps.
+proc sink_centre {} {
   set origin [clock_port_arrival]
-  set sum 0.0
-  set count 0
+  set arrivals {}
   foreach sink [clock_sinks] {
-    set sum [expr {$sum + [pin_arrival [lindex $sink 0]]}]
-    incr count
+    lappend arrivals [pin_arrival [lindex $sink 0]]
   }
-  return [expr {$sum / $count - $origin}]
+  set arrivals [lsort -real $arrivals]
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2 - $origin}]
 }
 
-set clock_target 230.0
-set mean [sink_mean]
-puts [format "eco: clock sinks at %.1f ps mean before the root buffer" $mean]
-if {$clock_target - $mean > 5.0} {
+set clock_target 227.0
+set centre [sink_centre]
+puts [format "eco: clock sinks centred at %.1f ps before the root buffer" $centre]
+if {$clock_target - $centre > 5.0} {
   set port_net [[$block findBTerm clk] getNet]
+  sta::redirect_string_begin
+  report_net -digits 4 [$port_net getName]
+  regexp {Wire capacitance: ([0-9.]+)} [sta::redirect_string_end] -> wire_cap
   lassign [[lindex [$port_net getITerms] 0] getAvgXY] - x y
   set root [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
     -net [get_nets [$port_net getName]] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name clkroot]]
-  [[$root findITerm Y] getNet] setSigType CLOCK
+  set root_net [[$root findITerm Y] getNet]
+  $root_net setSigType CLOCK
+  set_load $wire_cap [get_nets [$root_net getName]]
   set best ""
   set best_error 1e9
   foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
     $root swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-    set error [expr {abs([sink_mean] - $clock_target)}]
-    if {$error < $best_error} {
+    set moved [sink_centre]
+    puts [format "eco: %-7s at the clock root centres the sinks at %.1f ps" $size $moved]
+    if {abs($moved - $clock_target) < $best_error} {
       set best $size
-      set best_error $error
+      set best_error [expr {abs($moved - $clock_target)}]
     }
   }
   $root swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_L]
-  puts [format "eco: %s at the clock root, sinks at %.1f ps mean" $best [sink_mean]]
+  puts [format "eco: %s at the clock root" $best]
+  clock_report rooted
 }
 
 # ------------------------------------------------------------------------------
@@ -89,7 +95,14 @@ repair_timing -hold -hold_margin 12 -max_utilization 70
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ------------------------------------------------------------------------------
-# Unchanged cells are locked, so that only new and resized ones move
+# Unchanged cells are locked, so that only new and resized ones move. New
+# cells keep a site clear on each side: abutted to a routed flop, a new
+# buffer left its SE pin without access (DRT-1231).
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed [$inst getName]]} { lappend added [$inst getName] }
+}
+set_placement_padding -instances [get_cells $added] -left 1 -right 1
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -45,6 +45,17 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 read_constraints
 
+# The top row's upper rail would lie on the die's north edge, where pdngen
+# drops every via because half of it lies outside. That VSS rail was then
+# fed from its ends alone, and its cells saw 2.5% of static drop (run r12).
+# The row is removed, so that the uppermost rail is the one below it.
+set die [[ord::get_db_block] getDieArea]
+foreach row [[ord::get_db_block] getRows] {
+  if {[[$row getBBox] yMax] >= [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # ------------------------------------------------------------------------------
 # SRAM row
 # ------------------------------------------------------------------------------
