@@ -448,3 +448,111 @@ proc balance_gates {target tolerance delay_buffer} {
     if {!$moved} break
   }
 }
+
+# ------------------------------------------------------------------------------
+# Leaf balancing
+# ------------------------------------------------------------------------------
+# The builder balances its own model of the tree. On the top's 824 um its
+# leaves came out 75 ps apart (471 to 546 ps on the placement estimate, 481
+# to 558 ps on global routes, run emp_top r10), and the port registers lay up
+# to 67 ps from the mean that the port budgets count from. A late leaf can
+# only be made early by a larger parent, which makes its siblings early too:
+# sized up alone, the late leaves loaded their parents and stayed late. So
+# the leaves are brought up to the late ones instead: each leaf that is early
+# is slowed by its own size and then by delay buffers ahead of it, and the
+# whole tree is then moved back to the window at its root.
+
+# Mean arrival of the sinks under each leaf driver of a clock, from the port
+proc leaf_means {clock} {
+  set origin [clock_port_arrival $clock]
+  set leaves {}
+  foreach sink [clock_sinks $clock] {
+    lassign $sink iterm kind
+    if {$kind eq "slice"} continue
+    set driver [clock_driver $iterm]
+    if {$driver eq ""} continue
+    dict lappend leaves [[$driver getInst] getName] [expr {[pin_arrival $iterm] - $origin}]
+  }
+  set means {}
+  dict for {name values} $leaves {
+    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+proc leaf_spread {clock label} {
+  set values [lsort -real [dict values [leaf_means $clock]]]
+  set count [llength $values]
+  puts [format "clock %s %s leaves: %d, means %.1f to %.1f ps (5%% to 95%%: %.1f to %.1f)" $label $clock \
+    $count [lindex $values 0] [lindex $values end] [lindex $values [expr {$count / 20}]] \
+    [lindex $values [expr {$count - 1 - $count / 20}]]]
+}
+
+# Leaf mean at a fraction of the leaves, from the earliest
+proc leaf_quantile {clock fraction} {
+  set values [lsort -real [dict values [leaf_means $clock]]]
+  return [lindex $values [expr {int(round($fraction * ([llength $values] - 1)))}]]
+}
+
+# Delay buffers already ahead of a cell
+proc delay_depth {inst} {
+  set depth 0
+  set driver [clock_driver [clock_input $inst]]
+  while {$driver ne "" && [string match clkleafdelay* [[$driver getInst] getName]]} {
+    incr depth
+    set driver [clock_driver [clock_input [$driver getInst]]]
+  }
+  return $depth
+}
+
+# One round: every leaf earlier than target - tolerance moves one step: by
+# one more delay buffer ahead of it while it is early by more than a buffer's
+# delay (at most max_depth), else by one size down. A leaf that has been moved
+# and is later than target + tolerance goes one size up again. Returns the
+# number of moves.
+proc balance_leaves_round {clock target tolerance delay_buffer max_depth buffer_delay} {
+  set block [ord::get_db_block]
+  set moved 0
+  dict for {name mean} [leaf_means $clock] {
+    set offset [expr {$mean - $target}]
+    if {abs($offset) <= $tolerance} continue
+    set inst [$block findInst $name]
+    if {$offset > 0} {
+      if {[dict exists $::leaf_resized $name]} {
+        incr moved [resize_clock_cell $inst 1]
+      }
+      continue
+    }
+    dict set ::leaf_resized $name 1
+    set depth [delay_depth $inst]
+    if {(-$offset < $buffer_delay || $depth >= $max_depth) && [resize_clock_cell $inst -1]} {
+      incr moved
+      continue
+    }
+    if {$depth >= $max_depth} continue
+    set input [clock_input $inst]
+    set in_net [$input getNet]
+    lassign [$inst getLocation] x y
+    while {[$block findInst clkleafdelay_[incr ::leaf_delay_count]] ne "NULL"} {}
+    set index $::leaf_delay_count
+    set net [clock_net clkleafdelay_${index}_net]
+    $input disconnect
+    $input connect $net
+    clock_cell clkleafdelay_$index $delay_buffer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $in_net $net
+    incr moved
+  }
+  clear_clock_sources
+  return $moved
+}
+set ::leaf_resized {}
+set ::leaf_delay_count 0
+
+# Rounds until no leaf moves. estimate is the estimate_parasitics argument.
+proc balance_leaves {clock target tolerance delay_buffer max_depth buffer_delay estimate} {
+  for {set round 0} {$round < 16} {incr round} {
+    estimate_parasitics $estimate
+    set moved [balance_leaves_round $clock $target $tolerance $delay_buffer $max_depth $buffer_delay]
+    puts "clock: leaf round $round, $moved leaves moved"
+    if {!$moved} break
+  }
+}

@@ -67,7 +67,22 @@ build_out clk clkdelay_core $core_loads {flop register_file} $window BUFx4_ASAP7
 balance_gates $window 6 BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 lift_register_file_taps $window 15
+
+# Leaves are brought up to the 90th percentile of the leaf means (delay
+# buffers and sizes, two passes, each legalized), and the root chain then
+# moves the whole tree back to the window. On the tree of run emp_top r08
+# this took the leaf means from 471-546 ps to 474-506 ps.
+estimate_parasitics -placement
+leaf_spread clk built
+set leaf_target [leaf_quantile clk 0.90]
+foreach pass {0 1} {
+  balance_leaves clk $leaf_target 6.0 BUFx2_ASAP7_75t_L 4 16.0 -placement
+  detailed_placement
+  estimate_parasitics -placement
+  leaf_spread clk "leaf pass $pass"
+}
 build_out clk clkdelay_core {} {flop register_file} $window BUFx4_ASAP7_75t_L 24.0
+leaf_spread clk balanced
 branch_report balanced
 
 # ------------------------------------------------------------------------------

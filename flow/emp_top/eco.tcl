@@ -13,17 +13,14 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------
-# The routed database is extracted as sign-off extracts it. The SPEF is read
-# before the SDC, so that the SDC picks its reference register on real wires,
-# and again after it for the SDC's loads.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $build/eco
-write_spef $build/eco/route.spef
+# The routed database is extracted as sign-off extracts it, in a session of
+# its own (flow/emp_slice/extract.tcl), because extraction drops the router's
+# patches. The SPEF is read before the SDC, so that the SDC picks its
+# reference register on real wires, and again after it for the SDC's loads.
 proc annotate {} {
   global build corners
   foreach corner $corners {
-    read_spef -corner $corner $build/eco/route.spef
+    read_spef -corner $corner $build/route.spef
   }
 }
 annotate
@@ -51,9 +48,19 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 5
+puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Unchanged cells are locked through legalization, so that only new and
-# resized cells move
+# resized cells move. New cells keep a site clear on each side: in the slice,
+# a new buffer abutted to a routed flop left its SE pin without access
+# (DRT-1231).
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $locations [$inst getName]]} { lappend added [$inst getName] }
+}
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

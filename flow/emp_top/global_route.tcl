@@ -28,7 +28,33 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 clock_report clk routed
+leaf_spread clk routed
 report_routed_stage global_route_initial
+
+# ------------------------------------------------------------------------------
+# Clock on global routes
+# ------------------------------------------------------------------------------
+# The slice pins get buffers of their own and are brought together, the
+# leaves are brought up to the 90th percentile of their means again, and the
+# two root chains then move the core sinks to the window and the slice pins
+# to the window less the slice's own insertion (route_clock.tcl)
+source flow/emp_top/route_clock.tcl
+routed_move {slice_pin_buffers BUFx12f_ASAP7_75t_L}
+routed_slice_pins 4.0 6
+routed_build_out clk clkdelay_trunk {slice} [expr {480.0 - $::slice_view_latency}] BUFx4_ASAP7_75t_L 24.0
+routed_leaves [leaf_quantile clk 0.90] 6
+
+# The trunk's own buffers and wires can come out later on routes than the
+# window less the slice's insertion, with no delay link left to take off. The
+# core sinks then follow the slice registers, so that the lanes between the
+# two levels see no skew of their own, as long as that stays in the window.
+set slice_registers [expr {[clock_mean clk {slice}] + $::slice_view_latency}]
+set core_target [expr {min(max(480.0, $slice_registers), 510.0)}]
+puts [format "clock: slice registers at %.1f ps on routes, core target %.1f ps" $slice_registers $core_target]
+routed_build_out clk clkdelay_core {flop register_file} $core_target BUFx4_ASAP7_75t_L 24.0
+clock_report clk balanced
+leaf_spread clk balanced
+report_routed_stage global_route_balanced
 
 # ------------------------------------------------------------------------------
 # Repair

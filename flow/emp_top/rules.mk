@@ -8,11 +8,14 @@ TOP_ORFS = $(TOP)/orfs/results/asap7/emp_top/base
 TOP_SDC  = constraints/emp_top.func.sdc constraints/emp_top.shift.sdc
 include flow/emp_top/files.mk
 
-# The slice abstract joins the floorplan's stamp once it has been written.
-# Before that, TOP_SLICE_VIEW_DIR can name a stub that holds the same files.
+# The slice abstract joins the floorplan's stamp once it has been written,
+# and the slice's timing views join the ECO's: a new slice with the same
+# outline and pins is then timed and repaired again on the routed top,
+# without placing and routing the top anew. Before the views exist,
+# TOP_SLICE_VIEW_DIR can name a stub that holds the same files.
 TOP_SLICE_VIEW_DIR ?= $(FLOW_BUILD)/emp_slice/views
-TOP_SLICE_VIEWS     = $(wildcard $(TOP_SLICE_VIEW_DIR)/emp_slice.lef \
-                        $(TOP_SLICE_VIEW_DIR)/emp_slice_slow.lib $(TOP_SLICE_VIEW_DIR)/emp_slice_fast.lib)
+TOP_SLICE_LEF       = $(wildcard $(TOP_SLICE_VIEW_DIR)/emp_slice.lef)
+TOP_SLICE_LIBS      = $(wildcard $(TOP_SLICE_VIEW_DIR)/emp_slice_slow.lib $(TOP_SLICE_VIEW_DIR)/emp_slice_fast.lib)
 
 # The top runs beside the slice on a shared machine, so its thread count is
 # fixed here and not taken from the command line.
@@ -58,7 +61,7 @@ $(TOP)/units_stat.txt: $(TOP)/synth.stamp
 # Physical stages
 # ------------------------------------------------------------------------------
 $(TOP)/floorplan.stamp: $(TOP)/synth.stamp $(TOP_SDC) $(COMMON_TCL) flow/common/pins.tcl \
-                        $(TOP_SLICE_VIEWS) flow/emp_top/floorplan.tcl FORCE
+                        $(TOP_SLICE_LEF) flow/emp_top/floorplan.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/1_synth.v
 	$(call stage_run,emp_top,flow/emp_top/floorplan.tcl,floorplan)
@@ -89,7 +92,8 @@ $(TOP)/cts.stamp: $(TOP)/detail_place.stamp flow/emp_top/clock_tree.tcl flow/emp
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/detail_place.odb
 	$(call stage_run,emp_top,flow/emp_top/cts.tcl,cts)
 
-$(TOP)/global_route.stamp: $(TOP)/cts.stamp flow/emp_slice/route_report.tcl flow/emp_top/global_route.tcl FORCE
+$(TOP)/global_route.stamp: $(TOP)/cts.stamp flow/emp_slice/route_report.tcl flow/emp_top/route_clock.tcl \
+                            flow/emp_top/global_route.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp $(TOP)/cts.odb
 	$(call stage_run,emp_top,flow/emp_top/global_route.tcl,global_route)
@@ -99,10 +103,16 @@ $(TOP)/route.stamp: $(TOP)/global_route.stamp flow/emp_top/detail_route.tcl FORC
 $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/global_route.odb
 	$(call stage_run,emp_top,flow/emp_top/detail_route.tcl,detail_route)
 
-# Timing ECO on the routed database, ahead of fill
-$(TOP)/eco.stamp: $(TOP)/route.stamp flow/emp_top/eco.tcl FORCE
+# Timing ECO on the routed database, ahead of fill, timed on an extraction
+# made in a session of its own (extraction drops the router's patches)
+$(TOP)/route.spef: export EXTRACT_STAGE = route
+$(TOP)/route.spef: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
+$(TOP)/route.spef: $(TOP)/route.odb flow/emp_slice/extract.tcl
+	$(call stage_run,emp_top,flow/emp_slice/extract.tcl,extract_route)
+
+$(TOP)/eco.stamp: $(TOP)/route.stamp $(TOP_SLICE_LIBS) flow/emp_slice/extract.tcl flow/emp_top/eco.tcl FORCE
 	$(stamp_recipe)
-$(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/route.odb
+$(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/route.odb $(TOP)/route.spef
 	$(call stage_run,emp_top,flow/emp_top/eco.tcl,eco)
 
 $(TOP)/final.stamp: $(TOP)/eco.stamp flow/emp_top/final.tcl FORCE

@@ -1,0 +1,115 @@
+# ==============================================================================
+# route_clock.tcl
+# Clock balancing on global routes: leaves, slice pins and roots
+# ==============================================================================
+
+# Routed, the tree is not the one that was balanced on the placement
+# estimate: in run emp_top r10 the flops spread from 481 to 558 ps, and the
+# four slice clock pins, equal on the estimate, from 253 to 290 ps. Each
+# move here is legalized and routed again before the next is judged. Uses
+# the procedures of clock_tree.tcl.
+
+# A move's nets are routed incrementally. The incremental router can end on
+# a little congestion that the full route had solved (GRT-0116, seen in a
+# trial on the slice pins' stubs), so it is allowed here, and the stage's
+# last report gives the overflow that detailed routing starts from.
+proc routed_move {script} {
+  global_route -start_incremental
+  set result [uplevel 1 $script]
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  return $result
+}
+
+# Leaves: brought up to the target, as on the placement estimate
+proc routed_leaves {target rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set moved [routed_move {balance_leaves_round clk $target 6.0 BUFx2_ASAP7_75t_L 4 16.0}]
+    puts "clock: routed leaf round $round, $moved leaves moved"
+    if {!$moved} break
+  }
+}
+
+# Root chain: links are added or taken off at its head until the mean of the
+# given sink kinds lies within half a link of the target
+proc routed_build_out {clock name kinds target delay_buffer step} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  for {set round 0} {$round < 8} {incr round} {
+    set mean [clock_mean $clock $kinds]
+    set links [chain_links $name]
+    if {$mean > $target + $step / 2.0 && [llength $links]} {
+      routed_move {remove_clock_buffer [lindex $links end]}
+    } elseif {$mean < $target - $step / 2.0 && [llength $links]} {
+      routed_move {
+        set head [lindex $links end]
+        set index [expr {[regsub {.*_} [$head getName] {}] + 1}]
+        set net [clock_net ${name}_${index}_net]
+        lassign [$head getLocation] x y
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $net
+        clock_cell ${name}_$index $delay_buffer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $port_net $net
+      }
+    } else {
+      break
+    }
+    clear_clock_sources
+  }
+  set mean [clock_mean $clock $kinds]
+  puts [format "clock: %s on routes, %d delay buffers, mean of %s %.1f ps" $name \
+    [llength [chain_links $name]] $kinds $mean]
+}
+
+# Slice pins: each gets a buffer of its own just above it, so that the
+# trunk's ends drive four short stubs, and the four buffers are sized so
+# that every pin comes within the tolerance of the latest. Returns the spread.
+proc slice_pin_arrivals {} {
+  set origin [clock_port_arrival clk]
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "emp_slice"} continue
+    dict set arrivals [$inst getName] [expr {[pin_arrival [$inst findITerm clk]] - $origin}]
+  }
+  return $arrivals
+}
+
+proc slice_pin_buffers {buffer} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "emp_slice"} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set name clkbuf_slicepin_[$inst getName]
+    if {[$block findInst $name] ne "NULL"} continue
+    lassign [$pin getAvgXY] - x y
+    set out [clock_net ${name}_net]
+    $pin disconnect
+    $pin connect $out
+    clock_cell $name $buffer [expr {$x / 1000.0}] [expr {[[$inst getBBox] yMax] / 1000.0 + 1.0}] $net $out
+  }
+  clear_clock_sources
+}
+
+proc routed_slice_pins {tolerance rounds} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [slice_pin_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set moves {}
+    dict for {slice arrival} $arrivals {
+      if {$latest - $arrival > $tolerance} { lappend moves $slice }
+    }
+    puts [format "clock: slice pins %s" [join [lmap {s a} $arrivals {format "%s %.1f" $s $a}] ", "]]
+    if {![llength $moves]} break
+    set moved [routed_move {
+      set count 0
+      foreach slice $moves {
+        incr count [resize_clock_cell [$block findInst clkbuf_slicepin_$slice] -1]
+      }
+      set count
+    }]
+    clear_clock_sources
+    if {!$moved} break
+  }
+}
