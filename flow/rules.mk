@@ -140,10 +140,11 @@ $(SLICE)/route.spef: export EXTRACT_STAGE = route
 $(SLICE)/route.spef: $(SLICE)/route.odb flow/emp_slice/extract.tcl
 	$(call stage_run,emp_slice,flow/emp_slice/extract.tcl,extract_route)
 
-$(SLICE)/eco.stamp: $(SLICE)/route.stamp flow/emp_slice/extract.tcl flow/emp_slice/eco.tcl FORCE
+$(SLICE)/eco.stamp: $(SLICE)/route.stamp flow/emp_slice/extract.tcl flow/emp_slice/eco.tcl flow/common/eco_run.sh flow/common/eco_access.tcl FORCE
 	$(stamp_recipe)
 $(SLICE)/eco.odb: $(SLICE)/eco.stamp $(SLICE)/route.odb $(SLICE)/route.spef
-	$(call stage_run,emp_slice,flow/emp_slice/eco.tcl,eco)
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) \
+	  bash flow/common/eco_run.sh emp_slice flow/emp_slice/eco.tcl eco
 
 $(SLICE)/final.stamp: $(SLICE)/eco.stamp flow/emp_slice/final.tcl FORCE
 	$(stamp_recipe)

@@ -220,7 +220,7 @@ def top_ports(netlist_paths, top):
         match = re.search(r"\bmodule\s+" + re.escape(top) + r"\b.*?;(.*?)\bendmodule", text, re.S)
         if match:
             ports = []
-            for direction, width, names in re.findall(r"\b(input|output)\s*(\[[^\]]*\])?\s*([^;]+);", match.group(1)):
+            for direction, width, names in re.findall(r"\b(input|output)\b\s*(\[[^\]]*\])?\s*([^;]+);", match.group(1)):
                 for name in names.split(","):
                     ports.append((name.strip(), (direction, width)))
             return ports

@@ -133,6 +133,10 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
   }
 }
+source flow/common/eco_access.tcl
+dict for {name net} [access_nets $build] {
+  dict set changed $name $net
+}
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -28,23 +28,38 @@ read_constraints
 annotate
 report_routed_stage eco_before
 
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-# A database that meets setup and hold on its own extraction is saved as it
-# stands, without a new route
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
-  puts "eco: no setup or hold violation, nothing to repair"
-  save_stage eco
-  exit
-}
-
 set locations {}
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-
 global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Slice clock pins
+# ------------------------------------------------------------------------------
+# The four slice pins, equal on the placement estimate, came 52 ps apart on
+# global routes (265 to 317 ps, run emp_top r12). On the extraction each pin
+# buffer is sized down one step a round until every pin lies within 6 ps of
+# the latest. Sizing keeps the nets, so the extraction stays valid for them.
+source flow/emp_top/route_clock.tcl
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals [slice_pin_arrivals]
+  puts [format "eco: slice pins %s" [join [lmap {s a} $arrivals {format "%s %.1f" $s $a}] ", "]]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set moved 0
+  dict for {slice arrival} $arrivals {
+    if {$latest - $arrival > 6.0} {
+      incr moved [resize_clock_cell [$block findInst clkbuf_slicepin_$slice] -1]
+    }
+  }
+  clear_clock_sources
+  if {!$moved} break
+}
+clock_report clk eco_pins
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 5
@@ -88,6 +103,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+source flow/common/eco_access.tcl
+dict for {name net} [access_nets $build] {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -31,6 +31,13 @@ clock_report clk routed
 leaf_spread clk routed
 report_routed_stage global_route_initial
 
+# Slew and capacitance first, ahead of the clock moves
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # ------------------------------------------------------------------------------
 # Clock on global routes
 # ------------------------------------------------------------------------------
@@ -40,9 +47,9 @@ report_routed_stage global_route_initial
 # to the window less the slice's own insertion (route_clock.tcl)
 source flow/emp_top/route_clock.tcl
 routed_move {slice_pin_buffers BUFx12f_ASAP7_75t_L}
-routed_slice_pins 4.0 6
+routed_slice_pins 4.0 3
 routed_build_out clk clkdelay_trunk {slice} [expr {480.0 - $::slice_view_latency}] BUFx4_ASAP7_75t_L 24.0
-routed_leaves [leaf_quantile clk 0.90] 6
+routed_leaves [leaf_quantile clk 0.90] 4
 
 # The trunk's own buffers and wires can come out later on routes than the
 # window less the slice's insertion, with no delay link left to take off. The
@@ -59,13 +66,13 @@ report_routed_stage global_route_balanced
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
 
-# The resizer counts the slices against the rows of the band alone, so any
-# utilization limit stops it (RSZ-0025), and none is set
+# After the clock moves' incremental routes, repair stops on EST-0104
+# (inconsistent parasitics state) until the parasitics are estimated once
+# from placement and then from the routes again. The resizer counts the
+# slices against the rows of the band alone, so any utilization limit stops
+# it (RSZ-0025), and none is set.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 20
 

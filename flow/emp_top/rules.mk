@@ -110,10 +110,11 @@ $(TOP)/route.spef: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 $(TOP)/route.spef: $(TOP)/route.odb flow/emp_slice/extract.tcl
 	$(call stage_run,emp_top,flow/emp_slice/extract.tcl,extract_route)
 
-$(TOP)/eco.stamp: $(TOP)/route.stamp $(TOP_SLICE_LIBS) flow/emp_slice/extract.tcl flow/emp_top/eco.tcl FORCE
+$(TOP)/eco.stamp: $(TOP)/route.stamp $(TOP_SLICE_LIBS) flow/emp_slice/extract.tcl flow/emp_top/route_clock.tcl flow/emp_top/eco.tcl flow/common/eco_run.sh flow/common/eco_access.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/route.odb $(TOP)/route.spef
-	$(call stage_run,emp_top,flow/emp_top/eco.tcl,eco)
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) \
+	  bash flow/common/eco_run.sh emp_top flow/emp_top/eco.tcl eco
 
 $(TOP)/final.stamp: $(TOP)/eco.stamp flow/emp_top/final.tcl FORCE
 	$(stamp_recipe)
@@ -169,8 +170,18 @@ top-picture: $(TOP)/detail_place.odb flow/common/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1
 	convert $(TOP)/reports/detail_place.png -resize 1650x -colors 16 runs/emp_top_place.png
 
+# Hand-off views of the routed top: its abstract and one timing view a
+# corner, each corner in a session of its own
+$(TOP)/views/views.done: override FLOW_THREADS := 4
+$(TOP)/views/views.done: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
+$(TOP)/views/views.done: $(TOP)/6_final.odb flow/common/abstract.tcl flow/common/timing_view.tcl
+	$(call view_run,emp_top,flow/common/abstract.tcl,6_final,slow,abstract)
+	$(call view_run,emp_top,flow/common/timing_view.tcl,6_final,slow,timing_view_slow,$(TOP)/6_final_CORNER.spef)
+	$(call view_run,emp_top,flow/common/timing_view.tcl,6_final,fast,timing_view_fast,$(TOP)/6_final_CORNER.spef)
+	date -u +%Y-%m-%dT%H:%MZ > $@
+
 .PHONY: top-synth top-units top-floorplan top-pdn top-scan top-global-place top-place top-timing top-picture \
-        top-cts top-global-route top-route top-eco top-final top-timing-final top-check top-picture-final
+        top-cts top-global-route top-route top-eco top-final top-views top-timing-final top-check top-picture-final
 top-synth:        $(TOP)/1_synth.v
 top-units:        $(TOP)/units_stat.txt
 top-floorplan:    $(TOP)/floorplan.odb
@@ -183,6 +194,7 @@ top-global-route: $(TOP)/global_route.odb
 top-route:        $(TOP)/route.odb
 top-eco:          $(TOP)/eco.odb
 top-final:        $(TOP)/6_final.odb $(TOP)/6_final.gds
+top-views:        $(TOP)/views/views.done
 
 # Floorplan, layer and scan targets held against a placed or final database
 TOP_CHECK_ODB ?= $(TOP)/detail_place.odb
