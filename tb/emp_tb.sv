@@ -193,6 +193,7 @@ module emp_tb;
     logic [HANDLE_BITS-1:0] handle;
     longint                 accept_ps;
     longint                 accept_cycle;
+    bit                     directed;
   } request_t;
 
   typedef struct packed {
@@ -239,6 +240,11 @@ module emp_tb;
   logic [BUCKET_BITS-1:0] hot_address [PORTS][$];
   port_cfg_t       hot_cfg        [PORTS];
   bit              hot_stale      [PORTS];
+
+  // Lookups that a test chooses, sent ahead of the traffic
+  logic [BUCKET_BITS-1:0] directed_bucket [PORTS][$];
+  logic [KEY_BITS-1:0]    directed_key    [PORTS][$];
+  int              directed_checked;
 
   // Port checks
   bit              head_seen          [PORTS];
@@ -569,6 +575,8 @@ module emp_tb;
     held[p] = 1'b0;
     ready_forbidden[p] = 1'b1;
     expect_ready_cycle[p] = 0;
+    directed_bucket[p].delete();
+    directed_key[p].delete();
     min_cfg_serial[p] = 0;
     for (int b = 0; b < BUCKETS; b++)
       min_bucket_serial[p][b] = 0;
@@ -610,6 +618,11 @@ module emp_tb;
     int version;
     int position;
     logic [BUCKET_DATA-1:0] image;
+    if (directed_bucket[p].size() != 0) begin
+      bucket = directed_bucket[p][0];
+      key = directed_key[p][0];
+      return;
+    end
     if (hot_address[p].size() != 0 && $urandom_range(99) < hot_pct)
       bucket = hot_address[p][$urandom_range(hot_address[p].size() - 1)];
     else
@@ -645,6 +658,8 @@ module emp_tb;
         valid = 1'b1;
       else if (traffic[p] == TRAFFIC_RANDOM)
         valid = $urandom_range(99) < valid_pct[p];
+      if (directed_bucket[p].size() != 0)
+        valid = 1'b1;
       if (valid)
         pick_request(p, bucket, key);
       else begin
@@ -686,6 +701,8 @@ module emp_tb;
       fail($sformatf("port %0d: latency %0d cycles, expected %0d (handle %06h)", p, latency, expected_latency,
                      request.handle));
     got = result_t'(fields[31:0]);
+    if (request.directed)
+      directed_checked++;
     if (fields[55:32] != request.handle)
       fail($sformatf("port %0d: handle %06h, expected %06h (bucket %03h key %010h)", p, fields[55:32],
                      request.handle, request.bucket, request.key));
@@ -790,6 +807,11 @@ module emp_tb;
         request.handle = req_handle[p];
         request.accept_ps = now_ps() + longint'(low_ps);
         request.accept_cycle = cycle + 1;
+        request.directed = directed_bucket[p].size() != 0;
+        if (request.directed) begin
+          void'(directed_bucket[p].pop_front());
+          void'(directed_key[p].pop_front());
+        end
         pending[p].push_back(request);
         accepted[p]++;
         if (pending[p].size() > PORT_CAPACITY)
@@ -1737,15 +1759,55 @@ module emp_tb;
     end
   endfunction
 
-  task automatic test_ecc();
-    port_cfg_t   cfgs [PORTS];
-    int          p;
-    int          row;
+  // Intended entries stored with a corrected data bit in each way of faulted. The reference must find
+  // every way's key in its own way, with the corrected flag, or the bucket does not test the decoder.
+  function automatic void post_corrected(int bank, int row, entries_t intended, logic [7:0] check,
+                                         logic [3:0] faulted, int offset);
+    entries_t               stored;
+    logic [BUCKET_DATA-1:0] image;
+    result_t                expected;
+    int                     b;
+    stored = reference::data_faults(intended, faulted, offset);
+    post_bucket(bank, row, stored, check, faulted);
+    image = bucket_image(stored, check, faulted);
+    b = bank * ROWS + row;
+    bucket_keys[b].delete();
+    for (int w = 0; w < WAYS; w++) begin
+      bucket_keys[b].push_back(intended[w][KEY_BITS:1]);
+      expected = bucket_lookup(image, intended[w][KEY_BITS:1], 4'(bank), 8'(row));
+      if (!expected.hit || expected.location != {4'(bank), 8'(row), 2'(w)}
+          || expected.action != intended[w][DATA_BITS-1:KEY_BITS+1] || !expected.corrected || expected.error)
+        fail($sformatf("bench fault in bank %0d row %02h: reference misses way %0d or its correction", bank,
+                       row, w));
+    end
+  endfunction
 
+  function automatic bit directed_busy();
+    for (int p = 0; p < PORTS; p++)
+      if (directed_bucket[p].size() != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic test_ecc();
+    port_cfg_t              cfgs         [PORTS];
+    int                     p;
+    int                     row;
+    int                     first_row;
+    logic [3:0]             faulted;
+    entries_t               intended;
+    logic [7:0]             check;
+    logic [BUCKET_BITS-1:0] sweep_bucket [PORTS][$];
+    logic [KEY_BITS-1:0]    sweep_key    [PORTS][$];
+    int                     planned;
+    longint                 limit;
+
+    // Port P on bank P of slice P, so that each bank position of the slice is tested. Every kind of
+    // fault goes to three of the four banks.
     for (int q = 0; q < PORTS; q++)
-      cfgs[q] = make_cfg(4 * q + 2, 0, 1'b1);
+      cfgs[q] = make_cfg(5 * q, 0, 1'b1);
     for (int i = 0; i < 36; i++)
-      post_fault(i % 12, 4 * (i % PORTS) + 2, $urandom_range(ROWS - 1));
+      post_fault(i % 12, int'(cfgs[(i + i / 12) % PORTS].base), $urandom_range(ROWS - 1));
     ctl_sync();
     special_key_pct = 60;
     hot_pct = 70;
@@ -1758,11 +1820,42 @@ module emp_tb;
     for (int i = 0; i < 8; i++) begin
       p = $urandom_range(PORTS - 1);
       row = int'(hot_address[p][$urandom_range(hot_address[p].size() - 1)][7:0]);
-      post_fault($urandom_range(11), 4 * p + 2, row);
+      post_fault($urandom_range(11), int'(cfgs[p].base), row);
       ctl_sync();
     end
     wait_core(400);
     drain();
+
+    // Corrected data faults in every bit of every way of each bank, then in each way alone. A bank's
+    // buckets all hold the same entries, so that each takes few staging writes.
+    planned = 0;
+    for (int q = 0; q < PORTS; q++) begin
+      first_row = $urandom_range(ROWS - 1);
+      reference::common_check(intended, check);
+      for (int j = 0; j < DATA_BITS + WAYS; j++) begin
+        faulted = j < DATA_BITS ? 4'hF : 4'(1 << (j - DATA_BITS));
+        row = (first_row + j) % ROWS;
+        post_corrected(int'(cfgs[q].base), row, intended, check, faulted,
+                       j < DATA_BITS ? j : $urandom_range(DATA_BITS - 1));
+        for (int w = 0; w < WAYS; w++) begin
+          sweep_bucket[q].push_back(group_address(cfgs[q], cfgs[q].base, 8'(row)));
+          sweep_key[q].push_back(intended[w][KEY_BITS:1]);
+          planned++;
+        end
+      end
+    end
+    ctl_sync();
+    for (int q = 0; q < PORTS; q++) begin
+      directed_bucket[q] = sweep_bucket[q];
+      directed_key[q] = sweep_key[q];
+    end
+    limit = cycle + 4000;
+    while (directed_busy() && cycle < limit)
+      @(core_tick);
+    drain();
+    if (directed_checked != planned)
+      fail($sformatf("%0d of %0d lookups of corrected entries were checked", directed_checked, planned));
+
     if (corrected_seen[0] == 0 || corrected_seen[1] == 0 || error_seen[0] == 0 || error_seen[1] == 0)
       fail($sformatf("ECC cases not reached: corrected miss %0d, corrected hit %0d, error miss %0d, error hit %0d",
                      corrected_seen[0], corrected_seen[1], error_seen[0], error_seen[1]));
@@ -2814,6 +2907,7 @@ module emp_tb;
     expected_latency = 0;
     late_check = 1'b0;
     latency_max = 0;
+    directed_checked = 0;
     ctl_posted = 0;
     ctl_finished = 0;
     ctl_ticket = 0;
@@ -2874,7 +2968,7 @@ module emp_tb;
     case (test_name)
       "workload":           banks = 16'h3333;
       "sharing":            banks = 16'hFFFF;
-      "ecc":                banks = 16'h4444;
+      "ecc":                banks = 16'h8421;
       "update":             banks = 16'h030F;
       "backpressure":       banks = 16'h00FF;
       "core_reset":         banks = 16'h2222;

@@ -299,6 +299,60 @@ package emp_tb_pkg;
       end
     endfunction
 
+    // Key bits whose columns add up to a syndrome, by elimination over the columns of the key
+    static function logic [DATA_BITS-1:0] key_bits_for(logic [7:0] syndrome);
+      logic [7:0]           pivot_column [8];
+      logic [DATA_BITS-1:0] pivot_bits   [8];
+      logic [7:0]           column;
+      logic [DATA_BITS-1:0] bits;
+      for (int j = 0; j < 8; j++) begin
+        pivot_column[j] = '0;
+        pivot_bits[j] = '0;
+      end
+      for (int i = 1; i <= KEY_BITS; i++) begin
+        column = COLUMNS[i];
+        bits = DATA_BITS'(1) << i;
+        for (int j = 7; j >= 0; j--) begin
+          if (!column[j])
+            continue;
+          if (pivot_column[j] == '0) begin
+            pivot_column[j] = column;
+            pivot_bits[j] = bits;
+            break;
+          end
+          column ^= pivot_column[j];
+          bits ^= pivot_bits[j];
+        end
+      end
+      bits = '0;
+      for (int j = 7; j >= 0; j--)
+        if (syndrome[j]) begin
+          syndrome ^= pivot_column[j];
+          bits ^= pivot_bits[j];
+        end
+      return bits;
+    endfunction
+
+    // Fresh entries that all have the returned check bits. A bucket write carries one check byte for
+    // the ways that it overrides, so the keys are altered until every way shares it.
+    static function void common_check(output entries_t entries, output logic [7:0] check);
+      entries = fresh_entries();
+      check = 8'($urandom);
+      for (int w = 0; w < WAYS; w++)
+        entries[w] ^= key_bits_for(ecc_encode(entries[w]) ^ check);
+    endfunction
+
+    // Data bit offset + 14w inverted in each way w of faulted
+    static function entries_t data_faults(entries_t entries, logic [3:0] faulted, int offset);
+      int position;
+      for (int w = 0; w < WAYS; w++)
+        if (faulted[w]) begin
+          position = (offset + w * DATA_BITS / WAYS) % DATA_BITS;
+          entries[w][position] = ~entries[w][position];
+        end
+      return entries;
+    endfunction
+
   endclass
 
   // ==========================================================================
