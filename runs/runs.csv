@@ -21,3 +21,6 @@ emp_slice_r11,emp_slice,final,2026-12-20T17:29Z,1119694-dirty,0.0056,0.0000,0.00
 emp_top_r10,emp_top,global_route,2026-12-20T18:56Z,3845258-dirty,-0.0211,-0.2118,-0.0078,0,,4715.3,43050,abstract copy from run r09; 12.4% of resources used; repair stopped twice on RSZ-0025 (utilization limit) and now runs without one; 1870 hold buffers (emp_top_r10_route.rst)
 emp_top_r11,emp_top,detail_route,2026-12-20T19:50Z,3845258-dirty,,,,,,,,first iteration 8841 violations in 19.6 min (M2 shorts and end-of-line); 119 violations at 60% of the second; stopped at the deadline with no database written (emp_top_r10_route.rst)
 emp_slice_r12,emp_slice,final,2026-12-20T21:30Z,3845258-dirty,0.0021,0.0000,0.0138,0,0,4452.8,34361,port buffers; SRAM taps on free leaves; pin band; ECO root BUFx12f: sinks 211.9-253.0 ps from the pin; signoff FAIL on VSS drop 2.55% (top row rail on the die edge) and design.json macros (emp_slice_r12_eco.rst)
+emp_slice_r13,emp_slice,final,2026-12-20T23:56Z,161e63f,0.0040,0.0000,0.0145,0,0,4338.9,34388,top row removed: static drop 0.29% VDD 0.34% VSS; ECO retried after DRT-1231 on a pin it had not touched; signoff FAIL on slew (60 loads of a 108-pin net laid again by the retry) (emp_slice_r13_top_row.rst)
+emp_top_r12,emp_top,global_route,2026-12-20T23:52Z,ff66b1d,-0.0185,-0.5523,-0.0117,0,,4691.6,43504,leaves balanced at CTS and on global routes: leaf means 502-535 ps (5-95%: 509-526) against 483-540 before; slice pins 265-317 ps; input budgets counted from a reference register picked before routing (emp_top_r12_clock.rst)
+emp_slice_r14,emp_slice,final,2026-12-21T01:06Z,ff66b1d,0.0040,0.0000,0.0145,0,0,4338.9,34388,retry keeps neighbours' nets over 16 pins; same 60 slew misses to the fourth digit so the retry was not their cause; signoff FAIL on slew alone (emp_slice_r13_top_row.rst)

@@ -4,9 +4,12 @@
 # ==============================================================================
 
 # Instances named in BUILD/eco_access.txt (flow/common/eco_run.sh) had a pin
-# without access point. The signal nets on each of them and on every cell
-# within a micron of it are returned, so that the router lays them afresh.
-# Clock nets are kept, so that the tree's routed delays stay as they are.
+# without access point. The signal nets on each of them, and the nets of at
+# most 16 pins on every cell within a micron of it, are returned, so that
+# the router lays them afresh. Larger nets of the neighbours are kept: laid
+# again, a 108-pin select net of slice run r13 came out 64 ps over the slew
+# limit. Clock nets are kept, so that the tree's routed delays stay as they
+# are.
 proc access_nets {build} {
   set nets {}
   set path $build/eco_access.txt
@@ -34,6 +37,7 @@ proc access_nets {build} {
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {$other ne $inst && [llength [$net getITerms]] > 16} continue
         dict set nets [$net getName] $net
         incr count
       }

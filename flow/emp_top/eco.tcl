@@ -34,28 +34,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# ------------------------------------------------------------------------------
-# Slice clock pins
-# ------------------------------------------------------------------------------
-# The four slice pins, equal on the placement estimate, came 52 ps apart on
-# global routes (265 to 317 ps, run emp_top r12). On the extraction each pin
-# buffer is sized down one step a round until every pin lies within 6 ps of
-# the latest. Sizing keeps the nets, so the extraction stays valid for them.
+# The slice clock pins are left as routed. On the extraction of run r12 they
+# lay at 268, 275, 275 and 300 ps, and the core flops at a mean of 476 ps:
+# slowing the three early pins to the late one would have moved three slices
+# further from the core registers that they exchange lanes with.
 source flow/emp_top/route_clock.tcl
-for {set round 0} {$round < 8} {incr round} {
-  set arrivals [slice_pin_arrivals]
-  puts [format "eco: slice pins %s" [join [lmap {s a} $arrivals {format "%s %.1f" $s $a}] ", "]]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set moved 0
-  dict for {slice arrival} $arrivals {
-    if {$latest - $arrival > 6.0} {
-      incr moved [resize_clock_cell [$block findInst clkbuf_slicepin_$slice] -1]
-    }
-  }
-  clear_clock_sources
-  if {!$moved} break
-}
-clock_report clk eco_pins
+puts [format "eco: slice pins %s" [join [lmap {s a} [slice_pin_arrivals] {format "%s %.1f" $s $a}] ", "]]
+clock_report clk routed
 
 # ------------------------------------------------------------------------------
 # Repair
