@@ -24,3 +24,4 @@ emp_slice_r12,emp_slice,final,2026-12-20T21:30Z,3845258-dirty,0.0021,0.0000,0.01
 emp_slice_r13,emp_slice,final,2026-12-20T23:56Z,161e63f,0.0040,0.0000,0.0145,0,0,4338.9,34388,top row removed: static drop 0.29% VDD 0.34% VSS; ECO retried after DRT-1231 on a pin it had not touched; signoff FAIL on slew (60 loads of a 108-pin net laid again by the retry) (emp_slice_r13_top_row.rst)
 emp_top_r12,emp_top,global_route,2026-12-20T23:52Z,ff66b1d,-0.0185,-0.5523,-0.0117,0,,4691.6,43504,leaves balanced at CTS and on global routes: leaf means 502-535 ps (5-95%: 509-526) against 483-540 before; slice pins 265-317 ps; input budgets counted from a reference register picked before routing (emp_top_r12_clock.rst)
 emp_slice_r14,emp_slice,final,2026-12-21T01:06Z,ff66b1d,0.0040,0.0000,0.0145,0,0,4338.9,34388,retry keeps neighbours' nets over 16 pins; same 60 slew misses to the fourth digit so the retry was not their cause; signoff FAIL on slew alone (emp_slice_r13_top_row.rst)
+emp_slice_r15,emp_slice,final,2026-12-21T02:14Z,21882cf,0.0026,0.0000,0.0144,0,0,4339.4,34389,ECO repairs slew on the extraction (1 buffer on the 108-pin net); SIGNOFF PASS 27 checks; static drop 0.29% VDD 0.34% VSS; scan shift 12 x 405 passes (emp_slice_r15_signoff.rst)
