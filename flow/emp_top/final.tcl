@@ -13,8 +13,8 @@ set ::slice_view_latency [view_clock_latency $views/emp_slice_slow.lib]
 # Fill
 # ------------------------------------------------------------------------------
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the wires above them
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the wires above them. The RVT clock gates need RVT fillers beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 

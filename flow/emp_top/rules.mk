@@ -130,7 +130,7 @@ TOP_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
                 $(TOP)/emp_slice.lef
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(FLOW_BUILD)/emp_slice/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.odb
 	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP)/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP)/klayout.lyt \
