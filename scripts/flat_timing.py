@@ -18,6 +18,10 @@ import sys
 import tomllib
 
 
+# Sign-off names its parasitics by the corner's library tag
+TAGS = {"slow": "SS", "fast": "FF", "typical": "TT"}
+
+
 def fail(message):
     print(f"flat_timing: {message}")
     sys.exit(1)
@@ -55,7 +59,7 @@ def main():
     corners = args.corners.split(",")
     for level in (args.slice, args.top):
         needed = [os.path.join(level, "layout", "final.v")]
-        needed += [os.path.join(level, "parasitics", f"{corner}.spef") for corner in corners]
+        needed += [os.path.join(level, "parasitics", f"{TAGS[corner]}.spef") for corner in corners]
         for path in needed:
             if not os.path.isfile(path):
                 fail(f"{path} not found: run signoff on both levels first")
@@ -70,7 +74,7 @@ def main():
                     table.write(f"set budget({pattern}) {{{direction} {low} {high}}}\n")
             environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_SLICE=args.slice,
                                FLAT_TOP=args.top, FLAT_OUT=out)
-            command = ["openroad", "-exit", "-no_init", "-threads", args.threads, "scripts/flat_timing.tcl"]
+            command = ["sta", "-no_init", "-no_splash", "-threads", args.threads, "-exit", "scripts/flat_timing.tcl"]
             with open(os.path.join(out, "sta.log"), "w") as log:
                 run = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT, timeout=3600)
             lines = [line for line in open(os.path.join(out, "sta.log")) if line.startswith("FLAT ")]

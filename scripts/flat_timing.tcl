@@ -40,9 +40,9 @@ if {[llength $slices] != 4} {
   error "flat_timing: [llength $slices] slice instances, 4 expected"
 }
 foreach slice $slices {
-  read_spef -path [get_full_name $slice] $slice_dir/parasitics/$corner.spef
+  read_spef -path [get_full_name $slice] $slice_dir/parasitics/$tag.spef
 }
-read_spef $top_dir/parasitics/$corner.spef
+read_spef $top_dir/parasitics/$tag.spef
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -63,9 +63,11 @@ set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts $summary "design setup_wns_ps [format %.1f $setup_wns]"
 puts $summary "design hold_wns_ps [format %.1f $hold_wns]"
-with_output_to_variable worst { report_checks -path_delay max_min -group_path_count 3 -fields {slew cap} -digits 1 }
+sta::redirect_string_begin
+report_checks -path_delay min_max -group_path_count 3 -fields {slew cap} -digits 1
+set worst_paths [sta::redirect_string_end]
 set report [open $out/worst_paths.rpt w]
-puts $report $worst
+puts $report $worst_paths
 close $report
 
 # ------------------------------------------------------------------------------
@@ -84,9 +86,12 @@ proc budget_of {port} {
 
 # One path through a pin, as parsed JSON, or an empty dict
 proc path_through {pin delay} {
-  with_output_to_variable text { report_checks -through $pin -path_delay $delay -format json -group_path_count 1 }
+  sta::redirect_string_begin
+  report_checks -through $pin -path_delay $delay -format json -group_path_count 1
+  set text [sta::redirect_string_end]
+  if {[string match "*No paths found*" $text]} { return {} }
   set start [string first "\{" $text]
-  if {$start < 0} { error "flat_timing: no JSON for $pin" }
+  if {$start < 0} { error "flat_timing: no JSON for [get_full_name $pin]" }
   set checks [dict get [json::json2dict [string range $text $start end]] checks]
   if {[llength $checks] == 0} { return {} }
   return [lindex $checks 0]
@@ -139,42 +144,46 @@ set insertion_limit_ps 600.0
 set skew_limit_ps      100.0
 set clock_failures 0
 
-proc latency_range {clock} {
-  with_output_to_variable text { report_clock_latency -clock $clock -include_internal_latency -digits 2 }
-  if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $text -> low high]} {
-    error "flat_timing: no latency line for $clock"
+# Late arrival of the rising clock at every register and macro clock pin,
+# so that insertion and skew are read at one derate. Clock gates are left
+# out, since they are no sinks of the tree.
+proc sink_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} { error "flat_timing: no clock arrival at [get_full_name $pin]" }
+    lappend arrivals $arrival
   }
-  return [list $low $high]
+  return $arrivals
 }
 
 set macro_arrivals {}
-array set probe_pin {clk ce_in rclk ren_in wclk wen_in}
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
   foreach clock_pin {clk rclk wclk} {
-    set probe [get_pins -quiet [get_full_name $macro]/$probe_pin($clock_pin)]
-    if {[llength [get_pins -quiet [get_full_name $macro]/$clock_pin]] == 0} { continue }
-    if {[llength $probe] == 0} { error "flat_timing: [get_full_name $macro] has no $probe_pin($clock_pin)" }
-    set path [path_through $probe max]
-    if {$path eq ""} { error "flat_timing: no path into [get_full_name $probe]" }
-    lappend macro_arrivals [expr {[dict get [lindex [dict get $path target_clock_path] end] arrival] * 1e12}]
+    set pin [get_pins -quiet [get_full_name $macro]/$clock_pin]
+    if {[llength $pin] == 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} { error "flat_timing: no clock arrival at [get_full_name $pin]" }
+    lappend macro_arrivals $arrival
   }
 }
 set macros [llength $macro_arrivals]
 
 if {$mode eq "func"} {
   foreach clock {clk mgmt_clk} {
-    lassign [latency_range $clock] low high
-    if {$clock eq "clk" && $macros > 0} {
-      set low  [tcl::mathfunc::min $low {*}$macro_arrivals]
-      set high [tcl::mathfunc::max $high {*}$macro_arrivals]
-    }
+    set arrivals [sink_arrivals $clock]
+    set registers [llength $arrivals]
+    if {$clock eq "clk"} { lappend arrivals {*}$macro_arrivals }
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
     set skew [expr {$high - $low}]
     set verdict ok
     if {$high > $insertion_limit_ps || ($clock eq "clk" && $skew > $skew_limit_ps)} {
       set verdict OVER
       incr clock_failures
     }
-    puts $summary "clock $clock insertion_min_ps [format %.1f $low] insertion_max_ps [format %.1f $high] skew_ps [format %.1f $skew] $verdict"
+    puts $summary "clock $clock registers $registers insertion_min_ps [format %.1f $low] insertion_max_ps [format %.1f $high] skew_ps [format %.1f $skew] $verdict"
   }
   puts $summary "clock clk macro_pins $macros"
   if {$macros != 72} {

@@ -146,3 +146,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after placement"
+
+# Scan inputs to the slices' chains
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan data, shifted only with scan_en high in the shift mode; scan_en is held low in the functional mode, so no scan input reaches a register's state there"

@@ -159,9 +159,9 @@ top-timing-final: $(TOP)/6_final.odb
 
 # Layout picture of the routed top for runs/
 top-picture-final: $(TOP)/6_final.odb flow/common/picture.tcl
-	PICTURE_ODB=$(TOP)/6_final.odb PICTURE_PNG=$(TOP)/reports/final.png PICTURE_WIDTH=1650 \
+	PICTURE_ODB=$(TOP)/6_final.odb PICTURE_PNG=$(TOP)/reports/final.png PICTURE_WIDTH=3300 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/common/picture.tcl > $(TOP)/logs/picture_final.log 2>&1
-	convert $(TOP)/reports/final.png -resize 1000x -colors 32 runs/emp_top_final.png
+	convert $(TOP)/reports/final.png -resize 1650x -colors 16 runs/emp_top_final.png
 
 # Layout picture of the placed top for runs/. Cells are drawn only at about
 # 0.25 um a pixel, so the image is made at that scale and then halved.

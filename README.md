@@ -7,7 +7,7 @@ registered lanes carries requests to four hardened slices of four SRAM banks and
 per-port reorder buffers. Bucket writes and bank groups are loaded through a request-and-acknowledge
 register port on a 250 MHz management clock.
 
-![Placed top level](runs/emp_top_place.png)
+![Routed top level](runs/emp_top_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is kept in
@@ -17,55 +17,60 @@ chip are in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in [runs/runs.csv](runs/runs.csv) with a record
-of each run that decided something.
+of each run that decided something, and the sign-off figures of the last full runs are in
+[runs/signoff.csv](runs/signoff.csv).
 
 | Target (specification) | Measured | Commit and run |
 |---|---|---|
-| 4 lookups a cycle with disjoint tables (bar 3.96) | 4.000 | 650b7c4, bench `+test=workload` in CI |
-| Request-to-result latency at most 13 cycles | 12 cycles | 650b7c4, bench `+test=workload` in CI |
-| Bench: 12 runs at most, under 40 s | 11 runs, 15.0 s of simulation | 650b7c4, signoff `bench` |
-| Mutants caught: 26 of 30, 14 of 20 in control | 30/30 and 20/20 (default draw) | 650b7c4, signoff `mutants` in CI |
-| Coverage: 90% of lines and branches | 100% and 100% | 650b7c4, signoff `coverage` in CI |
-| Slice size about 26,000 cells (WAYS 2 to 4) | 20,761 synthesized, WAYS = 4 | run emp_slice r01 |
-| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000) | 17,602 synthesized, 43,050 with buffers and taps at global route | runs emp_top r01, r10 |
+| 4 lookups a cycle with disjoint tables (bar 3.96) | 4.000 | 791cd7f, signoff `bench`, runs emp_slice r15 and emp_top r12 |
+| Request-to-result latency at most 13 cycles | 12 cycles | 791cd7f, signoff `bench` |
+| Bench: 12 runs at most, under 40 s | 11 runs, about 16 s of simulation | 791cd7f, signoff `bench` |
+| Mutants caught: 26 of 30, 14 of 20 in control | 30/30 and 20/20 at both levels, no survivor | 791cd7f, runs emp_slice r15 and emp_top r12 |
+| Coverage: 90% of lines and branches | 100% and 100% | 791cd7f, signoff `coverage` in CI |
+| Slice size about 26,000 cells (WAYS 2 to 4) | 20,799 synthesized, WAYS = 4; 34,389 routed with taps and buffers | runs emp_slice r01, r15 |
+| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000) | 17,602 synthesized, 44,326 routed with taps, clock and hold buffers | runs emp_top r01, r12 |
 | Slice utilization 52% | 52.01% at detailed placement | run emp_slice r08 |
-| Core clock 833 ps at SS with OCV, slice | setup +5.6 ps, hold +1.8 ps at FF, routed and extracted | run emp_slice r11 (signoff `slack`) |
-| Core clock 833 ps at SS with OCV, slice placed | +6.2 ps (ideal clock) | run emp_slice r08 |
-| Core clock 833 ps at SS with OCV, top placed | +54.2 ps (ideal clock, slice by its abstract) | run emp_top r06 |
-| Core clock, top after clock tree | +3.6 ps setup, +18.5 ps hold | run emp_top r08 |
-| Core clock, top at global route | -21.1 ps setup, -7.8 ps hold (open) | run emp_top r10 |
-| Clock insertion at most 600 ps, skew within 100 ps | top sinks 466 to 546 ps at SS, 80 ps spread (after the tree, before routing) | run emp_top r08 |
+| Core clock 833 ps at SS with 5% OCV, slice | signed off: setup +2.6 ps, hold +14.4 ps | run emp_slice r15 (`SIGNOFF PASS`) |
+| Core clock 833 ps at SS with 5% OCV, top | setup met; hold -0.5 ps at FF on one endpoint, -0.7 ps in shift on two | run emp_top r12 (signoff `slack`, open) |
+| Flat timing across both levels | see the flat timing row below | run emp_top r12 |
+| Clock insertion at most 600 ps, skew within 100 ps | slice sinks 209 to 255 ps from its pin; top core flops 445 to 520 ps, slice pins 267 to 300 ps (flow, SS); across both levels see flat timing | runs emp_slice r15, emp_top r12 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% VDD, 0.34% VSS; top: see status | runs emp_slice r15, emp_top r12 |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
-| Slice layers M1 to M6 | routed on M2 to M6, 0 DRC faults | run emp_slice r11 |
+| Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6; top on M2 to M7, grid to M9 | runs emp_slice r15, emp_top r12 |
 | Chains of at most 500 flops | slice 12 x 405; top 10 x 453 and 1 x 299 | runs emp_slice r08, emp_top r05 |
-| Static IR drop within 3% per rail | not measured | |
-| Flat timing across both levels | not run | |
-
+| Scan shift through every chain | slice 12 chains pass on the sign-off netlist; top: see status | run emp_slice r15 |
 
 ## Status
 
-The design is not signed off. The state of each part is as follows.
+The slice is signed off. The top is routed to a GDS and has had its first full sign-off run, which
+did not pass, so the design as a whole is not signed off. Every open item is listed with its figure and
+run in `signoff/pending`.
 
 - Closed: the specification, the interface document, the review table, the reference model, both Murphi
   models, the RTL of both levels, the testbench with coverage and mutants, the constraints of both levels
-  and modes, the flow of both levels through detailed placement with placed timing recorded, and CI.
-- Routed, not signed off: the slice is routed to a GDS (run emp_slice r11). Its first full sign-off run
-  failed on four items (bench model of the register file, SRAM clocks behind a clock gate, port buffers,
-  record); the fixes are in the flow, and the rerun is listed in `signoff/pending`.
-- In progress: the top has its clock tree and a global route with no overflow (run emp_top r10). Its
-  detailed routing was stopped in the second iteration, at 119 violations, so it has no final database,
-  and its full sign-off has not run. IR drop, flat timing across both levels, and the scan
-  shift simulation of the routed netlists have not run; the scripts for them are `scripts/flat_timing.py`
-  and `scripts/scan_shift.py` (the latter passes on the placed slice, run checks r01).
+  and modes, and CI.
+- Signed off: the slice, run emp_slice r15 (`SIGNOFF PASS`, 27 checks), with its abstract, Liberty views
+  written one corner a session from an SDC without driving cells, and its scan shift simulation.
+- Routed, not signed off: the top, run emp_top r12. Its sign-off run failed on scan inputs to the slices
+  that lacked a crossing entry (added since, and checked alone with `--only crossings`), on slew at 60
+  pins and 17 ports without a buffer, on hold by -0.5 ps and -0.7 ps at three endpoints, and on the
+  management clock's pin slew. These want one more ECO round, which has not been run.
+- Flat timing across both levels (`make flat-timing`, run emp_top r12) fails: setup -31.5 ps on an input
+  port path, clock skew 113.1 ps against 100 ps across both levels, 607.7 ps of insertion at the late
+  derate against 600 ps, and 184 of 5,120 slice boundary paths outside the slice's hold-side budgets. The
+  routed trunk brings the slice pins 267 to 300 ps from the port, against 250 ps in the plan, and on the
+  extraction the top's leaves spread from 445 to 520 ps although they were balanced on global routes.
 - Known weaknesses: the SRAM and register-file timing views are typical only, so every slack that
   touches them is an estimate. The bench cannot see the lane buffers' occupancy, so an overrun would show
-  only as a lost result. In the `clock_ratio` run every management reset pulse spans a `mgmt_clk` edge,
-  because in signoff's mutant netlists a pulse between two edges does not reach the synchronizer's first
-  flop; such pulses are tested at 1.2 GHz in `mgmt_reset`.
+  only as a lost result. The ECC run sweeps every data bit of every way in one bank of each slice
+  position; the other twelve bank instances get one random faulted bit per way, so a decoder mutant
+  confined to one of them may survive a future mutant draw. In the `clock_ratio` run every management
+  reset pulse spans a `mgmt_clk` edge, because in signoff's mutant netlists a pulse between two edges does
+  not reach the synchronizer's first flop; such pulses are tested at 1.2 GHz in `mgmt_reset`.
 
 RTL freeze is declared at commit b58bf68. Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test; none has been made since.
 
 
 ## Building and testing
@@ -85,7 +90,9 @@ Other targets:
 |---|---|
 | `make slice-place`, `make top-place` | synthesis (ORFS) and the own stages through detailed placement |
 | `make slice-final`, `make top-final` | clock tree, routing, fill and GDS |
-| `make slice-views` | slice abstract: LEF, Liberty per corner, netlist and SPEF |
+| `make slice-views`, `make top-views` | abstract LEF and Liberty per corner of each level |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make flat-timing`, `make scan-shift` | flat timing of both levels and the scan flush, on signoff's netlists and SPEF |
 | `make model` | the Murphi models of the messages and of the pipeline (outside CI) |
 | `make four-state` | Icarus check that no output is unknown after reset |
 | `make coverage` | `signoff run --only coverage` |
