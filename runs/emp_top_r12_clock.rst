@@ -58,3 +58,75 @@ Hold WNS, FF                    -40.2 ps          +5.0 ps
 Hold TNS, FF                    -2008.0 ps
 Nets routed again                                 1,363
 ==============================  ================  ================
+
+The ECO's detailed route stopped once on a pin it had not touched
+(DRT-1231 on ``u_port3.u_reorder.done[16]`` SE) and routed on the second
+attempt. The slice's views of run r15 were written after the top's ECO had
+started, so the top's ECO was timed on those of run r14 (same abstract; the
+two differ by one buffer inside the slice), and the final stage was run with
+``make -o`` on the ECO's stamp rather than repeating the ECO. A rebuild from
+the committed files runs the ECO on the r15 views.
+
+================================  ==================
+Figure (flow, final stage)        Run r12
+================================  ==================
+Setup WNS, SS                     0.0 ps
+Hold WNS, FF                      -0.5 ps
+Core flops from the port, SS      444.8 to 519.6 ps
+Register-file clock pins, SS      455.2 to 476.7 ps
+Slice clock pins, SS              266.5 to 299.5 ps
+Cells                             44,326
+Cell area                         4,753.5 um2
+================================  ==================
+
+Sign-off
+========
+
+``signoff run signoff/emp_top.toml --record`` ended SIGNOFF FAIL. Bench,
+coverage, mutants (30/30 and 20/20), gate simulation, equivalence, the RTL
+comparison, placement, grid, LVS, corners, parasitics, the SDC checks and the
+port-register clock window passed. It failed on these items:
+
+.. code-block:: text
+
+   fail unlisted/func: 48 crossings with no [[crossing]] entry: scan_in[58] (asynchronous) to u_slice3.scan_in[11] (clk)
+   fail slew/func/SS: 60 pins over; worst place12634/Y 0.365 ns (at most 0.32)
+   fail port_buffers: 17 ports meet logic with no buffer or pad between: mgmt_rst_n, rst_n, scan_in[47], ...
+   fail hold/func/FF: -0.000472 ns (at least 0), u_port3.launch_data[25]$_DFF_P_/QN to u_lane_p3_s3.req_data_out[25]$_DFF_P_/D
+   fail hold/shift/FF: -0.000745 ns (at least 0), scan_in[47] to u_slice3/scan_in[0]
+   fail slew/func/TT: 103.21 ps (at most 60), u_mgmt.u_ack_sync.stage1$_DFF_P_/CLK; 20 of 4841 pins over
+
+The crossing entry for the scan inputs has been added and passes alone
+(``--only crossings``). The rest wants another ECO round: repair of slew
+after the ECO's own reroute, buffers on the 17 ports, the two hold
+endpoints, and larger leaves on the management clock. That round has not
+been run.
+
+Flat timing
+===========
+
+``make flat-timing`` (``scripts/flat_timing.py``, in sta, both netlists and
+sign-off's parasitics) fails at SS in the functional mode:
+
+.. code-block:: text
+
+   design setup_wns_ps -31.5
+   design hold_wns_ps 15.2
+   clock clk registers 24028 insertion_min_ps 494.6 insertion_max_ps 607.7 skew_ps 113.1 OVER
+   clock clk macro_pins 72
+   judged 5120 boundary paths, 184 over budget
+
+The setup miss is the input path from ``stage3_rsp_ready``: flat, the mean
+clock arrival that the port budgets count from includes the slices'
+registers, which lie later than the top's. The skew is the spread of late
+arrivals from the earliest top leaf to slice 0's SRAM clock pins, whose
+slice pin is the latest of the four. The boundary misses are on the
+hold-side budgets of the slice ports.
+
+Scan shift
+==========
+
+``scripts/scan_shift.py`` traced all 59 chains of the sign-off netlists of
+both levels (24,269 flops, the slices' chains through their instances) and
+flushed a random pattern through them in Icarus: SCAN PASS, 14,258 bits
+checked.

@@ -39,7 +39,7 @@ of each run that decided something, and the sign-off figures of the last full ru
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
 | Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6; top on M2 to M7, grid to M9 | runs emp_slice r15, emp_top r12 |
 | Chains of at most 500 flops | slice 12 x 405; top 10 x 453 and 1 x 299 | runs emp_slice r08, emp_top r05 |
-| Scan shift through every chain | slice 12 chains pass on the sign-off netlist; top: see status | run emp_slice r15 |
+| Scan shift through every chain | slice: 12 chains pass; top with slices: 59 chains pass, 14,258 bits checked | runs emp_slice r15, emp_top r12 |
 
 ## Status
 
