@@ -116,7 +116,10 @@ sign-off's parasitics) fails at SS in the functional mode:
    clock clk macro_pins 72
    judged 5120 boundary paths, 184 over budget
 
-The setup miss is the input path from ``stage3_rsp_ready``: flat, the mean
+The fast corner and the shift mode were started in the same command and did
+not finish inside the 50 minutes that it was given beside the sign-off run,
+so they have no verdict. The setup miss is the input path from
+``stage3_rsp_ready``: flat, the mean
 clock arrival that the port budgets count from includes the slices'
 registers, which lie later than the top's. The skew is the spread of late
 arrivals from the earliest top leaf to slice 0's SRAM clock pins, whose

@@ -32,8 +32,8 @@ of each run that decided something, and the sign-off figures of the last full ru
 | Slice utilization 52% | 52.01% at detailed placement | run emp_slice r08 |
 | Core clock 833 ps at SS with 5% OCV, slice | signed off: setup +2.6 ps, hold +14.4 ps | run emp_slice r15 (`SIGNOFF PASS`) |
 | Core clock 833 ps at SS with 5% OCV, top | setup met; hold -0.5 ps at FF on one endpoint, -0.7 ps in shift on two | run emp_top r12 (signoff `slack`, open) |
-| Flat timing across both levels | see the flat timing row below | run emp_top r12 |
-| Clock insertion at most 600 ps, skew within 100 ps | slice sinks 209 to 255 ps from its pin; top core flops 445 to 520 ps, slice pins 267 to 300 ps (flow, SS); across both levels see flat timing | runs emp_slice r15, emp_top r12 |
+| Flat timing across both levels | fails at SS in the functional mode: setup -31.5 ps, hold +15.2 ps, 184 of 5,120 slice boundary paths over budget; fast corner and shift mode not finished | run emp_top r12, `make flat-timing` |
+| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 494.6 to 607.7 ps over 24,028 registers and 72 macro pins, skew 113.1 ps (missed); slice alone 209 to 255 ps from its pin | runs emp_slice r15, emp_top r12 |
 | Static IR drop: slice 0.5%, top 2.5% | slice 0.29% VDD, 0.34% VSS; top: see status | runs emp_slice r15, emp_top r12 |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
@@ -58,7 +58,8 @@ run in `signoff/pending`.
   management clock's pin slew. These want one more ECO round, which has not been run.
 - Flat timing across both levels (`make flat-timing`, run emp_top r12) fails: setup -31.5 ps on an input
   port path, clock skew 113.1 ps against 100 ps across both levels, 607.7 ps of insertion at the late
-  derate against 600 ps, and 184 of 5,120 slice boundary paths outside the slice's hold-side budgets. The
+  derate against 600 ps, and 184 of 5,120 slice boundary paths outside the slice's hold-side budgets; the
+  fast corner and the shift mode did not finish inside the 50 minutes given on a loaded machine. The
   routed trunk brings the slice pins 267 to 300 ps from the port, against 250 ps in the plan, and on the
   extraction the top's leaves spread from 445 to 520 ps although they were balanced on global routes.
 - Known weaknesses: the SRAM and register-file timing views are typical only, so every slack that
