@@ -96,6 +96,16 @@ port-register clock window passed. It failed on these items:
    fail hold/shift/FF: -0.000745 ns (at least 0), scan_in[47] to u_slice3/scan_in[0]
    fail slew/func/TT: 103.21 ps (at most 60), u_mgmt.u_ack_sync.stage1$_DFF_P_/CLK; 20 of 4841 pins over
 
+DRC, LVS, routing, the grid, macros and the level check (the slice's run
+r15 on the same GDS) passed. Power and IR drop stopped with an error,
+because the specification's power entry for the top names
+``fakeram_256x128``, which the top's layout holds only inside the slices:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed
+         error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+
 The crossing entry for the scan inputs has been added and passes alone
 (``--only crossings``). The rest wants another ECO round: repair of slew
 after the ECO's own reroute, buffers on the 17 ports, the two hold
@@ -133,3 +143,12 @@ Scan shift
 both levels (24,269 flops, the slices' chains through their instances) and
 flushed a random pattern through them in Icarus: SCAN PASS, 14,258 bits
 checked.
+
+The flat check was also run once on a bad input, a copy of the top's
+netlist with the register file ``u_port0.u_handle_rf.u_macro`` taken out.
+It reported the missing clock pins and failed, as it should:
+
+.. code-block:: text
+
+   clock clk macro_pins 70
+   clock clk macro pin count 70, 72 expected OVER

@@ -25,4 +25,4 @@ emp_slice_r13,emp_slice,final,2026-12-20T23:56Z,161e63f,0.0040,0.0000,0.0145,0,0
 emp_top_r12,emp_top,global_route,2026-12-20T23:52Z,ff66b1d,-0.0185,-0.5523,-0.0117,0,,4691.6,43504,leaves balanced at CTS and on global routes: leaf means 502-535 ps (5-95%: 509-526) against 483-540 before; slice pins 265-317 ps; input budgets counted from a reference register picked before routing (emp_top_r12_clock.rst)
 emp_slice_r14,emp_slice,final,2026-12-21T01:06Z,ff66b1d,0.0040,0.0000,0.0145,0,0,4338.9,34388,retry keeps neighbours' nets over 16 pins; same 60 slew misses to the fourth digit so the retry was not their cause; signoff FAIL on slew alone (emp_slice_r13_top_row.rst)
 emp_slice_r15,emp_slice,final,2026-12-21T02:14Z,21882cf,0.0026,0.0000,0.0144,0,0,4339.4,34389,ECO repairs slew on the extraction (1 buffer on the 108-pin net); SIGNOFF PASS 27 checks; static drop 0.29% VDD 0.34% VSS; scan shift 12 x 405 passes (emp_slice_r15_signoff.rst)
-emp_top_r12,emp_top,final,2026-12-21T02:50Z,ccd94e8,0.0000,0.0000,-0.0005,0,0,4753.5,44326,ECO retried once after DRT-1231; signoff FAIL on crossings (scan inputs to slices) slew (60 pins) port buffers (17) hold (-0.5 ps and -0.7 ps) and mgmt_clk pin slew; scan shift 59 chains pass; flat timing FAIL (skew 113.1 ps) (emp_top_r12_clock.rst)
+emp_top_r12,emp_top,final,2026-12-21T02:50Z,ccd94e8,0.0000,0.0000,-0.0005,0,0,4753.5,44326,ECO retried once after DRT-1231; signoff FAIL on crossings (scan inputs to slices) slew (60 pins) port buffers (17) hold (-0.5 ps and -0.7 ps) and mgmt_clk pin slew; power and ir stopped on the power entry for fakeram_256x128; drc lvs routing grid levels pass; scan shift 59 chains pass; flat timing FAIL (skew 113.1 ps) (emp_top_r12_clock.rst)

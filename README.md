@@ -34,7 +34,7 @@ of each run that decided something, and the sign-off figures of the last full ru
 | Core clock 833 ps at SS with 5% OCV, top | setup met; hold -0.5 ps at FF on one endpoint, -0.7 ps in shift on two | run emp_top r12 (signoff `slack`, open) |
 | Flat timing across both levels | fails at SS in the functional mode: setup -31.5 ps, hold +15.2 ps, 184 of 5,120 slice boundary paths over budget; fast corner and shift mode not finished | run emp_top r12, `make flat-timing` |
 | Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 494.6 to 607.7 ps over 24,028 registers and 72 macro pins, skew 113.1 ps (missed); slice alone 209 to 255 ps from its pin | runs emp_slice r15, emp_top r12 |
-| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% VDD, 0.34% VSS; top: see status | runs emp_slice r15, emp_top r12 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% VDD, 0.34% VSS; top not measured (see status) | runs emp_slice r15, emp_top r12 |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
 | Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6; top on M2 to M7, grid to M9 | runs emp_slice r15, emp_top r12 |
@@ -55,7 +55,10 @@ run in `signoff/pending`.
 - Routed, not signed off: the top, run emp_top r12. Its sign-off run failed on scan inputs to the slices
   that lacked a crossing entry (added since, and checked alone with `--only crossings`), on slew at 60
   pins and 17 ports without a buffer, on hold by -0.5 ps and -0.7 ps at three endpoints, and on the
-  management clock's pin slew. These want one more ECO round, which has not been run.
+  management clock's pin slew. These want one more ECO round, which has not been run. DRC, LVS,
+  routing, the grid and the level check passed. The top's power and IR drop were not measured: the
+  specification's power entry for the top names `fakeram_256x128`, which the top's layout holds only
+  inside the slices, and the command stops on it. That limit is kept as locked and listed.
 - Flat timing across both levels (`make flat-timing`, run emp_top r12) fails: setup -31.5 ps on an input
   port path, clock skew 113.1 ps against 100 ps across both levels, 607.7 ps of insertion at the late
   derate against 600 ps, and 184 of 5,120 slice boundary paths outside the slice's hold-side budgets; the
