@@ -146,7 +146,9 @@ checked.
 
 The flat check was also run once on a bad input, a copy of the top's
 netlist with the register file ``u_port0.u_handle_rf.u_macro`` taken out.
-It reported the missing clock pins and failed, as it should:
+Its summary reported the missing clock pins as a miss; the run was then
+stopped by the 30-minute time-out it was given, before its verdict line,
+which also counts as a failure:
 
 .. code-block:: text
 
