@@ -39,10 +39,22 @@ set slices [get_cells -filter "ref_name == emp_slice" *]
 if {[llength $slices] != 4} {
   error "flat_timing: [llength $slices] slice instances, 4 expected"
 }
+# The top's parasitics go first. Read after the slices', they left each net
+# across a slice edge without its wire past the slice pin: 2,145 drivers
+# partly annotated, and a boundary path 47 ps short of the top's own figure.
+read_spef $top_dir/parasitics/$tag.spef
 foreach slice $slices {
   read_spef -path [get_full_name $slice] $slice_dir/parasitics/$tag.spef
 }
-read_spef $top_dir/parasitics/$tag.spef
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "flat_timing: no parasitic annotation summary"
+}
+if {$partial > 0} {
+  error "flat_timing: $partial drivers partly without parasitics"
+}
 
 # ------------------------------------------------------------------------------
 # Constraints

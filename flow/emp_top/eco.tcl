@@ -7,7 +7,12 @@ source flow/common/setup.tcl
 source flow/emp_top/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
 set ::clock_tree_built 1
-read_db $build/route.odb
+
+# Two rounds: the first from the routed database, the second from the
+# first's, each timed on an extraction of its own input
+set from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+read_db $build/$from.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -18,15 +23,15 @@ set block [ord::get_db_block]
 # patches. The SPEF is read before the SDC, so that the SDC picks its
 # reference register on real wires, and again after it for the SDC's loads.
 proc annotate {} {
-  global build corners
+  global build corners from
   foreach corner $corners {
-    read_spef -corner $corner $build/route.spef
+    read_spef -corner $corner $build/$from.spef
   }
 }
 annotate
 read_constraints
 annotate
-report_routed_stage eco_before
+report_routed_stage ${stage}_before
 
 set locations {}
 foreach inst [$block getInsts] {
@@ -37,17 +42,115 @@ global_route -start_incremental
 # The slice clock pins are left as routed. On the extraction of run r12 they
 # lay at 268, 275, 275 and 300 ps, and the core flops at a mean of 476 ps:
 # slowing the three early pins to the late one would have moved three slices
-# further from the core registers that they exchange lanes with.
+# further from the core registers that they exchange lanes with. Slice 0 is
+# late because the global router laid 135 um of the trunk's west end on M2,
+# outside the clock layers; wires destroyed here keep their old guides, so
+# only a new global route can move it.
 source flow/emp_top/route_clock.tcl
 puts [format "eco: slice pins %s" [join [lmap {s a} [slice_pin_arrivals] {format "%s %.1f" $s $a}] ", "]]
 clock_report clk routed
+clock_report mgmt_clk routed
+
+# ------------------------------------------------------------------------------
+# Input ports
+# ------------------------------------------------------------------------------
+# Inputs that reach logic, a slice pin or a flop's reset with no buffer
+# between (rst_n, mgmt_rst_n, the scan inputs of the last slice chain) get
+# one beside their pin, which then drives all of the port's loads
+proc buffer_inputs {master} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [$net getITerms]
+    set direct 0
+    foreach iterm $loads {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    }
+    if {!$direct} continue
+    set name input_[regsub -all {[][]} [$bterm getName] _]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+puts "eco: [buffer_inputs BUFx4_ASAP7_75t_L] input ports buffered"
+
+# ------------------------------------------------------------------------------
+# Clock pins with slow edges
+# ------------------------------------------------------------------------------
+# A few leaves run long on M2 and M3 to sinks far from their buffer: in run
+# emp_top r12, 12 management flops 77 um away saw a 103 ps edge at TT, where
+# 60 ps is allowed. The slow sinks of each such leaf are moved to a buffer of
+# their own, placed at their centre. The limit is read at the slow corner,
+# where these wire-bound edges come out about a quarter slower than at TT.
+proc split_slow_sinks {limit master} {
+  set block [ord::get_db_block]
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow [[$iterm getNet] getName] $iterm
+  }
+  set count 0
+  dict for {name sinks} $slow {
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] - sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set x [expr {$x / [llength $sinks] / 1000.0}]
+    set y [expr {$y / [llength $sinks] / 1000.0}]
+    set buffer clkbuf_split_${::stage}_$count
+    set output [clock_net ${buffer}_net]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    clock_cell $buffer $master $x $y [$block findNet $name] $output
+    puts [format "eco: %d slow clock pins of %s moved to %s" [llength $sinks] $name $buffer]
+    incr count
+  }
+  clear_clock_sources
+  return $count
+}
+split_slow_sinks 65.0 BUFx6f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-repair_design
+# Nets that are routed again come out longer than the resizer's estimate: in
+# run emp_top r12, 60 pins ended up to 14% over the slew limit after the
+# ECO's own reroute. Slew is repaired with a margin, and hold with one that
+# covers the reroute's few picoseconds.
+# The slice views give their input pins no slew limit, so the resizer left
+# the write-data nets that run to all four slices unbuffered: 75 fF and a
+# 958 ps edge at the far slice's pin, which flat timing of run r12 showed as
+# -103 ps of setup inside the slice. The cells' own 320 ps is set on the
+# whole design in the second round, which is timed on the first round's
+# extraction.
+if {$stage eq "eco2"} {
+  set_max_transition 320 [current_design]
+}
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Unchanged cells are locked through legalization, so that only new and
@@ -114,4 +217,4 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 global_connect
-save_stage eco
+save_stage $stage
