@@ -7,12 +7,7 @@ source flow/common/setup.tcl
 source flow/emp_top/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
 set ::clock_tree_built 1
-
-# Two rounds: the first from the routed database, the second from the
-# first's, each timed on an extraction of its own input
-set from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
-set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
-read_db $build/$from.odb
+read_db $build/route.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -23,15 +18,15 @@ set block [ord::get_db_block]
 # patches. The SPEF is read before the SDC, so that the SDC picks its
 # reference register on real wires, and again after it for the SDC's loads.
 proc annotate {} {
-  global build corners from
+  global build corners
   foreach corner $corners {
-    read_spef -corner $corner $build/$from.spef
+    read_spef -corner $corner $build/route.spef
   }
 }
 annotate
 read_constraints
 annotate
-report_routed_stage ${stage}_before
+report_routed_stage eco_before
 
 set locations {}
 foreach inst [$block getInsts] {
@@ -117,7 +112,7 @@ proc split_slow_sinks {limit master} {
     }
     set x [expr {$x / [llength $sinks] / 1000.0}]
     set y [expr {$y / [llength $sinks] / 1000.0}]
-    set buffer clkbuf_split_${::stage}_$count
+    set buffer clkbuf_split_$count
     set output [clock_net ${buffer}_net]
     foreach iterm $sinks {
       $iterm disconnect
@@ -135,19 +130,17 @@ split_slow_sinks 65.0 BUFx6f_ASAP7_75t_L
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Nets that are routed again come out longer than the resizer's estimate: in
-# run emp_top r12, 60 pins ended up to 14% over the slew limit after the
-# ECO's own reroute. Slew is repaired with a margin, and hold with one that
-# covers the reroute's few picoseconds.
 # The slice views give their input pins no slew limit, so the resizer left
 # the write-data nets that run to all four slices unbuffered: 75 fF and a
 # 958 ps edge at the far slice's pin, which flat timing of run r12 showed as
 # -103 ps of setup inside the slice. The cells' own 320 ps is set on the
-# whole design in the second round, which is timed on the first round's
-# extraction.
-if {$stage eq "eco2"} {
-  set_max_transition 320 [current_design]
-}
+# whole design.
+set_max_transition 320 [current_design]
+
+# Nets that are routed again come out longer than the resizer's estimate: in
+# run emp_top r12, 60 pins ended up to 14% over the slew limit after the
+# ECO's own reroute. Slew is repaired with a margin, and hold with one that
+# covers the reroute's few picoseconds.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 8
@@ -192,6 +185,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# One flop's SE pin lost its access point in the first attempt of runs r12
+# and r13 alike (DRT-1231), so its nets are routed afresh from the start
+set access [open $build/eco_access.txt a]
+puts $access {u_port3.u_reorder.done\[16\]$_SDFF_PP0_}
+close $access
 source flow/common/eco_access.tcl
 dict for {name net} [access_nets $build] {
   dict set touched $name $net
@@ -217,4 +215,4 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 global_connect
-save_stage $stage
+save_stage eco
