@@ -67,9 +67,8 @@ The slice's Liberty views give their input pins no slew limit, so neither
 the resizer nor the top's sign-off saw these edges, and the views' scalar
 setup values do not grow with the edge. On the same run, 833 slice input
 pins were over 272 ps (the resizer's limit with a 15% margin) on 601 nets,
-and 695 were over 320 ps. The top's second ECO round now sets the cells'
-320 ps limit on the whole design before it repairs slew
-(``flow/emp_top/eco.tcl``).
+and 695 were over 320 ps. The top's ECO now sets the cells' 320 ps limit
+on the whole design before it repairs slew (``flow/emp_top/eco.tcl``).
 
 Still open
 ==========
