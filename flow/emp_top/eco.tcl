@@ -7,7 +7,12 @@ source flow/common/setup.tcl
 source flow/emp_top/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
 set ::clock_tree_built 1
-read_db $build/route.odb
+
+# A second round can start from the first's database, timed on its
+# extraction (ECO_FROM and ECO_STAGE)
+set from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+read_db $build/$from.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -18,15 +23,15 @@ set block [ord::get_db_block]
 # patches. The SPEF is read before the SDC, so that the SDC picks its
 # reference register on real wires, and again after it for the SDC's loads.
 proc annotate {} {
-  global build corners
+  global build corners from
   foreach corner $corners {
-    read_spef -corner $corner $build/route.spef
+    read_spef -corner $corner $build/$from.spef
   }
 }
 annotate
 read_constraints
 annotate
-report_routed_stage eco_before
+report_routed_stage ${stage}_before
 
 set locations {}
 foreach inst [$block getInsts] {
@@ -112,7 +117,7 @@ proc split_slow_sinks {limit master} {
     }
     set x [expr {$x / [llength $sinks] / 1000.0}]
     set y [expr {$y / [llength $sinks] / 1000.0}]
-    set buffer clkbuf_split_$count
+    set buffer [expr {$::stage eq "eco" ? "clkbuf_split" : "clkbuf_split_$::stage"}]_$count
     set output [clock_net ${buffer}_net]
     foreach iterm $sinks {
       $iterm disconnect
@@ -215,4 +220,4 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 global_connect
-save_stage eco
+save_stage $stage
