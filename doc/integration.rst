@@ -25,20 +25,20 @@ writes them and their state. Paths are relative to the repository.
 =================================  ==========================================  ==================  ==========================================
 View                               File                                        Target              State
 =================================  ==========================================  ==================  ==========================================
-Slice abstract (LEF)               ``build/emp_slice/views/emp_slice.lef``     ``slice-views``     Written from the power-grid database
-Slice timing (Liberty, SS/FF/TT)   ``build/emp_slice/views/emp_slice_*.lib``   ``slice-views``     Written from the placed database, estimate
-Slice netlist                      ``build/emp_slice/synth.v``                 ``slice-synth``     Synthesized, before scan and repair
+Slice abstract (LEF)               ``build/emp_slice/views/emp_slice.lef``     ``slice-views``     Routed database, run emp_slice r15
+Slice timing (Liberty, SS/FF/TT)   ``build/emp_slice/views/emp_slice_*.lib``   ``slice-views``     Routed and extracted, one corner a session
+Slice GDS, netlist, SPEF           ``build/handoff/emp_slice/``                ``handoff``         Signed off, run emp_slice r15
 Slice constraints                  ``constraints/emp_slice.{func,shift}.sdc``  none                Source
 Slice budgets                      ``signoff/emp_slice.toml``                  none                Source
-Top netlist                        ``build/emp_top/1_synth.v``                 ``top-synth``       Synthesized, slice as a black box
+Top GDS, netlist, SPEF             ``build/handoff/emp_top/``                  ``handoff``         Routed, run emp_top r13, not signed off
+Top abstract and Liberty           ``build/emp_top/views/``                    ``top-views``       Routed and extracted, one corner a session
 Top constraints                    ``constraints/emp_top.{func,shift}.sdc``    none                Source
-Top and slice GDS, SPEF            none                                        none                Not built, neither level is routed
-Flat timing reports                none                                        none                Not run
+Flat timing reports                ``build/flat/``                             ``flat-timing``     Run on run emp_top r13, fails (README)
 =================================  ==========================================  ==================  ==========================================
 
-The slice views were last written from run emp_slice r08. The Makefile has
-no target yet for the GDS, the SPEF and the final netlists, because the
-flow ends at detailed placement on both levels.
+The slice views carry no slew limit on their input pins and scalar setup
+and hold values, so a slow edge at a slice pin is seen only by flat timing.
+The top's flow therefore sets the cells' 320 ps limit on the whole design.
 
 
 =============================
@@ -197,14 +197,13 @@ them are made:
 * Every timing figure that passes through an SRAM or register-file arc.
   Both macros have only a typical Liberty view, which the constraints derate
   by 10%.
-* The slice Liberty views. They were written from a placed database with an
-  ideal clock and no routing, so clock-to-output and setup carry no
-  insertion delay or extracted wire.
-* Every timing figure of the top, which reads those views.
-* The clock window of section 3 and the power figures of the
-  specification, section 7. No clock tree has been built, and neither the
-  power nor the IR-drop check has been run.
+* The power figures of the specification, section 7, for the top. The
+  top's power and IR-drop checks stop on the power entry of the
+  specification, so only the slice's have been measured.
 
 The outlines, pin positions, cell counts and utilization are measured on
 the databases of the runs named with them. Flat timing across both levels
-has not been run, so no slice budget has yet been checked against it.
+has been run on run emp_top r13. Its boundary figures lie outside the
+slice's budgets on 504 of 5,120 paths at SS, mostly on the hold side of
+the slice outputs and on the write data into the slices, and the budgets
+have not yet been revised.

@@ -26,3 +26,5 @@ emp_top_r12,emp_top,global_route,2026-12-20T23:52Z,ff66b1d,-0.0185,-0.5523,-0.01
 emp_slice_r14,emp_slice,final,2026-12-21T01:06Z,ff66b1d,0.0040,0.0000,0.0145,0,0,4338.9,34388,retry keeps neighbours' nets over 16 pins; same 60 slew misses to the fourth digit so the retry was not their cause; signoff FAIL on slew alone (emp_slice_r13_top_row.rst)
 emp_slice_r15,emp_slice,final,2026-12-21T02:14Z,21882cf,0.0026,0.0000,0.0144,0,0,4339.4,34389,ECO repairs slew on the extraction (1 buffer on the 108-pin net); SIGNOFF PASS 27 checks; static drop 0.29% VDD 0.34% VSS; scan shift 12 x 405 passes (emp_slice_r15_signoff.rst)
 emp_top_r12,emp_top,final,2026-12-21T02:50Z,ccd94e8,0.0000,0.0000,-0.0005,0,0,4753.5,44326,ECO retried once after DRT-1231; signoff FAIL on crossings (scan inputs to slices) slew (60 pins) port buffers (17) hold (-0.5 ps and -0.7 ps) and mgmt_clk pin slew; power and ir stopped on the power entry for fakeram_256x128; drc lvs routing grid levels pass; scan shift 59 chains pass; flat timing FAIL (skew 113.1 ps) (emp_top_r12_clock.rst)
+emp_top_r13,emp_top,eco,2026-12-21T07:13Z,fb21119,-0.0049,-0.0049,-0.0141,0,0,4890.4,45751,ECO round 1 from the routed database of r12 on slice views r15: 18 inputs buffered; 25 slow clock pins on 6 leaves moved to buffers of their own; the cells' 320 ps slew limit on the whole design (1323 buffers in 815 nets); 897 hold buffers; 3718 nets routed again without a retry; an earlier try was lost when its script was edited while it ran (emp_top_r13_eco.rst)
+emp_top_r13,emp_top,final,2026-12-21T07:52Z,82a781d,0.0004,0.0000,0.0039,0,0,4909.4,45959,ECO round 2 on the extraction of round 1: 195 slew buffers and 11 hold buffers; 443 nets routed again; signoff FAIL on slew at 2 pins (0.3219 and 0.3213 ns); slack clocks crossings drc lvs grid and port buffers pass; power and ir stopped on the power entry for fakeram_256x128; flat timing FAIL (setup -18.1 ps at SS; skew 81.4 ps and insertion 575.5 ps within limits); scan shift 59 chains pass (emp_top_r13_eco.rst)

@@ -22,49 +22,53 @@ of each run that decided something, and the sign-off figures of the last full ru
 
 | Target (specification) | Measured | Commit and run |
 |---|---|---|
-| 4 lookups a cycle with disjoint tables (bar 3.96) | 4.000 | 791cd7f, signoff `bench`, runs emp_slice r15 and emp_top r12 |
+| 4 lookups a cycle with disjoint tables (bar 3.96) | 4.000 | 791cd7f, signoff `bench`, runs emp_slice r15 and emp_top r13 |
 | Request-to-result latency at most 13 cycles | 12 cycles | 791cd7f, signoff `bench` |
 | Bench: 12 runs at most, under 40 s | 11 runs, about 16 s of simulation | 791cd7f, signoff `bench` |
-| Mutants caught: 26 of 30, 14 of 20 in control | 30/30 and 20/20 at both levels, no survivor | 791cd7f, runs emp_slice r15 and emp_top r12 |
+| Mutants caught: 26 of 30, 14 of 20 in control | 30/30 and 20/20 at both levels, no survivor | 791cd7f, runs emp_slice r15 and emp_top r13 |
 | Coverage: 90% of lines and branches | 100% and 100% | 791cd7f, signoff `coverage` in CI |
 | Slice size about 26,000 cells (WAYS 2 to 4) | 20,799 synthesized, WAYS = 4; 34,389 routed with taps and buffers | runs emp_slice r01, r15 |
-| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000) | 17,602 synthesized, 44,326 routed with taps, clock and hold buffers | runs emp_top r01, r12 |
+| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000) | 17,602 synthesized, 45,959 routed with taps, clock, slew and hold buffers | runs emp_top r01, r13 |
 | Slice utilization 52% | 52.01% at detailed placement | run emp_slice r08 |
 | Core clock 833 ps at SS with 5% OCV, slice | signed off: setup +2.6 ps, hold +14.4 ps | run emp_slice r15 (`SIGNOFF PASS`) |
-| Core clock 833 ps at SS with 5% OCV, top | setup met; hold -0.5 ps at FF on one endpoint, -0.7 ps in shift on two | run emp_top r12 (signoff `slack`, open) |
-| Flat timing across both levels | fails at SS in the functional mode: setup -31.5 ps, hold +15.2 ps, 184 of 5,120 slice boundary paths over budget; fast corner and shift mode not finished | run emp_top r12, `make flat-timing` |
-| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 494.6 to 607.7 ps over 24,028 registers and 72 macro pins, skew 113.1 ps (missed); slice alone 209 to 255 ps from its pin | runs emp_slice r15, emp_top r12 |
-| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% VDD, 0.34% VSS; top not measured (see status) | runs emp_slice r15, emp_top r12 |
+| Core clock 833 ps at SS with 5% OCV, top | signoff `slack` passes, 42 of 42 items: setup +0.4 ps at SS, hold +3.9 ps at FF | run emp_top r13 |
+| Flat timing across both levels | fails: setup -18.1 ps at SS on `stage3_rsp_ready`, hold +3.9 ps (func, FF); 504 of 5,120 boundary paths over the slice budgets at SS, 219 at FF; shift mode meets setup and hold, 227 and 123 of 1,272 over budget | run emp_top r13, `make flat-timing` |
+| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 494.1 to 575.5 ps over 24,028 registers and 72 macro pins, skew 81.4 ps; slice alone 209 to 255 ps from its pin | runs emp_slice r15, emp_top r13 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% VDD, 0.34% VSS; top not measured (see status) | runs emp_slice r15, emp_top r13 |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
-| Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6; top on M2 to M7, grid to M9 | runs emp_slice r15, emp_top r12 |
+| Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6; top on M2 to M7, grid to M9 | runs emp_slice r15, emp_top r13 |
 | Chains of at most 500 flops | slice 12 x 405; top 10 x 453 and 1 x 299 | runs emp_slice r08, emp_top r05 |
-| Scan shift through every chain | slice: 12 chains pass; top with slices: 59 chains pass, 14,258 bits checked | runs emp_slice r15, emp_top r12 |
+| Scan shift through every chain | slice: 12 chains pass; top with slices: 59 chains pass, 14,258 bits checked | runs emp_slice r15, emp_top r13 |
 
 ## Status
 
-The slice is signed off. The top is routed to a GDS and has had its first full sign-off run, which
-did not pass, so the design as a whole is not signed off. Every open item is listed with its figure and
-run in `signoff/pending`.
+The slice is signed off. The top is routed to a GDS, and its full sign-off run (run emp_top r13) failed
+on two pins that were 1.3 ps and 1.9 ps over the 320 ps slew limit, so the design as a whole is not
+signed off. Every open item is listed with its figure and run in `signoff/pending`.
 
 - Closed: the specification, the interface document, the review table, the reference model, both Murphi
   models, the RTL of both levels, the testbench with coverage and mutants, the constraints of both levels
   and modes, and CI.
 - Signed off: the slice, run emp_slice r15 (`SIGNOFF PASS`, 27 checks), with its abstract, Liberty views
   written one corner a session from an SDC without driving cells, and its scan shift simulation.
-- Routed, not signed off: the top, run emp_top r12. Its sign-off run failed on scan inputs to the slices
-  that lacked a crossing entry (added since, and checked alone with `--only crossings`), on slew at 60
-  pins and 17 ports without a buffer, on hold by -0.5 ps and -0.7 ps at three endpoints, and on the
-  management clock's pin slew. These want one more ECO round, which has not been run. DRC, LVS,
-  routing, the grid and the level check passed. The top's power and IR drop were not measured: the
-  specification's power entry for the top names `fakeram_256x128`, which the top's layout holds only
-  inside the slices, and the command stops on it. That limit is kept as locked and listed.
-- Flat timing across both levels (`make flat-timing`, run emp_top r12) fails: setup -31.5 ps on an input
-  port path, clock skew 113.1 ps against 100 ps across both levels, 607.7 ps of insertion at the late
-  derate against 600 ps, and 184 of 5,120 slice boundary paths outside the slice's hold-side budgets; the
-  fast corner and the shift mode did not finish inside the 50 minutes given on a loaded machine. The
-  routed trunk brings the slice pins 267 to 300 ps from the port, against 250 ps in the plan, and on the
-  extraction the top's leaves spread from 445 to 520 ps although they were balanced on global routes.
+- Routed, not signed off: the top, run emp_top r13, after two ECO rounds on the routed top of run r12
+  ([runs/emp_top_r13_eco.rst](runs/emp_top_r13_eco.rst)). Slack, clocks, crossings, LVS, the grid and
+  the port buffers pass. The electrical check fails on `wire27704/A` (0.3219 ns) and `wire27304/A`
+  (0.3213 ns) against 0.32 ns at SS. The top's power and IR drop were not measured: the specification's
+  power entry for the top names `fakeram_256x128`, which the top's layout holds only inside the slices,
+  and the command stops on it. That limit is kept as locked and listed.
+- The slice views give their input pins no slew limit, so neither the top's repair nor its sign-off saw
+  the 958 ps edges that the write-data nets had at the far slices in run r12. The top's ECO now sets the
+  cells' 320 ps limit on the whole design ([runs/checks_r02_flat_parasitics.rst](runs/checks_r02_flat_parasitics.rst)).
+- Flat timing across both levels (`make flat-timing`, run emp_top r13) fails. The clock now meets its
+  limits across both levels (skew 81.4 ps, insertion 575.5 ps at the late derate) and hold is met
+  (+3.9 ps at FF), but the worst setup paths, from the stage inputs, miss by 18.1 ps at SS, and many
+  slice boundary paths lie outside the slice's budgets: 504 of 5,120 at SS in the functional mode, most of them on the
+  hold side of the slice outputs and on the write data into the slices. The flat runs count the port
+  budgets from the mean clock of all registers, slice registers included, which lies about 45 ps after
+  the top's own (545 ps against 498 ps at the late derate), so a top port register loses that margin.
+  The slices were not budgeted again, because a new budget would have meant running the slice anew.
 - Known weaknesses: the SRAM and register-file timing views are typical only, so every slack that
   touches them is an estimate. The bench cannot see the lane buffers' occupancy, so an overrun would show
   only as a lost result. The ECC run sweeps every data bit of every way in one bank of each slice
