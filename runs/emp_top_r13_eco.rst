@@ -27,7 +27,9 @@ script as it runs it, so the run stopped at its last command::
 
 The run was started again with the ECO on 12 threads. Its first round left
 three endpoints, which a second round on the first round's extraction
-repaired.
+repaired. The second round reuses the ECO script through two environment
+variables whose defaults leave the first round as it ran, so the first
+round's content stamp was written again by hand rather than repeating it.
 
 =================================  ==============  ==============  ==============
 Figure (flow, SS unless noted)     Before the ECO  After round 1   After round 2
