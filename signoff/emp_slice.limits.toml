@@ -1,7 +1,7 @@
 # Iqaluit-EMP slice: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 52000                          # one slice
+cells = 52000                          # ceiling: twice the estimate of 26,000 a slice
 
 [limits]
 ir_drop_pct = 0.5                      # slice grid's share of the 3% rail budget
@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29450

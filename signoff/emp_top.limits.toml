@@ -1,7 +1,7 @@
 # Iqaluit-EMP top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 30000                          # top's own logic, slices excluded
+cells = 30000                          # ceiling: twice the estimate of 15,000 for the top's own logic
 
 [limits]
 ir_drop_pct = 2.5                      # top grid's share of the 3% rail budget
@@ -10,8 +10,9 @@ ir_drop_pct = 2.5                      # top grid's share of the 3% rail budget
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Each slice instance counts with its own run's power, its SRAMs included
 [power]
-macro_mw = { fakeram_256x128 = 3.0, fakeregfile_32x46 = 0.5 }
+macro_mw = { fakeregfile_32x46 = 0.5 }
 
 # Clocks by mode
 [[timing.clock]]
@@ -57,3 +58,8 @@ min = 3.96
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: four slices, three channels, 3.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 196000

@@ -146,7 +146,12 @@ set_max_transition 320 [current_design]
 # run emp_top r12, 60 pins ended up to 14% over the slew limit after the
 # ECO's own reroute. Slew is repaired with a margin, and hold with one that
 # covers the reroute's few picoseconds.
-repair_design -slew_margin 15 -cap_margin 10
+#
+# The margin alone did not cover a detour on M2. In run r13 two nets that
+# the second round buffered (108 and 154 um apart) were routed on M2 with
+# detours of up to 35 um, and reached 0.322 ns against 0.32. Repair now
+# leaves no segment longer than 100 um.
+repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 8
 puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"

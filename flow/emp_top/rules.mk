@@ -22,12 +22,14 @@ TOP_SLICE_LIBS      = $(wildcard $(TOP_SLICE_VIEW_DIR)/emp_slice_slow.lib $(TOP_
 TOP_STAGES = $(addprefix $(TOP)/,floorplan.odb pdn.odb scan.odb global_place.odb detail_place.odb)
 $(TOP_STAGES): override FLOW_THREADS := 4
 $(TOP_STAGES): export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
-TOP_ROUTE_STAGES = $(addprefix $(TOP)/,cts.odb global_route.odb route.odb eco.odb eco2.odb 6_final.odb)
+TOP_ROUTE_STAGES = $(addprefix $(TOP)/,cts.odb global_route.odb route.odb eco.odb eco2.odb eco3.odb 6_final.odb)
 $(TOP_ROUTE_STAGES): override FLOW_THREADS := 6
 $(TOP_ROUTE_STAGES): export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 
-# The ECO has the machine to itself, and most of it is detailed routing
+# The first two ECO rounds have the machine to themselves, and most of each
+# is detailed routing. The third runs beside another top run.
 $(TOP)/eco.odb $(TOP)/eco.spef $(TOP)/eco2.odb: override FLOW_THREADS := 12
+$(TOP)/eco2.spef $(TOP)/eco3.odb: override FLOW_THREADS := 6
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -132,9 +134,22 @@ $(TOP)/eco2.odb: $(TOP)/eco2.stamp $(TOP)/eco.odb $(TOP)/eco.spef
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco ECO_STAGE=eco2 \
 	  bash flow/common/eco_run.sh emp_top flow/emp_top/eco.tcl eco2
 
-$(TOP)/final.stamp: $(TOP)/eco2.stamp flow/emp_top/final.tcl FORCE
+# A third round on the second's extraction, for the slew that the second
+# round's own reroute leaves
+$(TOP)/eco2.spef: export EXTRACT_STAGE = eco2
+$(TOP)/eco2.spef: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
+$(TOP)/eco2.spef: $(TOP)/eco2.odb flow/emp_slice/extract.tcl
+	$(call stage_run,emp_top,flow/emp_slice/extract.tcl,extract_eco2)
+
+$(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
 	$(stamp_recipe)
-$(TOP)/6_final.odb: $(TOP)/final.stamp $(TOP)/eco2.odb
+$(TOP)/eco3.odb: $(TOP)/eco3.stamp $(TOP)/eco2.odb $(TOP)/eco2.spef
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco2 ECO_STAGE=eco3 \
+	  bash flow/common/eco_run.sh emp_top flow/emp_top/eco.tcl eco3
+
+$(TOP)/final.stamp: $(TOP)/eco3.stamp flow/emp_top/final.tcl FORCE
+	$(stamp_recipe)
+$(TOP)/6_final.odb: $(TOP)/final.stamp $(TOP)/eco3.odb
 	$(call stage_run,emp_top,flow/emp_top/final.tcl,final)
 
 # The GDS holds the slice's own GDS and the kit's cells. The register file
@@ -208,7 +223,7 @@ top-place:        $(TOP)/detail_place.odb
 top-cts:          $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
 top-route:        $(TOP)/route.odb
-top-eco:          $(TOP)/eco2.odb
+top-eco:          $(TOP)/eco3.odb
 top-final:        $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-views:        $(TOP)/views/views.done
 
