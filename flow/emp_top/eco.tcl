@@ -149,9 +149,15 @@ set_max_transition 320 [current_design]
 #
 # The margin alone did not cover a detour on M2. In run r13 two nets that
 # the second round buffered (108 and 154 um apart) were routed on M2 with
-# detours of up to 35 um, and reached 0.322 ns against 0.32. Repair now
-# leaves no segment longer than 100 um.
-repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 100
+# detours of up to 35 um, and reached 0.322 ns against 0.32. The first round
+# leaves no segment longer than 100 um. A later round repairs only what its
+# extraction shows: on the second round's extraction of run r13, the bound
+# would have split 2,060 nets, where 34 were over the limit less the margin.
+if {$stage eq "eco"} {
+  repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 100
+} else {
+  repair_design -slew_margin 15 -cap_margin 10
+}
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 8
 puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
