@@ -9,7 +9,7 @@ SIGNOFF    ?= signoff
 PYTHON     ?= python3
 OUT        := build
 
-.PHONY: all test ci bench mutants coverage model model-check cases four-state scan-shift flat-timing signoff handoff clean
+.PHONY: all test ci bench mutants coverage model model-check cases four-state scan-shift flat-timing slvt-check signoff handoff clean
 
 all: test
 
@@ -63,32 +63,27 @@ scan-shift:
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --slice $(SLICE_SIGNOFF) --top $(TOP_SIGNOFF) --out $(OUT)/flat
 
+# SLVT share of each level and of the pool, on the routed netlists
+slvt-check:
+	$(PYTHON) scripts/check_slvt.py $(OUT)/emp_slice/6_final.v $(OUT)/emp_top/6_final.v
+
 signoff:
 	$(MAKE) slice-final slice-views top-final
 	$(SIGNOFF) run signoff/emp_slice.toml -j $(JOBS) --out $(SLICE_SIGNOFF)
 	$(SIGNOFF) run signoff/emp_top.toml -j $(JOBS) --out $(TOP_SIGNOFF)
-	$(MAKE) flat-timing scan-shift four-state
+	$(MAKE) flat-timing scan-shift four-state slvt-check
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, abstract LEF, Liberty by corner, netlist, extracted SPEF and SDC of
-# each level, from the routed databases, into build/handoff/LEVEL
+# Top GDS with its slices, netlists, signed-off SPEF, abstracts, Liberty by
+# corner, standalone SDC by mode, slice budgets, stage pin order and the flat
+# timing reports, checked, into build/handoff/LEVEL. Sign-off and flat timing
+# must have run on the final databases, or the script stops.
 HANDOFF := $(OUT)/handoff
 
 handoff: slice-final slice-views top-final top-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/emp_slice $(HANDOFF)/emp_top
-	cp $(OUT)/emp_slice/6_final.gds $(OUT)/emp_slice/6_final.v $(HANDOFF)/emp_slice/
-	cp $(OUT)/emp_slice/views/emp_slice.lef $(OUT)/emp_slice/views/emp_slice_*.lib \
-	  $(OUT)/emp_slice/views/emp_slice_*.spef $(HANDOFF)/emp_slice/
-	cp constraints/emp_slice.func.sdc constraints/emp_slice.shift.sdc $(HANDOFF)/emp_slice/
-	cp $(OUT)/emp_top/6_final.gds $(OUT)/emp_top/6_final.v $(OUT)/emp_top/6_final_*.spef $(HANDOFF)/emp_top/
-	cp $(OUT)/emp_top/views/emp_top.lef $(OUT)/emp_top/views/emp_top_*.lib $(HANDOFF)/emp_top/
-	cp constraints/emp_top.func.sdc constraints/emp_top.shift.sdc $(HANDOFF)/emp_top/
-	cd $(HANDOFF) && for level in emp_slice emp_top; do \
-	  mv $$level/6_final.gds $$level/$$level.gds && mv $$level/6_final.v $$level/$$level.v; done
-	cd $(HANDOFF)/emp_top && for corner in slow fast; do mv 6_final_$$corner.spef emp_top_$$corner.spef; done
-	ls -l $(HANDOFF)/*
+	bash scripts/handoff.sh --self-test $(OUT)/handoff_self_test $(OUT) $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -36,6 +36,7 @@ step lock           signoff lock
 step model          python3 model/test_model.py
 step cases          bash -c 'python3 model/make_cases.py --out build/ci/cases && diff -r -x README* build/ci/cases tests/cases'
 step four_state     bash scripts/four_state.sh
+step slvt_self      python3 scripts/check_slvt.py --self-test
 step function       signoff run signoff/emp_top.toml --only lock,design,bench,mutants,coverage -j "$JOBS" --out build/check/ci-function
 
 # Slice through global placement

@@ -50,7 +50,7 @@ def main():
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--modes", default="func,shift")
-    parser.add_argument("--threads", default="4")
+    parser.add_argument("--threads", default="2")
     args = parser.parse_args()
 
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -64,7 +64,8 @@ def main():
             if not os.path.isfile(path):
                 fail(f"{path} not found: run signoff on both levels first")
 
-    results = []
+    # Every corner and mode runs at once, each in a session of its own
+    jobs = []
     for mode in args.modes.split(","):
         for corner in corners:
             out = os.path.join(args.out, f"{mode}_{corner}")
@@ -75,13 +76,25 @@ def main():
             environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_SLICE=args.slice,
                                FLAT_TOP=args.top, FLAT_OUT=out)
             command = ["sta", "-no_init", "-no_splash", "-threads", args.threads, "-exit", "scripts/flat_timing.tcl"]
-            with open(os.path.join(out, "sta.log"), "w") as log:
-                run = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT, timeout=3600)
-            lines = [line for line in open(os.path.join(out, "sta.log")) if line.startswith("FLAT ")]
-            if run.returncode != 0 or len(lines) != 1:
-                fail(f"{mode} {corner}: no verdict (exit {run.returncode}), see {out}/sta.log")
-            print(lines[0].strip())
-            results.append(lines[0].startswith("FLAT PASS"))
+            log = open(os.path.join(out, "sta.log"), "w")
+            jobs.append((mode, corner, out, log,
+                         subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT)))
+
+    results = []
+    for mode, corner, out, log, process in jobs:
+        try:
+            code = process.wait(timeout=3600)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            code = "time-out"
+        log.close()
+        lines = [line for line in open(os.path.join(out, "sta.log")) if line.startswith("FLAT ")]
+        if code != 0 or len(lines) != 1:
+            print(f"flat_timing: {mode} {corner}: no verdict (exit {code}), see {out}/sta.log")
+            results.append(False)
+            continue
+        print(lines[0].strip())
+        results.append(lines[0].startswith("FLAT PASS"))
 
     if not all(results):
         sys.exit(1)

@@ -61,8 +61,62 @@ if {$partial > 0} {
 # ------------------------------------------------------------------------------
 # The top's SDC covers ports and clocks. The slice's SRAM derate is by library
 # cell, so it is repeated here for the slices' macros.
-set ::clock_tree_built 1
+#
+# The stage and control ports count from the register nearest the mean clock
+# arrival of the top's own registers, as in the top's sign-off, where the
+# slices and register files are blocks. Read flat, the SDC's at_mean_arrival
+# would take the slices' registers into the mean as well (545 ps against the
+# top's 498 ps at the late derate in run emp_top r13). The SDC is read once
+# without references, the reference registers are picked among the top's
+# own registers, and a copy that names them is read over it.
+set ::clock_tree_built 0
 read_sdc constraints/emp_top.$mode.sdc
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
+set_propagated_clock [all_clocks]
+
+proc top_register {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {[string match u_slice* [get_full_name $cell]]} { return 0 }
+  return [expr {![string match fake* [get_property $cell ref_name]]}]
+}
+
+# Rising-edge registers of the top nearest the mean of (early + late) / 2
+proc top_reference {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    if {![top_register $pin]} continue
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    # Registers that the clock does not reach in this mode have no arrival
+    if {![string is double -strict $early] || ![string is double -strict $late] ||
+        [string match -nocase *inf* "$early$late"]} continue
+    lappend pins [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  if {![llength $pins]} { error "flat_timing: no top register on $clock" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 1}]] / [llength $pins]}]
+  set ranked [lsort -real -index 1 [lmap entry $pins {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]]
+  set pin [lindex $ranked 0 0]
+  puts "flat_timing: $clock reference [get_full_name $pin], top mean [format %.1f $mean] ps over [llength $pins] registers"
+  return $pin
+}
+
+set source [open constraints/emp_top.$mode.sdc]
+set text [read $source]
+close $source
+foreach clock {clk mgmt_clk} {
+  set ::port_reference($clock) [top_reference $clock]
+  set call "\[at_mean_arrival $clock\]"
+  set uses [regexp -all "***=$call" $text]
+  if {$uses != 1} { error "flat_timing: $uses uses of at_mean_arrival $clock in the $mode SDC, 1 expected" }
+  set text [string map [list $call "\[list -clock $clock -reference_pin \$::port_reference($clock)\]"] $text]
+}
+set copy [open $out/emp_top.$mode.sdc w]
+puts $copy $text
+close $copy
+set ::clock_tree_built 1
+read_sdc $out/emp_top.$mode.sdc
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
 set_propagated_clock [all_clocks]
@@ -204,6 +258,27 @@ if {$mode eq "func"} {
   }
 }
 
+# Mean early and late clock arrival, in seconds, of the registers inside one
+# slice (its SRAMs and clock gates left out)
+proc slice_register_means {prefix} {
+  set early {}
+  set late {}
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    if {[string first $prefix [get_full_name $pin]] != 0} continue
+    if {[string match {fake*} [get_property [get_cells -of_objects $pin] ref_name]] ||
+        [string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set min_rise [get_property $pin arrival_min_rise]
+    set max_rise [get_property $pin arrival_max_rise]
+    if {![string is double -strict $min_rise] || ![string is double -strict $max_rise] ||
+        [string match -nocase *inf* "$min_rise$max_rise"]} continue
+    lappend early $min_rise
+    lappend late  $max_rise
+  }
+  if {![llength $late]} { error "flat_timing: no registers inside $prefix" }
+  return [list [expr {[tcl::mathop::+ {*}$early] / [llength $early] * 1e-12}] \
+               [expr {[tcl::mathop::+ {*}$late] / [llength $late] * 1e-12}]]
+}
+
 set period [expr {[get_property [get_clocks clk] period] * 1e-12}]
 set failures 0
 set judged 0
@@ -230,13 +305,16 @@ foreach slice $slices {
   }
   if {[llength $clock_arrivals] == 0} { error "flat_timing: no boundary path of $name reaches a register" }
 
-  # The budgets count from the mean clock arrival at the slice's registers
-  set mean [expr {[tcl::mathop::+ {*}$clock_arrivals] / [llength $clock_arrivals]}]
-  puts $summary "$name mean_clock_ps [format %.1f [expr {$mean * 1e12}]] ports [llength $records]"
+  # The budgets count from the slice's registers, as in the slice's own
+  # sign-off: the mean clock arrival of all its registers, late for max
+  # paths and early for min paths
+  lassign [slice_register_means $prefix] early late
+  puts $summary "$name mean_clock_ps early [format %.1f [expr {$early * 1e12}]] late [format %.1f [expr {$late * 1e12}]] ports [llength $records]"
 
   array unset worst
   foreach record $records {
     lassign $record port direction delay min_ps max_ps arrival slack
+    set mean [expr {$delay eq "max" ? $late : $early}]
     if {$direction eq "input"} {
       set figure [expr {($arrival - $mean) * 1e12}]
     } elseif {$delay eq "max"} {

@@ -153,7 +153,11 @@ $(TOP)/6_final.odb: $(TOP)/final.stamp $(TOP)/eco3.odb
 	$(call stage_run,emp_top,flow/emp_top/final.tcl,final)
 
 # The GDS holds the slice's own GDS and the kit's cells. The register file
-# has no layout in the kit, so its cell stays empty.
+# has no layout in the kit, so its cell stays empty. The GDS writer reads
+# the slice's GDS into the kit's cells of the same name and adds their
+# shapes, which left 87 cells of run r13 with every shape twice, so the
+# slice's GDS is merged again with its cells overwriting those, and the
+# slice cell is then compared with the slice's own GDS.
 TOP_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
                 $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
                 $(FLOW_BUILD)/emp_slice/6_final.gds
@@ -171,7 +175,12 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb
 	  -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" \
 	  -rd out_file=$(TOP)/6_final.partial.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
-	mv $(TOP)/6_final.partial.gds $@
+	$(PYTHON_EXE) scripts/handoff_gds.py merge $(TOP)/6_final.partial.gds $(FLOW_BUILD)/emp_slice/6_final.gds \
+	  $(TOP)/6_final.merged.gds >> $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/handoff_gds.py check $(TOP)/6_final.merged.gds $(FLOW_BUILD)/emp_slice/6_final.gds \
+	  >> $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	rm $(TOP)/6_final.partial.gds
+	mv $(TOP)/6_final.merged.gds $@
 
 # Placed timing of each mode as sign-off reads its SDC
 top-timing: override FLOW_THREADS := 4
