@@ -37,6 +37,8 @@ step model          python3 model/test_model.py
 step cases          bash -c 'python3 model/make_cases.py --out build/ci/cases && diff -r -x README* build/ci/cases tests/cases'
 step four_state     bash scripts/four_state.sh
 step slvt_self      python3 scripts/check_slvt.py --self-test
+step lane_bench     bash scripts/lane_check.sh bench
+step lane_mutant    bash scripts/lane_check.sh mutant
 step function       signoff run signoff/emp_top.toml --only lock,design,bench,mutants,coverage -j "$JOBS" --out build/check/ci-function
 
 # Slice through global placement

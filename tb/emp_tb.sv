@@ -159,6 +159,7 @@ module emp_tb;
   int     high_ps;
   int     low_ps;
   real    watchdog_ns;
+  int     lane_buffers_watched;
 
   // Core timeline, counted in rising edges of clk
   longint cycle;
@@ -1791,9 +1792,11 @@ module emp_tb;
 
   task automatic test_ecc();
     port_cfg_t              cfgs         [PORTS];
+    port_cfg_t              sweep_cfgs   [PORTS];
     int                     p;
     int                     row;
-    int                     first_row;
+    int                     first_row    [GLOBAL_BANKS];
+    int                     offset;
     logic [3:0]             faulted;
     entries_t               intended;
     logic [7:0]             check;
@@ -1826,25 +1829,33 @@ module emp_tb;
     wait_core(400);
     drain();
 
-    // Corrected data faults in every bit of every way of each bank, then in each way alone. A bank's
-    // buckets all hold the same entries, so that each takes few staging writes.
+    // Corrected data faults in every bit of every way, then in each way alone, in every bank of the
+    // pool. Port P takes the four banks of slice 3 - P, so that the flags also cross the lanes that
+    // the faults above leave out. Each fault is written to all sixteen banks before the next, so
+    // that most buckets take only their address and commit writes.
     planned = 0;
-    for (int q = 0; q < PORTS; q++) begin
-      first_row = $urandom_range(ROWS - 1);
-      reference::common_check(intended, check);
-      for (int j = 0; j < DATA_BITS + WAYS; j++) begin
-        faulted = j < DATA_BITS ? 4'hF : 4'(1 << (j - DATA_BITS));
-        row = (first_row + j) % ROWS;
-        post_corrected(int'(cfgs[q].base), row, intended, check, faulted,
-                       j < DATA_BITS ? j : $urandom_range(DATA_BITS - 1));
+    for (int q = 0; q < PORTS; q++)
+      sweep_cfgs[q] = make_cfg(BANKS * (SLICES - 1 - q), RESET_SIZE, 1'b1);
+    for (int g = 0; g < GLOBAL_BANKS; g++)
+      first_row[g] = $urandom_range(ROWS - 1);
+    reference::common_check(intended, check);
+    for (int j = 0; j < DATA_BITS + WAYS; j++) begin
+      faulted = j < DATA_BITS ? 4'hF : 4'(1 << (j - DATA_BITS));
+      offset = j < DATA_BITS ? j : $urandom_range(DATA_BITS - 1);
+      for (int g = 0; g < GLOBAL_BANKS; g++) begin
+        p = SLICES - 1 - g / BANKS;
+        row = (first_row[g] + j) % ROWS;
+        post_corrected(g, row, intended, check, faulted, offset);
         for (int w = 0; w < WAYS; w++) begin
-          sweep_bucket[q].push_back(group_address(cfgs[q], cfgs[q].base, 8'(row)));
-          sweep_key[q].push_back(intended[w][KEY_BITS:1]);
+          sweep_bucket[p].push_back(group_address(sweep_cfgs[p], 4'(g), 8'(row)));
+          sweep_key[p].push_back(intended[w][KEY_BITS:1]);
           planned++;
         end
       end
     end
     ctl_sync();
+    for (int q = 0; q < PORTS; q++)
+      enable_port(q, sweep_cfgs[q]);
     for (int q = 0; q < PORTS; q++) begin
       directed_bucket[q] = sweep_bucket[q];
       directed_key[q] = sweep_key[q];
@@ -2965,10 +2976,15 @@ module emp_tb;
     // Power-up, then every bucket of the groups that the run enables
     random_half = $urandom_range(1);
     bring_up();
+
+    // The bench may not reach inside the design, so the lane buffer checks
+    // are bound only in the runs of scripts/lane_check.sh
+    $display("emp_tb: occupancy of %0d lane buffers checked", lane_buffers_watched);
+
     case (test_name)
       "workload":           banks = 16'h3333;
       "sharing":            banks = 16'hFFFF;
-      "ecc":                banks = 16'h8421;
+      "ecc":                banks = 16'hFFFF;
       "update":             banks = 16'h030F;
       "backpressure":       banks = 16'h00FF;
       "core_reset":         banks = 16'h2222;

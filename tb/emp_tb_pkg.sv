@@ -27,6 +27,7 @@ package emp_tb_pkg;
   localparam int DATA_BITS     = 56;
   localparam int ENTRY_BITS    = 64;
   localparam int BUCKET_DATA   = STAGED_WAYS * ENTRY_BITS;
+  localparam int LANE_ENTRIES  = 8;
 
   localparam logic [7:0] REG_BUCKET    = 8'h08;
   localparam logic [7:0] REG_OVERRIDE  = 8'h09;
