@@ -133,6 +133,65 @@ proc split_slow_sinks {limit master} {
 split_slow_sinks 65.0 BUFx6f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
+# Nets with slow edges on the extraction
+# ------------------------------------------------------------------------------
+# The resizer times the nets that it changes with no wire at all (EST-0027),
+# so a buffer it adds on a long net looks sound until the net is routed. In
+# run r13 two such nets stayed over the limit through the second and third
+# rounds. Every net with a load over the limit less the margin on the
+# extraction gets a buffer halfway between its driver and its slow loads,
+# which then drives them.
+proc split_slow_nets {limit master} {
+  set block [ord::get_db_block]
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set slow {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow [[$iterm getNet] getName] $iterm
+  }
+  set count 0
+  dict for {name loads} $slow {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] - x y
+    set load_x 0
+    set load_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - px py
+      set load_x [expr {$load_x + $px}]
+      set load_y [expr {$load_y + $py}]
+    }
+    set x [expr {round(($x + $load_x / [llength $loads]) / 2.0)}]
+    set y [expr {round(($y + $load_y / [llength $loads]) / 2.0)}]
+    set buffer split_${::stage}_$count
+    set output [odb::dbNet_create $block ${buffer}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $buffer]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "eco: [llength $loads] slow loads of $name moved to $buffer"
+    incr count
+  }
+  return $count
+}
+puts "eco: [split_slow_nets 288 BUFx4f_ASAP7_75t_L] slow nets split"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # The slice views give their input pins no slew limit, so the resizer left
