@@ -91,8 +91,14 @@ bench run or script that covers it.
      - ``model/murphi/run.sh`` (pipeline model with invariant "credits
        conserved", and a copy that returns the credit early, which fails).
        ``+test=sharing`` and ``+test=core_reset`` fill lanes to their credits
-       with four ports on one bank. The bench has no assertion on lane buffer
-       occupancy, so an overrun shows only as a lost result.
+       with four ports on one bank. ``scripts/lane_check.sh`` binds the
+       occupancy check ``tb/emp_lane_check.sv`` into every lane buffer. It
+       passes on all 11 bench runs and fires on a mutant whose returned
+       credits count twice, and both runs are in CI. Signoff's own bench
+       does not run it, because signoff's design check rejects a bench that
+       reaches inside the design. One weakness is left. No run fills a lane
+       buffer beyond 7 of its 8 entries, so a mutant with one extra credit
+       is caught by no run.
    * - DR-7
      - The top's registers, lane and write-bus repeaters and register-file
        hold buffers come to 18,000 to 19,000 cells against 15,000.
