@@ -333,6 +333,16 @@ slice boundary is fixed on the top side, where the short lanes lie, and is
 checked in the flat run. No flat boundary figure may exceed the budget of
 its slice.
 
+Each budget counts from the same reference at both levels of analysis. The
+stage and control ports count from the top register nearest the mean clock
+arrival of the top's own registers, taken as (early + late) / 2 at each
+corner. The slices and register files are blocks at the top's sign-off and
+stay out of that mean, and flat timing picks its reference the same way. A
+slice port counts from the mean clock arrival of all registers of that
+slice, late for maximum and early for minimum delays, as at the slice's own
+sign-off. In flat timing of run emp_top r13 the top's mean was 490.2 ps at
+SS, and the slices' means lay 14 to 32 ps after it (``scripts/flat_timing.tcl``).
+
 
 ===================================
 9. Derivation of Sizes and Margins
