@@ -9,7 +9,7 @@ SIGNOFF    ?= signoff
 PYTHON     ?= python3
 OUT        := build
 
-.PHONY: all test ci bench mutants coverage model model-check cases four-state scan-shift flat-timing slvt-check signoff handoff clean
+.PHONY: all test ci bench mutants coverage model model-check cases four-state scan-shift flat-timing slvt-check signoff release handoff clean
 
 all: test
 
@@ -68,10 +68,10 @@ slvt-check:
 	$(PYTHON) scripts/check_slvt.py $(OUT)/emp_slice/6_final.v $(OUT)/emp_top/6_final.v
 
 signoff:
-	$(MAKE) slice-final slice-views top-final
-	$(SIGNOFF) run signoff/emp_slice.toml -j $(JOBS) --out $(SLICE_SIGNOFF)
-	$(SIGNOFF) run signoff/emp_top.toml -j $(JOBS) --out $(TOP_SIGNOFF)
-	$(MAKE) flat-timing scan-shift four-state slvt-check
+	JOBS=$(JOBS) bash scripts/signoff_all.sh
+
+release:
+	JOBS=$(JOBS) bash scripts/signoff_all.sh --release
 
 # ----------------------------------------------------------------------------
 # Hand-off views
