@@ -28,3 +28,8 @@ emp_slice_r15,emp_slice,final,2026-12-21T02:14Z,21882cf,0.0026,0.0000,0.0144,0,0
 emp_top_r12,emp_top,final,2026-12-21T02:50Z,ccd94e8,0.0000,0.0000,-0.0005,0,0,4753.5,44326,ECO retried once after DRT-1231; signoff FAIL on crossings (scan inputs to slices) slew (60 pins) port buffers (17) hold (-0.5 ps and -0.7 ps) and mgmt_clk pin slew; power and ir stopped on the power entry for fakeram_256x128; drc lvs routing grid levels pass; scan shift 59 chains pass; flat timing FAIL (skew 113.1 ps) (emp_top_r12_clock.rst)
 emp_top_r13,emp_top,eco,2026-12-21T07:13Z,fb21119,-0.0049,-0.0049,-0.0141,0,0,4890.4,45751,ECO round 1 from the routed database of r12 on slice views r15: 18 inputs buffered; 25 slow clock pins on 6 leaves moved to buffers of their own; the cells' 320 ps slew limit on the whole design (1323 buffers in 815 nets); 897 hold buffers; 3718 nets routed again without a retry; an earlier try was lost when its script was edited while it ran (emp_top_r13_eco.rst)
 emp_top_r13,emp_top,final,2026-12-21T07:52Z,82a781d,0.0004,0.0000,0.0039,0,0,4909.4,45959,ECO round 2 on the extraction of round 1: 195 slew buffers and 11 hold buffers; 443 nets routed again; signoff FAIL on slew at 2 pins (0.3219 and 0.3213 ns); slack clocks crossings drc lvs grid and port buffers pass; power and ir stopped on the power entry for fakeram_256x128; flat timing FAIL (setup -18.1 ps at SS; skew 81.4 ps and insertion 575.5 ps within limits); scan shift 59 chains pass (emp_top_r13_eco.rst)
+emp_top_r13,emp_top,eco,2026-12-21T10:53Z,eb10ee4,0.0024,0.0000,-0.0053,0,0,4910.2,45968,ECO round 3 on round 2's extraction: 34 nets over the slew limit less 15% got 7 buffers (the resizer times the nets it changes with no wire); 54 nets rerouted; the two slow pins stayed (0.3213 and 0.3207 ns) and the reroute left a hold miss of -5.3 ps at FF on a scan path (emp_top_r13_eco.rst)
+emp_top_r13,emp_top,final,2026-12-21T12:00Z,b002385,0.0045,0.0000,0.0065,0,0,4912.2,45986,ECO round 4 on round 3's extraction: 16 nets over 288 ps split halfway to their slow loads; 2 hold buffers; 74 nets rerouted; own one-corner check: setup +4.5 ps SS and hold +6.5 ps FF with no slew over 320 ps (emp_top_r13_eco.rst)
+emp_top_r14,emp_top,cts,2026-12-21T11:30Z,df16562,0.0063,0.0000,0.0062,,,4193.6,36930,new grid (M5 and M6 at 5.4 um; M7 and M8 at 12.5 um); slice pin buffers at the tree; hold repaired to 8 ps: 3732 hold buffers against r12's 40704 cells at this stage (emp_top_r14_clock.rst)
+emp_top_r14,emp_top,global_route,2026-12-21T11:45Z,df16562,-0.0316,-0.2188,-0.0199,0,,4313.7,38196,full global routes after repair and around every trunk and chain move: no trunk net on M2; slice pins 249.6 to 295.9 ps from the port; core flops at 554.2 ps; stage port registers 548.7 to 557.0 ps by stage (emp_top_r14_clock.rst)
+emp_top_r14,emp_top,detail_route,2026-12-21T12:30Z,df16562,,,,,0,,,detailed route at 8 threads to 0 violations; on the extraction the slice pins came out 301.1 and 302.9 ps (west) and 258.9 and 260.5 ps (east) and the core at 510.2 ps (emp_top_r14_clock.rst)
