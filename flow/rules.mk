@@ -90,7 +90,7 @@ $(SLICE)/floorplan.stamp: $(SLICE)/synth.stamp $(SLICE_SDC) $(COMMON_TCL) flow/c
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp $(SLICE)/synth.v
 	$(call stage_run,emp_slice,flow/emp_slice/floorplan.tcl,floorplan)
 
-$(SLICE)/pdn.stamp: $(SLICE)/floorplan.stamp flow/emp_slice/pdn.tcl FORCE
+$(SLICE)/pdn.stamp: $(SLICE)/floorplan.stamp flow/common/pdn.tcl flow/emp_slice/pdn.tcl FORCE
 	$(stamp_recipe)
 $(SLICE)/pdn.odb: $(SLICE)/pdn.stamp $(SLICE)/floorplan.odb
 	$(call stage_run,emp_slice,flow/emp_slice/pdn.tcl,pdn)
@@ -111,20 +111,22 @@ $(SLICE)/detail_place.stamp: $(SLICE)/global_place.stamp flow/emp_slice/detail_p
 $(SLICE)/detail_place.odb: $(SLICE)/detail_place.stamp $(SLICE)/global_place.odb
 	$(call stage_run,emp_slice,flow/emp_slice/detail_place.tcl,detail_place)
 
-$(SLICE)/cts.stamp: $(SLICE)/detail_place.stamp flow/emp_slice/clock_tree.tcl flow/emp_slice/cts.tcl FORCE
+$(SLICE)/cts.stamp: $(SLICE)/detail_place.stamp flow/common/clock_tree.tcl flow/emp_slice/clock_tree.tcl \
+                    flow/emp_slice/cts.tcl FORCE
 	$(stamp_recipe)
 $(SLICE)/cts.odb: $(SLICE)/cts.stamp $(SLICE)/detail_place.odb
 	$(call stage_run,emp_slice,flow/emp_slice/cts.tcl,cts)
 
-$(SLICE)/global_route.stamp: $(SLICE)/cts.stamp flow/emp_slice/route_report.tcl flow/emp_slice/global_route.tcl FORCE
+$(SLICE)/global_route.stamp: $(SLICE)/cts.stamp flow/common/clock_tree.tcl flow/emp_slice/route_report.tcl \
+                             flow/emp_slice/global_route.tcl FORCE
 	$(stamp_recipe)
 $(SLICE)/global_route.odb: $(SLICE)/global_route.stamp $(SLICE)/cts.odb
 	$(call stage_run,emp_slice,flow/emp_slice/global_route.tcl,global_route)
 
-$(SLICE)/route.stamp: $(SLICE)/global_route.stamp flow/emp_slice/detail_route.tcl FORCE
+$(SLICE)/route.stamp: $(SLICE)/global_route.stamp flow/common/detail_route.tcl FORCE
 	$(stamp_recipe)
 $(SLICE)/route.odb: $(SLICE)/route.stamp $(SLICE)/global_route.odb
-	$(call stage_run,emp_slice,flow/emp_slice/detail_route.tcl,detail_route)
+	$(call stage_run,emp_slice,flow/common/detail_route.tcl,detail_route)
 
 # Fill, final database, netlist and SPEF, then the GDS merged with the cells'
 # layouts. The SRAM has no layout in the kit, so its cell stays empty.
@@ -140,13 +142,13 @@ $(SLICE)/route.spef: export EXTRACT_STAGE = route
 $(SLICE)/route.spef: $(SLICE)/route.odb flow/emp_slice/extract.tcl
 	$(call stage_run,emp_slice,flow/emp_slice/extract.tcl,extract_route)
 
-$(SLICE)/eco.stamp: $(SLICE)/route.stamp flow/emp_slice/extract.tcl flow/emp_slice/eco.tcl flow/common/eco_run.sh flow/common/eco_access.tcl FORCE
+$(SLICE)/eco.stamp: $(SLICE)/route.stamp flow/common/clock_tree.tcl flow/emp_slice/extract.tcl flow/emp_slice/eco.tcl flow/common/eco_run.sh flow/common/eco_access.tcl FORCE
 	$(stamp_recipe)
 $(SLICE)/eco.odb: $(SLICE)/eco.stamp $(SLICE)/route.odb $(SLICE)/route.spef
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) \
 	  bash flow/common/eco_run.sh emp_slice flow/emp_slice/eco.tcl eco
 
-$(SLICE)/final.stamp: $(SLICE)/eco.stamp flow/emp_slice/final.tcl FORCE
+$(SLICE)/final.stamp: $(SLICE)/eco.stamp flow/common/final.tcl flow/common/clock_tree.tcl flow/emp_slice/final.tcl FORCE
 	$(stamp_recipe)
 $(SLICE)/6_final.odb: $(SLICE)/final.stamp $(SLICE)/eco.odb
 	$(call stage_run,emp_slice,flow/emp_slice/final.tcl,final)

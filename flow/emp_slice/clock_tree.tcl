@@ -3,24 +3,9 @@
 # Clock sinks, SRAM clock taps and latency balancing
 # ==============================================================================
 
+source flow/common/clock_tree.tcl
+
 set clock_buffer_sizes {BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
-
-proc clock_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return "" }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { return $other }
-  }
-  return ""
-}
-
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} { return $iterm }
-  }
-  return ""
-}
 
 # Register and SRAM clock pins, each as {iterm kind}
 proc clock_sinks {} {
@@ -184,24 +169,6 @@ proc hang_sram_clocks {srams buffer} {
 # ------------------------------------------------------------------------------
 # Balancing
 # ------------------------------------------------------------------------------
-proc resize_clock_cell {inst step} {
-  global clock_buffer_sizes
-  set master [[$inst getMaster] getName]
-  if {[regexp {^ICGx(\d)_ASAP7_75t_R$} $master -> drive]} {
-    set drive [expr {$drive + $step}]
-    if {$drive < 1 || $drive > 5} { return 0 }
-    $inst swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_R]
-    return 1
-  }
-  if {![regexp {^(BUFx\w+?)_ASAP7_75t_L$} $master -> size]} { return 0 }
-  set index [lsearch $clock_buffer_sizes $size]
-  if {$index < 0} { return 0 }
-  set index [expr {$index + $step}]
-  if {$index < 0 || $index >= [llength $clock_buffer_sizes]} { return 0 }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes $index]_ASAP7_75t_L]
-  return 1
-}
-
 # Sinks by leaf driver and the path of each leaf up to the root:
 # leaf name -> {sum count branch {leaf parent ... root}}
 proc clock_leaves {} {

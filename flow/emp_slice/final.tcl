@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source flow/common/setup.tcl
+source flow/common/final.tcl
 source flow/emp_slice/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
 read_db $build/eco.odb
@@ -32,15 +33,7 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 write_def $build/6_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/6_final.v
+write_netlist $build/6_final.v
 
 # ------------------------------------------------------------------------------
 # Parasitics

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source flow/common/setup.tcl
+source flow/common/pdn.tcl
 load_stage floorplan
 
 # ------------------------------------------------------------------------------
@@ -31,11 +32,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM grid
 # ------------------------------------------------------------------------------
 # The SRAM supplies are M4 straps across each macro, tapped by M5 straps
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+macro_grid sram fakeram_256x128 5.4
 
 pdngen
 
@@ -44,22 +41,6 @@ pdngen
 # ------------------------------------------------------------------------------
 # The core reaches the die edge, so pdngen also puts the rails and M5 straps
 # into the supply pins where they meet it. The pins are rebuilt from M6 alone.
-foreach name {VDD VSS} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  set straps {}
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getName] eq "M6"} {
-        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    odb::dbBPin_destroy $pin
-  }
-  set pin [odb::dbBPin_create $bterm]
-  foreach strap $straps {
-    odb::dbBox_create $pin {*}$strap
-  }
-  $pin setPlacementStatus FIRM
-}
+rebuild_supply_pins M6
 
 save_stage pdn

@@ -3,27 +3,12 @@
 # Top clock sinks, slice trunk and latency balancing
 # ==============================================================================
 
+source flow/common/clock_tree.tcl
+
 # Latencies are nominal arrivals at the slow corner, in ps, counted from the
 # clock port's first load
 set clock_buffer_sizes {BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 set clock_late_derate  1.05
-
-proc clock_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return "" }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { return $other }
-  }
-  return ""
-}
-
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} { return $iterm }
-  }
-  return ""
-}
 
 # Name of the clock port above a clock pin, found through buffers and gates
 proc clock_source {iterm} {
@@ -359,24 +344,6 @@ proc lift_register_file_taps {target tolerance} {
 # ------------------------------------------------------------------------------
 # Branch balancing
 # ------------------------------------------------------------------------------
-proc resize_clock_cell {inst step} {
-  global clock_buffer_sizes
-  set master [[$inst getMaster] getName]
-  if {[regexp {^ICGx(\d)_ASAP7_75t_R$} $master -> drive]} {
-    set drive [expr {$drive + $step}]
-    if {$drive < 1 || $drive > 5} { return 0 }
-    $inst swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_R]
-    return 1
-  }
-  if {![regexp {^(BUFx\w+?)_ASAP7_75t_L$} $master -> size]} { return 0 }
-  set index [lsearch $clock_buffer_sizes $size]
-  if {$index < 0} { return 0 }
-  set index [expr {$index + $step}]
-  if {$index < 0 || $index >= [llength $clock_buffer_sizes]} { return 0 }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes $index]_ASAP7_75t_L]
-  return 1
-}
-
 # Mean arrival of each clock gate's sinks, and of the sinks behind no gate
 # (anchor "free"), for the flops and register files of the core clock
 proc branch_means {} {

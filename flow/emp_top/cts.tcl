@@ -92,6 +92,12 @@ branch_report balanced
 # registers, and is then delayed at its root to the trunk target
 set trunk_y [expr {[[[$block findInst u_slice0] getBBox] yMax] / 1000.0 + 14.0}]
 set trunk_root [build_trunk $slices BUFx12f_ASAP7_75t_L $trunk_y]
+
+# Each slice pin gets its buffer now, so that the first global route lays
+# the stubs on the clock layers. Added on global routes, as in run r12, the
+# incremental router gave the trunk's west end M2.
+source flow/emp_top/route_clock.tcl
+slice_pin_buffers BUFx12f_ASAP7_75t_L
 estimate_parasitics -placement
 build_out clk clkdelay_trunk [list [$trunk_root findITerm A]] {slice} $trunk_target BUFx4_ASAP7_75t_L 24.0
 

@@ -39,17 +39,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# The slice clock pins are left as routed. On the extraction of run r12 they
-# lay at 268, 275, 275 and 300 ps, and the core flops at a mean of 476 ps:
-# slowing the three early pins to the late one would have moved three slices
-# further from the core registers that they exchange lanes with. Slice 0 is
-# late because the global router laid 135 um of the trunk's west end on M2,
-# outside the clock layers; wires destroyed here keep their old guides, so
-# only a new global route can move it.
+# The slice pins are left as routed, and the core sinks are brought to the
+# slice registers on the extraction, by whole links of the core chain. The
+# global-route stage aims the core at the slice registers through a
+# correction that run r12 gave, and this round removes what is left of it.
 source flow/emp_top/route_clock.tcl
 puts [format "eco: slice pins %s" [join [lmap {s a} [slice_pin_arrivals] {format "%s %.1f" $s $a}] ", "]]
 clock_report clk routed
 clock_report mgmt_clk routed
+set ::slice_view_latency [view_clock_latency $views/emp_slice_slow.lib]
+align_core_to_slices clkdelay_core BUFx4_ASAP7_75t_L 24.0
 
 # ------------------------------------------------------------------------------
 # Input ports

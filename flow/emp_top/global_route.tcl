@@ -6,15 +6,17 @@
 source flow/common/setup.tcl
 source flow/emp_top/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
-# The SDC picks its reference register for the port budgets when it is read,
-# so the placement estimate is made first
-set ::clock_tree_built 1
+# The SDC picks its reference register for the port budgets when it is read
+# after the tree. It is read here without one, for the clock moves, and once
+# more at the end of the clock moves, on the routes that repair times with.
+set ::clock_tree_built 0
 read_db $build/cts.odb
 set ::slice_view_latency [view_clock_latency $views/emp_slice_slow.lib]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_constraints
+set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Global routing
@@ -41,27 +43,43 @@ estimate_parasitics -global_routing
 # ------------------------------------------------------------------------------
 # Clock on global routes
 # ------------------------------------------------------------------------------
-# The slice pins get buffers of their own and are brought together, the
-# leaves are brought up to the 90th percentile of their means again, and the
-# two root chains then move the core sinks to the window and the slice pins
-# to the window less the slice's own insertion (route_clock.tcl)
+# The slice pins are brought together on their own buffers, the leaves are
+# brought up to the 90th percentile of their means again, and the two root
+# chains then move the slice pins to the window less the slice's own
+# insertion and the core sinks to the slice registers (route_clock.tcl)
 source flow/emp_top/route_clock.tcl
-routed_move {slice_pin_buffers BUFx12f_ASAP7_75t_L}
 routed_slice_pins 4.0 3
 routed_build_out clk clkdelay_trunk {slice} [expr {480.0 - $::slice_view_latency}] BUFx4_ASAP7_75t_L 24.0
 routed_leaves [leaf_quantile clk 0.90] 4
 
-# The trunk's own buffers and wires can come out later on routes than the
-# window less the slice's insertion, with no delay link left to take off. The
-# core sinks then follow the slice registers, so that the lanes between the
-# two levels see no skew of their own, as long as that stays in the window.
+# The core sinks follow the slice registers, so that the lanes between the
+# two levels see no skew of their own. Global routes put the core tree later
+# than extraction does, by more than they put the slice pins: in run emp_top
+# r12 the core flops came 514.5 ps on routes and 474 ps extracted, the slice
+# registers 533.5 and 519 ps. The core target carries that difference of
+# 25 ps, and the first ECO round aligns the two on the extraction.
 set slice_registers [expr {[clock_mean clk {slice}] + $::slice_view_latency}]
-set core_target [expr {min(max(480.0, $slice_registers), 510.0)}]
+set core_target [expr {min($slice_registers + 25.0, 560.0)}]
 puts [format "clock: slice registers at %.1f ps on routes, core target %.1f ps" $slice_registers $core_target]
 routed_build_out clk clkdelay_core {flop register_file} $core_target BUFx4_ASAP7_75t_L 24.0
+
+# The incremental router gives the nets that it routes again the signal
+# layers: in run r12 it laid 135 um of the trunk's west end on M2. The
+# whole design is routed again, which puts every clock net on M4 to M7.
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/reports/global_route_clock_congestion.rpt
+estimate_parasitics -global_routing
+clock_guide_report
+puts [format "clock: slice pins %s" [join [lmap {s a} [slice_pin_arrivals] {format "%s %.1f" $s $a}] ", "]]
 clock_report clk balanced
 leaf_spread clk balanced
 report_routed_stage global_route_balanced
+
+# Port budgets from here on count from the routed tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -global_routing
+port_register_report
 
 # ------------------------------------------------------------------------------
 # Repair

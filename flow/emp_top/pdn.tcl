@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source flow/common/setup.tcl
+source flow/common/pdn.tcl
 load_stage floorplan
 
 # ------------------------------------------------------------------------------
@@ -52,11 +53,7 @@ add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.078
 # Register file grid
 # ------------------------------------------------------------------------------
 # The register file supplies are M4 straps across each macro, tapped by M5
-define_pdn_grid -name register_file -macro -cells fakeregfile_32x46 -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe  -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid register_file -layers {M4 M5}
-add_pdn_connect -grid register_file -layers {M5 M6}
+macro_grid register_file fakeregfile_32x46 2.7
 
 pdngen
 
@@ -65,23 +62,7 @@ pdngen
 # ------------------------------------------------------------------------------
 # The core reaches three die edges, so pdngen also makes pins of every rail
 # and strap that meets them. The pins are rebuilt from the M9 straps alone.
-foreach name {VDD VSS} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  set straps {}
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    odb::dbBPin_destroy $pin
-  }
-  set pin [odb::dbBPin_create $bterm]
-  foreach strap $straps {
-    odb::dbBox_create $pin {*}$strap
-  }
-  $pin setPlacementStatus FIRM
-}
+rebuild_supply_pins M9
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -113,3 +113,91 @@ proc routed_slice_pins {tolerance rounds} {
     if {!$moved} break
   }
 }
+
+# ------------------------------------------------------------------------------
+# Clock guides and port registers
+# ------------------------------------------------------------------------------
+# Guide length below the clock layers on every clock net that drives another
+# clock buffer (the trunk, the chains and the upper tree). Leaf nets reach
+# their sinks on M2 and M3 and are left out.
+proc clock_guide_report {} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set worst {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match *leaf* [$net getName]]} continue
+    set drives_buffer 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clk* [[$iterm getInst] getName]]} { set drives_buffer 1 }
+    }
+    if {!$drives_buffer} continue
+    set low 0.0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M2 M3}} continue
+      set box [$guide getBox]
+      set low [expr {$low + max([$box dx], [$box dy]) / 1000.0}]
+    }
+    set total [expr {$total + $low}]
+    if {$low > 20.0} { lappend worst [list [$net getName] $low] }
+  }
+  puts [format "clock: %.1f um of upper tree guides on M2 and M3" $total]
+  foreach entry [lsort -real -decreasing -index 1 $worst] {
+    puts [format "clock:   %s %.1f um on M2 and M3" {*}$entry]
+  }
+}
+
+# Clock arrival at the registers behind each stage's ports, from the port
+proc port_register_report {} {
+  set origin [clock_port_arrival clk]
+  for {set stage 0} {$stage < 4} {incr stage} {
+    set inputs [get_ports -quiet "stage${stage}_req_* stage${stage}_rsp_ready"]
+    set outputs [get_ports -quiet "stage${stage}_req_ready stage${stage}_rsp_valid stage${stage}_rsp_handle* stage${stage}_rsp_hit stage${stage}_rsp_action* stage${stage}_rsp_location* stage${stage}_rsp_ecc*"]
+    set registers [concat \
+      [all_fanout -from [get_ports -filter "direction == input" $inputs] -endpoints_only -flat -only_cells] \
+      [all_fanin -to $outputs -startpoints_only -flat -only_cells]]
+    set arrivals {}
+    foreach cell [lsort -unique [lmap cell $registers {get_full_name $cell}]] {
+      set pin [get_pins -quiet $cell/CLK]
+      if {[llength $pin] == 0} continue
+      lappend arrivals [expr {[get_property $pin arrival_max_rise] / $::clock_late_derate - $origin}]
+    }
+    if {![llength $arrivals]} { error "port_register_report: no registers behind stage $stage" }
+    set arrivals [lsort -real $arrivals]
+    puts [format "clock: stage %d port registers %d: min %.1f max %.1f mean %.1f ps from the port" $stage \
+      [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Core against slices on the extraction
+# ------------------------------------------------------------------------------
+# The core chain gains or loses links at its head until the core sinks' mean
+# lies within half a link of the slice registers (the slice pins plus the
+# view's insertion). The nets changed here are routed by the ECO's own
+# detailed route, so each step is judged with the link's delay alone.
+proc align_core_to_slices {name delay_buffer step} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set slices [expr {[clock_mean clk {slice}] + $::slice_view_latency}]
+  set core [clock_mean clk {flop register_file}]
+  set links [expr {round(($slices - $core) / $step)}]
+  puts [format "clock: core sinks %.1f ps, slice registers %.1f ps, %+d links" $core $slices $links]
+  for {} {$links > 0} {incr links -1} {
+    set chain [chain_links $name]
+    if {![llength $chain]} { error "align_core_to_slices: no chain $name to extend" }
+    set head [lindex $chain end]
+    set index [expr {[regsub {.*_} [$head getName] {}] + 1}]
+    set net [clock_net ${name}_${index}_net]
+    lassign [$head getLocation] x y
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $net
+    clock_cell ${name}_$index $delay_buffer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $port_net $net
+  }
+  for {} {$links < 0} {incr links} {
+    set chain [chain_links $name]
+    if {![llength $chain]} break
+    remove_clock_buffer [lindex $chain end]
+  }
+  clear_clock_sources
+}

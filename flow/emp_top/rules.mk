@@ -26,10 +26,8 @@ TOP_ROUTE_STAGES = $(addprefix $(TOP)/,cts.odb global_route.odb route.odb eco.od
 $(TOP_ROUTE_STAGES): override FLOW_THREADS := 6
 $(TOP_ROUTE_STAGES): export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 
-# The first two ECO rounds have the machine to themselves, and most of each
-# is detailed routing. The third runs beside another top run.
-$(TOP)/eco.odb $(TOP)/eco.spef $(TOP)/eco2.odb: override FLOW_THREADS := 12
-$(TOP)/eco2.spef $(TOP)/eco3.odb: override FLOW_THREADS := 6
+# Most of each ECO round is detailed routing
+$(TOP)/eco.odb $(TOP)/eco.spef $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/eco3.odb: override FLOW_THREADS := 8
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -71,7 +69,7 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.stamp $(TOP_SDC) $(COMMON_TCL) flow/common/
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/1_synth.v
 	$(call stage_run,emp_top,flow/emp_top/floorplan.tcl,floorplan)
 
-$(TOP)/pdn.stamp: $(TOP)/floorplan.stamp flow/emp_top/pdn.tcl FORCE
+$(TOP)/pdn.stamp: $(TOP)/floorplan.stamp flow/common/pdn.tcl flow/emp_top/pdn.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/pdn.odb: $(TOP)/pdn.stamp $(TOP)/floorplan.odb
 	$(call stage_run,emp_top,flow/emp_top/pdn.tcl,pdn)
@@ -92,21 +90,22 @@ $(TOP)/detail_place.stamp: $(TOP)/global_place.stamp flow/emp_top/detail_place.t
 $(TOP)/detail_place.odb: $(TOP)/detail_place.stamp $(TOP)/global_place.odb
 	$(call stage_run,emp_top,flow/emp_top/detail_place.tcl,detail_place)
 
-$(TOP)/cts.stamp: $(TOP)/detail_place.stamp flow/emp_top/clock_tree.tcl flow/emp_top/cts.tcl FORCE
+$(TOP)/cts.stamp: $(TOP)/detail_place.stamp flow/common/clock_tree.tcl flow/emp_top/clock_tree.tcl \
+                  flow/emp_top/route_clock.tcl flow/emp_top/cts.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/detail_place.odb
 	$(call stage_run,emp_top,flow/emp_top/cts.tcl,cts)
 
-$(TOP)/global_route.stamp: $(TOP)/cts.stamp flow/emp_slice/route_report.tcl flow/emp_top/route_clock.tcl \
-                            flow/emp_top/global_route.tcl FORCE
+$(TOP)/global_route.stamp: $(TOP)/cts.stamp flow/common/clock_tree.tcl flow/emp_slice/route_report.tcl \
+                            flow/emp_top/route_clock.tcl flow/emp_top/global_route.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp $(TOP)/cts.odb
 	$(call stage_run,emp_top,flow/emp_top/global_route.tcl,global_route)
 
-$(TOP)/route.stamp: $(TOP)/global_route.stamp flow/emp_top/detail_route.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/global_route.stamp flow/common/detail_route.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/global_route.odb
-	$(call stage_run,emp_top,flow/emp_top/detail_route.tcl,detail_route)
+	$(call stage_run,emp_top,flow/common/detail_route.tcl,detail_route)
 
 # Timing ECO on the routed database, ahead of fill, timed on an extraction
 # made in a session of its own (extraction drops the router's patches)
@@ -115,7 +114,7 @@ $(TOP)/route.spef: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 $(TOP)/route.spef: $(TOP)/route.odb flow/emp_slice/extract.tcl
 	$(call stage_run,emp_top,flow/emp_slice/extract.tcl,extract_route)
 
-$(TOP)/eco.stamp: $(TOP)/route.stamp $(TOP_SLICE_LIBS) flow/emp_slice/extract.tcl flow/emp_top/route_clock.tcl flow/emp_top/eco.tcl flow/common/eco_run.sh flow/common/eco_access.tcl FORCE
+$(TOP)/eco.stamp: $(TOP)/route.stamp $(TOP_SLICE_LIBS) flow/common/clock_tree.tcl flow/emp_slice/extract.tcl flow/emp_top/route_clock.tcl flow/emp_top/eco.tcl flow/common/eco_run.sh flow/common/eco_access.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/route.odb $(TOP)/route.spef
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) \
@@ -128,7 +127,7 @@ $(TOP)/eco.spef: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 $(TOP)/eco.spef: $(TOP)/eco.odb flow/emp_slice/extract.tcl
 	$(call stage_run,emp_top,flow/emp_slice/extract.tcl,extract_eco)
 
-$(TOP)/eco2.stamp: $(TOP)/eco.stamp FORCE
+$(TOP)/eco2.stamp: $(TOP)/eco.stamp flow/common/clock_tree.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/eco2.odb: $(TOP)/eco2.stamp $(TOP)/eco.odb $(TOP)/eco.spef
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco ECO_STAGE=eco2 \
@@ -141,13 +140,13 @@ $(TOP)/eco2.spef: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 $(TOP)/eco2.spef: $(TOP)/eco2.odb flow/emp_slice/extract.tcl
 	$(call stage_run,emp_top,flow/emp_slice/extract.tcl,extract_eco2)
 
-$(TOP)/eco3.stamp: $(TOP)/eco2.stamp FORCE
+$(TOP)/eco3.stamp: $(TOP)/eco2.stamp flow/common/clock_tree.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/eco3.odb: $(TOP)/eco3.stamp $(TOP)/eco2.odb $(TOP)/eco2.spef
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco2 ECO_STAGE=eco3 \
 	  bash flow/common/eco_run.sh emp_top flow/emp_top/eco.tcl eco3
 
-$(TOP)/final.stamp: $(TOP)/eco3.stamp flow/emp_top/final.tcl FORCE
+$(TOP)/final.stamp: $(TOP)/eco3.stamp flow/common/final.tcl flow/common/clock_tree.tcl flow/emp_top/final.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/6_final.odb: $(TOP)/final.stamp $(TOP)/eco3.odb
 	$(call stage_run,emp_top,flow/emp_top/final.tcl,final)

@@ -1,6 +1,6 @@
 # ==============================================================================
 # detail_route.tcl
-# Slice detailed routing and antenna repair
+# Detailed routing and antenna repair for both levels
 # ==============================================================================
 
 source flow/common/setup.tcl
@@ -10,7 +10,7 @@ load_stage global_route
 # ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
-# Layers M2 to M6, as set by read_constraints
+# Layers of the level, as set by read_constraints
 set route_args [list -droute_end_iter 64 -verbose 1 \
   -output_drc $build/reports/detail_route_drc.rpt \
   -output_maze $build/reports/detail_route_maze.log]

@@ -1,0 +1,41 @@
+# ==============================================================================
+# clock_tree.tcl
+# Clock tree tracing and sizing for both levels
+# ==============================================================================
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return $other }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+
+# One size step, along clock_buffer_sizes for a buffer or along drives 1 to 5
+# for a clock gate. Each level's clock_tree.tcl sets clock_buffer_sizes.
+proc resize_clock_cell {inst step} {
+  global clock_buffer_sizes
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICGx(\d)_ASAP7_75t_R$} $master -> drive]} {
+    set drive [expr {$drive + $step}]
+    if {$drive < 1 || $drive > 5} { return 0 }
+    $inst swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_R]
+    return 1
+  }
+  if {![regexp {^(BUFx\w+?)_ASAP7_75t_L$} $master -> size]} { return 0 }
+  set index [lsearch $clock_buffer_sizes $size]
+  if {$index < 0} { return 0 }
+  set index [expr {$index + $step}]
+  if {$index < 0 || $index >= [llength $clock_buffer_sizes]} { return 0 }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes $index]_ASAP7_75t_L]
+  return 1
+}
