@@ -54,12 +54,13 @@ routed_leaves [leaf_quantile clk 0.90] 4
 
 # The core sinks follow the slice registers, so that the lanes between the
 # two levels see no skew of their own. Global routes put the core tree later
-# than extraction does, by more than they put the slice pins: in run emp_top
-# r12 the core flops came 514.5 ps on routes and 474 ps extracted, the slice
-# registers 533.5 and 519 ps. The core target carries that difference of
-# 25 ps, and the first ECO round aligns the two on the extraction.
+# than extraction does, by more than they put the slice pins: the global
+# route of run r12 put the core flops at 514.5 ps from the port and the
+# slice pins at 283.0 ps, and the extraction of run r13's second ECO round
+# at 474.2 and 257.5 ps. The core target carries the difference of 15 ps,
+# and the first ECO round aligns the two on the extraction.
 set slice_registers [expr {[clock_mean clk {slice}] + $::slice_view_latency}]
-set core_target [expr {min($slice_registers + 25.0, 560.0)}]
+set core_target [expr {min($slice_registers + 15.0, 560.0)}]
 puts [format "clock: slice registers at %.1f ps on routes, core target %.1f ps" $slice_registers $core_target]
 routed_build_out clk clkdelay_core {flop register_file} $core_target BUFx4_ASAP7_75t_L 24.0
 
