@@ -121,10 +121,13 @@ estimate_parasitics -placement
 # Timing repair
 # ------------------------------------------------------------------------------
 # Both corners are loaded. Hold is repaired to 20 ps, because the slice's
-# insertion in its view and the top's trunk see the 5% derates apart.
+# insertion in its view and the top's trunk see the 5% derates apart. The
+# repair needs more buffers than the resizer's default of a fifth of the
+# instances: run r14 stopped at 6,645 (RSZ-0060) with 3.8 ps left on a scan
+# input of the management clock.
 repair_design
 repair_timing -setup -setup_margin 5 -max_utilization 70
-repair_timing -hold -hold_margin 20 -max_utilization 70
+repair_timing -hold -hold_margin 20 -max_utilization 70 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
