@@ -120,14 +120,14 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Both corners are loaded. Hold is repaired to 20 ps, because the slice's
-# insertion in its view and the top's trunk see the 5% derates apart. The
-# repair needs more buffers than the resizer's default of a fifth of the
-# instances: run r14 stopped at 6,645 (RSZ-0060) with 3.8 ps left on a scan
-# input of the management clock.
+# Both corners are loaded. Hold is repaired with the 8 ps margin that the
+# ECO rounds use on the extraction. Run r13 repaired to 20 ps here and 25 ps
+# on global routes, and ended with 10,771 hold buffers: 5,997 on scan
+# stitching (a flop's output to the next SI pin) and 21 into the slices,
+# whose derated insertion the margin had been set for.
 repair_design
 repair_timing -setup -setup_margin 5 -max_utilization 70
-repair_timing -hold -hold_margin 20 -max_utilization 70 -max_buffer_percent 30
+repair_timing -hold -hold_margin 8 -max_utilization 70 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -100,7 +100,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 20
 # can lie on a macro pin that has no access then (DRT-0073 in the slice)
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental
 

@@ -23,13 +23,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rail's straps are 50 um apart and 25 um from the other rail's. M5 to M7
 # carry the band's rails up to M8. The default via arrays break the cut
 # spacing of V6 to V8, so their cut pitch is given.
+#
+# The band draws about 2 W/mm2, eight times the slice's logic. With M5 and
+# M6 at 10.8 um and M7 and M8 at 25 um, run emp_top r13 dropped 3.6% on
+# average and 16.8% at worst on VSS at sign-off. OpenROAD's analysis of the
+# same placement, slices unpowered, gave 9.2 mV average and 96 mV worst on
+# that grid, and 2.0 and 32 mV with the slice's M5 and M6 pitch of 5.4 um
+# and M7 and M8 at 12.5 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 25.0 -offset 6.25
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 12.5 -offset 6.25
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 12.5 -offset 6.25
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -52,8 +59,10 @@ add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.078
 # ------------------------------------------------------------------------------
 # Register file grid
 # ------------------------------------------------------------------------------
-# The register file supplies are M4 straps across each macro, tapped by M5
-macro_grid register_file fakeregfile_32x46 2.7
+# The register file supplies are M4 straps across each macro, tapped by M5.
+# The register files held the worst drop of run r13 (117 mV on VSS). M5 at
+# 1.35 um took the analysis above from 32 to 27 mV there.
+macro_grid register_file fakeregfile_32x46 1.35
 
 pdngen
 
