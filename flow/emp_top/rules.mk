@@ -26,8 +26,8 @@ TOP_ROUTE_STAGES = $(addprefix $(TOP)/,cts.odb global_route.odb route.odb eco.od
 $(TOP_ROUTE_STAGES): override FLOW_THREADS := 6
 $(TOP_ROUTE_STAGES): export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 
-# Most of each ECO round is detailed routing
-$(TOP)/eco.odb $(TOP)/eco.spef $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/eco3.odb: override FLOW_THREADS := 8
+# Detailed routing, alone and in each ECO round, takes most of the run
+$(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco.spef $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/eco3.odb: override FLOW_THREADS := 8
 
 # ------------------------------------------------------------------------------
 # Synthesis
