@@ -33,24 +33,25 @@ clock_report clk routed
 leaf_spread clk routed
 report_routed_stage global_route_initial
 
-# Slew and capacitance first, ahead of the clock moves
+# Slew and capacitance first, ahead of the clock moves. The design is then
+# routed again in full, because the incremental router lays the trunk nets
+# that it reroutes on the signal layers.
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
 # Clock on global routes
 # ------------------------------------------------------------------------------
-# The slice pins are brought together on their own buffers, the leaves are
-# brought up to the 90th percentile of their means again, and the two root
-# chains then move the slice pins to the window less the slice's own
-# insertion and the core sinks to the slice registers (route_clock.tcl)
+# The slice pins are brought together on their own buffers, and the leaves
+# up to the 90th percentile of their means. The trunk and root chain moves
+# are judged on full routes (route_clock.tcl).
 source flow/emp_top/route_clock.tcl
 routed_slice_pins 4.0 3
-routed_build_out clk clkdelay_trunk {slice} [expr {480.0 - $::slice_view_latency}] BUFx4_ASAP7_75t_L 24.0
 routed_leaves [leaf_quantile clk 0.90] 4
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
 
 # The core sinks follow the slice registers, so that the lanes between the
 # two levels see no skew of their own. Global routes put the core tree later
@@ -58,18 +59,13 @@ routed_leaves [leaf_quantile clk 0.90] 4
 # route of run r12 put the core flops at 514.5 ps from the port and the
 # slice pins at 283.0 ps, and the extraction of run r13's second ECO round
 # at 474.2 and 257.5 ps. The core target carries the difference of 15 ps,
-# and the first ECO round aligns the two on the extraction.
+# and the first ECO round aligns the two on the extraction. The target stays
+# at 550 ps or under, so that the latest flops keep within the 600 ps of
+# insertion at the late derate.
 set slice_registers [expr {[clock_mean clk {slice}] + $::slice_view_latency}]
-set core_target [expr {min($slice_registers + 15.0, 560.0)}]
+set core_target [expr {min($slice_registers + 15.0, 550.0)}]
 puts [format "clock: slice registers at %.1f ps on routes, core target %.1f ps" $slice_registers $core_target]
 routed_build_out clk clkdelay_core {flop register_file} $core_target BUFx4_ASAP7_75t_L 24.0
-
-# The incremental router gives the nets that it routes again the signal
-# layers: in run r12 it laid 135 um of the trunk's west end on M2. The
-# whole design is routed again, which puts every clock net on M4 to M7.
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $build/reports/global_route_clock_congestion.rpt
-estimate_parasitics -global_routing
 clock_guide_report
 puts [format "clock: slice pins %s" [join [lmap {s a} [slice_pin_arrivals] {format "%s %.1f" $s $a}] ", "]]
 clock_report clk balanced

@@ -9,11 +9,23 @@
 # move here is legalized and routed again before the next is judged. Uses
 # the procedures of clock_tree.tcl.
 
-# A move's nets are routed incrementally. The incremental router can end on
-# a little congestion that the full route had solved (GRT-0116, seen in a
-# trial on the slice pins' stubs), so it is allowed here, and the stage's
-# last report gives the overflow that detailed routing starts from.
-proc routed_move {script} {
+# A leaf move's nets are routed incrementally. The incremental router can
+# end on a little congestion that the full route had solved (GRT-0116, seen
+# in a trial on the slice pins' stubs), so it is allowed here, and the
+# stage's last report gives the overflow that detailed routing starts from.
+#
+# The incremental router also gives the nets that it routes again the
+# signal layers: in run r14 it put the slice pins 20 to 35 ps later than the
+# full route did, and the core was aimed at those. A move of the trunk or of
+# a root chain is therefore judged on a full route.
+proc routed_move {script {route incremental}} {
+  if {$route eq "full"} {
+    set result [uplevel 1 $script]
+    detailed_placement
+    global_route -congestion_iterations 50
+    estimate_parasitics -global_routing
+    return $result
+  }
   global_route -start_incremental
   set result [uplevel 1 $script]
   detailed_placement
@@ -40,7 +52,7 @@ proc routed_build_out {clock name kinds target delay_buffer step} {
     set mean [clock_mean $clock $kinds]
     set links [chain_links $name]
     if {$mean > $target + $step / 2.0 && [llength $links]} {
-      routed_move {remove_clock_buffer [lindex $links end]}
+      routed_move {remove_clock_buffer [lindex $links end]} full
     } elseif {$mean < $target - $step / 2.0 && [llength $links]} {
       routed_move {
         set head [lindex $links end]
@@ -50,7 +62,7 @@ proc routed_build_out {clock name kinds target delay_buffer step} {
         [$head findITerm A] disconnect
         [$head findITerm A] connect $net
         clock_cell ${name}_$index $delay_buffer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $port_net $net
-      }
+      } full
     } else {
       break
     }
@@ -108,7 +120,7 @@ proc routed_slice_pins {tolerance rounds} {
         incr count [resize_clock_cell [$block findInst clkbuf_slicepin_$slice] -1]
       }
       set count
-    }]
+    } full]
     clear_clock_sources
     if {!$moved} break
   }
@@ -146,20 +158,52 @@ proc clock_guide_report {} {
   }
 }
 
-# Clock arrival at the registers behind each stage's ports, from the port
+# Clock arrival at the registers that each stage's ports reach through
+# buffers, inverters and at most two other gates, from the port
+proc port_registers {net direction} {
+  set found {}
+  set pending [list [list $net 0]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$direction eq "input" && ![$iterm isInputSignal]} continue
+      if {$direction eq "output" && ![$iterm isOutputSignal]} continue
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend found $inst
+        continue
+      }
+      if {[regexp {^(ICG|fake|emp_)} $master]} continue
+      set next [expr {[regexp {^(BUF|INV|HB)} $master] ? $depth : $depth + 1}]
+      if {$next > 2} continue
+      foreach other [$inst getITerms] {
+        if {($direction eq "input" && [$other isOutputSignal]) || ($direction eq "output" && [$other isInputSignal])} {
+          if {[$other getNet] ne "NULL"} { lappend pending [list [$other getNet] $next] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc port_register_report {} {
+  set block [ord::get_db_block]
   set origin [clock_port_arrival clk]
   for {set stage 0} {$stage < 4} {incr stage} {
-    set inputs [get_ports -quiet "stage${stage}_req_* stage${stage}_rsp_ready"]
-    set outputs [get_ports -quiet "stage${stage}_req_ready stage${stage}_rsp_valid stage${stage}_rsp_handle* stage${stage}_rsp_hit stage${stage}_rsp_action* stage${stage}_rsp_location* stage${stage}_rsp_ecc*"]
-    set registers [concat \
-      [all_fanout -from [get_ports -filter "direction == input" $inputs] -endpoints_only -flat -only_cells] \
-      [all_fanin -to $outputs -startpoints_only -flat -only_cells]]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+      if {![string match "stage${stage}_*" [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+      set direction [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+      lappend registers {*}[port_registers [$bterm getNet] $direction]
+    }
     set arrivals {}
-    foreach cell [lsort -unique [lmap cell $registers {get_full_name $cell}]] {
-      set pin [get_pins -quiet $cell/CLK]
-      if {[llength $pin] == 0} continue
-      lappend arrivals [expr {[get_property $pin arrival_max_rise] / $::clock_late_derate - $origin}]
+    foreach inst [lsort -unique $registers] {
+      lappend arrivals [expr {[pin_arrival [$inst findITerm CLK]] - $origin}]
     }
     if {![llength $arrivals]} { error "port_register_report: no registers behind stage $stage" }
     set arrivals [lsort -real $arrivals]
