@@ -39,15 +39,45 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# The slice pins are left as routed, and the core sinks are brought to the
-# slice registers on the extraction, by whole links of the core chain. The
-# global-route stage aims the core at the slice registers through a
-# correction that run r12 gave, and this round removes what is left of it.
+# On the extraction, the slice pins are brought to the latest of them and
+# the core sinks to the slice registers, by whole delay links. The global
+# route stage aims the core at the slice registers through a correction
+# that run r12 gave, and each round removes what is left of it.
 source flow/emp_top/route_clock.tcl
 puts [format "eco: slice pins %s" [join [lmap {s a} [slice_pin_arrivals] {format "%s %.1f" $s $a}] ", "]]
 clock_report clk routed
 clock_report mgmt_clk routed
+# The slice pins come out of each global route tens of picoseconds apart:
+# in run r14 the same trunk read 286 to 292 ps on one route and 250 to
+# 296 ps on the next, as congestion moved its wires. Each early pin gets
+# whole delay links ahead of its buffer, on the extraction, until it lies
+# within half a link of the latest.
+proc align_slice_pins {delay_buffer step} {
+  set block [ord::get_db_block]
+  set arrivals [slice_pin_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  dict for {slice arrival} $arrivals {
+    set links [expr {round(($latest - $arrival) / $step)}]
+    for {set link 0} {$link < $links} {incr link} {
+      set pin_buffer [$block findInst clkbuf_slicepin_$slice]
+      set input [$pin_buffer findITerm A]
+      set net [$input getNet]
+      set index 0
+      while {[$block findInst clkdelay_slicepin_${slice}_$index] ne "NULL"} { incr index }
+      set name clkdelay_slicepin_${slice}_$index
+      set delayed [clock_net ${name}_net]
+      $input disconnect
+      $input connect $delayed
+      lassign [$pin_buffer getLocation] x y
+      clock_cell $name $delay_buffer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $net $delayed
+    }
+    puts [format "clock: slice pin of %s at %.1f ps, %d links ahead of its buffer" $slice $arrival $links]
+  }
+  clear_clock_sources
+}
+
 set ::slice_view_latency [view_clock_latency $views/emp_slice_slow.lib]
+align_slice_pins BUFx4_ASAP7_75t_L 24.0
 align_core_to_slices clkdelay_core BUFx4_ASAP7_75t_L 24.0
 
 # ------------------------------------------------------------------------------
