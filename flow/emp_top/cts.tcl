@@ -92,6 +92,12 @@ branch_report balanced
 # registers, and is then delayed at its root to the trunk target
 set trunk_y [expr {[[[$block findInst u_slice0] getBBox] yMax] / 1000.0 + 14.0}]
 set trunk_root [build_trunk $slices BUFx12f_ASAP7_75t_L $trunk_y]
+
+# Each slice pin gets its buffer now, so that the first global route lays
+# the stubs on the clock layers. Added on global routes, as in run r12, the
+# incremental router gave the trunk's west end M2.
+source flow/emp_top/route_clock.tcl
+slice_pin_buffers BUFx12f_ASAP7_75t_L
 estimate_parasitics -placement
 build_out clk clkdelay_trunk [list [$trunk_root findITerm A]] {slice} $trunk_target BUFx4_ASAP7_75t_L 24.0
 
@@ -114,11 +120,14 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Both corners are loaded. Hold is repaired to 20 ps, because the slice's
-# insertion in its view and the top's trunk see the 5% derates apart.
+# Both corners are loaded. Hold is repaired with the 8 ps margin that the
+# ECO rounds use on the extraction. Run r13 repaired to 20 ps here and 25 ps
+# on global routes, and ended with 10,771 hold buffers: 5,997 on scan
+# stitching (a flop's output to the next SI pin) and 21 into the slices,
+# whose derated insertion the margin had been set for.
 repair_design
 repair_timing -setup -setup_margin 5 -max_utilization 70
-repair_timing -hold -hold_margin 20 -max_utilization 70
+repair_timing -hold -hold_margin 8 -max_utilization 70 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
