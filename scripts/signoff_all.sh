@@ -33,19 +33,29 @@ step() {
   [ "$result" = pass ]
 }
 
-# Layout of each level
+# Layout of each level. The slice's sign-off and floorplan check run beside
+# the top's build, which reads only the slice's views.
 slice_built=0
 top_built=0
 step slice_build make slice-final slice-views && slice_built=1
+slice_pid=""
 if [ $slice_built = 1 ]; then
+  (
+    step slice_signoff signoff run signoff/emp_slice.toml --record $RELEASE -j 4 --out build/signoff/emp_slice
+    step slice_check make slice-check
+    printf '%s\n' "${failed[@]}" > "$LOG/slice_failed.txt"
+  ) &
+  slice_pid=$!
   step top_build make top-final top-views && top_built=1
 fi
-
-# Sign-off of each level
-if [ $slice_built = 1 ]; then
-  step slice_signoff signoff run signoff/emp_slice.toml --record $RELEASE -j "$JOBS" --out build/signoff/emp_slice
-  step slice_check make slice-check
+if [ -n "$slice_pid" ]; then
+  wait "$slice_pid"
+  while read -r name; do
+    [ -n "$name" ] && failed+=("$name")
+  done < "$LOG/slice_failed.txt"
 fi
+
+# Sign-off of the top
 if [ $top_built = 1 ]; then
   step top_signoff signoff run signoff/emp_top.toml --record $RELEASE -j "$JOBS" --out build/signoff/emp_top
   step top_check make top-check
