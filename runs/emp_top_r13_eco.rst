@@ -113,3 +113,55 @@ The boundary misses are mostly on the hold side of the slice outputs
 hold is met, so the slice's output budgets are stricter than the top uses.
 The scan flush (``make scan-shift``) passed on the same netlists: 59
 chains, 14,258 bits.
+
+Rounds 3 and 4
+==============
+
+Round 2 left two pins over the cells' 320 ps slew limit at SS,
+``wire27704/A`` and ``wire27304/A`` (0.3219 and 0.3213 ns). Both are
+long nets from the repair of round 1 whose routes detour on M2 around the
+register files; the resizer sized their drivers on an estimate with no wire
+(``EST-0027`` on each net that it changed), so the extraction saw more
+load than repair did.
+
+Round 3 (``eco3``) repaired every net over the slew limit less 15% on the
+extraction of round 2: 34 nets, 7 buffers, 54 nets routed again. The two
+pins stayed (0.3213 and 0.3207 ns), for the same reason, and the reroute
+left a hold miss of -5.3 ps at FF on a scan path.
+
+Round 4 (``eco4``) split each net whose extracted slew is over 288 ps
+(10% under the limit) with a buffer halfway to its slowest loads
+(``split_slow_nets`` in the ECO script), which does not rest on the
+resizer's estimate. It split 16 nets, added 2 hold buffers and routed 74
+nets again. The one-corner check on its extraction read setup +4.5 ps at
+SS, hold +6.5 ps at FF, and no pin over 320 ps.
+
+The sign-off run of round 4 passed every check that had reported when the
+session ended, IR drop excepted: static drop VDD 16.34% and VSS 16.77% of
+the supply, worst at the register files, whose Liberty gives 131.75 mW of
+internal power for all of them together (the specification's entry is
+0.5 mW each). The top's power came out 385.16 mW, the slices at 57.66 mW
+each. The run's verdict line and its record were lost with the machine.
+
+Flat timing with the port references of the sign-off (run ``flat_r13b``):
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      func, SS    func, FF    shift, SS   shift, FF
+==========================  ==========  ==========  ==========  ==========
+Setup WNS                   -13.0 ps    +198.1 ps   met         met
+Hold WNS                    +26.6 ps    +3.9 ps     met         met
+Boundary paths over budget  431/5,120   299/5,120   328/1,272   312/1,272
+==========================  ==========  ==========  ==========  ==========
+
+The worst setup path runs from ``core_ctl.wr_data[62]`` into slice 3,
+whose gated branch is clocked late, through four hold buffers inside the
+slice. The top's stage ports count from the top's own registers (mean
+490.2 ps at SS); the slice ports from the mean of each slice's registers
+(early and late: 478.6 and 552.5 ps in slice 0, 468.2 and 540.2 in slice 1,
+485.3 and 558.6 in slice 2, 479.9 and 552.7 in slice 3). Over budget at
+SS: 119 input max paths (up to 596 ps against 500), 2 output max and 310
+output min (down to -87 ps against 0).
+
+Hold buffers of round 4 by path class (``scripts/hold_buffers.tcl``):
+scan stitching across clock gates 5,997, core flop to flop 2,162, stage
+inputs 1,907, register files 684, into the slices 21; 10,771 in all.

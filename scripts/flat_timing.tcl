@@ -282,6 +282,8 @@ proc slice_register_means {prefix} {
 set period [expr {[get_property [get_clocks clk] period] * 1e-12}]
 set failures 0
 set judged 0
+set boundary [open $out/boundary.tsv w]
+puts $boundary [join {slice port direction delay figure_ps budget_ps slack_ps} \t]
 foreach slice $slices {
   set name [get_full_name $slice]
   set prefix "$name/"
@@ -325,6 +327,7 @@ foreach slice $slices {
     set limit [expr {$delay eq "max" ? $max_ps : $min_ps}]
     set over [expr {$delay eq "max" ? $figure > $limit : $figure < $limit}]
     incr judged
+    puts $boundary [join [list $name $port $direction $delay [format %.1f $figure] $limit [format %.1f [expr {$slack * 1e12}]]] \t]
     set group "$direction/$delay"
     if {![info exists worst($group)] || ($delay eq "max" ? $figure > [lindex $worst($group) 1] : $figure < [lindex $worst($group) 1])} {
       set worst($group) [list $port $figure $limit]
@@ -342,6 +345,7 @@ foreach slice $slices {
 
 puts $summary "judged $judged boundary paths, $failures over budget"
 close $summary
+close $boundary
 if {$judged == 0} { error "flat_timing: no boundary path judged" }
 if {$failures > 0 || $clock_failures > 0 || $setup_wns < 0 || $hold_wns < 0} {
   puts "FLAT FAIL $corner $mode: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps, $failures over budget, $clock_failures clock limits missed"
