@@ -93,12 +93,22 @@ bench run or script that covers it.
        ``+test=sharing`` and ``+test=core_reset`` fill lanes to their credits
        with four ports on one bank. ``scripts/lane_check.sh`` binds the
        occupancy check ``tb/emp_lane_check.sv`` into every lane buffer. It
-       passes on all 11 bench runs and fires on a mutant whose returned
-       credits count twice, and both runs are in CI. Signoff's own bench
-       does not run it, because signoff's design check rejects a bench that
-       reaches inside the design. One weakness is left. No run fills a lane
-       buffer beyond 7 of its 8 entries, so a mutant with one extra credit
-       is caught by no run.
+       passes on all 11 bench runs and fires on two mutants, one whose
+       returned credits count twice and one whose port starts with a ninth
+       credit (``scripts/lane_check.sh mutant_init``), and all three runs
+       are in CI. Signoff's own bench does not run it, because signoff's
+       design check rejects a bench that reaches inside the design. The
+       ninth credit is caught in ``+test=update``, where four ports share
+       bank 9 at full rate while six bucket writes go to that bank. Each
+       write leaves five cycles between two grants of a lane, so a request
+       reaches a buffer that holds 7, or 8 with the extra credit. The
+       script prints each run's peak. Six runs hold 7 requests in a buffer,
+       and only ``+test=update`` writes one into a buffer that holds 7. No
+       run fills a buffer to all 8 entries, and no stimulus can, because
+       that needs six cycles without a pop. A popped request is replaced
+       five edges later by the one sent on its credit, and two grants of a
+       waiting lane are at most five cycles apart, since bucket writes to
+       one bank are at least five cycles apart.
    * - DR-7
      - The top's registers, lane and write-bus repeaters and register-file
        hold buffers come to 18,000 to 19,000 cells against 15,000.

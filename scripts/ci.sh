@@ -39,6 +39,7 @@ step four_state     bash scripts/four_state.sh
 step slvt_self      python3 scripts/check_slvt.py --self-test
 step lane_bench     bash scripts/lane_check.sh bench
 step lane_mutant    bash scripts/lane_check.sh mutant
+step lane_init      bash scripts/lane_check.sh mutant_init
 step function       signoff run signoff/emp_top.toml --only lock,design,bench,mutants,coverage -j "$JOBS" --out build/check/ci-function
 
 # Slice through global placement

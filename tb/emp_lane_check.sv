@@ -27,7 +27,17 @@ module emp_lane_occupancy
     end else begin
       if (push && held >= LANE_ENTRIES)
         emp_tb.fail($sformatf("%m: lane buffer written while full (%0d requests held, pop %0d)", held, pop));
+
+      // Peaks for the run's summary
+      if (push && held > emp_tb.lane_write_peak) begin
+        emp_tb.lane_write_peak = held;
+        emp_tb.lane_write_where = $sformatf("%m");
+      end
       held = held + int'(push) - int'(pop);
+      if (held > emp_tb.lane_occupancy_peak) begin
+        emp_tb.lane_occupancy_peak = held;
+        emp_tb.lane_occupancy_where = $sformatf("%m");
+      end
     end
   end
 

@@ -160,6 +160,10 @@ module emp_tb;
   int     low_ps;
   real    watchdog_ns;
   int     lane_buffers_watched;
+  int     lane_occupancy_peak;
+  string  lane_occupancy_where;
+  int     lane_write_peak;
+  string  lane_write_where;
 
   // Core timeline, counted in rising edges of clk
   longint cycle;
@@ -348,6 +352,12 @@ module emp_tb;
   end
 
   final begin
+    if (lane_buffers_watched != 0) begin
+      $display("emp_tb: lane buffer occupancy up to %0d of %0d in %s", lane_occupancy_peak, LANE_ENTRIES,
+               lane_occupancy_where);
+      $display("emp_tb: lane buffer written with up to %0d of %0d held in %s", lane_write_peak, LANE_ENTRIES,
+               lane_write_where);
+    end
     if (errors != 0) begin
       $error("%0d check(s) failed in %s", errors, test_name);
       $display("BENCH FAIL");
@@ -1896,25 +1906,33 @@ module emp_tb;
     return int'(group_map(cfg, BUCKET_BITS'($urandom)));
   endfunction
 
-  // Each bucket write takes the bank from the lookups for one cycle. A port alone on the bank at full
-  // rate then returns one result fewer per write, because its lane never runs empty.
-  task automatic write_cost(int p, port_cfg_t cfg, int writes);
+  // Each bucket write takes the bank from the lookups for one cycle. Ports alone on the bank at full
+  // rate then return one result fewer per write between them, because their lanes never run empty.
+  // With four ports on the bank, a write puts five cycles between two grants of each lane, so the
+  // request sent on the first grant's credit arrives before the second grant and finds seven held.
+  task automatic write_cost(logic [PORTS-1:0] ports, port_cfg_t cfg, int writes);
     longint start_cycle;
-    longint start_count;
+    longint start_count [PORTS];
     longint expected;
     longint got;
     int     b;
     drain();
     for (int q = 0; q < PORTS; q++)
       traffic[q] = TRAFFIC_OFF;
-    enable_port(p, cfg);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        enable_port(p, cfg);
     hot_pct = 0;
     special_key_pct = 0;
-    traffic[p] = TRAFFIC_FULL;
-    ready_mode[p] = READY_HIGH;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) begin
+        traffic[p] = TRAFFIC_FULL;
+        ready_mode[p] = READY_HIGH;
+      end
     wait_core(60);
     start_cycle = cycle;
-    start_count = returned[p];
+    for (int p = 0; p < PORTS; p++)
+      start_count[p] = returned[p];
     b = int'(group_map(cfg, BUCKET_BITS'($urandom)));
     post_rewrite(b);
     for (int i = 1; i < writes; i++)
@@ -1922,10 +1940,13 @@ module emp_tb;
     ctl_sync();
     wait_core(40);
     expected = cycle - start_cycle - longint'(writes);
-    got = returned[p] - start_count;
+    got = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        got += returned[p] - start_count[p];
     if (got != expected)
-      fail($sformatf("port %0d returned %0d results in %0d cycles with %0d bucket writes to its bank, expected %0d",
-                     p, got, cycle - start_cycle, writes, expected));
+      fail($sformatf("ports %b returned %0d results in %0d cycles with %0d bucket writes to their bank, expected %0d",
+                     ports, got, cycle - start_cycle, writes, expected));
     drain();
   endtask
 
@@ -1979,10 +2000,11 @@ module emp_tb;
       end
 
     // Bank cycles taken by bucket writes
-    write_cost(0, make_cfg(1, 0, 1'b1), 12);
-    write_cost(2, make_cfg(9, 0, 1'b1), 5);
-    enable_port(0, first[0]);
-    enable_port(2, first[2]);
+    write_cost(4'b0001, make_cfg(1, 0, 1'b1), 12);
+    write_cost(4'b0100, make_cfg(9, 0, 1'b1), 5);
+    write_cost(4'b1111, make_cfg(9, 0, 1'b1), 6);
+    for (int p = 0; p < PORTS; p++)
+      enable_port(p, first[p]);
 
     // Bucket writes and group changes together
     set_traffic(TRAFFIC_RANDOM, 80, READY_RANDOM, 90);
