@@ -50,28 +50,32 @@ clock_report mgmt_clk routed
 # The slice pins come out of each global route tens of picoseconds apart:
 # in run r14 the same trunk read 286 to 292 ps on one route and 250 to
 # 296 ps on the next, as congestion moved its wires. Each early pin gets
-# whole delay links ahead of its buffer, on the extraction, until it lies
-# within half a link of the latest.
+# whole delay links between its buffer and the slice, on the extraction,
+# until it lies within half a link of the latest. The links go below the
+# pin buffer so that the trunk keeps its wires: in run r15 the first round
+# put them ahead of the buffer, the router laid the trunk's east end again
+# on the signal layers, and slice 2's pin went from 258.9 to 331.9 ps with
+# two links. A link adds about 24.6 ps: three of them below the buffer took
+# the same pin from 258.9 to 332.8 ps on that extraction, new nets unwired.
 proc align_slice_pins {delay_buffer step} {
   set block [ord::get_db_block]
   set arrivals [slice_pin_arrivals]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   dict for {slice arrival} $arrivals {
     set links [expr {round(($latest - $arrival) / $step)}]
+    set pin [[$block findInst $slice] findITerm clk]
+    lassign [[$block findInst clkbuf_slicepin_$slice] getLocation] x y
     for {set link 0} {$link < $links} {incr link} {
-      set pin_buffer [$block findInst clkbuf_slicepin_$slice]
-      set input [$pin_buffer findITerm A]
-      set net [$input getNet]
+      set net [$pin getNet]
       set index 0
       while {[$block findInst clkdelay_slicepin_${slice}_$index] ne "NULL"} { incr index }
       set name clkdelay_slicepin_${slice}_$index
       set delayed [clock_net ${name}_net]
-      $input disconnect
-      $input connect $delayed
-      lassign [$pin_buffer getLocation] x y
+      $pin disconnect
+      $pin connect $delayed
       clock_cell $name $delay_buffer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $net $delayed
     }
-    puts [format "clock: slice pin of %s at %.1f ps, %d links ahead of its buffer" $slice $arrival $links]
+    puts [format "clock: slice pin of %s at %.1f ps, %d links below its buffer" $slice $arrival $links]
   }
   clear_clock_sources
 }
