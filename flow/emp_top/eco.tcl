@@ -222,7 +222,13 @@ proc split_slow_nets {limit master} {
   }
   return $count
 }
-puts "eco: [split_slow_nets 288 BUFx4f_ASAP7_75t_L] slow nets split"
+# The first round's repair bounds every wire to 100 um, which covers the
+# slow nets of the routed database: in run r15 the split ran there too, on
+# 739 nets ahead of 2,518 repair buffers, and the round routed 7,018 nets
+# again, against 3,718 in run r13's first round.
+if {$stage ne "eco"} {
+  puts "eco: [split_slow_nets 288 BUFx4f_ASAP7_75t_L] slow nets split"
+}
 
 # ------------------------------------------------------------------------------
 # Repair
