@@ -33,3 +33,7 @@ emp_top_r13,emp_top,final,2026-12-21T12:00Z,b002385,0.0045,0.0000,0.0065,0,0,491
 emp_top_r14,emp_top,cts,2026-12-21T11:30Z,df16562,0.0063,0.0000,0.0062,,,4193.6,36930,new grid (M5 and M6 at 5.4 um; M7 and M8 at 12.5 um); slice pin buffers at the tree; hold repaired to 8 ps: 3732 hold buffers against r12's 40704 cells at this stage (emp_top_r14_clock.rst)
 emp_top_r14,emp_top,global_route,2026-12-21T11:45Z,df16562,-0.0316,-0.2188,-0.0199,0,,4313.7,38196,full global routes after repair and around every trunk and chain move: no trunk net on M2; slice pins 249.6 to 295.9 ps from the port; core flops at 554.2 ps; stage port registers 548.7 to 557.0 ps by stage (emp_top_r14_clock.rst)
 emp_top_r14,emp_top,detail_route,2026-12-21T12:30Z,df16562,,,,,0,,,detailed route at 8 threads to 0 violations; on the extraction the slice pins came out 301.1 and 302.9 ps (west) and 258.9 and 260.5 ps (east) and the core at 510.2 ps (emp_top_r14_clock.rst)
+emp_slice_r16,emp_slice,final,2026-12-21T14:48Z,a18e174,0.0026,0.0000,0.0144,0,0,4339.4,34389,release run from a clean clone (make signoff): SIGNOFF PASS 27 checks on the new limits; every figure equal to run r15's (emp_top_r15_release.rst)
+emp_top_r15,emp_top,detail_route,2026-12-21T15:44Z,a18e174,,,,0,0,,38196,release run: equal to run r14 through detailed route; on the extraction slice pins 301.1 302.9 258.9 260.5 ps and core 510.1 ps (emp_top_r15_release.rst)
+emp_top_r15,emp_top,eco,2026-12-21T16:36Z,a18e174,-0.0710,-0.9674,-0.0202,0,0,4719.9,42608,ECO round 1 (figures on its extraction): 739 slow nets split and 2518 repair and 1118 hold buffers; 7018 nets routed again in 51 min; links ahead of the pin buffers had the trunk's east end routed again (slice 2 pin 258.9 to 331.9 ps) (emp_top_r15_release.rst)
+emp_top_r15,emp_top,eco2,2026-12-21T17:18Z,a18e174,-0.0114,-0.0207,-0.0115,0,0,4741.2,42772,ECO round 2 (figures from a final stage on its database outside the release run): slice pins 327.1 to 332.1 ps; top flops 536.6 to 625.4 ps nominal at SS (emp_top_r15_release.rst)

@@ -1,0 +1,87 @@
+####################################################################
+Release run: emp_slice r16 and emp_top r15 from a clean clone
+####################################################################
+
+``make signoff`` (``scripts/signoff_all.sh``) ran on a clean clone of
+commit a18e174 with an empty build folder, started at 13:07 UTC. It builds
+the slice, signs it off beside the top's build, then builds and signs off
+the top and runs the own checks. The slice is run emp_slice r16 and the top
+run emp_top r15, the flow of run r14 (``runs/emp_top_r14_clock.rst``) with
+its three ECO rounds.
+
+Slice, run emp_slice r16
+========================
+
+======================================  ===========  =========
+Stage                                   Ended (UTC)  Minutes
+======================================  ===========  =========
+Synthesis to detailed placement         13:10        3
+Clock tree and repair                   13:19        9
+Global route and repair                 13:27        8
+Detailed route                          13:49        22
+ECO (one retry after DRT-1231)          14:14        25
+Fill, final files, three views          14:18        4
+Sign-off, all checks (beside the top)   14:48        30
+======================================  ===========  =========
+
+The build took 4,275 s. ``signoff run signoff/emp_slice.toml --record``
+ended ``SIGNOFF PASS emp_slice: 27 passed`` on the locked limits of this
+issue of the specification, the die-area goal included (29,162 um2). Every
+figure equals run r15's to the last digit: setup +2.6 ps at SS, hold
++14.4 ps at FF, 57.66 mW, static drop 0.34% (2.37 mV), clock skew 42.0 ps,
+34,389 cells routed. ``runs/signoff.csv`` did not change.
+
+Top, run emp_top r15
+====================
+
+Up to detailed routing the top repeated run r14 to the digit: the tree
+stage ended at setup +6.3 ps and hold +6.2 ps with 36,930 cells, the last
+full global route put the slice pins at 290.5, 292.1, 287.3 and 286.1 ps,
+and detailed routing ended with no violation (14:55 to 15:44). On the
+extraction the slice pins came out 301.1 and 302.9 ps (west) and 258.9
+and 260.5 ps (east), the core at 510.1 ps and the slice registers at
+543.7 ps (nominal, SS, from the clock port).
+
+=====================================  ==============================  ==============================
+Figure                                 ECO round 1 (15:45 to 16:36)    ECO round 2 (16:36 to 17:18)
+=====================================  ==============================  ==============================
+Before: setup WNS, SS                  -26.6 ps                        -71.0 ps
+Before: hold WNS, SS and FF            -53.1 ps, -54.8 ps              -3.5 ps, -20.2 ps
+Slice pins on the extraction           301.1, 302.9, 258.9, 260.5 ps   280.5, 275.7, 331.9, 306.2 ps
+Delay links (slices 0 to 3; core)      0, 0, 2, 2; 1                   2, 2, 0, 1; 1
+Slow nets split (over 288 ps)          739                             43
+Repair buffers                         2,518 in 2,268 nets             36 in 60 nets
+Hold buffers                           1,118                           71
+After repair: setup, hold (SS)         +1.3 ps, +8.0 ps                +2.1 ps, +8.0 ps
+Nets routed again                      7,018                           519
+Router: violations after iteration 0   28,874                          3,681
+Cells after the round                  42,608                          42,772 (with fill removed)
+=====================================  ==============================  ==============================
+
+Both rounds converged to no violation. Two faults showed.
+
+- The first round's links moved the slices they did not aim at. They stood
+  ahead of each slice pin buffer, on the trunk end's net, so the ECO's
+  incremental global route laid the trunk's east end again: its extracted
+  capacitance went from 41.4 to 49.3 fF, and slice 2's pin from 258.9 to
+  331.9 ps with two links. The west end's wire changed too (45.6 to
+  36.8 fF), though none of its cells changed, and its slices came 21 to
+  27 ps earlier; the cause of that was not found. A link adds about
+  24.6 ps: three of them placed below the pin buffer on round 1's
+  extraction took slice 2's pin from 258.9 to 332.8 ps, the new nets
+  unwired. The links now go between the pin buffer and the slice, so that
+  the trunk keeps its wires (commit bf1c777).
+- The first round split 739 slow nets ahead of a repair that bounds every
+  wire to 100 um anyway, and routed 7,018 nets again, against 3,718 in run
+  r13's first round; its detailed route took 51 minutes. The split now runs
+  only in later rounds (commit a707392).
+
+A final stage from round 2's database, outside the release run (run
+emp_top r15, ``FINAL_FROM=eco2``), gave the following clock at SS,
+nominal, from the clock port: the four slice pins 327.1 to 332.1 ps, the
+slice registers 579.7 to 584.7 ps with the views' 252.6 ps, the top's
+flops 536.6 to 625.4 ps (mean 569.6 ps) and the register files 545.4 to
+573.8 ps. Its own timing read setup -11.4 ps at SS and hold -11.5 ps at FF
+on that extraction. The links bring every sink up to the latest, so the
+insertion grows with each round: the latest flop at 625.4 ps nominal lies
+over the 600 ps limit before the late derate.
