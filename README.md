@@ -16,66 +16,67 @@ chip are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are listed in [runs/runs.csv](runs/runs.csv) with a record
-of each run that decided something, and the sign-off figures of the last full runs are in
-[runs/signoff.csv](runs/signoff.csv).
+Each figure names the run that made it and the commit it ran from. Runs are listed in
+[runs/runs.csv](runs/runs.csv) with a record of each run that decided something, and the sign-off
+figures of the last full runs are in [runs/signoff.csv](runs/signoff.csv). Run emp_slice r16 and the
+top's run emp_top r15 are the release run, `make signoff` on a clean clone of a18e174
+([runs/emp_top_r15_release.rst](runs/emp_top_r15_release.rst)); the top's last complete sign-off figures
+are those of run emp_top r13.
 
 | Target (specification) | Measured | Commit and run |
 |---|---|---|
-| 4 lookups a cycle with disjoint tables (bar 3.96) | 4.000 | 791cd7f, signoff `bench`, runs emp_slice r15 and emp_top r13 |
-| Request-to-result latency at most 13 cycles | 12 cycles | 791cd7f, signoff `bench` |
-| Bench: 12 runs at most, under 40 s | 11 runs, about 16 s of simulation | 791cd7f, signoff `bench` |
-| Mutants caught: 26 of 30, 14 of 20 in control | 30/30 and 20/20 at both levels, no survivor | 791cd7f, runs emp_slice r15 and emp_top r13 |
-| Coverage: 90% of lines and branches | 100% and 100% | 791cd7f, signoff `coverage` in CI |
-| Slice size about 26,000 cells (WAYS 2 to 4) | 20,799 synthesized, WAYS = 4; 34,389 routed with taps and buffers | runs emp_slice r01, r15 |
-| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000) | 17,602 synthesized, 45,959 routed with taps, clock, slew and hold buffers | runs emp_top r01, r13 |
-| Slice utilization 52% | 52.01% at detailed placement | run emp_slice r08 |
-| Core clock 833 ps at SS with 5% OCV, slice | signed off: setup +2.6 ps, hold +14.4 ps | run emp_slice r15 (`SIGNOFF PASS`) |
-| Core clock 833 ps at SS with 5% OCV, top | signoff `slack` passes, 42 of 42 items: setup +0.4 ps at SS, hold +3.9 ps at FF | run emp_top r13 |
-| Flat timing across both levels | fails: setup -18.1 ps at SS on `stage3_rsp_ready`, hold +3.9 ps (func, FF); 504 of 5,120 boundary paths over the slice budgets at SS, 219 at FF; shift mode meets setup and hold, 227 and 123 of 1,272 over budget | run emp_top r13, `make flat-timing` |
-| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 494.1 to 575.5 ps over 24,028 registers and 72 macro pins, skew 81.4 ps; slice alone 209 to 255 ps from its pin | runs emp_slice r15, emp_top r13 |
-| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% VDD, 0.34% VSS; top not measured (see status) | runs emp_slice r15, emp_top r13 |
+| 4 lookups a cycle with disjoint tables (bar 3.96) | 4.000 | a18e174, signoff `bench`, run emp_slice r16 |
+| Request-to-result latency at most 13 cycles | 12 cycles | a18e174, signoff `bench`, run emp_slice r16 |
+| Bench: 12 runs at most, under 40 s | 11 runs, 15.7 s of simulation | a18e174, signoff `bench`, run emp_slice r16 |
+| Mutants caught: 26 of 30, 14 of 20 in control | 100% and 100% (signoff `mutants`) | a18e174, run emp_slice r16; 791cd7f, run emp_top r13 |
+| Coverage: 90% of lines and branches | 100% and 100% | a18e174, run emp_slice r16 |
+| Slice size about 26,000 cells, ceiling 52,000 (WAYS 2 to 4) | 20,799 synthesized (WAYS = 4), 30,563 placed at sign-off, 34,389 routed with taps and fill | a18e174, run emp_slice r16 |
+| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 45,986 routed with taps, clock, slew and hold buffers (r13); 42,772 after the second ECO round of r15 | runs emp_top r13 (b002385), r15 (a18e174) |
+| Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
+| Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | runs emp_slice r16 (goals pass), emp_top r07 |
+| Core clock 833 ps at SS with 5% OCV, slice | signed off: setup +2.6 ps at SS, hold +14.4 ps at FF | a18e174, run emp_slice r16 (`SIGNOFF PASS`) |
+| Core clock 833 ps at SS with 5% OCV, top | r13, fourth ECO round: signoff `slack` passed (own one-corner check +4.5 ps at SS, +6.5 ps at FF); r15 after two rounds: setup -11.4 ps at SS, hold -11.5 ps at FF on the flow's own timing | runs emp_top r13 (b002385), r15 (a18e174) |
+| Flat timing across both levels | fails: setup -13.0 ps at SS on the write data into slice 3, hold +3.9 ps at FF; 431 of 5,120 boundary paths over the slice budgets at SS, 299 at FF; shift 328 and 312 of 1,272 | run emp_top r13, `make flat-timing` (flat_r13b) |
+| Clock insertion at most 600 ps, skew within 100 ps | r13 flat, late derate at SS: 494.1 to 575.5 ps, skew 81.4 ps; r15 after two ECO rounds, nominal at SS: flops 536.6 to 625.4 ps, slice registers 579.7 to 584.7 ps (over 600 ps with the derate) | runs emp_top r13, r15 |
+| Slice clock pins within a few ps | r15 after two ECO rounds: 327.1 to 332.1 ps (r13: 267 to 300 ps) | run emp_top r15 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.34% (2.37 mV); top 16.77% on VSS at the register files (r13, old grid) | runs emp_slice r16, emp_top r13 |
+| Power | slice 57.66 mW; top 385.16 mW with four slices, 131.75 mW of it the register files' typical Liberty | runs emp_slice r16, emp_top r13 |
+| SLVT cells at most 25% | 0.00% in the slice, the top and the pool of 156,693 cells (`scripts/check_slvt.py`) | a18e174, runs emp_slice r16, emp_top r15 after two ECO rounds |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
-| Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6; top on M2 to M7, grid to M9 | runs emp_slice r15, emp_top r13 |
+| Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6; top on M2 to M7, grid to M9 | runs emp_slice r16, emp_top r13 |
 | Chains of at most 500 flops | slice 12 x 405; top 10 x 453 and 1 x 299 | runs emp_slice r08, emp_top r05 |
 | Scan shift through every chain | slice: 12 chains pass; top with slices: 59 chains pass, 14,258 bits checked | runs emp_slice r15, emp_top r13 |
 
 ## Status
 
-The slice is signed off. The top is routed to a GDS, and its full sign-off run (run emp_top r13) failed
-on two pins that were 1.3 ps and 1.9 ps over the 320 ps slew limit, so the design as a whole is not
-signed off. Every open item is listed with its figure and run in `signoff/pending`.
+Release 1.0 has not been made. The release run (`make signoff` on a clean clone of a18e174) signed off
+the slice, and the top was still in its third ECO round when this state was committed, so its sign-off,
+the flat timing, the scan shift and the hand-off views of that run have no result here.
 
+- Signed off: the slice, run emp_slice r16 of the release run (`SIGNOFF PASS`, 27 checks, the new
+  die-area goal included), equal to the digit to run r15, with its abstract and Liberty views written
+  one corner a session from an SDC without driving cells.
+- Not signed off: the top. Its last complete sign-off run, on run r13's fourth ECO round, passed every
+  check that reported before that machine stopped, except the IR drop (16.77% against 2.5%, at the
+  register files, on the old grid), and its verdict line was lost. Run r15 has the new grid, the tree
+  of run r14 and the merged flow procedures; its ECO rounds moved the slice pins through the trunk's
+  wires and pushed the insertion over 600 ps, and both causes have fixes in the flow that no full run
+  has yet tried ([runs/emp_top_r15_release.rst](runs/emp_top_r15_release.rst)).
+- Flat timing fails (run emp_top r13): setup on the write data into slice 3 and boundary paths outside
+  the slice's budgets. The slice budgets have not been derived again: `scripts/slice_budgets.py`
+  proposes a set from a flat run's `boundary.tsv`, and no flat run of the r14 tree has finished.
 - Closed: the specification, the interface document, the review table, the reference model, both Murphi
-  models, the RTL of both levels, the testbench with coverage and mutants, the constraints of both levels
-  and modes, and CI.
-- Signed off: the slice, run emp_slice r15 (`SIGNOFF PASS`, 27 checks), with its abstract, Liberty views
-  written one corner a session from an SDC without driving cells, and its scan shift simulation.
-- Routed, not signed off: the top, run emp_top r13, after two ECO rounds on the routed top of run r12
-  ([runs/emp_top_r13_eco.rst](runs/emp_top_r13_eco.rst)). Slack, clocks, crossings, LVS, the grid and
-  the port buffers pass. The electrical check fails on `wire27704/A` (0.3219 ns) and `wire27304/A`
-  (0.3213 ns) against 0.32 ns at SS. The top's power and IR drop were not measured: the specification's
-  power entry for the top names `fakeram_256x128`, which the top's layout holds only inside the slices,
-  and the command stops on it. That limit is kept as locked and listed.
-- The slice views give their input pins no slew limit, so neither the top's repair nor its sign-off saw
-  the 958 ps edges that the write-data nets had at the far slices in run r12. The top's ECO now sets the
-  cells' 320 ps limit on the whole design ([runs/checks_r02_flat_parasitics.rst](runs/checks_r02_flat_parasitics.rst)).
-- Flat timing across both levels (`make flat-timing`, run emp_top r13) fails. The clock now meets its
-  limits across both levels (skew 81.4 ps, insertion 575.5 ps at the late derate) and hold is met
-  (+3.9 ps at FF), but the worst setup paths, from the stage inputs, miss by 18.1 ps at SS, and many
-  slice boundary paths lie outside the slice's budgets: 504 of 5,120 at SS in the functional mode, most of them on the
-  hold side of the slice outputs and on the write data into the slices. The flat runs count the port
-  budgets from the mean clock of all registers, slice registers included, which lies about 45 ps after
-  the top's own (545 ps against 498 ps at the late derate), so a top port register loses that margin.
-  The slices were not budgeted again, because a new budget would have meant running the slice anew.
+  models, the RTL of both levels, the testbench with coverage and mutants, the lane buffer occupancy
+  check with two mutants, the constraints of both levels and modes, the SLVT check, and CI.
+- Every open item is listed with its figure and run in `signoff/pending`.
 - Known weaknesses: the SRAM and register-file timing views are typical only, so every slack that
-  touches them is an estimate. The bench cannot see the lane buffers' occupancy, so an overrun would show
-  only as a lost result. The ECC run sweeps every data bit of every way in one bank of each slice
-  position; the other twelve bank instances get one random faulted bit per way, so a decoder mutant
-  confined to one of them may survive a future mutant draw. In the `clock_ratio` run every management
-  reset pulse spans a `mgmt_clk` edge, because in signoff's mutant netlists a pulse between two edges does
-  not reach the synchronizer's first flop; such pulses are tested at 1.2 GHz in `mgmt_reset`.
+  touches them is an estimate, and the register files' typical Liberty gives them 13 times the
+  specification's power. No bench run fills a lane buffer to all 8 entries, which the design cannot do
+  (design review, DR-6); the one-extra-credit mutant is caught at 7 held. In the `clock_ratio` run every
+  management reset pulse spans a `mgmt_clk` edge, because in signoff's mutant netlists a pulse between
+  two edges does not reach the synchronizer's first flop; such pulses are tested at 1.2 GHz in
+  `mgmt_reset`.
 
 RTL freeze is declared at commit b58bf68. Later RTL changes need a reason from a report, a review or a
 failing test; none has been made since.
@@ -88,9 +89,10 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the lock check of the limits, the reference model's self-test and vector check, the Icarus
-four-state check, `signoff run --only lock,design,bench,mutants` at the top, the slice flow through
-global placement with its constraint and supply checks, `signoff run --early` on the placed slice and
-on the synthesized top, and the floorplan check of the placed slice.
+four-state check, the SLVT script's self-test, the bench with the lane buffer occupancy check bound in and
+its two mutants, `signoff run --only lock,design,bench,mutants,coverage` at the top, the slice flow
+through global placement with its constraint and supply checks, `signoff run --early` on the placed
+slice and on the synthesized top, and the floorplan check of the placed slice.
 
 Other targets:
 
@@ -104,7 +106,8 @@ Other targets:
 | `make model` | the Murphi models of the messages and of the pipeline (outside CI) |
 | `make four-state` | Icarus check that no output is unknown after reset |
 | `make coverage` | `signoff run --only coverage` |
-| `make signoff` | every level to GDS, `signoff run` on each, the flat timing and scan shift scripts |
+| `make signoff` | every level to GDS, `signoff run` on each, flat timing, scan shift, SLVT, hand-off and four-state checks, one verdict line (`build/release/steps.txt`) |
+| `make slvt-check` | SLVT share of each level and of the pool (`scripts/check_slvt.py`) |
 
 ## Tools
 
