@@ -138,12 +138,23 @@ at the head tag and selects the result file by that field.
 The core clock enters at the centre of the north edge. A balanced top-level
 trunk feeds the four slice clock pins and the top's own leaves, and each
 slice has its own tree. Every flop and every one of the 72 macro clock pins
-at both levels has one target window of 480 ps +/- 40 ps at SS. The top
-trunk takes 250 ps to the slice clock pins, and the slice tree adds
-230 ps +/- 25 ps. The top's own registers and its 40 register-file clock
-pins sit 300 ps to 350 ps from the root on the trunk, so their leaves are
-built out to the window with delay buffers. Macro clock pins hang on the
-register tree, so that they are balanced with the flops that feed them.
+at both levels lies in one window at SS. The insertion limit is 600 ps at
+the late derate, so with 5% OCV the window ends at 571 ps nominal, and the
+skew limit of 100 ps gives its width with the derate on both sides. The
+slice's tree adds 252.6 ps from its pin at SS (its Liberty view, run
+emp_slice r16). The top trunk reaches the four slice pins in 286 to 292 ps
+on the last full global route of run emp_top r15, so the slice registers lie
+near 540 ps. The top's own registers and its 40 register-file clock pins sit
+300 ps to 350 ps from the root on the trunk, so their leaves are built out
+to the slice registers with delay buffers: the global-route stage aims them
+at the slice registers plus 15 ps, the difference between global routes and
+extraction in runs r12 and r13, and at most 550 ps. The window is therefore
+500 ps to 570 ps nominal at SS. Run r15's ECO rounds brought every sink up
+to the latest with delay links and left the top's flops at 536.6 ps to
+625.4 ps, outside it (``runs/emp_top_r15_release.rst``): the slice pins must
+meet by a shorter trunk on the early side, not by links on the late one.
+Macro clock pins hang on the register tree, so that they are balanced with
+the flops that feed them.
 The management clock has its own tree from the west edge, which also stays
 inside the 600 ps insertion limit.
 
@@ -257,6 +268,15 @@ M8, M9      None                    Power grid, M9 straps as supply pins
 The slice's supply pins are its M6 straps, and the top's M7 straps land on
 them under its M8 and M9 grid (run emp_top r02).
 
+Outside the slices the top's grid has the slice's pitch of 5.4 um on M5
+and M6, 12.5 um on M7 and M8, and M9 straps 50 um apart under each rail's
+bumps, with an M5 grid of 1.35 um over each register file. The band above
+the slices draws about 2 W/mm2, eight times the slice's logic: with M5 and
+M6 at 10.8 um and M7 and M8 at 25 um, run emp_top r13 dropped 16.8% at
+worst on VSS at sign-off, at the register files, and OpenROAD's analysis of
+the same placement gave 96 mV at worst against 27 mV on the present grid
+(``flow/emp_top/pdn.tcl``).
+
 
 ==========
 7. Power
@@ -332,6 +352,16 @@ and ``test_mode`` are static in every mode and have no budget. Hold at the
 slice boundary is fixed on the top side, where the short lanes lie, and is
 checked in the flat run. No flat boundary figure may exceed the budget of
 its slice.
+
+The set is derived again from the flat figures by ``scripts/slice_budgets.py``,
+which reads each boundary path's figure from ``boundary.tsv`` of a flat run
+in both modes at SS and FF, and proposes for each class of port and each
+side the extreme over the four positions with a margin of 10 ps. The flat
+run of run emp_top r13 put 431 of 5,120 functional paths at SS outside the
+present set (input max up to 596 ps against 500, output min down to -87 ps
+against 0). Its clock was the one that run r14 rebuilt, so no new set was
+derived from it, and no flat run of the rebuilt tree has finished; the set
+above stands and is listed as open.
 
 Each budget counts from the same reference at both levels of analysis. The
 stage and control ports count from the top register nearest the mean clock
