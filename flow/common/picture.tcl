@@ -7,11 +7,13 @@
 
 read_db $::env(PICTURE_ODB)
 
-# Cells, macros and pins, without the supply nets
+# Cells, macros, pins and the clock's routes, without the supply nets
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 

@@ -9,6 +9,10 @@ register port on a 250 MHz management clock.
 
 ![Routed top level](runs/emp_top_final.png)
 
+*The top of run emp_top r15 after its second ECO round, with its four slices as blocks along the south
+edge and the clock's routes drawn. The slice of run emp_slice r16, with its clock routes, is in
+[runs/emp_slice_final.png](runs/emp_slice_final.png).*
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is kept in
 [doc/design_review.rst](doc/design_review.rst). Integration notes for the neighbouring stages and the
