@@ -85,3 +85,26 @@ flops 536.6 to 625.4 ps (mean 569.6 ps) and the register files 545.4 to
 on that extraction. The links bring every sink up to the latest, so the
 insertion grows with each round: the latest flop at 625.4 ps nominal lies
 over the 600 ps limit before the late derate.
+
+Hold buffers by path class (``scripts/hold_buffers.tcl`` on the final
+database from round 2):
+
+============================  ==============================  ==========================
+Class                         Run r13, fourth ECO round       Run r15, second ECO round
+============================  ==============================  ==========================
+Scan stitching                5,997                           1,082
+Core flop to flop             2,162                           2,347
+Stage inputs                  1,907                           1,512
+Register files                684                             497
+Into the slices               21                              6
+Out of the slices             not counted                     6
+Total                         10,771                          5,450
+============================  ==============================  ==========================
+
+The scan stitching needs a fifth of what it did, because run r14's tree
+builds the top's leaves out to the slice registers at the tree stage and
+repairs hold to 8 ps on its own estimate, and no longer meets a tree that
+global routing has moved by tens of picoseconds. The stage inputs still
+take 1,512 buffers: their budgets allow 0 ps of outside delay at minimum
+(section 8 of the specification), so each input path covers its port
+register's hold time and the 8 ps hold uncertainty with buffers alone.
