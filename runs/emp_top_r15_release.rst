@@ -86,6 +86,24 @@ on that extraction. The links bring every sink up to the latest, so the
 insertion grows with each round: the latest flop at 625.4 ps nominal lies
 over the 600 ps limit before the late derate.
 
+Round 3 and the final stage
+===========================
+
+The third round (17:19 to 17:58) read setup -11.4 ps at SS and hold
+-11.5 ps at FF on round 2's extraction. The slice pins lay at 327.1 to
+332.1 ps and got no link; the core sinks (569.5 ps) lay 12.7 ps under the
+slice registers (582.2 ps) and got one more link on the root chain. Repair
+added one buffer and 30 hold buffers and could not win back the setup that
+the link cost (-17.2 ps after repair); 260 nets were routed again. The
+top's build ended at 18:04 after 13,561 s.
+
+On the final extraction the flow's own timing read setup -24.3 ps at SS
+and hold -16.9 ps at FF, with 42,807 cells. The clock at SS, nominal from
+the port: flops 560.9 to 670.7 ps (mean 593.9 ps), register files 569.6 to
+598.1 ps, slice pins 327.0 to 332.0 ps and slice registers 579.7 to
+584.7 ps. The core link moved every top sink 24 ps later, and the latest
+flop lies 71 ps over the window's end (571 ps), before the derate.
+
 Hold buffers by path class (``scripts/hold_buffers.tcl`` on the final
 database from round 2):
 

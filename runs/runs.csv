@@ -37,3 +37,4 @@ emp_slice_r16,emp_slice,final,2026-12-21T14:48Z,a18e174,0.0026,0.0000,0.0144,0,0
 emp_top_r15,emp_top,detail_route,2026-12-21T15:44Z,a18e174,,,,0,0,,38196,release run: equal to run r14 through detailed route; on the extraction slice pins 301.1 302.9 258.9 260.5 ps and core 510.1 ps (emp_top_r15_release.rst)
 emp_top_r15,emp_top,eco,2026-12-21T16:36Z,a18e174,-0.0710,-0.9674,-0.0202,0,0,4719.9,42608,ECO round 1 (figures on its extraction): 739 slow nets split and 2518 repair and 1118 hold buffers; 7018 nets routed again in 51 min; links ahead of the pin buffers had the trunk's east end routed again (slice 2 pin 258.9 to 331.9 ps) (emp_top_r15_release.rst)
 emp_top_r15,emp_top,eco2,2026-12-21T17:18Z,a18e174,-0.0114,-0.0207,-0.0115,0,0,4741.2,42772,ECO round 2 (figures from a final stage on its database outside the release run): slice pins 327.1 to 332.1 ps; top flops 536.6 to 625.4 ps nominal at SS (emp_top_r15_release.rst)
+emp_top_r15,emp_top,final,2026-12-21T18:04Z,a18e174,-0.0243,-0.0856,-0.0169,0,0,4748.4,42807,release run after ECO round 3 (one more core link; 30 hold buffers; 260 nets routed again): top flops 560.9 to 670.7 ps nominal at SS against a window ending at 571 ps; top build 13561 s (emp_top_r15_release.rst)
