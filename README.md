@@ -35,14 +35,14 @@ are those of run emp_top r13.
 | Mutants caught: 26 of 30, 14 of 20 in control | 100% and 100% (signoff `mutants`) | a18e174, run emp_slice r16; 791cd7f, run emp_top r13 |
 | Coverage: 90% of lines and branches | 100% and 100% | a18e174, run emp_slice r16 |
 | Slice size about 26,000 cells, ceiling 52,000 (WAYS 2 to 4) | 20,799 synthesized (WAYS = 4), 30,563 placed at sign-off, 34,389 routed with taps and fill | a18e174, run emp_slice r16 |
-| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 45,986 routed with taps, clock, slew and hold buffers (r13); 42,772 after the second ECO round of r15 | runs emp_top r13 (b002385), r15 (a18e174) |
+| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 45,986 routed with taps, clock, slew and hold buffers (r13); 42,807 routed (r15) | runs emp_top r13 (b002385), r15 (a18e174) |
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
 | Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | runs emp_slice r16 (goals pass), emp_top r07 |
 | Core clock 833 ps at SS with 5% OCV, slice | signed off: setup +2.6 ps at SS, hold +14.4 ps at FF | a18e174, run emp_slice r16 (`SIGNOFF PASS`) |
-| Core clock 833 ps at SS with 5% OCV, top | r13, fourth ECO round: signoff `slack` passed (own one-corner check +4.5 ps at SS, +6.5 ps at FF); r15 after two rounds: setup -11.4 ps at SS, hold -11.5 ps at FF on the flow's own timing | runs emp_top r13 (b002385), r15 (a18e174) |
+| Core clock 833 ps at SS with 5% OCV, top | r13, fourth ECO round: signoff `slack` passed (own one-corner check +4.5 ps at SS, +6.5 ps at FF); r15 after three rounds: setup -24.3 ps at SS, hold -16.9 ps at FF on the flow's own timing of the final extraction | runs emp_top r13 (b002385), r15 (a18e174) |
 | Flat timing across both levels | fails: setup -13.0 ps at SS on the write data into slice 3, hold +3.9 ps at FF; 431 of 5,120 boundary paths over the slice budgets at SS, 299 at FF; shift 328 and 312 of 1,272 | run emp_top r13, `make flat-timing` (flat_r13b) |
-| Clock insertion at most 600 ps, skew within 100 ps | r13 flat, late derate at SS: 494.1 to 575.5 ps, skew 81.4 ps; r15 after two ECO rounds, nominal at SS: flops 536.6 to 625.4 ps, slice registers 579.7 to 584.7 ps (over 600 ps with the derate) | runs emp_top r13, r15 |
-| Slice clock pins within a few ps | r15 after two ECO rounds: 327.1 to 332.1 ps (r13: 267 to 300 ps) | run emp_top r15 |
+| Clock insertion at most 600 ps, skew within 100 ps | r13 flat, late derate at SS: 494.1 to 575.5 ps, skew 81.4 ps; r15 final, nominal at SS: flops 560.9 to 670.7 ps, register files 569.6 to 598.1 ps, slice registers 579.7 to 584.7 ps (over 600 ps with the derate) | runs emp_top r13, r15 |
+| Slice clock pins within a few ps | 327.0 to 332.0 ps (r13: 267 to 300 ps) | run emp_top r15 |
 | Static IR drop: slice 0.5%, top 2.5% | slice 0.34% (2.37 mV); top 16.77% on VSS at the register files (r13, old grid) | runs emp_slice r16, emp_top r13 |
 | Power | slice 57.66 mW; top 385.16 mW with four slices, 131.75 mW of it the register files' typical Liberty | runs emp_slice r16, emp_top r13 |
 | SLVT cells at most 25% | 0.00% in the slice, the top and the pool of 156,693 cells (`scripts/check_slvt.py`) | a18e174, runs emp_slice r16, emp_top r15 after two ECO rounds |
@@ -55,8 +55,9 @@ are those of run emp_top r13.
 ## Status
 
 Release 1.0 has not been made. The release run (`make signoff` on a clean clone of a18e174) signed off
-the slice, and the top was still in its third ECO round when this state was committed, so its sign-off,
-the flat timing, the scan shift and the hand-off views of that run have no result here.
+the slice and built the top to GDS in 13,561 s; the top's sign-off was running when this state was
+committed, so its sign-off, the flat timing, the scan shift and the hand-off views of that run have no
+result here.
 
 - Signed off: the slice, run emp_slice r16 of the release run (`SIGNOFF PASS`, 27 checks, the new
   die-area goal included), equal to the digit to run r15, with its abstract and Liberty views written
