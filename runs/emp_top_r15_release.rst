@@ -104,6 +104,26 @@ the port: flops 560.9 to 670.7 ps (mean 593.9 ps), register files 569.6 to
 584.7 ps. The core link moved every top sink 24 ps later, and the latest
 flop lies 71 ps over the window's end (571 ps), before the derate.
 
+Sign-off of round 2's database (outside the release run)
+========================================================
+
+``signoff run signoff/emp_top.toml --only`` on the final stage from round
+2's database (structure, placement, grid, power, macros, electrical,
+parasitics, slack, corners, ir and the rest but the function, layout-deck
+and LVS checks) gave the flow's own figures to the digit::
+
+   FAIL  slack        39 of 42 items passed
+         fail setup/func/SS: -0.011392 ns (at least 0), u_core_ctl.wr_data[173]$_DFF_P_/QN to u_slice3/wr_data[173]; 4 of 12478 endpoints miss
+         fail hold/func/FF: -0.01146 ns (at least 0), u_port0.receive_data[87]$_DFF_P_/QN to u_port0.receive_data[88]$_DFF_P_/SI; 5 of 12211 endpoints miss
+   PASS  electrical   13 of 13 items passed
+   PASS  power        4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+
+The slew limit that runs r12 and r13 missed now holds. The setup miss is
+the write bus into slice 3, whose pin the links made the latest; the hold
+miss is a scan stitch inside port 0's receive register, on a leaf that the
+core link moved.
+
 Hold buffers by path class (``scripts/hold_buffers.tcl`` on the final
 database from round 2):
 
