@@ -120,9 +120,9 @@ and LVS checks) gave the flow's own figures to the digit::
    PASS  grid         7 of 7 items passed
 
 The slew limit that runs r12 and r13 missed now holds. The setup miss is
-the write bus into slice 3, whose pin the links made the latest; the hold
-miss is a scan stitch inside port 0's receive register, on a leaf that the
-core link moved.
+the write bus into slice 3, whose pin lies among the latest after the
+links; the hold miss, a scan stitch inside port 0's receive register at FF,
+was not looked into.
 
 Hold buffers by path class (``scripts/hold_buffers.tcl`` on the final
 database from round 2):
