@@ -146,3 +146,8 @@ global routing has moved by tens of picoseconds. The stage inputs still
 take 1,512 buffers: their budgets allow 0 ps of outside delay at minimum
 (section 8 of the specification), so each input path covers its port
 register's hold time and the 8 ps hold uncertainty with buffers alone.
+
+The IR check of the same run read the new grid's drop: 6.42% (45 mV) on
+VDD at ``u_port1.u_handle_rf`` and 4.49% (31.4 mV) on VSS at
+``u_port2.u_result_rf2``, against 16.34% and 16.77% on run r13's grid and
+the top's share of 2.5%. The worst points are still the register files.

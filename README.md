@@ -43,7 +43,7 @@ are those of run emp_top r13.
 | Flat timing across both levels | fails: setup -13.0 ps at SS on the write data into slice 3, hold +3.9 ps at FF; 431 of 5,120 boundary paths over the slice budgets at SS, 299 at FF; shift 328 and 312 of 1,272 | run emp_top r13, `make flat-timing` (flat_r13b) |
 | Clock insertion at most 600 ps, skew within 100 ps | r13 flat, late derate at SS: 494.1 to 575.5 ps, skew 81.4 ps; r15 final, nominal at SS: flops 560.9 to 670.7 ps, register files 569.6 to 598.1 ps, slice registers 579.7 to 584.7 ps (over 600 ps with the derate) | runs emp_top r13, r15 |
 | Slice clock pins within a few ps | 327.0 to 332.0 ps (r13: 267 to 300 ps) | run emp_top r15 |
-| Static IR drop: slice 0.5%, top 2.5% | slice 0.34% (2.37 mV); top 16.77% on VSS at the register files (r13, old grid) | runs emp_slice r16, emp_top r13 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.34% (2.37 mV); top 6.42% on VDD and 4.49% on VSS at the register files on the new grid (r15, second ECO round), against 16.34% and 16.77% on r13's grid | runs emp_slice r16, emp_top r15 and r13 |
 | Power | slice 57.66 mW; top 385.16 mW with four slices, 131.75 mW of it the register files' typical Liberty | runs emp_slice r16, emp_top r13 |
 | SLVT cells at most 25% | 0.00% in the slice, the top and the pool of 156,693 cells (`scripts/check_slvt.py`) | a18e174, runs emp_slice r16, emp_top r15 after two ECO rounds |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
@@ -64,7 +64,7 @@ result here.
   one corner a session from an SDC without driving cells.
 - Not signed off: the top. Its last complete sign-off run, on run r13's fourth ECO round, passed every
   check that reported before that machine stopped, except the IR drop (16.77% against 2.5%, at the
-  register files, on the old grid), and its verdict line was lost. Run r15 has the new grid, the tree
+  register files, on the old grid; 6.42% on run r15's grid), and its verdict line was lost. Run r15 has the new grid, the tree
   of run r14 and the merged flow procedures; its ECO rounds moved the slice pins through the trunk's
   wires and pushed the insertion over 600 ps, and both causes have fixes in the flow that no full run
   has yet tried ([runs/emp_top_r15_release.rst](runs/emp_top_r15_release.rst)).
