@@ -12,10 +12,19 @@ edge, so that one abstract and one set of port budgets serve all four.
 
 Ports, registers and ordering rules are specified in the interface document
 (Iqaluit-EMP Interface and Register Map). Sizes, clocks and budgets are
-derived in the specification (Iqaluit-EMP Specification). The figures below
-come from the routed top of run emp_top r13 with the slice of run emp_slice
-r15, unless another run is named. The slice is signed off. The top is
-routed but not signed off, and its open items are listed in section 8.
+derived in the specification (Iqaluit-EMP Specification). Every figure
+below names the run that made it.
+
+The release build rebuilt both levels from one clean checkout. Its slice,
+run emp_slice r16, ended SIGNOFF PASS with the figures of run emp_slice
+r15. Its top, run emp_top r15, is the flow of run r14 with three ECO rounds.
+It was routed and its flow's final stage reported, but its sign-off had not
+finished and its flat timing, scan shift, SLVT, hand-off and four-state
+steps had not run when these notes were last updated. The top's sign-off,
+power, IR drop and flat timing figures are therefore still those of run
+emp_top r13, which was routed on the slice of run emp_slice r15. The slice
+is signed off. The top is not signed off, and its open items are listed in
+section 8.
 
 
 ==========
@@ -28,17 +37,23 @@ writes them and their state. Paths are relative to the repository.
 ================================  ==============================================  ===============  ===========================================
 View                              File                                            Target           State
 ================================  ==============================================  ===============  ===========================================
-Slice abstract (LEF)              ``build/emp_slice/views/emp_slice.lef``         ``slice-views``  Routed database, run emp_slice r15
-Slice timing (Liberty, SS/FF/TT)  ``build/emp_slice/views/emp_slice_*.lib``       ``slice-views``  Routed and extracted, one corner a session
-Slice GDS, netlist, SPEF          ``build/handoff/emp_slice/``                    ``handoff``      Signed off, run emp_slice r15
+Slice abstract (LEF)              ``build/emp_slice/views/emp_slice.lef``         ``slice-views``  Routed database, run emp_slice r16
+Slice timing (Liberty, SS/FF/TT)  ``build/emp_slice/views/emp_slice_*.lib``       ``slice-views``  Run emp_slice r16, one corner a session
+Slice GDS, netlist, SPEF          ``build/handoff/emp_slice/``                    ``handoff``      Signed off (r16), hand-off step not run
 Slice constraints                 ``constraints/emp_slice.{func,shift}.sdc``      none             Source
 Slice budgets                     ``signoff/emp_slice.toml``                      none             Source, section 7
 Top GDS, netlist, SPEF            ``build/handoff/emp_top/``                      ``handoff``      Routed, run emp_top r13, not signed off
-Top abstract and Liberty          ``build/emp_top/views/``                        ``top-views``    Routed and extracted, one corner a session
+Top abstract and Liberty          ``build/emp_top/views/``                        ``top-views``    Run emp_top r15, SS and FF, one a session
 Top constraints                   ``constraints/emp_top.{func,shift}.sdc``        none             Source
 Stage pin order                   ``build/handoff/emp_top/stage_pins.{rst,csv}``  ``handoff``      Generated from run emp_top r13, section 9.3
 Flat timing reports               ``build/flat/``                                 ``flat-timing``  Run emp_top r13, fails, section 7
 ================================  ==============================================  ===============  ===========================================
+
+The release build wrote the slice's views of run emp_slice r16 and the
+top's abstract and Liberty of run emp_top r15. Its hand-off and flat timing
+steps had not run when these notes were last updated, so the hand-off
+files, the stage pin order and the flat timing reports named above are
+those of run emp_top r13 and run emp_slice r15.
 
 The slice views carry no slew limit on their input pins and scalar setup
 and hold values, so a slow edge at a slice pin is seen only by flat timing.
@@ -56,9 +71,11 @@ and each slice has its own tree. The management clock ``mgmt_clk``
 its own. In shift mode both clocks run at 100 MHz.
 
 The figures of this section come from two sources, which state them at
-different derates. The flat timing of run emp_top r13 times both levels
-together with the 5% OCV of the constraints, and the flow's final stage
-reports nominal arrivals of the top alone.
+different derates. The flat timing times both levels together with the 5%
+OCV of the constraints, and the flow's final stage reports nominal arrivals
+of the top alone. The flat timing of the release build had not run when
+these notes were last updated, so sections 2.1 and 2.2 give the flat figures
+of run emp_top r13. Section 2.3 gives the final stage of run emp_top r15.
 
 
 2.1 Clock at the port registers
@@ -72,6 +89,7 @@ top's sign-off picks its reference in the same way through the sign-off
 tool's ``at_mean_arrival``, with the slices and register files as blocks.
 The flat timing of run emp_top r13 picked the references below. Register
 names are given without the suffix that synthesis adds to the cell name.
+The references and their figures of run emp_top r15 are not available yet.
 
 =====  ======  ============  =================================  =============  =============
 Mode   Corner  Clock         Reference register                 Top mean (ps)  Top registers
@@ -93,6 +111,12 @@ after it reaches the pool's ``clk`` pin, taken as the mean of the early and
 late arrival. A host on the control port balances to 330.7 ps at SS and
 207.3 ps at FF after the ``mgmt_clk`` pin.
 
+These balance figures are those of run emp_top r13. The top of run emp_top
+r15 clocks its own flops later (a mean of 593.9 ps against 474.3 ps,
+nominal at SS, section 2.3), so its references will differ. The
+neighbouring stages must take their figures from the release build's flat
+timing once it has run.
+
 
 2.2 Every sink
 ==============
@@ -100,7 +124,7 @@ late arrival. A host on the control port balances to 330.7 ps at SS and
 The flat timing reads the late arrival of the rising clock at every
 register and macro clock pin of both levels, at the late derate of 1.05,
 counted from the clock pin of the pool. The figures of run emp_top r13 are
-listed below.
+listed below. The release build's figures were not available.
 
 ============  ======  ===============================  =============  ===========  ===========
 Clock         Corner  Sinks                            Earliest (ps)  Latest (ps)  Spread (ps)
@@ -113,36 +137,41 @@ Clock         Corner  Sinks                            Earliest (ps)  Latest (ps
 
 The specification limits the insertion delay to 600 ps at every sink and
 the skew of ``clk`` to 100 ps across both levels. Both clocks stay inside
-the insertion limit at both corners, and ``clk`` has a skew of 81.4 ps at
-SS. The flat check holds the skew limit to ``clk`` only.
+the insertion limit at both corners in run emp_top r13, and ``clk`` has a
+skew of 81.4 ps at SS. The flat check holds the skew limit to ``clk`` only.
 
 
 2.3 Sinks by kind
 =================
 
 The flow's final stage reports the nominal arrival at SS, without derate,
-counted from the first load of each clock pin. Its figures for the top are
-listed below. They were printed after the third ECO round on the routed
-database of run emp_top r13. Run r13's own final stage gave 444.4 ps to
-510.2 ps for the flops and 247.2 ps to 264.4 ps for the slice clock pins,
-within 0.4 ps of them.
+counted from the first load of each clock pin. The figures of run emp_top
+r15 (after its third ECO round) are listed below beside those of run
+emp_top r13, which were printed after r13's third ECO round.
 
-============  ==========================================  =====  ========  ========  ============
-Clock         Sinks                                       Count  Min (ps)  Max (ps)  Mean (ps)
-============  ==========================================  =====  ========  ========  ============
-``clk``       Top flops                                   4,536  444.4     510.5     474.3
-``clk``       Register-file clock pins                    40     455.3     476.9     467.2
-``clk``       Slice clock pins                            4      247.6     264.4     258.7
-``clk``       Slice leaves, pin plus the view's 252.6 ps  4      500.3     517.0     not reported
-``clk``       Every top sink                              4,580  247.6     510.5     474.0
-``mgmt_clk``  Flops                                       305    216.2     356.9     331.8
-============  ==========================================  =====  ========  ========  ============
+============  ==========================================  =====  ===================  ===================  ============
+Clock         Sinks                                       Count  r15 min to max (ps)  r13 min to max (ps)  r15 mean (ps)
+============  ==========================================  =====  ===================  ===================  ============
+``clk``       Top flops                                   4,536  560.9 to 670.7       444.4 to 510.5       593.9
+``clk``       Register-file clock pins                    40     569.6 to 598.1       455.3 to 476.9       585.0
+``clk``       Slice clock pins                            4      327.0 to 332.0       247.6 to 264.4       329.5
+``clk``       Slice leaves, pin plus the view's 252.6 ps  4      579.7 to 584.7       500.3 to 517.0       not reported
+``clk``       Every top sink                              4,580  327.0 to 670.7       247.6 to 510.5       593.6
+``mgmt_clk``  Flops                                       305    234.6 to 362.3       216.2 to 356.9       345.4
+============  ==========================================  =====  ===================  ===================  ============
 
-Inside the slice, the final stage of run emp_slice r15 placed the flop
+Inside the slice, the final stage of run emp_slice r16 placed the flop
 clock pins 209.4 ps to 251.3 ps and the SRAM clock pins 236.7 ps to
-255.0 ps after the slice's clock pin, nominal at SS. The top's flops, its
-register files and the slice leaves lie inside the specification's window
-of 480 ps +/- 40 ps.
+255.0 ps after the slice's clock pin, nominal at SS.
+
+In run emp_top r15 the slice pins lie within 5.0 ps of each other, but the
+ECO rounds brought every sink up to the latest with delay links. The
+specification (section 4) places every sink in one window of 500 ps to
+570 ps, nominal at SS. The top's flops spread over 109.8 ps and end at
+670.7 ps, and the slice leaves lie after the window's end, so the sinks of
+run r15 do not fit it. The latest flop is over the 600 ps insertion limit
+before the late derate is applied. The flat timing, which judges these
+limits, had not run on the release build.
 
 
 2.4 Clock, reset and test pins
@@ -205,7 +234,8 @@ one, except ``stageN_rsp_ready``, which passes one gate level. In the
 sign-off of run emp_top r13 all 42 slack items passed, with setup +0.4 ps
 at SS and hold +3.9 ps at FF in the functional mode. The path from
 ``stage3_rsp_ready`` has +0.4 ps at SS, both in that sign-off and in the
-flat timing of the same run.
+flat timing of the same run. The sign-off of run emp_top r15 had not
+finished, so its port slacks are not available.
 
 
 ===========
@@ -337,12 +367,13 @@ Offset from the other rail  25 um in x and y        25 um in x and y
 =========
 
 The top's power was measured by the sign-off power check on the routed
-database of run emp_top r13, with the activity of the workload run
+database of run emp_top r13, because the sign-off of run emp_top r15 had
+not finished. It was measured with the activity of the workload run
 (``+test=workload``, functional mode, TT, ``clk`` at 833 ps, ``mgmt_clk``
 at 4 ns). Each slice counts with the 57.66 mW of its own run, emp_slice
-r15. The activity comes from a run without cell delays, so glitch power is
-left out. The power is listed below by part. Both rails carry the whole of
-it.
+r15, which run emp_slice r16 repeats to the last digit. The activity comes
+from a run without cell delays, so glitch power is left out. The power is
+listed below by part. Both rails carry the whole of it.
 
 ========================================  ==========
 Part                                      Power (mW)
@@ -373,8 +404,8 @@ drop of each level is listed below. The top's figures are against the
 =====  =============  =======  ===============  ==============  =====
 Level  Run            Rail     Worst drop       Average drop    Share
 =====  =============  =======  ===============  ==============  =====
-Slice  emp_slice r15  ``VDD``  0.29%            not recorded    0.5%
-Slice  emp_slice r15  ``VSS``  0.34%            not recorded    0.5%
+Slice  emp_slice r16  ``VDD``  0.29%            not recorded    0.5%
+Slice  emp_slice r16  ``VSS``  0.34%            not recorded    0.5%
 Top    emp_top r13    ``VDD``  16.34% (114 mV)  3.8% (26.9 mV)  2.5%
 Top    emp_top r13    ``VSS``  16.77% (117 mV)  3.6% (25.2 mV)  2.5%
 =====  =============  =======  ===============  ==============  =====
@@ -382,15 +413,20 @@ Top    emp_top r13    ``VSS``  16.77% (117 mV)  3.6% (25.2 mV)  2.5%
 The slice meets its share. The top fails its share on both rails, with its
 worst points at the register file of port 2's handles
 (``u_port2.u_handle_rf``, at 521.548 um, 194.304 um for ``VDD``), so the
-pool does not meet the specification's 3% per rail. A denser top grid is in
-the next run of the top, and its drop has not been measured yet.
+pool does not meet the specification's 3% per rail. Run emp_top r15 has a
+denser top grid (M5 and M6 straps at a 5.4 um pitch, M7 and M8 at
+12.5 um). A sign-off run on the database of its second ECO round, outside
+the release build, measured 6.42% (45 mV) on ``VDD`` and 4.49% (31.4 mV)
+on ``VSS``, worst at the register files; the top's figures above are those
+of run emp_top r13.
 
 
 ===================
 6. Slice Abstract
 ===================
 
-The slice abstract of run emp_slice r08 has the figures below.
+The slice abstract of run emp_slice r16 has the figures below. They have
+not changed since run emp_slice r08.
 
 ==================================  =======================================================
 Item                                Value
@@ -426,8 +462,8 @@ Lane 3                                                     93     169.404 to 195
 ``clk`` lies at 98.556 um. The top's lane wires reach a slice only through
 its north edge, and the top's M7 straps land on the slice's M6 supply pins.
 The slices stand on the top's south edge at 208.080 um steps, slice 0 flush
-with the west edge, with plain channels of 8.064 um between them (run
-emp_top r07).
+with the west edge, with plain channels of 8.064 um between them (runs
+emp_top r07 and r15).
 
 
 ==================================
@@ -442,7 +478,7 @@ and stand in ``signoff/emp_slice.toml``. Each counts from the mean clock
 arrival at the slice's own registers, late for a maximum and early for a
 minimum. Every input, ``clk`` included, is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. The budgets are listed
-below as the slice was signed off with them in run emp_slice r15.
+below as the slice was signed off with them in run emp_slice r16.
 
 ====================================  =====  ==============  =============
 Slice ports                           Mode   Input           Output
@@ -462,13 +498,15 @@ setup.
 7.2 Flat figures
 ================
 
-``make flat-timing`` was run on the sign-off netlists and parasitics of run
-emp_top r13 and run emp_slice r15, each mode and corner in a session of its
-own. It judges every boundary path of each slice against the budget of its
-port, from the mean clock arrival of that slice's registers. All four
-sessions stopped on a script error after they had written their summaries,
-and the figures below come from those summaries. The figures of the whole
-design are listed below.
+The flat timing of the release build, on runs emp_top r15 and emp_slice
+r16, had not run when these notes were last updated, so the figures of this
+section are those of run emp_top r13. ``make flat-timing`` was run on the
+sign-off netlists and parasitics of run emp_top r13 and run emp_slice r15,
+each mode and corner in a session of its own. It judges every boundary
+path of each slice against the budget of its port, from the mean clock
+arrival of that slice's registers. All four sessions stopped on a script
+error after they had written their summaries, and the figures below come
+from those summaries. The figures of the whole design are listed below.
 
 ==========================  ============  ============  ============  ============
 Figure                      func, SS      func, FF      shift, SS     shift, FF
@@ -539,9 +577,10 @@ pins of slices 0, 2 and 3. In the shift mode the scan inputs miss their
 
 431 of the 5,120 boundary paths at SS in the functional mode are over the
 present budgets, so flat timing does not yet agree with the slice budgets.
-The budgets are to be derived again from flat figures after the top's
-clock is rebuilt. Until then the budgets of section 7.1 stand as the slice
-was signed off with them.
+The top's clock was rebuilt in runs emp_top r14 and r15, and the budgets
+are to be derived again from the flat figures of the release build. Until
+then the budgets of section 7.1 stand as the slice was signed off with
+them.
 
 
 =============================
@@ -558,9 +597,9 @@ both levels and the flat timing derate their cell arcs by 10% each way
 those views and are estimates:
 
 * Every slack of a path through an SRAM or register-file arc, in the
-  sign-off of the slice (run emp_slice r15), in the sign-off of the top
+  sign-off of the slice (run emp_slice r16), in the sign-off of the top
   (run emp_top r13) and in the flat timing of run emp_top r13. The slice's
-  setup margin of +2.6 ps in run emp_slice r15 is thin, and every path
+  setup margin of +2.6 ps in run emp_slice r16 is thin, and every path
   that touches an SRAM is timed on its typical view.
 * The clock arrivals at the 72 macro clock pins of section 2, whose loads
   come from the same views.
@@ -573,19 +612,52 @@ those views and are estimates:
 ==============
 
 The items that stand open in ``signoff/pending`` are listed below with the
-figures of the latest runs.
+figures of the latest runs that measured them.
 
 ======================  =======================  ========================================================
 Key                     Item                     Figure and run
 ======================  =======================  ========================================================
-``emp_top:electrical``  Slew over 0.32 ns at SS  ``wire27704/A`` 0.3219 ns and ``wire27304/A`` 0.3213 ns,
-                        on two pins              func and shift, sign-off of run emp_top r13
-``emp_top:ir``          Top static drop against  16.34% on ``VDD`` and 16.77% on ``VSS``,
-                        its 2.5% share           run emp_top r13 (section 5.3)
+``emp_top:ir``          Top static drop against  6.42% on ``VDD`` and 4.49% on ``VSS`` on the grid of
+                        its 2.5% share           run emp_top r15 (second ECO round); 16.34% and 16.77%
+                                                 on run r13's grid (section 5.3)
+``top_signoff``         The top's sign-off       Run r15: setup -24.3 ps at SS and hold -16.9 ps at FF
+                                                 on the flow's own timing; sign-off of its second
+                                                 round's database: slack 39 of 42 items
+``clock_insertion``     Insertion within 600 ps  Top flops 560.9 to 670.7 ps nominal at SS, run
+                                                 emp_top r15 (section 2.3)
 ``flat_timing``         Flat timing across       Setup -13.0 ps at SS, boundary paths over budget
                         both levels              431 of 5,120 at SS and 299 of 5,120 at FF in the
                                                  functional mode, run emp_top r13 (section 7.2)
+``slice_budgets``       Slice budgets derived    Not derived again; no flat run of the rebuilt tree
+                        from flat figures        had finished
+``release_1_0``         Release 1.0              Not made; the release build's top sign-off had not
+                                                 ended
 ======================  =======================  ========================================================
+
+The release build had reached the following steps when these notes were
+last updated.
+
+==============  ========================================================================
+Step            State
+==============  ========================================================================
+Slice build     Passed, run emp_slice r16
+Slice sign-off  SIGNOFF PASS, 27 checks passed, run emp_slice r16
+Slice check     Passed (supply pins, flow settings, 12 scan chains of 405 flops)
+Top build       Passed, run emp_top r15, routed with three ECO rounds
+Top sign-off    Running, no report yet. The checks that had reported (size, structure,
+                design, equiv, bench, rtl, coverage, gatesim, crossings, mutants,
+                placement, lvs) passed
+Own checks      Flat timing, scan shift, SLVT, hand-off and four-state had not run
+==============  ========================================================================
+
+The slew item of run emp_top r13 was taken off the pending list before the
+release build, on the one-corner check of r13's fourth ECO round. The
+release build's electrical check had not reported. The flow's final stage
+of run emp_top r15 read setup -24.3 ps at SS and hold -0.5 ps at SS and
+-16.9 ps at FF on its own extraction, and placed the latest top flop
+670.7 ps after the clock port (section 2.3). These are not sign-off
+figures; the pending list holds them under ``top_signoff`` and
+``clock_insertion``.
 
 
 =========
@@ -637,9 +709,9 @@ Step  Signal                        Width  Dir  Pins in group
 13    ``stageN_rsp_ecc_error``      1      out  136
 ====  ============================  =====  ===  =============
 
-The groups of the routed top of run emp_top r13 span the positions below,
-as pin centres from the top's west edge. Every stage pin lies at
-235.392 um from the south edge.
+The groups of the routed top of runs emp_top r13 and r15 span the
+positions below, as pin centres from the top's west edge. Every stage pin
+lies at 235.392 um from the south edge.
 
 =====  ====  ======================
 Stage  Pins  First to last pin (um)
@@ -658,7 +730,9 @@ The table below is generated by ``scripts/handoff_pins.tcl`` from the routed
 database of run emp_top r13, and ``make handoff`` writes it to
 ``build/handoff/emp_top/stage_pins.rst`` with a CSV copy beside it. It is
 copied here unchanged, and is replaced by the script's output whenever the
-top is routed again.
+top is routed again. The hand-off step of the release build had not run,
+so the table is still that of run emp_top r13. Each of its 544 pins has the
+same layer and position in the final DEF of run emp_top r15.
 
 .. Generated by scripts/handoff_pins.tcl from the routed top database. Do not edit.
 
