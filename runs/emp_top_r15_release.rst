@@ -151,3 +151,24 @@ The IR check of the same run read the new grid's drop: 6.42% (45 mV) on
 VDD at ``u_port1.u_handle_rf`` and 4.49% (31.4 mV) on VSS at
 ``u_port2.u_result_rf2``, against 16.34% and 16.77% on run r13's grid and
 the top's share of 2.5%. The worst points are still the register files.
+
+Flat timing of round 2's database (outside the release run)
+===========================================================
+
+``scripts/flat_timing.py`` (one thread a corner and mode) ran on the
+slice's sign-off of run r16 and the top's sign-off run of round 2's
+database. The shift mode ended at both corners; the functional mode had
+not ended when this record was written::
+
+   FLAT FAIL slow shift: setup 609.1 ps, hold 12.2 ps, 425 over budget, 0 clock limits missed
+   FLAT FAIL fast shift: setup 717.8 ps, hold -11.5 ps, 316 over budget, 0 clock limits missed
+
+At SS the slices' mean register clock lay at 543.6 to 549.6 ps early and
+623.1 to 629.2 ps late, so the slice registers' late arrival is over the
+600 ps insertion limit, as the final stage's nominal figures foretold. The
+hold miss at FF is the scan stitch inside port 0 that the sign-off run
+reported. Of the boundary paths at SS, the lane outputs' min side reaches
+-111.3 ps against 0 and their max side 537.2 ps against 450, and the scan
+inputs' max side 2,870.5 ps against 2,000 ps in shift. No new slice budget
+was derived from these figures, because the clock that they rest on is
+outside its window.
