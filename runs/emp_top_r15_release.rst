@@ -172,3 +172,13 @@ reported. Of the boundary paths at SS, the lane outputs' min side reaches
 inputs' max side 2,870.5 ps against 2,000 ps in shift. No new slice budget
 was derived from these figures, because the clock that they rest on is
 outside its window.
+
+Sign-off of the release run's top
+=================================
+
+``signoff run signoff/emp_top.toml --record`` on run r15's final database
+had passed these checks when this record was written (18:52 UTC, 47
+minutes in): size, structure, design, equiv, bench, rtl, coverage, gatesim,
+crossings, mutants, placement, lvs, power, grid and drc (no violation).
+Slack, electrical, ir, clocks and the rest had not reported, so the run has
+no verdict here.
