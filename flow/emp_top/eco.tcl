@@ -131,6 +131,13 @@ puts "eco: [buffer_inputs BUFx4_ASAP7_75t_L] input ports buffered"
 # 60 ps is allowed. The slow sinks of each such leaf are moved to a buffer of
 # their own, placed at their centre. The limit is read at the slow corner,
 # where these wire-bound edges come out about a quarter slower than at TT.
+#
+# The new buffer is a copy of the leaf's own buffer, fed from the same net,
+# so that its sinks keep the number of stages from the port. In run r15 it
+# hung below the leaf: each round added a stage to the sinks that it moved,
+# the third round split sinks of the second round's buffers again, and the
+# latest flops came to 670.7 ps against a core mean of 593.9 ps. A leaf
+# driven by a clock gate keeps the buffer below it, as before.
 proc split_slow_sinks {limit master} {
   set block [ord::get_db_block]
   set slow {}
@@ -151,13 +158,28 @@ proc split_slow_sinks {limit master} {
     set x [expr {$x / [llength $sinks] / 1000.0}]
     set y [expr {$y / [llength $sinks] / 1000.0}]
     set buffer [expr {$::stage eq "eco" ? "clkbuf_split" : "clkbuf_split_$::stage"}]_$count
+    set net [$block findNet $name]
+    set input $net
+    set cell $master
+    set how "below its buffer"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set driver_master [[$driver getMaster] getName]
+      if {[string match BUF* $driver_master] && [$driver findITerm A] ne "NULL" &&
+          [[$driver findITerm A] getNet] ne "NULL"} {
+        set input [[$driver findITerm A] getNet]
+        set cell $driver_master
+        set how "beside its buffer [$driver getName]"
+      }
+    }
     set output [clock_net ${buffer}_net]
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $output
     }
-    clock_cell $buffer $master $x $y [$block findNet $name] $output
-    puts [format "eco: %d slow clock pins of %s moved to %s" [llength $sinks] $name $buffer]
+    clock_cell $buffer $cell $x $y $input $output
+    puts [format "eco: %d slow clock pins of %s moved to %s (%s), %s" [llength $sinks] $name $buffer $cell $how]
     incr count
   }
   clear_clock_sources

@@ -25,6 +25,28 @@ set_propagated_clock [all_clocks]
 # abstract blocks M1 to M6, so only M7 crosses the slices. A quarter of each
 # layer is held back for the detailed router.
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# The trunk's horizontal runs go on M6. In run r15 the global router laid
+# the west half on M4 (105 um of clk_trunk_west and 108 um of the centre
+# net), where the east half took M6: on the extraction those two wires took
+# 51.5 and 44.6 ps against 27.2 and 39.0 ps, and the west slice pins came
+# 42 ps after the east ones (301.1 and 302.9 against 258.9 and 260.5 ps).
+# Every sink was then brought up to the west pins. M4 is taken out of the
+# rows that the trunk runs in, from its west end buffer to its east one, so
+# that layer assignment has only M6 among the horizontal clock layers there.
+set trunk_ends {}
+foreach name {clkbuf_trunk_west_end clkbuf_trunk_east_end clkbuf_trunk_centre} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "global_route: no trunk buffer $name" }
+  lappend trunk_ends [$inst getBBox]
+}
+set trunk_x0 [expr {min([[lindex $trunk_ends 0] xMin], [[lindex $trunk_ends 1] xMin]) / 1000.0 - 2.0}]
+set trunk_x1 [expr {max([[lindex $trunk_ends 0] xMax], [[lindex $trunk_ends 1] xMax]) / 1000.0 + 2.0}]
+set trunk_y  [expr {([[lindex $trunk_ends 2] yMin] + [[lindex $trunk_ends 2] yMax]) / 2000.0}]
+set_global_routing_region_adjustment \
+  [list $trunk_x0 [expr {$trunk_y - 3.0}] $trunk_x1 [expr {$trunk_y + 3.0}]] -layer M4 -adjustment 1.0
+puts [format "clock: M4 taken out from x %.1f to %.1f um, y %.1f to %.1f um, for the trunk" \
+  $trunk_x0 $trunk_x1 [expr {$trunk_y - 3.0}] [expr {$trunk_y + 3.0}]]
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/global_route_congestion.rpt
@@ -55,15 +77,16 @@ estimate_parasitics -global_routing
 
 # The core sinks follow the slice registers, so that the lanes between the
 # two levels see no skew of their own. Global routes put the core tree later
-# than extraction does, by more than they put the slice pins: the global
-# route of run r12 put the core flops at 514.5 ps from the port and the
-# slice pins at 283.0 ps, and the extraction of run r13's second ECO round
-# at 474.2 and 257.5 ps. The core target carries the difference of 15 ps,
-# and the first ECO round aligns the two on the extraction. The target stays
-# at 550 ps or under, so that the latest flops keep within the 600 ps of
-# insertion at the late derate.
+# than extraction does, and the slice pins earlier: in run r15 the core
+# flops' mean went from 554.2 ps on this stage's routes to 510.2 ps on the
+# extraction of the detailed route, and the slice pins' mean from 274.9 to
+# 280.9 ps. The core target carries that difference of 50 ps (it was 15 ps
+# from run r12's figures, and left the core 23 ps early on r15's
+# extraction), and the first ECO round aligns the two on the extraction.
+# The target stays at 550 ps or under, so that the latest flops keep within
+# the 600 ps of insertion at the late derate.
 set slice_registers [expr {[clock_mean clk {slice}] + $::slice_view_latency}]
-set core_target [expr {min($slice_registers + 15.0, 550.0)}]
+set core_target [expr {min($slice_registers + 50.0, 550.0)}]
 puts [format "clock: slice registers at %.1f ps on routes, core target %.1f ps" $slice_registers $core_target]
 routed_build_out clk clkdelay_core {flop register_file} $core_target BUFx4_ASAP7_75t_L 24.0
 clock_guide_report
