@@ -32,21 +32,26 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # 51.5 and 44.6 ps against 27.2 and 39.0 ps, and the west slice pins came
 # 42 ps after the east ones (301.1 and 302.9 against 258.9 and 260.5 ps).
 # Every sink was then brought up to the west pins. M4 is taken out of the
-# rows that the trunk runs in, from its west end buffer to its east one, so
-# that layer assignment has only M6 among the horizontal clock layers there.
-set trunk_ends {}
-foreach name {clkbuf_trunk_west_end clkbuf_trunk_east_end clkbuf_trunk_centre} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} { error "global_route: no trunk buffer $name" }
-  lappend trunk_ends [$inst getBBox]
+# band from the slice pin buffers' row up past the trunk's row, across all
+# four pin buffers, so that layer assignment has only M6 among the
+# horizontal clock layers there. With the trunk's row alone taken out, the
+# west pins came 10 to 12 ps before the east ones on the first full route,
+# whose end legs to the pin buffers still had M4 (107 um in r15). The slice
+# pins are on M5, and no signal pin of the top lies in the band on M4.
+set block [ord::get_db_block]
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_slicepin_* [$inst getName]]} { lappend pin_buffers [$inst getBBox] }
 }
-set trunk_x0 [expr {min([[lindex $trunk_ends 0] xMin], [[lindex $trunk_ends 1] xMin]) / 1000.0 - 2.0}]
-set trunk_x1 [expr {max([[lindex $trunk_ends 0] xMax], [[lindex $trunk_ends 1] xMax]) / 1000.0 + 2.0}]
-set trunk_y  [expr {([[lindex $trunk_ends 2] yMin] + [[lindex $trunk_ends 2] yMax]) / 2000.0}]
-set_global_routing_region_adjustment \
-  [list $trunk_x0 [expr {$trunk_y - 3.0}] $trunk_x1 [expr {$trunk_y + 3.0}]] -layer M4 -adjustment 1.0
+set centre [$block findInst clkbuf_trunk_centre]
+if {[llength $pin_buffers] != 4 || $centre eq "NULL"} { error "global_route: trunk buffers not found" }
+set band_x0 [expr {[tcl::mathfunc::min {*}[lmap box $pin_buffers {$box xMin}]] / 1000.0 - 3.0}]
+set band_x1 [expr {[tcl::mathfunc::max {*}[lmap box $pin_buffers {$box xMax}]] / 1000.0 + 3.0}]
+set band_y0 [expr {[tcl::mathfunc::min {*}[lmap box $pin_buffers {$box yMin}]] / 1000.0 - 0.5}]
+set band_y1 [expr {[[$centre getBBox] yMax] / 1000.0 + 3.0}]
+set_global_routing_region_adjustment [list $band_x0 $band_y0 $band_x1 $band_y1] -layer M4 -adjustment 1.0
 puts [format "clock: M4 taken out from x %.1f to %.1f um, y %.1f to %.1f um, for the trunk" \
-  $trunk_x0 $trunk_x1 [expr {$trunk_y - 3.0}] [expr {$trunk_y + 3.0}]]
+  $band_x0 $band_x1 $band_y0 $band_y1]
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/global_route_congestion.rpt
