@@ -95,9 +95,11 @@ set trunk_root [build_trunk $slices BUFx12f_ASAP7_75t_L $trunk_y]
 
 # Each slice pin gets its buffer now, so that the first global route lays
 # the stubs on the clock layers. Added on global routes, as in run r12, the
-# incremental router gave the trunk's west end M2.
+# incremental router gave the trunk's west end M2. The buffers stand in the
+# trunk's row, so that every horizontal run of the trunk lies in that row,
+# which global routing keeps off M4.
 source flow/emp_top/route_clock.tcl
-slice_pin_buffers BUFx12f_ASAP7_75t_L
+slice_pin_buffers BUFx12f_ASAP7_75t_L $trunk_y
 estimate_parasitics -placement
 build_out clk clkdelay_trunk [list [$trunk_root findITerm A]] {slice} $trunk_target BUFx4_ASAP7_75t_L 24.0
 

@@ -32,12 +32,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # 51.5 and 44.6 ps against 27.2 and 39.0 ps, and the west slice pins came
 # 42 ps after the east ones (301.1 and 302.9 against 258.9 and 260.5 ps).
 # Every sink was then brought up to the west pins. M4 is taken out of the
-# band from the slice pin buffers' row up past the trunk's row, across all
-# four pin buffers, so that layer assignment has only M6 among the
-# horizontal clock layers there. With the trunk's row alone taken out, the
-# west pins came 10 to 12 ps before the east ones on the first full route,
-# whose end legs to the pin buffers still had M4 (107 um in r15). The slice
-# pins are on M5, and no signal pin of the top lies in the band on M4.
+# trunk's row, in which the slice pin buffers stand too (cts.tcl), so that
+# layer assignment has only M6 among the horizontal clock layers there. The
+# band is kept to the row: one 16.7 um tall, from the pin buffers' old row
+# up to the trunk, put the first route's slice pins at 307 to 354 ps and
+# leaves up to 635 ps, since the clock nets that cross it took M2.
 set block [ord::get_db_block]
 set pin_buffers {}
 foreach inst [$block getInsts] {
@@ -47,8 +46,8 @@ set centre [$block findInst clkbuf_trunk_centre]
 if {[llength $pin_buffers] != 4 || $centre eq "NULL"} { error "global_route: trunk buffers not found" }
 set band_x0 [expr {[tcl::mathfunc::min {*}[lmap box $pin_buffers {$box xMin}]] / 1000.0 - 3.0}]
 set band_x1 [expr {[tcl::mathfunc::max {*}[lmap box $pin_buffers {$box xMax}]] / 1000.0 + 3.0}]
-set band_y0 [expr {[tcl::mathfunc::min {*}[lmap box $pin_buffers {$box yMin}]] / 1000.0 - 0.5}]
-set band_y1 [expr {[[$centre getBBox] yMax] / 1000.0 + 3.0}]
+set band_y0 [expr {[[$centre getBBox] yMin] / 1000.0 - 1.0}]
+set band_y1 [expr {[[$centre getBBox] yMax] / 1000.0 + 1.0}]
 set_global_routing_region_adjustment [list $band_x0 $band_y0 $band_x1 $band_y1] -layer M4 -adjustment 1.0
 puts [format "clock: M4 taken out from x %.1f to %.1f um, y %.1f to %.1f um, for the trunk" \
   $band_x0 $band_x1 $band_y0 $band_y1]

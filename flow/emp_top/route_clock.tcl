@@ -73,9 +73,10 @@ proc routed_build_out {clock name kinds target delay_buffer step} {
     [llength [chain_links $name]] $kinds $mean]
 }
 
-# Slice pins: each gets a buffer of its own just above it, so that the
-# trunk's ends drive four short stubs, and the four buffers are sized so
-# that every pin comes within the tolerance of the latest. Returns the spread.
+# Slice pins: each gets a buffer of its own in the trunk's row, above its
+# pin, so that the trunk's ends drive it along the row and it drives one
+# upright stub on M5. The four buffers are sized so that every pin comes
+# within the tolerance of the latest.
 proc slice_pin_arrivals {} {
   set origin [clock_port_arrival clk]
   set arrivals {}
@@ -86,7 +87,7 @@ proc slice_pin_arrivals {} {
   return $arrivals
 }
 
-proc slice_pin_buffers {buffer} {
+proc slice_pin_buffers {buffer y} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "emp_slice"} continue
@@ -98,7 +99,7 @@ proc slice_pin_buffers {buffer} {
     set out [clock_net ${name}_net]
     $pin disconnect
     $pin connect $out
-    clock_cell $name $buffer [expr {$x / 1000.0}] [expr {[[$inst getBBox] yMax] / 1000.0 + 1.0}] $net $out
+    clock_cell $name $buffer [expr {$x / 1000.0}] $y $net $out
   }
   clear_clock_sources
 }
