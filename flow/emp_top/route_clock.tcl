@@ -87,7 +87,7 @@ proc slice_pin_arrivals {} {
   return $arrivals
 }
 
-proc slice_pin_buffers {buffer y} {
+proc slice_pin_buffers {buffer row_y} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "emp_slice"} continue
@@ -99,7 +99,7 @@ proc slice_pin_buffers {buffer y} {
     set out [clock_net ${name}_net]
     $pin disconnect
     $pin connect $out
-    clock_cell $name $buffer [expr {$x / 1000.0}] $y $net $out
+    clock_cell $name $buffer [expr {$x / 1000.0}] $row_y $net $out
   }
   clear_clock_sources
 }
