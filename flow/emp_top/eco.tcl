@@ -8,6 +8,9 @@ source flow/emp_top/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
 set ::clock_tree_built 1
 
+# Clock nets on M5 to M7, as at global route
+set clock_layers(emp_top) M5-M7
+
 # A second round can start from the first's database, timed on its
 # extraction (ECO_FROM and ECO_STAGE)
 set from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]

@@ -6,6 +6,15 @@
 source flow/common/setup.tcl
 source flow/emp_top/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
+
+# Clock nets are routed on M5 to M7, so that their horizontal runs take M6.
+# On M4 to M7 the router laid the trunk's centre, west and east runs on M4
+# (r15, and again in a trial with M4 taken out of the trunk's row by a
+# region adjustment, which it routed round). On the extraction of r15 a
+# 105 um run took 51.5 ps on M4 and 27.2 ps on M6, and the west slice pins
+# came 42 ps after the east ones.
+set clock_layers(emp_top) M5-M7
+
 # The SDC picks its reference register for the port budgets when it is read
 # after the tree. It is read here without one, for the clock moves, and once
 # more at the end of the clock moves, on the routes that repair times with.
@@ -21,40 +30,26 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
-# Signals on M2 to M7, clocks on M4 to M7 (read_constraints). The slice
+# Signals on M2 to M7, clocks on M5 to M7 (read_constraints). The slice
 # abstract blocks M1 to M6, so only M7 crosses the slices. A quarter of each
 # layer is held back for the detailed router.
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The trunk's horizontal runs go on M6. In run r15 the global router laid
-# the west half on M4 (105 um of clk_trunk_west and 108 um of the centre
-# net), where the east half took M6: on the extraction those two wires took
-# 51.5 and 44.6 ps against 27.2 and 39.0 ps, and the west slice pins came
-# 42 ps after the east ones (301.1 and 302.9 against 258.9 and 260.5 ps).
-# Every sink was then brought up to the west pins. M4 is taken out of the
-# trunk's row, in which the slice pin buffers stand too (cts.tcl), so that
-# layer assignment has only M6 among the horizontal clock layers there. The
-# band is kept to the row: one 16.7 um tall, from the pin buffers' old row
-# up to the trunk, put the first route's slice pins at 307 to 354 ps and
-# leaves up to 635 ps, since the clock nets that cross it took M2.
-set block [ord::get_db_block]
-set pin_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_slicepin_* [$inst getName]]} { lappend pin_buffers [$inst getBBox] }
-}
-set centre [$block findInst clkbuf_trunk_centre]
-if {[llength $pin_buffers] != 4 || $centre eq "NULL"} { error "global_route: trunk buffers not found" }
-set band_x0 [expr {[tcl::mathfunc::min {*}[lmap box $pin_buffers {$box xMin}]] / 1000.0 - 3.0}]
-set band_x1 [expr {[tcl::mathfunc::max {*}[lmap box $pin_buffers {$box xMax}]] / 1000.0 + 3.0}]
-set band_y0 [expr {[[$centre getBBox] yMin] / 1000.0 - 1.0}]
-set band_y1 [expr {[[$centre getBBox] yMax] / 1000.0 + 1.0}]
-set_global_routing_region_adjustment [list $band_x0 $band_y0 $band_x1 $band_y1] -layer M4 -adjustment 1.0
-puts [format "clock: M4 taken out from x %.1f to %.1f um, y %.1f to %.1f um, for the trunk" \
-  $band_x0 $band_x1 $band_y0 $band_y1]
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
+
+# Trunk guides by layer
+foreach net [[ord::get_db_block] getNets] {
+  if {![string match clk_trunk_* [$net getName]]} continue
+  set lengths {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+  }
+  puts "clock: [$net getName] guides [lmap {layer length} [lsort -stride 2 $lengths] {format {%s %.1f} $layer [expr {$length / 1000.0}]}]"
+}
 clock_report clk routed
 leaf_spread clk routed
 report_routed_stage global_route_initial
