@@ -9,7 +9,7 @@ SIGNOFF    ?= signoff
 PYTHON     ?= python3
 OUT        := build
 
-.PHONY: all test ci bench mutants coverage model model-check cases four-state scan-shift flat-timing slvt-check signoff release handoff clean
+.PHONY: all test ci bench mutants coverage model model-check cases four-state scan-shift flat-timing slvt-check ir-spec signoff release handoff clean
 
 all: test
 
@@ -66,6 +66,12 @@ flat-timing:
 # SLVT share of each level and of the pool, on the routed netlists
 slvt-check:
 	$(PYTHON) scripts/check_slvt.py $(OUT)/emp_slice/6_final.v $(OUT)/emp_top/6_final.v
+
+# Static drop of the top with each register file at the requirements' 0.5 mW
+# (sign-off adds its macro figure to the register files' own Liberty power)
+ir-spec:
+	IR_ODB=$(OUT)/emp_top/6_final.odb IR_SPEF=$(OUT)/emp_top/6_final_slow.spef BUILD_DIR=$(OUT)/emp_top \
+	  openroad -exit -no_init -threads 4 scripts/ir_spec.tcl
 
 signoff:
 	JOBS=$(JOBS) bash scripts/signoff_all.sh
