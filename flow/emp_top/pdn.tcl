@@ -50,8 +50,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 # The slice's supply pins are its M6 straps. M7 straps over each slice join
 # them to the M8 straps, and no other top layer below M8 enters the slice.
+#
+# The north halo stops short of the first row's VSS rail, 1.08 um above the
+# slices. At 1.08 um the rail reached M5 only in the channels and at the die
+# edges, 11 stacks in all. On the release run's top, run emp_top r15, rebuilt
+# with 0.81 um, the IR check (make ir-spec) fell from 4.06% (28.45 mV) to
+# 1.80% (12.60 mV) on VSS.
 define_pdn_grid -name slice -macro -cells emp_slice -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 1.08 1.08 0.81}
 add_pdn_stripe  -grid slice -layer M7 -width 0.544 -spacing 0.128 -pitch 12.5 -offset 3.125
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.078
