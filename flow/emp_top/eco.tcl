@@ -52,23 +52,41 @@ clock_report clk routed
 clock_report mgmt_clk routed
 # The slice pins come out of each global route tens of picoseconds apart:
 # in run r14 the same trunk read 286 to 292 ps on one route and 250 to
-# 296 ps on the next, as congestion moved its wires. Each early pin gets
-# whole delay links between its buffer and the slice, on the extraction,
-# until it lies within half a link of the latest. The links go below the
-# pin buffer so that the trunk keeps its wires: in run r15 the first round
-# put them ahead of the buffer, the router laid the trunk's east end again
-# on the signal layers, and slice 2's pin went from 258.9 to 331.9 ps with
-# two links. A link adds about 24.6 ps: three of them below the buffer took
-# the same pin from 258.9 to 332.8 ps on that extraction, new nets unwired.
+# 296 ps on the next, as congestion moved its wires. Each pin gets whole
+# delay links between its buffer and the slice, on the extraction, so that
+# it lies within half a link of the latest pin without links. The links go
+# below the pin buffer so that the trunk keeps its wires: in run r15 the
+# first round put them ahead of the buffer, the router laid the trunk's
+# east end again on the signal layers, and slice 2's pin went from 258.9 to
+# 331.9 ps with two links. A link adds about 24.6 ps.
+#
+# A pin's links are counted back out before the latest is found, and links
+# that are no longer needed are taken off. In run r16 the second round's
+# extraction put slice 3, with two links from the first round, at 283.9 ps
+# and the other three at 258.2 to 260.1 ps, and links that could only be
+# added brought all four, and then the core, up to 284 ps.
+proc slice_links {slice} {
+  set links {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clkdelay_slicepin_${slice}_(\\d+)\$" [$inst getName] -> index]} { lappend links [list $index $inst] }
+  }
+  return [lmap link [lsort -integer -index 0 $links] {lindex $link 1}]
+}
+
 proc align_slice_pins {delay_buffer step} {
   set block [ord::get_db_block]
   set arrivals [slice_pin_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set bases {}
   dict for {slice arrival} $arrivals {
-    set links [expr {round(($latest - $arrival) / $step)}]
+    dict set bases $slice [expr {$arrival - [llength [slice_links $slice]] * $step}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $bases]]
+  dict for {slice arrival} $arrivals {
+    set had [llength [slice_links $slice]]
+    set links [expr {round(($latest - [dict get $bases $slice]) / $step)}]
     set pin [[$block findInst $slice] findITerm clk]
     lassign [[$block findInst clkbuf_slicepin_$slice] getLocation] x y
-    for {set link 0} {$link < $links} {incr link} {
+    for {set count $had} {$count < $links} {incr count} {
       set net [$pin getNet]
       set index 0
       while {[$block findInst clkdelay_slicepin_${slice}_$index] ne "NULL"} { incr index }
@@ -78,7 +96,16 @@ proc align_slice_pins {delay_buffer step} {
       $pin connect $delayed
       clock_cell $name $delay_buffer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $net $delayed
     }
-    puts [format "clock: slice pin of %s at %.1f ps, %d links below its buffer" $slice $arrival $links]
+    # The net that takes over the pin loses its wires, so that it is routed
+    # to the pin again
+    for {set count $had} {$count > $links} {incr count -1} {
+      set link [lindex [slice_links $slice] end]
+      set input [[$link findITerm A] getNet]
+      remove_clock_buffer $link
+      if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+    }
+    puts [format "clock: slice pin of %s at %.1f ps, %.1f ps without its %d links, now %d links below its buffer" \
+      $slice $arrival [dict get $bases $slice] $had $links]
   }
   clear_clock_sources
 }

@@ -242,7 +242,10 @@ proc align_core_to_slices {name delay_buffer step} {
   for {} {$links < 0} {incr links} {
     set chain [chain_links $name]
     if {![llength $chain]} break
-    remove_clock_buffer [lindex $chain end]
+    set head [lindex $chain end]
+    set input [[$head findITerm A] getNet]
+    remove_clock_buffer $head
+    if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
   }
   clear_clock_sources
 }
