@@ -142,17 +142,26 @@ at both levels lies in one window at SS. The insertion limit is 600 ps at
 the late derate, so with 5% OCV the window ends at 571 ps nominal, and the
 skew limit of 100 ps gives its width with the derate on both sides. The
 slice's tree adds 252.6 ps from its pin at SS (its Liberty view, run
-emp_slice r16). The top trunk reaches the four slice pins in 286 to 292 ps
-on the last full global route of run emp_top r15, so the slice registers lie
-near 540 ps. The top's own registers and its 40 register-file clock pins sit
-300 ps to 350 ps from the root on the trunk, so their leaves are built out
-to the slice registers with delay buffers: the global-route stage aims them
-at the slice registers plus 15 ps, the difference between global routes and
-extraction in runs r12 and r13, and at most 550 ps. The window is therefore
-500 ps to 570 ps nominal at SS. Run r15's ECO rounds brought every sink up
-to the latest with delay links and left the top's flops at 536.6 ps to
-625.4 ps, outside it (``runs/emp_top_r15_release.rst``): the slice pins must
-meet by a shorter trunk on the early side, not by links on the late one.
+emp_slice r16). The top's trunk is an H of BUFx12f_ASAP7_75t_L buffers
+14 um above the slices' north edges, with one buffer for each slice pin in
+the same row and an upright stub down to the pin. The top routes its clock
+nets on M5 to M7, so that every horizontal run of the trunk takes M6: on
+the extraction of run r15 a 105 um run took 51.5 ps on M4 and 27.2 ps on M6.
+The top's own registers and its 40 register-file clock pins hang on a
+separate tree, whose root is delayed by a chain of BUFx4_ASAP7_75t_L links
+beside the clock port. The global-route stage aims that tree at the slice
+registers plus 50 ps, the difference between global routes and extraction
+in run r15, and at most 550 ps. Each ECO round then works on the
+extraction. Every slice pin gets whole links (about 24.6 ps each) below its
+buffer until it lies within half a link of the latest pin without links,
+and links that are no longer needed are taken off. The core chain then
+gains or loses links until the core's mean lies within half a link of the
+slice registers. In run emp_top r16 the final extraction put the four slice
+pins at 256.9 ps to 259.5 ps, the slice registers at 509.6 ps to 512.1 ps,
+the top's flops at 488.0 ps to 545.9 ps (mean 512.6 ps) and the register
+files at 495.5 ps to 529.0 ps, nominal at SS from the clock port
+(``runs/emp_top_r16_clock.rst``). The window is therefore 488 ps to 546 ps
+nominal, and ends at 573 ps with the late derate.
 Macro clock pins hang on the register tree, so that they are balanced with
 the flops that feed them.
 The management clock has its own tree from the west edge, which also stays
