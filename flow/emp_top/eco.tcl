@@ -168,16 +168,23 @@ puts "eco: [buffer_inputs BUFx4_ASAP7_75t_L] input ports buffered"
 # the third round split sinks of the second round's buffers again, and the
 # latest flops came to 670.7 ps against a core mean of 593.9 ps. A leaf
 # driven by a clock gate keeps the buffer below it, as before.
+#
+# The slow sinks of a leaf are grouped by a 25 um grid, with a buffer for
+# each group. In run r16 the third round gave each leaf one buffer at the
+# centre of all its slow sinks, which lay up to 130 um apart, and left 8
+# clock pins at up to 86 ps at TT on those buffers' nets.
 proc split_slow_sinks {limit master} {
   set block [ord::get_db_block]
   set slow {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
-    dict lappend slow [[$iterm getNet] getName] $iterm
+    lassign [$iterm getAvgXY] - sink_x sink_y
+    dict lappend slow [list [[$iterm getNet] getName] [expr {$sink_x / 25000}] [expr {$sink_y / 25000}]] $iterm
   }
   set count 0
-  dict for {name sinks} $slow {
+  dict for {group sinks} $slow {
+    set name [lindex $group 0]
     set x 0
     set y 0
     foreach iterm $sinks {
