@@ -366,11 +366,35 @@ The set is derived again from the flat figures by ``scripts/slice_budgets.py``,
 which reads each boundary path's figure from ``boundary.tsv`` of a flat run
 in both modes at SS and FF, and proposes for each class of port and each
 side the extreme over the four positions with a margin of 10 ps. The flat
-run of run emp_top r13 put 431 of 5,120 functional paths at SS outside the
-present set (input max up to 596 ps against 500, output min down to -87 ps
-against 0). Its clock was the one that run r14 rebuilt, so no new set was
-derived from it, and no flat run of the rebuilt tree has finished; the set
-above stands and is listed as open.
+run of run emp_top r16, the first on the rebuilt tree with every sink
+inside the window, gives the set below. A maximum is the latest figure plus
+the margin and a minimum the earliest less the margin.
+
+=================================  =====  ==========  ============  ======================================  =======  ========
+Slice ports                        Mode   Side        Extreme (ps)  Found at (r16 flat)                     Present  Proposed
+=================================  =====  ==========  ============  ======================================  =======  ========
+``laneP_req_*``                    both   input max   578.4         slice 0 ``lane3_req_tag[3]``, func SS   500      589
+``laneP_req_*``                    both   input min   37.1          slice 3 ``lane3_req_valid``, shift FF   20       27
+``laneP_rsp_*``, ``laneP_credit``  both   output max  513.2         slice 3 ``lane0_rsp_action[8]``, SS     450      524
+``laneP_rsp_*``, ``laneP_credit``  both   output min  -121.4        slice 2 ``lane1_rsp_action[4]``, SS     0        -132
+``wr_*``                           both   input max   631.3         slice 3 ``wr_data[17]``, func SS        500      642
+``wr_*``                           both   input min   41.6          slice 1 ``wr_data[245]``, func FF       20       31
+``rst_n``                          both   input max   397.7         slice 3, func SS                        500      408
+``rst_n``                          both   input min   28.8          slice 1, shift FF                       20       18
+``scan_in``                        shift  input max   2,906.6       slice 0 ``scan_in[0]``, SS              2,000    2,917
+``scan_in``                        shift  input min   64.5          slice 3 ``scan_in[10]``, FF             20       54
+=================================  =====  ==========  ============  ======================================  =======  ========
+
+The proposed set is not yet in ``signoff/emp_slice.toml`` or the slice's
+SDC, because the slice has not been closed against it. Two of its rows take
+time from the slice. An input maximum of 589 ps leaves the slice about
+200 ps from a lane request pin to its register, where run emp_top r16's
+flat worst path took 219 ps inside slice 0, and 642 ps on ``wr_*`` leaves
+about 150 ps. Where the slice can't close against them, the top must
+deliver the request lanes and the write bus earlier instead. The output
+minimum of -132 ps and maximum of 524 ps move hold and setup margin to the
+top, which times the slice through its Liberty view and passed both at
+sign-off of run r16 except one scan-stitch hold path inside the top.
 
 Each budget counts from the same reference at both levels of analysis. The
 stage and control ports count from the top register nearest the mean clock
@@ -381,6 +405,8 @@ slice port counts from the mean clock arrival of all registers of that
 slice, late for maximum and early for minimum delays, as at the slice's own
 sign-off. In flat timing of run emp_top r13 the top's mean was 490.2 ps at
 SS, and the slices' means lay 14 to 32 ps after it (``scripts/flat_timing.tcl``).
+In the flat run of run emp_top r16 the top's mean was 526.7 ps at SS, and
+the slices' means lay at 548.5 to 553.7 ps late and 475.6 to 480.6 ps early.
 
 
 ===================================

@@ -122,8 +122,90 @@ late derate, inside the 600 ps limit, and the four slice pins lie within
 2.6 ps of each other. The build from the tree to the views took 2 h 56 min
 of run time, against 3 h 45 min for run r15 from the floorplan.
 
+Sign-off
+========
+
+``signoff run signoff/emp_top.toml --record -j 8`` on the final database
+took about 55 minutes and ended::
+
+    SIGNOFF FAIL emp_top (not signed off): 25 passed; failed: slack, clocks; open: ir;
+    not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+    fail hold/func/FF: -0.003005 ns (at least 0), u_port1.receive_data[95]$_DFF_P_/QN to
+         u_port1.receive_data[99]$_DFF_P_/SI; 1 of 12211 endpoints miss
+    fail slew/func/TT: 85.966 ps (at most 60), u_port2.receive_data[138]$_DFF_P_/CLK; 8 of 4841 pins over
+    fail drop/VDD: 6.4651 % (at most 2.5), 45.3 mV at u_port1.u_handle_rf.u_macro (313.486, 194.304)
+
+Setup passes at +1.9 ps, and DRC, LVS, routing, electrical, power, grid,
+macros, crossings, corners, parasitics, constraints, levels and goals pass.
+The clone holds no lock, so ``lock`` was not compared there. Every one of
+the eight slow clock pins is on the net of a buffer that an ECO round added
+for slow sinks: one buffer was placed at the centre of all the slow sinks
+of a leaf, and they lay up to 130 um apart (``clkbuf_split_eco3_4_net``,
+25.8 fF of wire for four loads). The flow now groups them by 25 um (commit
+bfb1451); on the second round's extraction that makes 12 buffers from 7
+leaves. The hold miss is the third round's reroute taking 11 ps from a
+scan-stitch path that the round had repaired to +8 ps.
+
+The IR check counts each register file at 7.09 mW (its typical Liberty's
+internal power, leakage and the limits' 0.5 mW), where the requirements
+assume 0.5 mW. ``make ir-spec`` on the same database, with 0.5 mW each,
+gives::
+
+    IR_SPEC PASS VDD  1.812%  12.68 mV at hold18061 VDD (309.123, 201.150) (limit 2.5%)
+    IR_SPEC PASS VSS  1.715%  12.00 mV at FILLER_201_13433 VSS (725.409, 201.420) (limit 2.5%)
+
+Flat timing
+===========
+
+``make flat-timing`` on the sign-off netlists and parasitics of this run
+and of run emp_slice r16 ran the four corners and modes side by side in
+29 minutes and failed::
+
+    FLAT FAIL slow func: setup -38.1 ps, hold 10.0 ps, 706 over budget, 0 clock limits missed
+    FLAT FAIL fast func: setup 195.9 ps, hold -3.0 ps, 302 over budget, 0 clock limits missed
+    FLAT FAIL slow shift: setup 604.3 ps, hold 10.0 ps, 417 over budget, 0 clock limits missed
+    FLAT FAIL fast shift: setup 715.8 ps, hold -3.0 ps, 320 over budget, 0 clock limits missed
+    clock clk registers 24028 insertion_min_ps 518.8 insertion_max_ps 598.7 skew_ps 79.9 ok
+
+The worst setup path launches at a top flop late in the window and captures
+at an early slice register, with no common clock path but the port, so the
+derate counts on both whole trees::
+
+    Startpoint: u_lane_p3_s0.req_valid_out$_SDFF_PP0_
+    Endpoint: u_slice0/u_lane3.body[4][21]$_DFFE_PP_
+                   571.6  571.6   clock network delay (propagated)
+                  1086.3 ^ u_slice0/input4400/Y (BUFx3_ASAP7_75t_L)
+                  1305.2   data arrival time
+                   476.7 1309.7   clock network delay (propagated)
+                     0.0 1284.7   clock reconvergence pessimism
+                   -38.1   slack (VIOLATED)
+
+The boundary paths outside the present budgets are the lane outputs'
+minimum (down to -121.4 ps against 0), the request inputs' maximum (up to
+578.4 ps against 500), the write bus's maximum (631.3 ps against 500) and,
+in shift, the scan inputs' maximum (2,906.6 ps against 2,000).
+``scripts/slice_budgets.py`` derives a new set from them with 10 ps of
+margin (``doc/plan.rst``, section 8); it is not yet in force.
+
+Own checks and hand-off
+=======================
+
+=========================  =====================================================
+Check                      Result on this run
+=========================  =====================================================
+``make slvt-check``        SLVT PASS, 0.00% of 156,019 cells in the pool
+``make scan-shift``        SCAN PASS, 59 chains, 14,258 bits
+``make ir-spec``           IR_SPEC PASS, 1.81% on VDD and 1.72% on VSS
+``scripts/handoff.sh``     PASS, 34 files, slice cell equal to its own GDS
+=========================  =====================================================
+
 Not done in this run
 ====================
+
+- No fourth ECO round was run for the hold and slew misses, and the
+  clock-slew fix (bfb1451) and the grid change (9bbe3cf) have not run.
+- The top-check and four-state steps ran after this record was written.
 
 - The first two ECO rounds ran with links that could only be added, so
   the flow as committed (49cd232) has not run all three rounds in one

@@ -38,3 +38,7 @@ emp_top_r15,emp_top,detail_route,2026-12-21T15:44Z,a18e174,,,,0,0,,38196,release
 emp_top_r15,emp_top,eco,2026-12-21T16:36Z,a18e174,-0.0710,-0.9674,-0.0202,0,0,4719.9,42608,ECO round 1 (figures on its extraction): 739 slow nets split and 2518 repair and 1118 hold buffers; 7018 nets routed again in 51 min; links ahead of the pin buffers had the trunk's east end routed again (slice 2 pin 258.9 to 331.9 ps) (emp_top_r15_release.rst)
 emp_top_r15,emp_top,eco2,2026-12-21T17:18Z,a18e174,-0.0114,-0.0207,-0.0115,0,0,4741.2,42772,ECO round 2 (figures from a final stage on its database outside the release run): slice pins 327.1 to 332.1 ps; top flops 536.6 to 625.4 ps nominal at SS (emp_top_r15_release.rst)
 emp_top_r15,emp_top,final,2026-12-21T18:04Z,a18e174,-0.0243,-0.0856,-0.0169,0,0,4748.4,42807,release run after ECO round 3 (one more core link; 30 hold buffers; 260 nets routed again): top flops 560.9 to 670.7 ps nominal at SS against a window ending at 571 ps; top build 13561 s (emp_top_r15_release.rst)
+emp_top_r16,emp_top,global_route,2026-12-21T20:12Z,051143b,-0.0277,-0.1514,-0.0088,0,,4331.9,38281,clock nets on M5 to M7 (trunk all on M6 after two trials with region adjustments failed); slice pins 269.7 271.9 256.4 246.4 ps on routes (emp_top_r16_clock.rst)
+emp_top_r16,emp_top,eco,2026-12-21T21:26Z,051143b,-0.0441,-0.1173,-0.0392,0,0,,38281,ECO round 1 (figures before the round on its extraction): slice pins 282.8 285.9 267.6 247.8 ps; 2847 repair and 786 hold buffers; 6203 nets routed again (emp_top_r16_clock.rst)
+emp_top_r16,emp_top,eco2,2026-12-21T21:54Z,051143b,-0.0473,-0.3010,-0.0109,0,0,4659.5,41947,ECO round 2 (figures before the round): slice pins 260.1 258.9 258.2 283.9 ps; links could only be added and brought all to 284 ps (emp_top_r16_clock.rst)
+emp_top_r16,emp_top,final,2026-12-21T22:26Z,49cd232,0.0019,0.0000,-0.0030,0,0,4674.1,42098,third round with links taken off (core chain 6 to 5): every sink 488.0 to 545.9 ps nominal at SS; sign-off FAIL on one hold path (-3.0 ps FF) and 8 clock pins' slew; flat FAIL setup -38.1 ps SS; insertion 598.7 ps and skew 79.9 ps in the flat run (emp_top_r16_clock.rst)

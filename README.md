@@ -22,10 +22,11 @@ chip are in [doc/integration.rst](doc/integration.rst).
 
 Each figure names the run that made it and the commit it ran from. Runs are listed in
 [runs/runs.csv](runs/runs.csv) with a record of each run that decided something, and the sign-off
-figures of the last full runs are in [runs/signoff.csv](runs/signoff.csv). Run emp_slice r16 and the
-top's run emp_top r15 are the release run, `make signoff` on a clean clone of a18e174
-([runs/emp_top_r15_release.rst](runs/emp_top_r15_release.rst)); the top's last complete sign-off figures
-are those of run emp_top r13.
+figures of the last full runs are in [runs/signoff.csv](runs/signoff.csv). Run emp_slice r16 is the
+slice of the last release run, `make signoff` on a clean clone of a18e174
+([runs/emp_top_r15_release.rst](runs/emp_top_r15_release.rst)). The latest top is run emp_top r16, built
+outside a release run from r15's placement with the flow of commits 051143b and 49cd232, and signed off
+with `--record` ([runs/emp_top_r16_clock.rst](runs/emp_top_r16_clock.rst)).
 
 | Target (specification) | Measured | Commit and run |
 |---|---|---|
@@ -35,42 +36,48 @@ are those of run emp_top r13.
 | Mutants caught: 26 of 30, 14 of 20 in control | 100% and 100% (signoff `mutants`) | a18e174, run emp_slice r16; 791cd7f, run emp_top r13 |
 | Coverage: 90% of lines and branches | 100% and 100% | a18e174, run emp_slice r16 |
 | Slice size about 26,000 cells, ceiling 52,000 (WAYS 2 to 4) | 20,799 synthesized (WAYS = 4), 30,563 placed at sign-off, 34,389 routed with taps and fill | a18e174, run emp_slice r16 |
-| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 45,986 routed with taps, clock, slew and hold buffers (r13); 42,807 routed (r15) | runs emp_top r13 (b002385), r15 (a18e174) |
+| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 42,098 routed with taps, clock, slew and hold buffers (r16) | run emp_top r16 (49cd232) |
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
 | Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | runs emp_slice r16 (goals pass), emp_top r07 |
 | Core clock 833 ps at SS with 5% OCV, slice | signed off: setup +2.6 ps at SS, hold +14.4 ps at FF | a18e174, run emp_slice r16 (`SIGNOFF PASS`) |
-| Core clock 833 ps at SS with 5% OCV, top | r13, fourth ECO round: signoff `slack` passed (own one-corner check +4.5 ps at SS, +6.5 ps at FF); r15 after three rounds: setup -24.3 ps at SS, hold -16.9 ps at FF on the flow's own timing of the final extraction | runs emp_top r13 (b002385), r15 (a18e174) |
-| Flat timing across both levels | fails: setup -13.0 ps at SS on the write data into slice 3, hold +3.9 ps at FF; 431 of 5,120 boundary paths over the slice budgets at SS, 299 at FF; shift 328 and 312 of 1,272 | run emp_top r13, `make flat-timing` (flat_r13b) |
-| Clock insertion at most 600 ps, skew within 100 ps | r13 flat, late derate at SS: 494.1 to 575.5 ps, skew 81.4 ps; r15 final, nominal at SS: flops 560.9 to 670.7 ps, register files 569.6 to 598.1 ps, slice registers 579.7 to 584.7 ps (over 600 ps with the derate) | runs emp_top r13, r15 |
-| Slice clock pins within a few ps | 327.0 to 332.0 ps (r13: 267 to 300 ps) | run emp_top r15 |
-| Static IR drop: slice 0.5%, top 2.5% | slice 0.34% (2.37 mV); top 6.42% on VDD and 4.49% on VSS at the register files on the new grid (r15, second ECO round), against 16.34% and 16.77% on r13's grid | runs emp_slice r16, emp_top r15 and r13 |
-| Power | slice 57.66 mW; top 385.16 mW with four slices, 131.75 mW of it the register files' typical Liberty | runs emp_slice r16, emp_top r13 |
-| SLVT cells at most 25% | 0.00% in the slice, the top and the pool of 156,693 cells (`scripts/check_slvt.py`) | a18e174, runs emp_slice r16, emp_top r15 after two ECO rounds |
+| Core clock 833 ps at SS with 5% OCV, top | signoff `slack`: setup +1.9 ps at SS; hold -3.0 ps at FF on one scan-stitch path (40 of 42 items pass) | 49cd232, run emp_top r16 |
+| Flat timing across both levels | fails: setup -38.1 ps at SS on a request lane into slice 0, hold -3.0 ps at FF; 706 and 302 boundary paths over the slice budgets at SS and FF in func, 417 and 320 in shift | run emp_top r16, `make flat-timing` |
+| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 518.8 to 598.7 ps, skew 79.9 ps; at FF 319.2 to 362.0 ps; 72 macro clock pins included | run emp_top r16 with emp_slice r16, `make flat-timing` |
+| Slice clock pins within a few ps | 256.9 to 259.5 ps nominal at SS (r15: 327.0 to 332.0 ps) | run emp_top r16 |
+| Clock slew at most 60 ps at TT | slice passes; top 85.97 ps at 8 of 4,841 pins (signoff `clocks`) | runs emp_slice r16, emp_top r16 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.34% (2.37 mV); top at sign-off 6.47% on VDD and 4.49% on VSS, with each register file at its Liberty power plus 0.5 mW; own check with 0.5 mW each (`make ir-spec`): 1.81% on VDD and 1.72% on VSS | runs emp_slice r16, emp_top r16 |
+| Power | slice 57.66 mW; top 385.66 mW with four slices, 141.75 mW of it the register files at their typical Liberty power | runs emp_slice r16, emp_top r16 |
+| SLVT cells at most 25% | 0.00% in the slice, the top and the pool of 156,019 cells (`scripts/check_slvt.py`) | runs emp_slice r16, emp_top r16 |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
 | Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6; top on M2 to M7, grid to M9 | runs emp_slice r16, emp_top r13 |
 | Chains of at most 500 flops | slice 12 x 405; top 10 x 453 and 1 x 299 | runs emp_slice r08, emp_top r05 |
-| Scan shift through every chain | slice: 12 chains pass; top with slices: 59 chains pass, 14,258 bits checked | runs emp_slice r15, emp_top r13 |
+| Scan shift through every chain | slice: 12 chains pass; top with slices: 59 chains pass, 14,258 bits checked | runs emp_slice r15, emp_top r16 |
 
 ## Status
 
-Release 1.0 has not been made. The release run (`make signoff` on a clean clone of a18e174) signed off
-the slice and built the top to GDS in 13,561 s; the top's sign-off was running when this state was
-committed, so its sign-off, the flat timing, the scan shift and the hand-off views of that run have no
-result here.
+Release 1.0 has not been made. The last release run (`make signoff` on a clean clone of a18e174)
+signed off the slice and built a top that missed the clock insertion limit. The top's flow has since
+been changed and run once outside a release run (run emp_top r16), and no release run has used it.
 
 - Signed off: the slice, run emp_slice r16 of the release run (`SIGNOFF PASS`, 27 checks, the new
-  die-area goal included), equal to the digit to run r15, with its abstract and Liberty views written
-  one corner a session from an SDC without driving cells.
-- Not signed off: the top. Its last complete sign-off run, on run r13's fourth ECO round, passed every
-  check that reported before that machine stopped, except the IR drop (16.77% against 2.5%, at the
-  register files, on the old grid; 6.42% on run r15's grid), and its verdict line was lost. Run r15 has the new grid, the tree
-  of run r14 and the merged flow procedures; its ECO rounds moved the slice pins through the trunk's
-  wires and pushed the insertion over 600 ps, and both causes have fixes in the flow that no full run
-  has yet tried ([runs/emp_top_r15_release.rst](runs/emp_top_r15_release.rst)).
-- Flat timing fails (run emp_top r13): setup on the write data into slice 3 and boundary paths outside
-  the slice's budgets. The slice budgets have not been derived again: `scripts/slice_budgets.py`
-  proposes a set from a flat run's `boundary.tsv`, and no flat run of the r14 tree has finished.
+  die-area goal included), with its abstract and Liberty views written one corner a session from an SDC
+  without driving cells.
+- Not signed off: the top. Run emp_top r16 ends `SIGNOFF FAIL` with 25 checks passed, DRC and LVS among
+  them. It fails one hold path at FF by 3.0 ps and the clock slew limit at 8 pins, and its IR check is
+  open. The flow now has a fix for the slew cause (commit bfb1451) that no full run has tried.
+- The IR check is open as a `tool:` item. Sign-off adds the limits' 0.5 mW to each register file's own
+  Liberty power (6.46 mW internal), where the requirements assume 0.5 mW in all. The project's own check,
+  `make ir-spec` (OpenROAD, each register file at 0.5 mW, default activity), stands in and passes on run
+  r16 (1.81% on VDD, 1.72% on VSS against 2.5%). A change to the top grid's north halo (commit 9bbe3cf)
+  is in the flow and has not been through a full run.
+- Clock: every sink of both levels lies within the 600 ps insertion limit and the 100 ps skew limit in
+  the flat run of run emp_top r16 (598.7 ps and 79.9 ps at the late derate), and the four slice pins lie
+  within 2.6 ps of each other.
+- Flat timing fails (run emp_top r16): setup -38.1 ps on a request lane into slice 0, whose clock shares
+  only the port with the top's, and boundary paths outside the slice's present budgets. A new set of
+  slice budgets is derived in the plan (section 8) and is not yet in force, because the slice has not
+  been closed against it.
 - Closed: the specification, the interface document, the review table, the reference model, both Murphi
   models, the RTL of both levels, the testbench with coverage and mutants, the lane buffer occupancy
   check with two mutants, the constraints of both levels and modes, the SLVT check, and CI.
@@ -81,7 +88,11 @@ result here.
   (design review, DR-6); the one-extra-credit mutant is caught at 7 held. In the `clock_ratio` run every
   management reset pulse spans a `mgmt_clk` edge, because in signoff's mutant netlists a pulse between
   two edges does not reach the synchronizer's first flop; such pulses are tested at 1.2 GHz in
-  `mgmt_reset`.
+  `mgmt_reset`. The own IR check times cells with OpenSTA's default activity, which gives them
+  42.5 mW against sign-off's 13.3 mW from the workload, so its cell-driven drops read high. Run emp_top
+  r16 ran its first two ECO rounds with the script of commit 051143b and its third with that of 49cd232,
+  and its sign-off ran in a clone with no lock to compare (the limits are the committed ones, which CI's
+  lock check compares).
 
 RTL freeze is declared at commit b58bf68. Later RTL changes need a reason from a report, a review or a
 failing test; none has been made since.
@@ -113,6 +124,7 @@ Other targets:
 | `make coverage` | `signoff run --only coverage` |
 | `make signoff` | every level to GDS, `signoff run` on each, flat timing, scan shift, SLVT, hand-off and four-state checks, one verdict line (`build/release/steps.txt`) |
 | `make slvt-check` | SLVT share of each level and of the pool (`scripts/check_slvt.py`) |
+| `make ir-spec` | static drop of the top with each register file at the requirements' 0.5 mW (`scripts/ir_spec.tcl`) |
 
 ## Tools
 
