@@ -17,14 +17,14 @@ below names the run that made it.
 
 The release build rebuilt both levels from one clean checkout. Its slice,
 run emp_slice r16, ended SIGNOFF PASS with the figures of run emp_slice
-r15. Its top, run emp_top r15, is the flow of run r14 with three ECO rounds.
-It was routed and its flow's final stage reported, but its sign-off had not
-finished and its flat timing, scan shift, SLVT, hand-off and four-state
-steps had not run when these notes were last updated. The top's sign-off,
-power, IR drop and flat timing figures are therefore still those of run
-emp_top r13, which was routed on the slice of run emp_slice r15. The slice
-is signed off. The top is not signed off, and its open items are listed in
-section 8.
+r15, and its top was run emp_top r15. The latest top is run emp_top r16,
+which starts from run r15's placement and builds the clock tree, the
+routing and three ECO rounds again with the slice of run emp_slice r16. Its
+flat timing, scan shift, SLVT, own IR and hand-off steps have run, and its
+sign-off ended SIGNOFF FAIL on the slack and clock checks. Where run r16
+has no figure, the figure of an earlier run is given with that run's name.
+The slice is signed off. The top is not signed off, and its open items are
+listed in section 8.
 
 
 ==========
@@ -39,21 +39,22 @@ View                              File                                          
 ================================  ==============================================  ===============  ===========================================
 Slice abstract (LEF)              ``build/emp_slice/views/emp_slice.lef``         ``slice-views``  Routed database, run emp_slice r16
 Slice timing (Liberty, SS/FF/TT)  ``build/emp_slice/views/emp_slice_*.lib``       ``slice-views``  Run emp_slice r16, one corner a session
-Slice GDS, netlist, SPEF          ``build/handoff/emp_slice/``                    ``handoff``      Signed off (r16), hand-off step not run
+Slice GDS, netlist, SPEF          ``build/handoff/emp_slice/``                    ``handoff``      Signed off (r16), written with top r16
 Slice constraints                 ``constraints/emp_slice.{func,shift}.sdc``      none             Source
 Slice budgets                     ``signoff/emp_slice.toml``                      none             Source, section 7
-Top GDS, netlist, SPEF            ``build/handoff/emp_top/``                      ``handoff``      Routed, run emp_top r13, not signed off
-Top abstract and Liberty          ``build/emp_top/views/``                        ``top-views``    Run emp_top r15, SS and FF, one a session
+Top GDS, netlist, SPEF            ``build/handoff/emp_top/``                      ``handoff``      Routed, run emp_top r16, not signed off
+Top abstract and Liberty          ``build/emp_top/views/``                        ``top-views``    Run emp_top r16, SS and FF, one a session
 Top constraints                   ``constraints/emp_top.{func,shift}.sdc``        none             Source
-Stage pin order                   ``build/handoff/emp_top/stage_pins.{rst,csv}``  ``handoff``      Generated from run emp_top r13, section 9.3
-Flat timing reports               ``build/flat/``                                 ``flat-timing``  Run emp_top r13, fails, section 7
+Stage pin order                   ``build/handoff/emp_top/stage_pins.{rst,csv}``  ``handoff``      Run emp_top r16, section 9.3 shows r13's
+Flat timing reports               ``build/flat/``                                 ``flat-timing``  Run emp_top r16, fails, section 7
 ================================  ==============================================  ===============  ===========================================
 
-The release build wrote the slice's views of run emp_slice r16 and the
-top's abstract and Liberty of run emp_top r15. Its hand-off and flat timing
-steps had not run when these notes were last updated, so the hand-off
-files, the stage pin order and the flat timing reports named above are
-those of run emp_top r13 and run emp_slice r15.
+The slice's views are those of run emp_slice r16, and the top's abstract
+and Liberty those of run emp_top r16. The hand-off of run emp_top r16
+passed and wrote 34 files with the slice of run emp_slice r16. The flat
+timing reports are those of run emp_top r16 with the same slice. The stage
+pin table of section 9.3 is still the one generated from run emp_top r13,
+because run r16's table has not been copied into these notes.
 
 The slice views carry no slew limit on their input pins and scalar setup
 and hold values, so a slow edge at a slice pin is seen only by flat timing.
@@ -73,9 +74,9 @@ its own. In shift mode both clocks run at 100 MHz.
 The figures of this section come from two sources, which state them at
 different derates. The flat timing times both levels together with the 5%
 OCV of the constraints, and the flow's final stage reports nominal arrivals
-of the top alone. The flat timing of the release build had not run when
-these notes were last updated, so sections 2.1 and 2.2 give the flat figures
-of run emp_top r13. Section 2.3 gives the final stage of run emp_top r15.
+of the top alone. Sections 2.1 and 2.2 give the flat figures of run
+emp_top r16 with the slice of run emp_slice r16, and section 2.3 gives the
+final stage of run emp_top r16.
 
 
 2.1 Clock at the port registers
@@ -87,35 +88,31 @@ nearest the mean clock arrival of the top's own registers. Each register
 counts with the mean of its early and late arrival, (early + late) / 2. The
 top's sign-off picks its reference in the same way through the sign-off
 tool's ``at_mean_arrival``, with the slices and register files as blocks.
-The flat timing of run emp_top r13 picked the references below. Register
+The flat timing of run emp_top r16 picked the references below. Register
 names are given without the suffix that synthesis adds to the cell name.
-The references and their figures of run emp_top r15 are not available yet.
 
-=====  ======  ============  =================================  =============  =============
-Mode   Corner  Clock         Reference register                 Top mean (ps)  Top registers
-=====  ======  ============  =================================  =============  =============
-func   SS      ``clk``       ``u_port0.u_output.entry0[37]``    490.2          4,536
-func   FF      ``clk``       ``u_lane_p2_s1.req_data_out[17]``  295.6          4,536
-func   SS      ``mgmt_clk``  ``u_mgmt.bucket_row[7]``           330.7          305
-func   FF      ``mgmt_clk``  ``u_mgmt.bucket_row[7]``           207.3          305
-shift  SS      ``clk``       ``u_port2.u_output.entry2[1]``     479.9          3,125
-shift  FF      ``clk``       ``u_lane_p0_s1.rsp_data_out[19]``  290.8          3,125
-shift  SS      ``mgmt_clk``  ``u_mgmt.ctl_rdata[31]``           247.3          40
-shift  FF      ``mgmt_clk``  ``u_mgmt.ctl_rdata[31]``           161.4          40
-=====  ======  ============  =================================  =============  =============
+=====  ======  ============  ========================================  =============  =============
+Mode   Corner  Clock         Reference register                        Top mean (ps)  Top registers
+=====  ======  ============  ========================================  =============  =============
+func   SS      ``clk``       ``u_lane_p1_s0.rsp_data_out[23]``         526.7          4,536
+func   FF      ``clk``       ``u_port2.u_output.entry2[46]``           313.1          4,536
+func   SS      ``mgmt_clk``  ``u_mgmt.u_reset_sync.capture1``          330.9          305
+func   FF      ``mgmt_clk``  ``u_mgmt.override_check[1]``              203.0          305
+shift  SS      ``clk``       ``u_lane_p2_s3.rsp_data_out[7]``          522.0          3,125
+shift  FF      ``clk``       ``u_port0.receive_data[13]``              310.6          3,125
+shift  SS      ``mgmt_clk``  ``u_mgmt.ctl_rdata[18]``                  248.7          40
+shift  FF      ``mgmt_clk``  ``u_mgmt.ctl_rdata[11]``                  159.7          40
+=====  ======  ============  ========================================  =============  =============
 
 The neighbouring stages balance their own port registers to the same
 figures, so that the stage budgets hold as written. In functional operation
-their port registers must see ``clk`` 490.2 ps at SS and 295.6 ps at FF
+their port registers must see ``clk`` 526.7 ps at SS and 313.1 ps at FF
 after it reaches the pool's ``clk`` pin, taken as the mean of the early and
-late arrival. A host on the control port balances to 330.7 ps at SS and
-207.3 ps at FF after the ``mgmt_clk`` pin.
+late arrival. A host on the control port balances to 330.9 ps at SS and
+203.0 ps at FF after the ``mgmt_clk`` pin.
 
-These balance figures are those of run emp_top r13. The top of run emp_top
-r15 clocks its own flops later (a mean of 593.9 ps against 474.3 ps,
-nominal at SS, section 2.3), so its references will differ. The
-neighbouring stages must take their figures from the release build's flat
-timing once it has run.
+These balance figures are those of run emp_top r16. A stage that was
+balanced to the figures of run emp_top r13 must be balanced again.
 
 
 2.2 Every sink
@@ -123,55 +120,54 @@ timing once it has run.
 
 The flat timing reads the late arrival of the rising clock at every
 register and macro clock pin of both levels, at the late derate of 1.05,
-counted from the clock pin of the pool. The figures of run emp_top r13 are
-listed below. The release build's figures were not available.
+counted from the clock pin of the pool. The figures of run emp_top r16 are
+listed below.
 
 ============  ======  ===============================  =============  ===========  ===========
 Clock         Corner  Sinks                            Earliest (ps)  Latest (ps)  Spread (ps)
 ============  ======  ===============================  =============  ===========  ===========
-``clk``       SS      24,028 registers, 72 macro pins  494.1          575.5        81.4
-``clk``       FF      24,028 registers, 72 macro pins  297.1          369.8        72.7
-``mgmt_clk``  SS      305 registers                    235.0          382.9        147.9
-``mgmt_clk``  FF      305 registers                    149.9          249.2        99.3
+``clk``       SS      24,028 registers, 72 macro pins  518.8          598.7        79.9
+``clk``       FF      24,028 registers, 72 macro pins  319.2          362.0        42.8
+``mgmt_clk``  SS      305 registers                    254.5          374.0        119.5
+``mgmt_clk``  FF      305 registers                    160.7          227.9        67.2
 ============  ======  ===============================  =============  ===========  ===========
 
 The specification limits the insertion delay to 600 ps at every sink and
 the skew of ``clk`` to 100 ps across both levels. Both clocks stay inside
-the insertion limit at both corners in run emp_top r13, and ``clk`` has a
-skew of 81.4 ps at SS. The flat check holds the skew limit to ``clk`` only.
+the insertion limit at both corners in run emp_top r16, the latest ``clk``
+sink at SS by 1.3 ps, and ``clk`` has a skew of 79.9 ps at SS. The flat
+check holds the skew limit to ``clk`` only.
 
 
 2.3 Sinks by kind
 =================
 
 The flow's final stage reports the nominal arrival at SS, without derate,
-counted from the first load of each clock pin. The figures of run emp_top
-r15 (after its third ECO round) are listed below beside those of run
-emp_top r13, which were printed after r13's third ECO round.
+counted from the clock port. The figures of run emp_top r16, on the final
+extraction after its third ECO round, are listed below.
 
-============  ==========================================  =====  ===================  ===================  ============
-Clock         Sinks                                       Count  r15 min to max (ps)  r13 min to max (ps)  r15 mean (ps)
-============  ==========================================  =====  ===================  ===================  ============
-``clk``       Top flops                                   4,536  560.9 to 670.7       444.4 to 510.5       593.9
-``clk``       Register-file clock pins                    40     569.6 to 598.1       455.3 to 476.9       585.0
-``clk``       Slice clock pins                            4      327.0 to 332.0       247.6 to 264.4       329.5
-``clk``       Slice leaves, pin plus the view's 252.6 ps  4      579.7 to 584.7       500.3 to 517.0       not reported
-``clk``       Every top sink                              4,580  327.0 to 670.7       247.6 to 510.5       593.6
-``mgmt_clk``  Flops                                       305    234.6 to 362.3       216.2 to 356.9       345.4
-============  ==========================================  =====  ===================  ===================  ============
+============  ==========================================  =====  ===============  =============
+Clock         Sinks                                       Count  Min to max (ps)  Mean (ps)
+============  ==========================================  =====  ===============  =============
+``clk``       Top flops                                   4,536  488.0 to 545.9   512.6
+``clk``       Register-file clock pins                    40     495.5 to 529.0   506.5
+``clk``       Slice clock pins                            4      256.9 to 259.5   258.3
+``clk``       Slice leaves, pin plus the view's 252.6 ps  4      509.6 to 512.1   not reported
+``clk``       Every top sink                              4,580  256.9 to 545.9   512.3
+``mgmt_clk``  Flops                                       305    235.8 to 349.6   332.6
+============  ==========================================  =====  ===============  =============
 
 Inside the slice, the final stage of run emp_slice r16 placed the flop
 clock pins 209.4 ps to 251.3 ps and the SRAM clock pins 236.7 ps to
 255.0 ps after the slice's clock pin, nominal at SS.
 
-In run emp_top r15 the slice pins lie within 5.0 ps of each other, but the
-ECO rounds brought every sink up to the latest with delay links. The
-specification (section 4) places every sink in one window of 500 ps to
-570 ps, nominal at SS. The top's flops spread over 109.8 ps and end at
-670.7 ps, and the slice leaves lie after the window's end, so the sinks of
-run r15 do not fit it. The latest flop is over the 600 ps insertion limit
-before the late derate is applied. The flat timing, which judges these
-limits, had not run on the release build.
+The plan (section 4) places every sink in one window at SS, which
+ends at 571 ps nominal so that the 5% late derate keeps the 600 ps limit.
+In run emp_top r16 the top's sinks lie between 488.0 ps and 545.9 ps, the
+window that the plan gives as built, and the latest reaches
+573.2 ps with the late derate. The four slice pins lie within 2.6 ps of
+each other. The flat timing of section 2.2, which judges the limits across
+both levels, finds them met.
 
 
 2.4 Clock, reset and test pins
@@ -231,11 +227,14 @@ driven by a ``BUFx2_ASAP7_75t_R`` as well.
 
 Every stage output comes from a register, and every stage input goes to
 one, except ``stageN_rsp_ready``, which passes one gate level. In the
-sign-off of run emp_top r13 all 42 slack items passed, with setup +0.4 ps
-at SS and hold +3.9 ps at FF in the functional mode. The path from
-``stage3_rsp_ready`` has +0.4 ps at SS, both in that sign-off and in the
-flat timing of the same run. The sign-off of run emp_top r15 had not
-finished, so its port slacks are not available.
+sign-off of run emp_top r16, 40 of the 42 slack items passed, setup at SS
+among them. The two that failed are hold at FF in the functional and the
+shift mode, on one scan stitch inside the top (section 8.2). The sign-off
+log of run r16 gives no slack for each port path, so the port figures are
+still those of run emp_top r13, in whose sign-off all 42 slack items
+passed, with setup +0.4 ps at SS and hold +3.9 ps at FF in the functional
+mode. The path from ``stage3_rsp_ready`` had +0.4 ps at SS, both in that
+sign-off and in the flat timing of run r13.
 
 
 ===========
@@ -366,14 +365,16 @@ Offset from the other rail  25 um in x and y        25 um in x and y
 5.2 Power
 =========
 
-The top's power was measured by the sign-off power check on the routed
-database of run emp_top r13, because the sign-off of run emp_top r15 had
-not finished. It was measured with the activity of the workload run
-(``+test=workload``, functional mode, TT, ``clk`` at 833 ps, ``mgmt_clk``
-at 4 ns). Each slice counts with the 57.66 mW of its own run, emp_slice
-r15, which run emp_slice r16 repeats to the last digit. The activity comes
-from a run without cell delays, so glitch power is left out. The power is
-listed below by part. Both rails carry the whole of it.
+The sign-off of run emp_top r16 passed its power check (4 of 4 items) and
+recorded 385.66 mW for the pool, but its log gives no figures by part. The
+power by part below is therefore that of the sign-off power check on the
+routed database of run emp_top r13, 385.16 mW in all. It was measured with
+the activity of the workload run (``+test=workload``, functional mode, TT,
+``clk`` at 833 ps, ``mgmt_clk`` at 4 ns). Each slice counts with the
+57.66 mW of its own run, emp_slice r15, which run emp_slice r16 repeats to
+the last digit. The activity comes from a run without cell delays, so
+glitch power is left out. The power is listed below by part. Both rails
+carry the whole of it.
 
 ========================================  ==========
 Part                                      Power (mW)
@@ -397,28 +398,48 @@ specification assumes 0.5 mW for each macro. The figure is an estimate
 ==================
 
 The specification's 3% of each rail is shared between the levels, because
-their drops add: 0.5% inside the slice and 2.5% in the top grid. The static
-drop of each level is listed below. The top's figures are against the
-0.70 V of the analysis, with ideal supplies at the points of section 5.1.
+their drops add: 0.5% inside the slice and 2.5% in the top grid. The top's
+drop is measured by two checks, which differ in the register files' power.
+Sign-off counts each register file at its typical Liberty power plus
+0.5 mW, 7.09 mW each in the power figures of section 5.2. The own
+check (``make ir-spec``, OpenROAD's analysis fed at the points of section
+5.1) counts each register file at the specification's 0.5 mW, with the
+default activity for the cells, 52.0 mW in all. The static drop of each
+level is listed below. The top's figures are against the 0.70 V of the
+analysis, with ideal supplies at the points of section 5.1.
 
-=====  =============  =======  ===============  ==============  =====
-Level  Run            Rail     Worst drop       Average drop    Share
-=====  =============  =======  ===============  ==============  =====
-Slice  emp_slice r16  ``VDD``  0.29%            not recorded    0.5%
-Slice  emp_slice r16  ``VSS``  0.34%            not recorded    0.5%
-Top    emp_top r13    ``VDD``  16.34% (114 mV)  3.8% (26.9 mV)  2.5%
-Top    emp_top r13    ``VSS``  16.77% (117 mV)  3.6% (25.2 mV)  2.5%
-=====  =============  =======  ===============  ==============  =====
+=====  =============  =========  =======  ================  ================  =====
+Level  Run            Check      Rail     Worst drop        Average drop      Share
+=====  =============  =========  =======  ================  ================  =====
+Slice  emp_slice r16  Sign-off   ``VDD``  0.29%             not recorded      0.5%
+Slice  emp_slice r16  Sign-off   ``VSS``  0.34%             not recorded      0.5%
+Top    emp_top r16    Sign-off   ``VDD``  6.47% (45.3 mV)   not in the log    2.5%
+Top    emp_top r16    Sign-off   ``VSS``  4.49% (31.5 mV)   not in the log    2.5%
+Top    emp_top r16    Own check  ``VDD``  1.81% (12.68 mV)  0.33% (2.34 mV)   2.5%
+Top    emp_top r16    Own check  ``VSS``  1.72% (12.00 mV)  0.33% (2.32 mV)   2.5%
+=====  =============  =========  =======  ================  ================  =====
 
-The slice meets its share. The top fails its share on both rails, with its
-worst points at the register file of port 2's handles
-(``u_port2.u_handle_rf``, at 521.548 um, 194.304 um for ``VDD``), so the
-pool does not meet the specification's 3% per rail. Run emp_top r15 has a
-denser top grid (M5 and M6 straps at a 5.4 um pitch, M7 and M8 at
-12.5 um). A sign-off run on the database of its second ECO round, outside
-the release build, measured 6.42% (45 mV) on ``VDD`` and 4.49% (31.4 mV)
-on ``VSS``, worst at the register files; the top's figures above are those
-of run emp_top r13.
+The slice meets its share. At sign-off the top fails its share on both
+rails, worst at the register files (``u_port1.u_handle_rf`` at 313.486 um,
+194.304 um on ``VDD`` and ``u_port2.u_result_rf2`` at 538.450 um,
+193.536 um on ``VSS``), so the pool does not meet the specification's 3%
+per rail at sign-off. The check stands open on the pending list
+(section 8.2). With the register files at 0.5 mW the top meets its share,
+worst in the band above the slices (309.123 um, 201.150 um on ``VDD`` and
+725.409 um, 201.420 um on ``VSS``).
+
+Run emp_top r16 has the top grid of run r15, with M5 and M6 straps at a
+5.4 um pitch, M7 and M8 at 12.5 um and an M5 grid of 1.35 um over each
+register file. A later change to that grid (commit 9bbe3cf) cuts the slice
+grid's north halo to 0.81 um, so that the first row's ``VSS`` rail gets
+its M5 stacks along the slices. On run r15's top with the grid rebuilt, it
+took the own check's ``VSS`` drop from 4.06% to 1.80%. The change has not
+been through a full run. On run r15's grid without it, run r16 reads
+1.72% on ``VSS``. Run r15's worst ``VSS`` point was a slice pin's delay
+link in the first row above slice 2, and run r16 stands the slice pin
+buffers and their links in the trunk's row instead, so fewer cells draw on
+that rail. That reading comes from the two worst points and was not
+checked by a run of its own.
 
 
 ===================
@@ -498,89 +519,136 @@ setup.
 7.2 Flat figures
 ================
 
-The flat timing of the release build, on runs emp_top r15 and emp_slice
-r16, had not run when these notes were last updated, so the figures of this
-section are those of run emp_top r13. ``make flat-timing`` was run on the
-sign-off netlists and parasitics of run emp_top r13 and run emp_slice r15,
-each mode and corner in a session of its own. It judges every boundary
-path of each slice against the budget of its port, from the mean clock
-arrival of that slice's registers. All four sessions stopped on a script
-error after they had written their summaries, and the figures below come
-from those summaries. The figures of the whole design are listed below.
+``make flat-timing`` was run on the sign-off netlists and parasitics of run
+emp_top r16 and run emp_slice r16, each mode and corner in a session of its
+own. It judges every boundary path of each slice against the budget of its
+port, from the mean clock arrival of that slice's registers. All four
+sessions ran to the end and reported FLAT FAIL. The figures of the whole
+design are listed below.
 
 ==========================  ============  ============  ============  ============
 Figure                      func, SS      func, FF      shift, SS     shift, FF
 ==========================  ============  ============  ============  ============
-Setup WNS                   -13.0 ps      +198.1 ps     +622.8 ps     +724.2 ps
-Hold WNS                    +26.6 ps      +3.9 ps       +26.8 ps      +8.6 ps
-Boundary paths over budget  431 of 5,120  299 of 5,120  328 of 1,272  312 of 1,272
+Setup WNS                   -38.1 ps      +195.9 ps     +604.3 ps     +715.8 ps
+Hold WNS                    +10.0 ps      -3.0 ps       +10.0 ps      -3.0 ps
+Boundary paths over budget  706 of 5,120  302 of 5,120  417 of 1,272  320 of 1,272
 ==========================  ============  ============  ============  ============
 
-The worst setup path runs from ``u_core_ctl.wr_data[62]`` on the write bus
-into slice 3. The mean clock arrivals of each slice's registers, from which
-its boundary figures count, are listed below for the functional mode.
+The worst setup path runs on the lane from port 3 to slice 0, from
+``u_lane_p3_s0.req_valid_out`` to ``u_slice0/u_lane3.body[4][21]``. Its
+launch clock arrives 571.6 ps late and its capture clock 476.7 ps early,
+and the two share no clock path but the port, so no reconvergence
+pessimism is removed. The hold miss at FF in both modes lies inside the top, on the scan
+stitch from ``u_port1.receive_data[95]`` to ``u_port1.receive_data[99]``,
+and sign-off reports the same endpoint (section 8.2).
+
+The mean clock arrivals of each slice's registers, from which its boundary
+figures count, are listed below for the functional mode.
 
 =====  =============  ============  =============  ============
 Slice  SS early (ps)  SS late (ps)  FF early (ps)  FF late (ps)
 =====  =============  ============  =============  ============
-0      478.6          552.5         310.1          355.3
-1      468.2          540.2         298.9          342.1
-2      485.3          558.6         312.1          356.4
-3      479.9          552.7         307.6          351.4
+0      476.7          549.6         304.7          348.6
+1      475.6          548.5         303.7          347.5
+2      480.1          553.3         297.9          340.8
+3      480.6          553.7         298.6          341.5
 =====  =============  ============  =============  ============
 
 The worst figure of each slice and port class in the functional mode is
 listed below. An input maximum and an output maximum must not exceed the
 budget, and an input minimum and an output minimum must not fall below it.
 
-=====  ==========  ======  =======  =========================  =======  =========================
-Slice  Class       Budget  SS (ps)  Port at SS                 FF (ps)  Port at FF
-=====  ==========  ======  =======  =========================  =======  =========================
-0      input max   500     570.5    ``wr_data[127]``           344.7    ``wr_data[77]``
-0      input min   20      69.9     ``lane1_req_valid``        8.7      ``lane1_req_valid``
-0      output max  450     472.3    ``lane3_credit``           350.1    ``lane3_rsp_valid``
-0      output min  0       -44.8    ``lane0_rsp_action[4]``    -10.3    ``lane0_rsp_action[4]``
-1      input max   500     392.0    ``wr_row[4]``              212.7    ``lane3_req_row[2]``
-1      input min   20      87.8     ``rst_n``                  27.3     ``rst_n``
-1      output max  450     338.6    ``lane3_rsp_location[3]``  236.2    ``lane3_rsp_location[3]``
-1      output min  0       -87.2    ``lane2_rsp_tag[2]``       -37.6    ``lane2_rsp_tag[2]``
-2      input max   500     395.6    ``wr_data[62]``            220.2    ``wr_data[156]``
-2      input min   20      74.2     ``lane2_req_bank[0]``      12.4     ``lane2_req_bank[0]``
-2      output max  450     385.3    ``lane0_credit``           279.5    ``lane0_credit``
-2      output min  0       -68.7    ``lane3_rsp_tag[4]``       -26.3    ``lane2_rsp_tag[1]``
-3      input max   500     596.3    ``wr_data[62]``            378.6    ``wr_data[150]``
-3      input min   20      49.7     ``lane3_req_valid``        8.1      ``lane3_req_valid``
-3      output max  450     445.1    ``lane0_credit``           318.6    ``lane0_credit``
-3      output min  0       -50.9    ``lane3_rsp_ecc_error``    -14.7    ``lane3_rsp_ecc_error``
-=====  ==========  ======  =======  =========================  =======  =========================
+=====  ==========  ======  =======  ===============================  =======  ===============================
+Slice  Class       Budget  SS (ps)  Port at SS                       FF (ps)  Port at FF
+=====  ==========  ======  =======  ===============================  =======  ===============================
+0      input max   500     610.4    ``wr_row[6]``                    354.6    ``wr_data[66]``
+0      input min   20      104.2    ``lane0_req_key[11]``            39.9     ``lane0_req_key[11]``
+0      output max  450     475.1    ``lane3_rsp_tag[3]``             343.0    ``lane3_rsp_tag[3]``
+0      output min  0       -96.3    ``lane0_rsp_location[8]``        -40.3    ``lane0_rsp_ecc_corrected``
+1      input max   500     460.5    ``lane3_req_key[10]``            247.3    ``lane3_req_key[3]``
+1      input min   20      93.7     ``rst_n``                        29.4     ``rst_n``
+1      output max  450     379.0    ``lane3_rsp_valid``              255.4    ``lane3_rsp_valid``
+1      output min  0       -114.6   ``lane0_rsp_action[5]``          -46.8    ``lane2_rsp_location[8]``
+2      input max   500     439.9    ``lane0_req_valid``              256.0    ``wr_data[210]``
+2      input min   20      94.5     ``rst_n``                        34.4     ``rst_n``
+2      output max  450     378.6    ``lane0_credit``                 256.5    ``lane0_rsp_ecc_corrected``
+2      output min  0       -121.4   ``lane1_rsp_action[4]``          -59.6    ``lane1_rsp_location[8]``
+3      input max   500     631.3    ``wr_data[17]``                  402.1    ``wr_data[210]``
+3      input min   20      95.3     ``lane3_req_valid``              37.7     ``lane3_req_valid``
+3      output max  450     510.2    ``lane0_rsp_action[8]``          349.8    ``lane0_rsp_action[8]``
+3      output min  0       -109.7   ``lane3_rsp_ecc_error``          -47.9    ``lane3_rsp_ecc_error``
+=====  ==========  ======  =======  ===============================  =======  ===============================
 
 The paths over budget are counted by class below.
 
 ==========  ============  ============  ============  ============
 Class       func, SS      func, FF      shift, SS     shift, FF
 ==========  ============  ============  ============  ============
-input max   119           0             20            19
-input min   0             15            0             10
-output max  2             0             2             0
-output min  310           284           306           283
-Total       431 of 5,120  299 of 5,120  328 of 1,272  312 of 1,272
+input max   310           0             20            20
+input min   0             0             0             0
+output max  28            0             31            0
+output min  368           302           366           300
+Total       706 of 5,120  302 of 5,120  417 of 1,272  320 of 1,272
 ==========  ============  ============  ============  ============
 
-At SS in the functional mode the input misses all lie on the write bus
-(111 on ``wr_data``, 6 on ``wr_row`` and 2 on ``wr_bank``), the two output
-maximum misses on ``lane3_credit`` and ``lane3_rsp_valid`` of slice 0, and
-the output minimum misses on the lane results and credits. The flat hold is
-met on every one of these paths, so the slice's output budgets are stricter
-than the top needs. At FF the input minimum misses lie on lane request
-pins of slices 0, 2 and 3. In the shift mode the scan inputs miss their
-2,000 ps, by up to 673.6 ps at SS on ``scan_in[0]`` of slice 0.
+At SS in the functional mode the input misses lie on the write bus of
+slices 0 and 3 (256 on ``wr_data``, 13 on ``wr_row`` and 2 on ``wr_bank``)
+and on the requests of the two longest lanes, lane 3 of slice 0 (26) and
+lane 0 of slice 3 (13). The output maximum misses lie on the same two lanes
+(12 on slice 0 and 16 on slice 3), and the output minimum misses on the
+lane results and credits of every slice. The flat hold is met on every
+boundary path, so the slice's output minimum budget is stricter than the
+top needs. In the shift mode the scan inputs 0, 1, 2, 10 and 11 of every
+slice miss their 2,000 ps, by up to 906.6 ps at SS on ``scan_in[0]`` of
+slice 0.
 
-431 of the 5,120 boundary paths at SS in the functional mode are over the
-present budgets, so flat timing does not yet agree with the slice budgets.
-The top's clock was rebuilt in runs emp_top r14 and r15, and the budgets
-are to be derived again from the flat figures of the release build. Until
-then the budgets of section 7.1 stand as the slice was signed off with
-them.
+At SS in the functional mode 706 of the 5,120 boundary paths are over the
+present budgets, so flat timing does not agree with the slice budgets. The
+set derived from these figures is given in section 7.3. Until the slice
+has been closed against it, the budgets of section 7.1 stand as the slice
+was signed off with them.
+
+
+7.3 Proposed budgets
+====================
+
+``scripts/slice_budgets.py`` derives the set again from the boundary
+figures of a flat run in both modes at SS and FF. For each class of port
+and each side it takes the extreme over the four positions and adds a
+margin of 10 ps, rounded outward to the whole picosecond. The set that it
+proposes from the flat figures of run emp_top r16 is listed below beside
+the present budget.
+
+=================================  =====  ==========  ============  ============================================  ===========  =============
+Ports                              Mode   Side        Extreme (ps)  Found at                                      Budget (ps)  Proposed (ps)
+=================================  =====  ==========  ============  ============================================  ===========  =============
+``laneP_req_*``                    both   input max   578.4         u_slice0 ``lane3_req_tag[3]``, func SS        500          589
+``laneP_req_*``                    both   input min   37.1          u_slice3 ``lane3_req_valid``, shift FF        20           27
+``laneP_rsp_*``, ``laneP_credit``  both   output max  513.2         u_slice3 ``lane0_rsp_action[8]``, shift SS    450          524
+``laneP_rsp_*``, ``laneP_credit``  both   output min  -121.4        u_slice2 ``lane1_rsp_action[4]``, func SS     0            -132
+``wr_*``                           both   input max   631.3         u_slice3 ``wr_data[17]``, func SS             500          642
+``wr_*``                           both   input min   41.6          u_slice1 ``wr_data[245]``, func FF            20           31
+``rst_n``                          both   input max   397.7         u_slice3 ``rst_n``, func SS                   500          408
+``rst_n``                          both   input min   28.8          u_slice1 ``rst_n``, shift FF                  20           18
+``scan_in``, ``scan_out``          func   input max   no path
+``scan_in``, ``scan_out``          shift  input max   2,906.6       u_slice0 ``scan_in[0]``, shift SS             2,000        2,917
+``scan_in``, ``scan_out``          func   input min   no path
+``scan_in``, ``scan_out``          shift  input min   64.5          u_slice3 ``scan_in[10]``, shift FF            20           54
+``scan_in``, ``scan_out``          both   output max  no path
+``scan_in``, ``scan_out``          both   output min  no path
+=================================  =====  ==========  ============  ============================================  ===========  =============
+
+The proposed set is not in force. The slice has not been closed against
+it, so it is set neither in ``signoff/emp_slice.toml`` nor in the slice's
+constraints, and the budgets of section 7.1 apply. Most rows ask more of
+the slice than the present set. Its lane requests and write bus may arrive
+up to 589 ps and 642 ps after the mean clock arrival at its registers, and
+its lane outputs must allow 524 ps outside the slice and must not change
+until 132 ps after it, where the present set gives 500 ps, 450 ps and
+0 ps. The input minima of the lane requests, the write bus and ``scan_in``
+rise above the present 20 ps, and that of ``rst_n`` falls to 18 ps. Where
+a row has no path, the flat run had no figure, and the present budget
+stays.
 
 
 =============================
@@ -598,7 +666,7 @@ those views and are estimates:
 
 * Every slack of a path through an SRAM or register-file arc, in the
   sign-off of the slice (run emp_slice r16), in the sign-off of the top
-  (run emp_top r13) and in the flat timing of run emp_top r13. The slice's
+  (run emp_top r16) and in the flat timing of run emp_top r16. The slice's
   setup margin of +2.6 ps in run emp_slice r16 is thin, and every path
   that touches an SRAM is timed on its typical view.
 * The clock arrivals at the 72 macro clock pins of section 2, whose loads
@@ -617,47 +685,56 @@ figures of the latest runs that measured them.
 ======================  =======================  ========================================================
 Key                     Item                     Figure and run
 ======================  =======================  ========================================================
-``emp_top:ir``          Top static drop against  6.42% on ``VDD`` and 4.49% on ``VSS`` on the grid of
-                        its 2.5% share           run emp_top r15 (second ECO round); 16.34% and 16.77%
-                                                 on run r13's grid (section 5.3)
-``top_signoff``         The top's sign-off       Run r15: setup -24.3 ps at SS and hold -16.9 ps at FF
-                                                 on the flow's own timing; sign-off of its second
-                                                 round's database: slack 39 of 42 items
-``clock_insertion``     Insertion within 600 ps  Top flops 560.9 to 670.7 ps nominal at SS, run
-                                                 emp_top r15 (section 2.3)
-``flat_timing``         Flat timing across       Setup -13.0 ps at SS, boundary paths over budget
-                        both levels              431 of 5,120 at SS and 299 of 5,120 at FF in the
-                                                 functional mode, run emp_top r13 (section 7.2)
-``slice_budgets``       Slice budgets derived    Not derived again; no flat run of the rebuilt tree
-                        from flat figures        had finished
-``release_1_0``         Release 1.0              Not made; the release build's top sign-off had not
-                                                 ended
+``emp_top:slack``       Top slack at sign-off    Hold -3.0 ps at FF on one scan stitch inside the top,
+                                                 in both modes, and setup +1.9 ps at SS, sign-off of
+                                                 run emp_top r16
+``emp_top:clocks``      Clock slew within 60 ps  85.97 ps at TT, 8 of 4,841 clock pins, sign-off of run
+                        at TT                    emp_top r16. The flow's fix (bfb1451) has not run
+``emp_top:ir``          Top static drop against  Sign-off of run emp_top r16 with each register file
+                        its 2.5% share           at 7.09 mW: 6.47% on ``VDD``, 4.49% on ``VSS``. Own
+                                                 check of run r16 at 0.5 mW each: 1.81% and 1.72%
+                                                 (section 5.3)
+``flat_timing``         Flat timing across       Setup -38.1 ps at SS and hold -3.0 ps at FF, boundary
+                        both levels              paths over budget 706 of 5,120 at SS and 302 of 5,120
+                                                 at FF in the functional mode, run emp_top r16
+                                                 (section 7.2)
+``slice_budgets``       Slice budgets derived    Proposed from the flat figures of run emp_top r16
+                        from flat figures        (section 7.3), not set, because the slice has not been
+                                                 closed against them
+``release_1_0``         Release 1.0              Not made. The top of run emp_top r16 is not signed
+                                                 off, and no release build has used its flow
 ======================  =======================  ========================================================
 
-The release build had reached the following steps when these notes were
-last updated.
+Run emp_top r16 and its checks had reached the following steps when these
+notes were last updated.
 
 ==============  ========================================================================
 Step            State
 ==============  ========================================================================
-Slice build     Passed, run emp_slice r16
+Slice build     Passed, run emp_slice r16 of the release build
 Slice sign-off  SIGNOFF PASS, 27 checks passed, run emp_slice r16
 Slice check     Passed (supply pins, flow settings, 12 scan chains of 405 flops)
-Top build       Passed, run emp_top r15, routed with three ECO rounds
-Top sign-off    Running, no report yet. The checks that had reported (size, structure,
-                design, equiv, bench, rtl, coverage, gatesim, crossings, mutants,
-                placement, lvs) passed
-Own checks      Flat timing, scan shift, SLVT, hand-off and four-state had not run
+Top build       Passed, run emp_top r16, from run r15's placement with three ECO rounds
+Top sign-off    SIGNOFF FAIL, run emp_top r16. 25 checks passed, DRC, LVS and routing
+                among them. Slack and clocks failed, and IR is open
+Flat timing     FLAT FAIL in all four sessions, run emp_top r16 (section 7.2)
+Scan shift      SCAN PASS, 59 chains, 14,258 bits checked, run emp_top r16
+SLVT            SLVT PASS, 0.00% in the slice, the top's own cells and the pool, run
+                emp_top r16
+Own IR check    IR_SPEC PASS, 1.81% on ``VDD`` and 1.72% on ``VSS``, run emp_top r16
+Hand-off        Passed, 34 files, run emp_top r16
+Four-state      No result in these notes
 ==============  ========================================================================
 
-The slew item of run emp_top r13 was taken off the pending list before the
-release build, on the one-corner check of r13's fourth ECO round. The
-release build's electrical check had not reported. The flow's final stage
-of run emp_top r15 read setup -24.3 ps at SS and hold -0.5 ps at SS and
--16.9 ps at FF on its own extraction, and placed the latest top flop
-670.7 ps after the clock port (section 2.3). These are not sign-off
-figures; the pending list holds them under ``top_signoff`` and
-``clock_insertion``.
+The clocks check of run r16's sign-off failed the slew limit at TT. Eight
+of 4,841 clock pins are over 60 ps, the worst 85.97 ps at
+``u_port2.receive_data[138]``, and every one is on the net of a buffer that
+an ECO round added for slow clock sinks. Since commit bfb1451 the flow
+gives each 25 um group of such sinks a buffer of its own, and no full run
+has used it yet. The slack check failed hold at FF alone, by 3.0 ps on one
+endpoint in both modes, the scan stitch from ``u_port1.receive_data[95]``
+to ``u_port1.receive_data[99]``, which the flat timing finds too. The DRC
+deck ran on 399 of the die's 1,992 windows. The electrical check passed.
 
 
 =========
@@ -730,9 +807,10 @@ The table below is generated by ``scripts/handoff_pins.tcl`` from the routed
 database of run emp_top r13, and ``make handoff`` writes it to
 ``build/handoff/emp_top/stage_pins.rst`` with a CSV copy beside it. It is
 copied here unchanged, and is replaced by the script's output whenever the
-top is routed again. The hand-off step of the release build had not run,
-so the table is still that of run emp_top r13. Each of its 544 pins has the
-same layer and position in the final DEF of run emp_top r15.
+top is routed again. The table below is still that of run emp_top r13,
+and each of its 544 pins has the same layer and position in the final DEF
+of run emp_top r15. The hand-off of run emp_top r16 wrote its own table,
+which has not been copied here or compared with this one.
 
 .. Generated by scripts/handoff_pins.tcl from the routed top database. Do not edit.
 
