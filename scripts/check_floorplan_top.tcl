@@ -266,11 +266,23 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr routed
-  foreach shape [odb::dbWire_getShapes $wire] {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      lappend shapes [odb::dbWirePathShape_shape_get $path_shape]
+    }
+  }
+  foreach shape $shapes {
     if {[$shape isVia]} {
-      set layer [[[$shape getTechVia] getTopLayer] getName]
-      set level [[[$shape getTechVia] getTopLayer] getRoutingLevel]
-      set level_low [[[$shape getTechVia] getBottomLayer] getRoutingLevel]
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set layer [[$via getTopLayer] getName]
+      set level [[$via getTopLayer] getRoutingLevel]
+      set level_low [[$via getBottomLayer] getRoutingLevel]
     } else {
       set layer [[$shape getTechLayer] getName]
       set level [[$shape getTechLayer] getRoutingLevel]

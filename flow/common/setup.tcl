@@ -50,6 +50,9 @@ set signal_layers(emp_top)   M2-M7
 set clock_layers(emp_slice)  M4-M6
 set clock_layers(emp_top)    M4-M7
 
+# The top's global route and ECO rounds route its clock nets on M5 to M7
+# (flow/emp_top/global_route.tcl)
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
