@@ -198,14 +198,30 @@ Check                      Result on this run
 ``make scan-shift``        SCAN PASS, 59 chains, 14,258 bits
 ``make ir-spec``           IR_SPEC PASS, 1.81% on VDD and 1.72% on VSS
 ``scripts/handoff.sh``     PASS, 34 files, slice cell equal to its own GDS
+``check_floorplan_top``    14 of 14 pass on the final database (after a fix)
+``make four-state``        FOUR-STATE PASS, outputs known for 200 cycles
 =========================  =====================================================
+
+The top's floorplan check had never read a routed database: it called
+``odb::dbWire_getShapes``, which the installed OpenROAD does not have, and
+stopped there. It now walks each wire's paths (commit 99450a2), passes on
+this run's final database (nothing above M7 on 34,986 routed nets, only M7
+over the slices) and fails on a copy with one M8 wire across slice 0
+(``scripts/floorplan_top_bad_wire.tcl``)::
+
+    FAIL route_layers: above M7: bad_wire_probe M8
+    FAIL slice_layers: over a slice: bad_wire_probe M8
+    12 passed, 2 failed, 0 not judged
 
 Not done in this run
 ====================
 
 - No fourth ECO round was run for the hold and slew misses, and the
   clock-slew fix (bfb1451) and the grid change (9bbe3cf) have not run.
-- The top-check and four-state steps ran after this record was written.
+- ``make top-check`` with the final database, run from the build's
+  Makefile, started the top again from its grid stage, because the grid
+  script had changed since (commit 9bbe3cf), and was stopped. The check was
+  then run by hand on the final database, as above.
 
 - The first two ECO rounds ran with links that could only be added, so
   the flow as committed (49cd232) has not run all three rounds in one
