@@ -58,7 +58,7 @@ fi
 # Sign-off of the top
 if [ $top_built = 1 ]; then
   step top_signoff signoff run signoff/emp_top.toml --record $RELEASE -j "$JOBS" --out build/signoff/emp_top
-  step top_check make top-check
+  step top_check make top-check TOP_CHECK_ODB=build/emp_top/6_final.odb
 fi
 
 # Own checks across both levels
