@@ -213,6 +213,31 @@ over the slices) and fails on a copy with one M8 wire across slice 0
     FAIL slice_layers: over a slice: bad_wire_probe M8
     12 passed, 2 failed, 0 not judged
 
+A fourth round outside the flow
+===============================
+
+To try the grouped split (commit bfb1451) on the slew misses, a fourth ECO
+round ran on a copy of the third round's database, with the final stage
+from it (``FINAL_FROM=eco4``). The links did not change (pins 256.9 to
+259.5 ps, core within half a link). Repair ended at +8.7 ps setup and
++8.0 ps hold, and 58 nets were routed again. The final stage's own timing
+came out worse than the third round's:
+
+======================================  =====================  =====================
+Figure (final stage, nominal at SS)     After round 3          After round 4
+======================================  =====================  =====================
+Top flops                               488.0 to 545.9 ps      476.7 to 584.8 ps
+Setup WNS at SS                         +1.9 ps                +7.7 ps
+Hold WNS at SS and FF                   +10.0 ps, -3.0 ps      -11.9 ps, -4.7 ps
+======================================  =====================  =====================
+
+A copy of a leaf buffer is fed from the leaf's own input net, so placing it
+at the centre of a distant group lengthens that upper net and moves every
+leaf on it. That is the likely cause of the later flops and the new hold
+misses, but it was not traced. A partial sign-off of this database
+(``--only parasitics,slack,clocks,electrical``) was started; its result is
+below if it ended before this state was committed.
+
 Not done in this run
 ====================
 
