@@ -235,8 +235,20 @@ A copy of a leaf buffer is fed from the leaf's own input net, so placing it
 at the centre of a distant group lengthens that upper net and moves every
 leaf on it. That is the likely cause of the later flops and the new hold
 misses, but it was not traced. A partial sign-off of this database
-(``--only parasitics,slack,clocks,electrical``) was started; its result is
-below if it ended before this state was committed.
+(``--only parasitics,slack,clocks,electrical``) ended::
+
+    SIGNOFF FAIL emp_top (not signed off): 2 passed; failed: clocks; open: slack
+    fail hold/func/SS: -0.011918 ns (at least 0), u_lane_p1_s0.rsp_data_out[1]$_DFF_P_/QN to
+         u_port1.receive_data[1]$_DFF_P_/D; 3 of 12211 endpoints miss
+    fail hold/func/FF: -0.004713 ns (at least 0), ...; 5 of 12211 endpoints miss
+    fail pending/*: nothing fails under the pending row emp_top:clocks: remove the row
+
+Every clock slew item passed there, so the grouped split removes the slew
+misses, and electrical and parasitics passed. Its hold misses are on
+flops whose clock it moved, with no round after it to repair them. The
+``clocks`` failure is only the stale pending row. In a three-round build
+the split runs in every round, so the last round's splits are the ones
+that no later repair sees.
 
 Not done in this run
 ====================
