@@ -162,17 +162,16 @@ puts "eco: [buffer_inputs BUFx4_ASAP7_75t_L] input ports buffered"
 # their own, placed at their centre. The limit is read at the slow corner,
 # where these wire-bound edges come out about a quarter slower than at TT.
 #
-# The new buffer is a copy of the leaf's own buffer, fed from the same net,
-# so that its sinks keep the number of stages from the port. In run r15 it
-# hung below the leaf: each round added a stage to the sinks that it moved,
-# the third round split sinks of the second round's buffers again, and the
-# latest flops came to 670.7 ps against a core mean of 593.9 ps. A leaf
-# driven by a clock gate keeps the buffer below it, as before.
-#
-# The slow sinks of a leaf are grouped by a 25 um grid, with a buffer for
-# each group. In run r16 the third round gave each leaf one buffer at the
-# centre of all its slow sinks, which lay up to 130 um apart, and left 8
-# clock pins at up to 86 ps at TT on those buffers' nets.
+# The slow sinks of a leaf are grouped by a 25 um grid, each group on a new
+# buffer below the leaf, placed at its centre. In run r15 one buffer took
+# all the slow sinks of a leaf, and the next round split sinks of that
+# buffer again: each round added a stage, and the latest flops came to
+# 670.7 ps. A copy of the leaf buffer fed from the leaf's input net keeps
+# the stage count, but placed at a distant group it lengthens that upper
+# net: as a fourth round on run r16 it put the latest flops at 584.8 ps and
+# hold at -11.9 ps at SS, where a buffer below the leaf for each group gave
+# 551.3 ps and +17.5 ps. The copies passed every clock slew item at
+# sign-off, and the buffers below the leaf were not signed off.
 proc split_slow_sinks {limit master} {
   set block [ord::get_db_block]
   set slow {}
@@ -195,28 +194,13 @@ proc split_slow_sinks {limit master} {
     set x [expr {$x / [llength $sinks] / 1000.0}]
     set y [expr {$y / [llength $sinks] / 1000.0}]
     set buffer [expr {$::stage eq "eco" ? "clkbuf_split" : "clkbuf_split_$::stage"}]_$count
-    set net [$block findNet $name]
-    set input $net
-    set cell $master
-    set how "below its buffer"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      set driver_master [[$driver getMaster] getName]
-      if {[string match BUF* $driver_master] && [$driver findITerm A] ne "NULL" &&
-          [[$driver findITerm A] getNet] ne "NULL"} {
-        set input [[$driver findITerm A] getNet]
-        set cell $driver_master
-        set how "beside its buffer [$driver getName]"
-      }
-    }
     set output [clock_net ${buffer}_net]
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $output
     }
-    clock_cell $buffer $cell $x $y $input $output
-    puts [format "eco: %d slow clock pins of %s moved to %s (%s), %s" [llength $sinks] $name $buffer $cell $how]
+    clock_cell $buffer $master $x $y [$block findNet $name] $output
+    puts [format "eco: %d slow clock pins of %s moved to %s" [llength $sinks] $name $buffer]
     incr count
   }
   clear_clock_sources
