@@ -250,6 +250,13 @@ flops whose clock it moved, with no round after it to repair them. The
 the split runs in every round, so the last round's splits are the ones
 that no later repair sees.
 
+A second fourth round, on another copy of the third round's database, put
+each 25 um group on a BUFx6f_ASAP7_75t_L below its leaf instead of a copy
+of the leaf buffer. Its final stage gave the top's flops 488.1 to 551.3 ps,
+setup +7.6 ps and hold +17.5 ps at SS, and hold -3.1 ps at FF on one
+endpoint. It was not signed off. The flow takes this form from commit
+31dd910.
+
 Not done in this run
 ====================
 
