@@ -254,8 +254,17 @@ A second fourth round, on another copy of the third round's database, put
 each 25 um group on a BUFx6f_ASAP7_75t_L below its leaf instead of a copy
 of the leaf buffer. Its final stage gave the top's flops 488.1 to 551.3 ps,
 setup +7.6 ps and hold +17.5 ps at SS, and hold -3.1 ps at FF on one
-endpoint. It was not signed off. The flow takes this form from commit
-31dd910.
+endpoint. The flow takes this form from commit 31dd910. A partial
+sign-off of that database (same checks) ended::
+
+    SIGNOFF FAIL emp_top (not signed off): 2 passed; failed: clocks; open: slack
+    fail hold/func/FF: -0.003112 ns (at least 0), u_port1.receive_data[95]$_DFF_P_/QN to
+         u_port1.receive_data[99]$_DFF_P_/SI; 1 of 12211 endpoints miss
+    fail pending/*: nothing fails under the pending row emp_top:clocks: remove the row
+
+Every clock slew item and every electrical item passed, setup was +7.6 ps,
+and the one hold miss is the scan-stitch path of the third round, by
+3.1 ps.
 
 Not done in this run
 ====================

@@ -66,8 +66,9 @@ been changed and run once outside a release run (run emp_top r16), and no releas
 - Not signed off: the top. Run emp_top r16 ends `SIGNOFF FAIL` with 25 checks passed, DRC and LVS among
   them. It fails one hold path at FF by 3.0 ps and the clock slew limit at 8 pins, and its IR check is
   open. The flow now gives each 25 um group of slow clock sinks a buffer below its leaf (commit
-  31dd910). As a fourth ECO round outside the flow it kept the latest flop at 551.3 ps and hold at
-  +17.5 ps at SS (-3.1 ps at FF), and was not signed off. No full run has tried it.
+  31dd910). As a fourth ECO round outside the flow it kept the latest flop at 551.3 ps, and a partial
+  sign-off of it passed every clock slew item, with the one hold miss left (3.1 ps at FF). No full run
+  has tried it.
 - The IR check is open as a `tool:` item. Sign-off adds the limits' 0.5 mW to each register file's own
   Liberty power (6.46 mW internal), where the requirements assume 0.5 mW in all. The project's own check,
   `make ir-spec` (OpenROAD, each register file at 0.5 mW, default activity), stands in and passes on run
