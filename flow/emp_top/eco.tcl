@@ -286,7 +286,9 @@ set_max_transition 320 [current_design]
 # Nets that are routed again come out longer than the resizer's estimate: in
 # run emp_top r12, 60 pins ended up to 14% over the slew limit after the
 # ECO's own reroute. Slew is repaired with a margin, and hold with one that
-# covers the reroute's few picoseconds.
+# covers the reroute: in run r16 the third round repaired a scan-stitch path
+# to +8 ps at FF on its extraction, and its reroute took 11 ps of it (-3.0 ps
+# at sign-off), so the margin is 15 ps, not 8.
 #
 # The margin alone did not cover a detour on M2. In run r13 two nets that
 # the second round buffered (108 and 154 um apart) were routed on M2 with
@@ -300,7 +302,7 @@ if {$stage eq "eco"} {
   repair_design -slew_margin 15 -cap_margin 10
 }
 repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 15
 puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Unchanged cells are locked through legalization, so that only new and
