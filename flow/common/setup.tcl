@@ -93,20 +93,6 @@ proc read_constraints {} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
-
-  # The slice's Liberty view is optimistic on its inputs' setup: in run
-  # emp_top r16, each of the 108 slice input pins that flat timing put under
-  # 30 ps of setup slack at SS read 17 to 49 ps better at the top (36 ps on
-  # average; u_slice0/lane3_req_valid +1.9 ps at the top, -38.1 ps flat). The
-  # flow, never sign-off, therefore asks 50 ps more setup margin at the
-  # slices' clock pins than the SDC's 25 ps of uncertainty, so that the top
-  # delivers the slice inputs earlier.
-  if {$level eq "emp_top"} {
-    set slice_clocks [get_pins -quiet u_slice*/clk]
-    if {[llength $slice_clocks] > 0} {
-      set_clock_uncertainty -setup [expr {25 + 50}] $slice_clocks
-    }
-  }
 }
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
