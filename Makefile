@@ -9,7 +9,7 @@ SIGNOFF    ?= signoff
 PYTHON     ?= python3
 OUT        := build
 
-.PHONY: all test ci bench mutants coverage model model-check cases four-state scan-shift flat-timing slvt-check ir-spec signoff release handoff clean
+.PHONY: all test ci bench mutants coverage model model-check cases four-state scan-shift flat-timing slice-capacity slvt-check ir-spec signoff release handoff clean
 
 all: test
 
@@ -52,6 +52,7 @@ four-state:
 # the top's check of its levels reads the slice's run.
 
 SLICE_SIGNOFF := $(OUT)/signoff/emp_slice
+SLICE_BUILD   := $(OUT)/emp_slice
 TOP_SIGNOFF   := $(OUT)/signoff/emp_top
 
 scan-shift:
@@ -62,6 +63,20 @@ scan-shift:
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --slice $(SLICE_SIGNOFF) --top $(TOP_SIGNOFF) --out $(OUT)/flat
+
+# What the slice can take at each port (delay 0 from the SDC's reference),
+# field by field against the flat figures: a budget fits where the room is
+# not negative
+CAPACITY := $(OUT)/capacity
+slice-capacity:
+	@mkdir -p $(CAPACITY)
+	for mode in func shift; do for corner in slow fast; do \
+	  LEVEL=emp_slice BUILD_DIR=$(SLICE_BUILD) FLOW_THREADS=2 FLOW_CORNERS=$$corner CAPACITY_MODE=$$mode \
+	    CAPACITY_OUT=$(CAPACITY)/capacity_$${mode}_$$corner.tsv \
+	    openroad -exit -no_init -threads 2 scripts/slice_capacity.tcl > $(CAPACITY)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(CAPACITY)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/slice_capacity.py --capacity $(CAPACITY) --flat $(OUT)/flat --out $(CAPACITY)/capacity.rst
 
 # SLVT share of each level and of the pool, on the routed netlists
 slvt-check:
