@@ -56,9 +56,20 @@ timing reports are those of run emp_top r16 with the same slice. The stage
 pin table of section 9.3 is still the one generated from run emp_top r13,
 because run r16's table has not been copied into these notes.
 
-The slice views carry no slew limit on their input pins and scalar setup
-and hold values, so a slow edge at a slice pin is seen only by flat timing.
-The top's flow therefore sets the cells' 320 ps limit on the whole design.
+The slice's timing views carry the on-chip variation that OpenSTA's
+``write_timing_model`` leaves out: it wrote slice r16's slow view byte for
+byte the same with the SDC's 5% derates and without them
+(``flow/common/view_ocv.tcl``). Each input's setup and hold values are
+single numbers, so the flow adds to them the slack that the derates take
+inside the slice, setup timed at an input transition of 160 ps, and gives
+every data input that 160 ps as its ``max_transition``. The level above
+must keep the slice's inputs within 160 ps; the cells' own 320 ps stays set
+on the whole top. On run emp_top r16's routed database the views written
+so from slice r16 read the 108 slice inputs that flat timing put under
+30 ps of setup slack 2.6 to 32.1 ps worse than flat timing (13.1 ps on
+average), where the views without them had read 17 to 49 ps better. The
+top derates the views' clock-to-output arcs as cells of its own, as flat
+timing derates the slice's output paths.
 
 
 ===========

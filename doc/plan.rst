@@ -385,16 +385,44 @@ Slice ports                        Mode   Side        Extreme (ps)  Found at (r1
 ``scan_in``                        shift  input min   64.5          slice 3 ``scan_in[10]``, FF             20       54
 =================================  =====  ==========  ============  ======================================  =======  ========
 
-The proposed set is not yet in ``signoff/emp_slice.toml`` or the slice's
-SDC, because the slice has not been closed against it. Two of its rows take
-time from the slice. An input maximum of 589 ps leaves the slice about
-200 ps from a lane request pin to its register, where run emp_top r16's
-flat worst path took 219 ps inside slice 0, and 642 ps on ``wr_*`` leaves
-about 150 ps. Where the slice can't close against them, the top must
-deliver the request lanes and the write bus earlier instead. The output
-minimum of -132 ps and maximum of 524 ps move hold and setup margin to the
-top, which times the slice through its Liberty view and passed both at
-sign-off of run r16 except one scan-stitch hold path inside the top.
+The proposed set is not in ``signoff/emp_slice.toml`` or the slice's SDC,
+because slice r16 does not meet it. Timed alone with the proposed delays in
+its SDC, slice r16 missed setup by 125.1 ps at SS (``wr_valid`` to the
+write clock gate's enable, and 86.4 ps from ``lane3_req_valid`` to the lane
+registers) and hold by 92.0 ps at FF (``lane3_credit`` against the output
+minimum of -132 ps).
+
+``make slice-capacity`` (``scripts/slice_capacity.tcl`` and
+``scripts/slice_capacity.py``) asks the slice the other question. It sets
+every port's delay to 0 from the SDC's reference, reads each port's slack
+in both modes at SS and FF, and so finds the latest input delay and the
+largest output delay that the slice meets, and the smallest minimum
+delays. Against the flat figures field by field, a budget can lie between
+the two only where the room is not negative. On slice r16 and run r16's
+flat run, 19 of its 60 rows have negative room:
+
+* Request key and tag, and write data, on the input maximum: the top
+  delivered ``lane3_req_key[7]`` to slice 0 at 572.4 ps, where the slice
+  meets 527.5 ps on its worst key bit, and ``wr_data[17]`` to slice 3 at
+  631.3 ps against 623.5 ps. Request valid, bank and row, write valid, bank
+  and row and reset have 6 to 106 ps of room.
+* Every output field on its minimum side, in both modes: the top's
+  capture registers of slice outputs read -121.4 ps (``lane1_rsp_action[4]``
+  of slice 2, SS) where the slice holds its outputs for -42.3 to -62.0 ps
+  at FF. Flat hold on those paths passes (32.5 ps at FF at worst), so the
+  paths are safe; the budgets, which hold one figure at both corners, are
+  what fails: the figures are worst at SS and the capacity at FF.
+* Every input minimum and output maximum has room (39 to 107 ps and 90 to
+  216 ps).
+
+The input maxima are the top's to deliver. Where the slice's Liberty view
+carried no on-chip variation (Iqaluit-EMP Integration Notes, section 1), the top
+delivered each input as late as the slice's underated paths allowed; views
+with the derates and a 160 ps slew limit on each input (from commit
+ef24f64) make it deliver them earlier. The output minima need either hold
+delay on the top's short response paths, up to about 80 ps at SS on each of
+some 560 paths, or a budget that counts at each corner. Neither is in this
+plan yet.
 
 Each budget counts from the same reference at both levels of analysis. The
 stage and control ports count from the top register nearest the mean clock
