@@ -30,34 +30,116 @@ sdc  = ["constraints/emp_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/emp_slice.shift.sdc"]
 
-# Port budgets: one set for all four slice positions, in force in both modes
+# Port budgets: one set for all four slice positions, in force in both
+# modes, one entry for each port field. Each lies between the flat figure of
+# run emp_top r17 and what slice r16 meets (make slice-capacity), except the
+# output minima, which lie at what the slice meets: flat timing at SS puts
+# the top's capture of slice outputs below them (doc/plan.rst, section 8).
 [[timing.port]]
-name      = "lane*_req_*"
-input_ns  = [0.020, 0.500]
+name      = "lane*_req_valid"
+input_ns  = [0.005, 0.500]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
-name      = "wr_*"
-input_ns  = [0.020, 0.500]
+name      = "lane*_req_bank*"
+input_ns  = [0.005, 0.515]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lane*_req_key*"
+input_ns  = [0.005, 0.525]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lane*_req_row*"
+input_ns  = [0.005, 0.550]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lane*_req_tag*"
+input_ns  = [0.005, 0.565]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "wr_valid"
+input_ns  = [0.020, 0.515]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "wr_bank*"
+input_ns  = [0.020, 0.605]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "wr_row*"
+input_ns  = [0.020, 0.635]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "wr_data*"
+input_ns  = [0.020, 0.620]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.020, 0.500]
+input_ns  = [0.005, 0.500]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "lane*_credit"
-output_ns = [0.000, 0.450]
+output_ns = [-0.035, 0.570]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
-name      = "lane*_rsp_*"
-output_ns = [0.000, 0.450]
+name      = "lane*_rsp_valid"
+output_ns = [-0.060, 0.570]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lane*_rsp_action*"
+output_ns = [-0.055, 0.570]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lane*_rsp_ecc_corrected"
+output_ns = [-0.050, 0.570]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lane*_rsp_ecc_error"
+output_ns = [-0.050, 0.570]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lane*_rsp_hit"
+output_ns = [-0.055, 0.570]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lane*_rsp_location*"
+output_ns = [-0.040, 0.570]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lane*_rsp_tag*"
+output_ns = [-0.055, 0.570]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
@@ -82,7 +164,7 @@ load_ff   = 5
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [0.020, 2.000]
+input_ns  = [0.020, 2.950]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
