@@ -39,22 +39,26 @@ View                              File                                          
 ================================  ==============================================  ===============  ===========================================
 Slice abstract (LEF)              ``build/emp_slice/views/emp_slice.lef``         ``slice-views``  Routed database, run emp_slice r16
 Slice timing (Liberty, SS/FF/TT)  ``build/emp_slice/views/emp_slice_*.lib``       ``slice-views``  Run emp_slice r16, one corner a session
-Slice GDS, netlist, SPEF          ``build/handoff/emp_slice/``                    ``handoff``      Signed off (r16), written with top r16
+Slice GDS, netlist, SPEF          ``build/handoff/emp_slice/``                    ``handoff``      Signed off (r16), written with top r17
 Slice constraints                 ``constraints/emp_slice.{func,shift}.sdc``      none             Source
 Slice budgets                     ``signoff/emp_slice.toml``                      none             Source, section 7
-Top GDS, netlist, SPEF            ``build/handoff/emp_top/``                      ``handoff``      Routed, run emp_top r16, not signed off
-Top abstract and Liberty          ``build/emp_top/views/``                        ``top-views``    Run emp_top r16, SS and FF, one a session
+Top GDS, netlist, SPEF            ``build/handoff/emp_top/``                      ``handoff``      Routed, run emp_top r17, not signed off
+Top abstract and Liberty          ``build/emp_top/views/``                        ``top-views``    Run emp_top r17, SS and FF, one a session
 Top constraints                   ``constraints/emp_top.{func,shift}.sdc``        none             Source
-Stage pin order                   ``build/handoff/emp_top/stage_pins.{rst,csv}``  ``handoff``      Run emp_top r16, section 9.3 shows r13's
-Flat timing reports               ``build/flat/``                                 ``flat-timing``  Run emp_top r16, fails, section 7
+Stage pin order                   ``build/handoff/emp_top/stage_pins.{rst,csv}``  ``handoff``      Run emp_top r17, section 9.3 shows r13's
+Flat timing reports               ``build/flat/``                                 ``flat-timing``  Run emp_top r17, fails, section 7
 ================================  ==============================================  ===============  ===========================================
 
 The slice's views are those of run emp_slice r16, and the top's abstract
-and Liberty those of run emp_top r16. The hand-off of run emp_top r16
-passed and wrote 34 files with the slice of run emp_slice r16. The flat
-timing reports are those of run emp_top r16 with the same slice. The stage
-pin table of section 9.3 is still the one generated from run emp_top r13,
-because run r16's table has not been copied into these notes.
+and Liberty those of run emp_top r17, which read the slice's views as they
+stood before commit ef24f64 (without the derates described below). The
+hand-off of run emp_top r17 passed and wrote 34 files with the slice of run
+emp_slice r16, signed off with the budgets of commit fefff10. The flat
+timing reports are those of run emp_top r17 with the same slice, against
+those budgets. Sections 2 to 9 still give run r16's figures where they
+name it. The stage pin table of section 9.3 is still the one generated
+from run emp_top r13, because the later tables have not been copied into
+these notes.
 
 The slice's timing views carry the on-chip variation that OpenSTA's
 ``write_timing_model`` leaves out: it wrote slice r16's slow view byte for
@@ -506,25 +510,47 @@ emp_top r07 and r15).
 ===================
 
 The slice's port budgets are one set for all four positions and both modes,
-and stand in ``signoff/emp_slice.toml``. Each counts from the mean clock
+with one entry for each port field, and stand in ``signoff/emp_slice.toml``
+and the slice's SDCs (commit fefff10). Each counts from the mean clock
 arrival at the slice's own registers, late for a maximum and early for a
 minimum. Every input, ``clk`` included, is driven by a
-``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. The budgets are listed
-below as the slice was signed off with them in run emp_slice r16.
+``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. Slice r16's database
+was signed off with them (``SIGNOFF PASS``, setup +1.9 ps at SS, hold
++2.0 ps at FF).
 
-====================================  =====  ==============  =============
-Slice ports                           Mode   Input           Output
-====================================  =====  ==============  =============
-``laneP_req_*``, ``wr_*``, ``rst_n``  both   20 to 500 ps    none
-``laneP_credit``, ``laneP_rsp_*``     both   none            0 to 450 ps
-``scan_in``, ``scan_out``             func   20 to 100 ps    0 to 100 ps
-``scan_in``, ``scan_out``             shift  20 to 2,000 ps  0 to 2,000 ps
-====================================  =====  ==============  =============
+===============================================  =====  ================  ================
+Slice ports                                      Mode   Input             Output
+===============================================  =====  ================  ================
+``laneP_req_valid``                              both   5 to 500 ps
+``laneP_req_bank``                               both   5 to 515 ps
+``laneP_req_key``                                both   5 to 525 ps
+``laneP_req_row``                                both   5 to 550 ps
+``laneP_req_tag``                                both   5 to 565 ps
+``wr_valid``                                     both   20 to 515 ps
+``wr_bank``                                      both   20 to 605 ps
+``wr_row``                                       both   20 to 635 ps
+``wr_data``                                      both   20 to 620 ps
+``rst_n``                                        both   5 to 500 ps
+``laneP_credit``                                 both                     -35 to 570 ps
+``laneP_rsp_valid``                              both                     -60 to 570 ps
+``laneP_rsp_action``, ``_hit``, ``_tag``         both                     -55 to 570 ps
+``laneP_rsp_ecc_corrected``, ``_ecc_error``      both                     -50 to 570 ps
+``laneP_rsp_location``                           both                     -40 to 570 ps
+``scan_in``, ``scan_out``                        func   20 to 100 ps      0 to 100 ps
+``scan_in``, ``scan_out``                        shift  20 to 2,950 ps    0 to 2,000 ps
+===============================================  =====  ================  ================
 
-The top must therefore deliver every slice input between 20 ps and 500 ps
-after the mean clock arrival at the slice's registers, and must capture
-every slice output with no more than 450 ps of its own wire, logic and
-setup.
+The top must deliver each slice input inside its range after the mean
+clock arrival at the slice's registers, and must capture each slice output
+with no more than the output maximum of its own wire, logic and setup, and
+no less than the output minimum. In flat timing of run emp_top r17 every
+input and output maximum and minimum fits at FF, and every maximum fits at
+SS; the output minima do not at SS (279 paths in func, down to -106.0 ps).
+The slice meets these minima at FF and not much more
+(``make slice-capacity``), and the top's capture of slice outputs is worst
+at SS, so the one figure for both corners can't hold both levels. Sections
+7.2 and 7.3 give run r16's figures, against the budgets as they stood
+then.
 
 
 7.2 Flat figures
@@ -649,9 +675,9 @@ Ports                              Mode   Side        Extreme (ps)  Found at    
 ``scan_in``, ``scan_out``          both   output min  no path
 =================================  =====  ==========  ============  ============================================  ===========  =============
 
-The proposed set is not in force. The slice has not been closed against
-it, so it is set neither in ``signoff/emp_slice.toml`` nor in the slice's
-constraints, and the budgets of section 7.1 apply. Most rows ask more of
+The proposed set was not adopted: slice r16, timed alone with it, missed
+setup by 125.1 ps at SS and hold by 92.0 ps at FF. The per-field set of
+section 7.1 replaced it. Most rows ask more of
 the slice than the present set. Its lane requests and write bus may arrive
 up to 589 ps and 642 ps after the mean clock arrival at its registers, and
 its lane outputs must allow 524 ps outside the slice and must not change

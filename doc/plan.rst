@@ -340,27 +340,42 @@ is held to a maximum delay of one ``clk`` period, less than the
 synchronizer's two cycles.
 
 The slice's port budgets are one set for all four positions and for both
-modes, and are listed below as they stand in ``signoff/emp_slice.toml``.
-Every input, ``clk`` included, is driven by a ``BUFx2_ASAP7_75t_R``, and
-every output drives 5 fF.
+modes, with one entry for each port field, and are listed below as they
+stand in ``signoff/emp_slice.toml`` (commit fefff10). The slice's SDCs set
+the same figures. Every input, ``clk`` included, is driven by a
+``BUFx2_ASAP7_75t_R``, and every output drives 5 fF.
 
-=========================================  =====  ================  ================
-Slice ports                                Mode   Input             Output
-=========================================  =====  ================  ================
-``laneP_req_*``, ``wr_*``, ``rst_n``       both   20 to 500 ps
-``laneP_credit``, ``laneP_rsp_*``          both                     0 to 450 ps
-``scan_in``, ``scan_out``                  func   20 to 100 ps      0 to 100 ps
-``scan_in``, ``scan_out``                  shift  20 to 2,000 ps    0 to 2,000 ps
-=========================================  =====  ================  ================
+===============================================  =====  ================  ================
+Slice ports                                      Mode   Input             Output
+===============================================  =====  ================  ================
+``laneP_req_valid``                              both   5 to 500 ps
+``laneP_req_bank``                               both   5 to 515 ps
+``laneP_req_key``                                both   5 to 525 ps
+``laneP_req_row``                                both   5 to 550 ps
+``laneP_req_tag``                                both   5 to 565 ps
+``wr_valid``                                     both   20 to 515 ps
+``wr_bank``                                      both   20 to 605 ps
+``wr_row``                                       both   20 to 635 ps
+``wr_data``                                      both   20 to 620 ps
+``rst_n``                                        both   5 to 500 ps
+``laneP_credit``                                 both                     -35 to 570 ps
+``laneP_rsp_valid``                              both                     -60 to 570 ps
+``laneP_rsp_action``, ``_hit``, ``_tag``         both                     -55 to 570 ps
+``laneP_rsp_ecc_corrected``, ``_ecc_error``      both                     -50 to 570 ps
+``laneP_rsp_location``                           both                     -40 to 570 ps
+``scan_in``, ``scan_out``                        func   20 to 100 ps      0 to 100 ps
+``scan_in``, ``scan_out``                        shift  20 to 2,950 ps    0 to 2,000 ps
+===============================================  =====  ================  ================
 
-The top must therefore deliver every slice input between 20 ps and 500 ps
-after the mean clock arrival, and must capture every slice output with no
-more than 450 ps of its own wire, logic and setup. The slice's own SDC times
-its lane outputs against 500 ps, 50 ps more than the budget. ``scan_en``
-and ``test_mode`` are static in every mode and have no budget. Hold at the
-slice boundary is fixed on the top side, where the short lanes lie, and is
-checked in the flat run. No flat boundary figure may exceed the budget of
-its slice.
+The top must deliver each slice input between its minimum and maximum
+after the slice's mean clock arrival, and must capture each slice output
+with no more than the output maximum of its own wire, logic and setup and
+no less than the output minimum. ``scan_en`` and ``test_mode`` are static
+in every mode and have no budget. No flat boundary figure may exceed the
+budget of its slice. Each maximum lies between the flat figure of run
+emp_top r17 and what slice r16 meets (``make slice-capacity``); each output
+minimum lies at what the slice holds at FF, and the top's capture at SS
+breaks it (below).
 
 The set is derived again from the flat figures by ``scripts/slice_budgets.py``,
 which reads each boundary path's figure from ``boundary.tsv`` of a flat run

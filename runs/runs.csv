@@ -42,3 +42,9 @@ emp_top_r16,emp_top,global_route,2026-12-21T20:12Z,051143b,-0.0277,-0.1514,-0.00
 emp_top_r16,emp_top,eco,2026-12-21T21:26Z,051143b,-0.0441,-0.1173,-0.0392,0,0,,38281,ECO round 1 (figures before the round on its extraction): slice pins 282.8 285.9 267.6 247.8 ps; 2847 repair and 786 hold buffers; 6203 nets routed again (emp_top_r16_clock.rst)
 emp_top_r16,emp_top,eco2,2026-12-21T21:54Z,051143b,-0.0473,-0.3010,-0.0109,0,0,4659.5,41947,ECO round 2 (figures before the round): slice pins 260.1 258.9 258.2 283.9 ps; links could only be added and brought all to 284 ps (emp_top_r16_clock.rst)
 emp_top_r16,emp_top,final,2026-12-21T22:26Z,49cd232,0.0019,0.0000,-0.0030,0,0,4674.1,42098,third round with links taken off (core chain 6 to 5): every sink 488.0 to 545.9 ps nominal at SS; sign-off FAIL on one hold path (-3.0 ps FF) and 8 clock pins' slew; flat FAIL setup -38.1 ps SS; insertion 598.7 ps and skew 79.9 ps in the flat run (emp_top_r16_clock.rst)
+emp_top_r17,emp_top,global_route,2026-12-22T01:26Z,b174b3c,-0.0675,-1.3797,-0.0317,0,,4322.7,38017,flow asks 50 ps more setup margin at the slice clock pins (figures include it); grid halo 0.81 um; ECO hold margin 15 ps; slice r16 views (emp_top_r17_views.rst)
+emp_top_r17,emp_top,eco,2026-12-22T02:49Z,b174b3c,-0.0822,-0.4843,-0.0473,0,0,4322.7,38017,ECO round 1 (figures before the round on its extraction): 2845 repair and 2481 hold buffers; 9238 nets routed again (emp_top_r17_views.rst)
+emp_top_r17,emp_top,eco2,2026-12-22T03:25Z,b174b3c,-0.1271,-5.3959,0.0133,0,0,4773.0,43389,ECO round 2 (figures before the round): setup 70 to 130 ps worse than round 1 had left it on its own timing (emp_top_r17_views.rst)
+emp_top_r17,emp_top,final,2026-12-22T04:00Z,b174b3c,-0.0129,-0.0346,0.0119,0,0,4583.2,43631,sign-off FAIL: setup -12.9 ps at SS on stage3_rsp_ready to u_port3.u_output (3 endpoints); hold and every clock item pass; IR open (tool); flat: no boundary path below 0, insertion 630.6 ps at the late derate (emp_top_r17_views.rst)
+emp_top_r18,emp_top,global_route,2026-12-22T01:51Z,ef24f64,-0.0522,-1.4322,-0.0147,0,,4855.9,40443,slice views with OCV and a 160 ps input slew limit; no flow margin; ECO hold margin 15 ps (emp_top_r17_views.rst)
+emp_top_r18,emp_top,eco,2026-12-22T04:40Z,ef24f64,-0.0369,-0.9846,-0.0281,0,0,4855.9,40443,ECO round 1 (figures before the round) after two DRT-1231 retries; round 2 read -71.6 ps before and -5.1 ps after its repair and was killed by the kernel for memory in its detailed route (emp_top_r17_views.rst)

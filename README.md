@@ -9,7 +9,7 @@ register port on a 250 MHz management clock.
 
 ![Routed top level](runs/emp_top_final.png)
 
-*The top of run emp_top r15 after its second ECO round, with its four slices as blocks along the south
+*The top of run emp_top r17 after its third ECO round, with its four slices as blocks along the south
 edge and the clock's routes drawn. The slice of run emp_slice r16, with its clock routes, is in
 [runs/emp_slice_final.png](runs/emp_slice_final.png).*
 
@@ -24,9 +24,11 @@ Each figure names the run that made it and the commit it ran from. Runs are list
 [runs/runs.csv](runs/runs.csv) with a record of each run that decided something, and the sign-off
 figures of the last full runs are in [runs/signoff.csv](runs/signoff.csv). Run emp_slice r16 is the
 slice of the last release run, `make signoff` on a clean clone of a18e174
-([runs/emp_top_r15_release.rst](runs/emp_top_r15_release.rst)). The latest top is run emp_top r16, built
-outside a release run from r15's placement with the flow of commits 051143b and 49cd232, and signed off
-with `--record` ([runs/emp_top_r16_clock.rst](runs/emp_top_r16_clock.rst)).
+([runs/emp_top_r15_release.rst](runs/emp_top_r15_release.rst)). The latest full top is run emp_top r17, built
+outside a release run from its floorplan with the flow of commit b174b3c on the slice of run emp_slice
+r16, and signed off with `--record` ([runs/emp_top_r17_views.rst](runs/emp_top_r17_views.rst)). The
+committed flow has changed since (commit ef24f64, slice views with on-chip variation); its one run,
+emp_top r18, was stopped by the kernel for memory in its second ECO round.
 
 | Target (specification) | Measured | Commit and run |
 |---|---|---|
@@ -36,51 +38,59 @@ with `--record` ([runs/emp_top_r16_clock.rst](runs/emp_top_r16_clock.rst)).
 | Mutants caught: 26 of 30, 14 of 20 in control | 100% and 100% (signoff `mutants`) | a18e174, run emp_slice r16; 791cd7f, run emp_top r13 |
 | Coverage: 90% of lines and branches | 100% and 100% | a18e174, run emp_slice r16 |
 | Slice size about 26,000 cells, ceiling 52,000 (WAYS 2 to 4) | 20,799 synthesized (WAYS = 4), 30,563 placed at sign-off, 34,389 routed with taps and fill | a18e174, run emp_slice r16 |
-| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 42,098 routed with taps, clock, slew and hold buffers (r16) | run emp_top r16 (49cd232) |
+| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 43,631 routed with taps, clock, slew and hold buffers (r17) | run emp_top r17 (b174b3c) |
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
 | Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | runs emp_slice r16 (goals pass), emp_top r07 |
-| Core clock 833 ps at SS with 5% OCV, slice | signed off: setup +2.6 ps at SS, hold +14.4 ps at FF | a18e174, run emp_slice r16 (`SIGNOFF PASS`) |
-| Core clock 833 ps at SS with 5% OCV, top | signoff `slack`: setup +1.9 ps at SS; hold -3.0 ps at FF on one scan-stitch path (40 of 42 items pass) | 49cd232, run emp_top r16 |
-| Flat timing across both levels | fails: setup -38.1 ps at SS on a request lane into slice 0, hold -3.0 ps at FF; 706 and 302 boundary paths over the slice budgets at SS and FF in func, 417 and 320 in shift | run emp_top r16, `make flat-timing` |
-| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 518.8 to 598.7 ps, skew 79.9 ps; at FF 319.2 to 362.0 ps; 72 macro clock pins included | run emp_top r16 with emp_slice r16, `make flat-timing` |
-| Slice clock pins within a few ps | 256.9 to 259.5 ps nominal at SS (r15: 327.0 to 332.0 ps) | run emp_top r16 |
-| Clock slew at most 60 ps at TT | slice passes; top 85.97 ps at 8 of 4,841 pins (signoff `clocks`) | runs emp_slice r16, emp_top r16 |
-| Static IR drop: slice 0.5%, top 2.5% | slice 0.34% (2.37 mV); top at sign-off 6.47% on VDD and 4.49% on VSS, with each register file at its Liberty power plus 0.5 mW; own check with 0.5 mW each (`make ir-spec`): 1.81% on VDD and 1.72% on VSS | runs emp_slice r16, emp_top r16 |
-| Power | slice 57.66 mW; top 385.66 mW with four slices, 141.75 mW of it the register files at their typical Liberty power | runs emp_slice r16, emp_top r16 |
-| SLVT cells at most 25% | 0.00% in the slice, the top and the pool of 156,019 cells (`scripts/check_slvt.py`) | runs emp_slice r16, emp_top r16 |
+| Core clock 833 ps at SS with 5% OCV, slice | signed off: setup +2.6 ps at SS, hold +14.4 ps at FF; with the budgets of fefff10, +1.9 ps and +2.0 ps | a18e174 and fefff10, run emp_slice r16 (`SIGNOFF PASS` both) |
+| Core clock 833 ps at SS with 5% OCV, top | signoff `slack`: setup -12.9 ps at SS on one stage-port path (3 endpoints); hold +11.9 ps (41 of 42 items pass) | b174b3c, run emp_top r17 |
+| Flat timing across both levels | fails: setup -12.9 ps at SS on the same stage-port path, hold +2.7 ps at FF; no boundary path below 0 (r16: 33, down to -38.1 ps); against the per-field budgets of fefff10, FF passes in both modes and 279 (func) and 261 (shift) output minima are over at SS | run emp_top r17, `make flat-timing` |
+| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 532.2 to 630.6 ps (over), skew 98.4 ps; at FF 316.9 to 380.6 ps; 72 macro clock pins included (r16: 598.7 ps and 79.9 ps) | run emp_top r17 with emp_slice r16, `make flat-timing` |
+| Slice clock pins within a few ps | 268.1 to 284.8 ps nominal at SS (r16: 256.9 to 259.5 ps) | run emp_top r17 |
+| Clock slew at most 60 ps at TT | slice and top pass every clock item (r16: 85.97 ps at 8 top pins) | runs emp_slice r16, emp_top r17 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.34% (2.37 mV); top at sign-off 6.46% on VDD and 4.48% on VSS, with each register file at its Liberty power plus 0.5 mW; own check with 0.5 mW each (`make ir-spec`): 1.96% on VDD and 1.85% on VSS | runs emp_slice r16, emp_top r17 |
+| Power | slice 57.66 mW; top 385.38 mW with four slices, the register files at their typical Liberty power | runs emp_slice r16, emp_top r17 |
+| SLVT cells at most 25% | 0.00% in the slice, the top and the pool of 157,552 cells (`scripts/check_slvt.py`) | runs emp_slice r16, emp_top r17 |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
 | Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6; top on M2 to M7, grid to M9 | runs emp_slice r16, emp_top r13 |
 | Chains of at most 500 flops | slice 12 x 405; top 10 x 453 and 1 x 299 | runs emp_slice r08, emp_top r05 |
-| Scan shift through every chain | slice: 12 chains pass; top with slices: 59 chains pass, 14,258 bits checked | runs emp_slice r15, emp_top r16 |
+| Scan shift through every chain | slice: 12 chains pass; top with slices: 59 chains pass, 14,258 bits checked | runs emp_slice r16, emp_top r17 |
 
 ## Status
 
 Release 1.0 has not been made. The last release run (`make signoff` on a clean clone of a18e174)
-signed off the slice and built a top that missed the clock insertion limit. The top's flow has since
-been changed and run once outside a release run (run emp_top r16), and no release run has used it.
+signed off the slice and built a top that missed the clock insertion limit. No release run has used the
+flow since.
 
-- Signed off: the slice, run emp_slice r16 of the release run (`SIGNOFF PASS`, 27 checks, the new
-  die-area goal included), with its abstract and Liberty views written one corner a session from an SDC
-  without driving cells.
-- Not signed off: the top. Run emp_top r16 ends `SIGNOFF FAIL` with 25 checks passed, DRC and LVS among
-  them. It fails one hold path at FF by 3.0 ps and the clock slew limit at 8 pins, and its IR check is
-  open. The flow now gives each 25 um group of slow clock sinks a buffer below its leaf (commit
-  31dd910). As a fourth ECO round outside the flow it kept the latest flop at 551.3 ps, and a partial
-  sign-off of it passed every clock slew item, with the one hold miss left (3.1 ps at FF). No full run
-  has tried it.
+- Signed off: the slice, run emp_slice r16 of the release run (`SIGNOFF PASS`, 27 checks, the die-area
+  goal included), and again with the port budgets of commit fefff10, one for each port field
+  (`SIGNOFF PASS`, 27 checks; setup +1.9 ps at SS, hold +2.0 ps at FF), its database unchanged.
+- Not signed off: the top. Run emp_top r17 ends `SIGNOFF FAIL` with 25 checks passed, DRC and LVS among
+  them. Every clock item passes (the grouped split of slow clock sinks, commit 31dd910), and hold passes
+  with the ECO's 15 ps margin. Setup misses by 12.9 ps at SS on one stage-port path (`stage3_rsp_ready`
+  to port 3's output buffer). That run's flow asked 50 ps more setup margin on every slice input, and its
+  repair ended on those inputs. The `clocks` item failed only because its pending row had nothing left
+  to hold, and the row is removed.
+- The slice's timing views were optimistic: OpenSTA's `write_timing_model` leaves the 5% derates out,
+  and its setup values assume an ideal edge at each input. The committed flow (commit ef24f64) writes
+  the views with the derates and a 160 ps slew limit on each input, in place of run r17's flow margin. On
+  run r16's top the new views read the 108 closest slice inputs 2.6 to 32.1 ps worse than flat timing,
+  where the old ones read 17 to 49 ps better. The one run of that flow, emp_top r18, was killed by the
+  kernel for memory in its second ECO round, beside run r17's sign-off and flat timing, at -5.1 ps after
+  that round's repair on the flow's timing.
 - The IR check is open as a `tool:` item. Sign-off adds the limits' 0.5 mW to each register file's own
-  Liberty power (6.46 mW internal), where the requirements assume 0.5 mW in all. The project's own check,
-  `make ir-spec` (OpenROAD, each register file at 0.5 mW, default activity), stands in and passes on run
-  r16 (1.81% on VDD, 1.72% on VSS against 2.5%). A change to the top grid's north halo (commit 9bbe3cf)
-  is in the flow and has not been through a full run.
-- Clock: every sink of both levels lies within the 600 ps insertion limit and the 100 ps skew limit in
-  the flat run of run emp_top r16 (598.7 ps and 79.9 ps at the late derate), and the four slice pins lie
-  within 2.6 ps of each other.
-- Flat timing fails (run emp_top r16): setup -38.1 ps on a request lane into slice 0, whose clock shares
-  only the port with the top's, and boundary paths outside the slice's present budgets. A new set of
-  slice budgets is derived in the plan (section 8) and is not yet in force, because the slice has not
-  been closed against it.
+  Liberty power (6.46 mW internal), where the requirements assume 0.5 mW in all; sign-off 1.6d gave the
+  same figures again. The project's own check, `make ir-spec` (OpenROAD, each register file at 0.5 mW,
+  default activity), stands in and passes on run r17 (1.96% on VDD, 1.85% on VSS against 2.5%), the
+  first full run with the grid's north halo.
+- Flat timing fails (run emp_top r17): setup -12.9 ps on the same stage-port path, and the latest slice
+  register at 630.6 ps against the 600 ps insertion limit. No boundary path between the top and a slice
+  has negative slack (run r16: 33, down to -38.1 ps). Against the per-field budgets every input and
+  output maximum fits; 279 output minima at SS do not (-106.0 ps at worst).
+- Slice budgets: `make slice-capacity` compares what the slice meets at each port with the flat
+  figures. On run r17 every input and output maximum has room, and every output minimum has none: the
+  top's capture of slice outputs is worst at SS and the slice's hold at FF, and a budget is one figure
+  for both corners.
 - Closed: the specification, the interface document, the review table, the reference model, both Murphi
   models, the RTL of both levels, the testbench with coverage and mutants, the lane buffer occupancy
   check with two mutants, the constraints of both levels and modes, the SLVT check, and CI.
@@ -92,10 +102,12 @@ been changed and run once outside a release run (run emp_top r16), and no releas
   management reset pulse spans a `mgmt_clk` edge, because in signoff's mutant netlists a pulse between
   two edges does not reach the synchronizer's first flop; such pulses are tested at 1.2 GHz in
   `mgmt_reset`. The own IR check times cells with OpenSTA's default activity, which gives them
-  42.5 mW against sign-off's 13.3 mW from the workload, so its cell-driven drops read high. Run emp_top
-  r16 ran its first two ECO rounds with the script of commit 051143b and its third with that of 49cd232,
-  and its sign-off ran in a clone with no lock to compare (the limits are the committed ones, which CI's
-  lock check compares).
+  42.5 mW against sign-off's 13.3 mW from the workload, so its cell-driven drops read high. Runs emp_top
+  r17 and r18 ran in clones with the slice's stages and the top's synthesis copied from run r16's build,
+  and their sign-off ran with no lock to compare (the limits are the committed ones, which CI's lock check
+  compares). The ECO's 15 ps hold margin in every round put 2,481 hold buffers into run r17's first
+  round (786 at 8 ps in r16), and the next extraction read setup 70 to 130 ps worse in both runs; only the
+  last round needs that margin.
 
 RTL freeze is declared at commit b58bf68. Later RTL changes need a reason from a report, a review or a
 failing test; none has been made since.
