@@ -134,6 +134,7 @@ Other targets:
 | `make slice-views`, `make top-views` | abstract LEF and Liberty per corner of each level |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make flat-timing`, `make scan-shift` | flat timing of both levels and the scan flush, on signoff's netlists and SPEF |
+| `make slice-capacity` | what the slice meets at each port, field by field against the flat figures (`scripts/slice_capacity.tcl`, `.py`) |
 | `make model` | the Murphi models of the messages and of the pipeline (outside CI) |
 | `make four-state` | Icarus check that no output is unknown after reset |
 | `make coverage` | `signoff run --only coverage` |
