@@ -169,7 +169,7 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
 # extracted parasitics, one corner a session. The view files themselves have
 # no rule, because the top's stages list them as inputs: a top build then
 # reads the views as they stand and never starts the slice flow.
-$(SLICE)/views.stamp: $(SLICE)/final.stamp flow/common/abstract.tcl flow/common/timing_view.tcl flow/common/view_ocv.tcl \
+$(SLICE)/views.stamp: $(SLICE)/final.stamp flow/common/abstract.tcl flow/common/timing_view.tcl flow/common/view_ocv.tcl flow/common/view_budget.tcl \
                       constraints/emp_slice.func.sdc FORCE
 	$(stamp_recipe)
 $(SLICE)/views/views.done: $(SLICE)/views.stamp $(SLICE)/6_final.odb

@@ -49,6 +49,7 @@ inputs=(
   "$slice_build"/6_final.{gds,v,odb}
   "$slice_build"/views/emp_slice.lef
   "$slice_build"/views/emp_slice_{slow,fast,typical}.lib
+  "$slice_build"/views/emp_slice_{slow,fast,typical}_budget_{min,max}.lib
   "$top_build"/6_final.{gds,v,odb}
   "$top_build"/views/emp_top.lef
   "$top_build"/views/emp_top_{slow,fast}.lib
@@ -75,7 +76,8 @@ for level in emp_slice emp_top; do
   [ -f "$build/$level/6_final.gds" ] && [ "$build/$level/6_final.gds" -ot "$build/$level/6_final.odb" ] \
     && problems+=("$build/$level/6_final.gds is older than its final database")
 done
-for view in "$slice_build"/views/emp_slice{.lef,_slow.lib,_fast.lib,_typical.lib}; do
+for view in "$slice_build"/views/emp_slice{.lef,_slow.lib,_fast.lib,_typical.lib} \
+            "$slice_build"/views/emp_slice_{slow,fast,typical}_budget_{min,max}.lib; do
   [ -f "$view" ] && [ "$view" -ot "$slice_build/6_final.odb" ] && problems+=("$view is older than the slice's final database")
 done
 for view in "$top_build"/views/emp_top{.lef,_slow.lib,_fast.lib}; do
@@ -107,6 +109,8 @@ mkdir -p "$out"/{emp_slice,emp_top,flat,checks}
 cp "$slice_build/6_final.gds" "$out/emp_slice/emp_slice.gds"
 cp "$slice_build/6_final.v" "$out/emp_slice/emp_slice.v"
 cp "$slice_build"/views/emp_slice{.lef,_slow.lib,_fast.lib,_typical.lib} "$out/emp_slice/"
+# The slice's outputs at its budgets, early and late, as the top is timed
+cp "$slice_build"/views/emp_slice_{slow,fast,typical}_budget_{min,max}.lib "$out/emp_slice/"
 cp "$top_build/6_final.v" "$out/emp_top/emp_top.v"
 cp "$top_build"/views/emp_top{.lef,_slow.lib,_fast.lib} "$out/emp_top/"
 for level in emp_slice emp_top; do

@@ -37,6 +37,7 @@ proc annotate {} {
 }
 annotate
 read_sdc constraints/$level.$mode.sdc
+slice_view_derates
 if {$mode eq "shift"} {
   open_clock_gates
 }

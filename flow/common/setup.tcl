@@ -37,7 +37,11 @@ if {$level eq "emp_slice"} {
   set views [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "build/emp_slice/views"}]
   set macro_lefs [list $platform/lef/fakeregfile_32x46.lef $views/emp_slice.lef]
   foreach corner {slow fast typical} {
-    set macro_libs($corner) [list $lib_dir/fakeregfile_32x46.lib $views/emp_slice_$corner.lib]
+    set macro_libs($corner) [list $lib_dir/fakeregfile_32x46.lib]
+    # The slice's outputs as early (-min) and as late (-max) as its budgets
+    # allow (flow/common/view_budget.tcl)
+    set budget_libs($corner) [list -min $views/emp_slice_${corner}_budget_min.lib \
+                                   -max $views/emp_slice_${corner}_budget_max.lib]
   }
 }
 
@@ -68,6 +72,11 @@ foreach corner $corners {
   foreach file $macro_libs($corner) {
     read_liberty -corner $corner $file
   }
+  if {[info exists budget_libs($corner)]} {
+    foreach {role file} $budget_libs($corner) {
+      read_liberty -corner $corner $role $file
+    }
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -81,6 +90,17 @@ proc read_physical_views {} {
   }
 }
 
+# The slice's budget views carry its derates already: after the SDC, the
+# top takes its derates off the slice's clock-to-output arcs
+proc slice_view_derates {} {
+  global level
+  if {$level ne "emp_top"} return
+  set cells [get_lib_cells */emp_slice]
+  if {![llength $cells]} { error "setup: no emp_slice view loaded" }
+  set_timing_derate -cell_delay -early 1.0 $cells
+  set_timing_derate -cell_delay -late  1.0 $cells
+}
+
 # The flow leaves scan_en and test_mode free (see the functional SDC)
 proc read_constraints {} {
   global level platform signal_layers clock_layers
@@ -90,6 +110,7 @@ proc read_constraints {} {
 
   set ::flow_test_free 1
   read_sdc constraints/$level.func.sdc
+  slice_view_derates
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)

@@ -36,10 +36,19 @@ annotate
 # port's driver into every arc
 set timing_model_view 1
 read_sdc constraints/$level.func.sdc
+slice_view_derates
 annotate
 
 file mkdir $build/views
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
+
+# The slice's outputs to the lanes as early and as late as its budgets allow
+# (flow/common/view_budget.tcl), read with the SDC's derates
+if {$level eq "emp_slice"} {
+  source flow/common/view_budget.tcl
+  set budget_ports [view_budget_ports lane*]
+  set budget_targets [view_budget_targets $budget_ports]
+}
 
 # The model's setup and hold arcs take the derates that write_timing_model
 # leaves out (flow/common/view_ocv.tcl), for the slice, which the top reads
@@ -60,4 +69,20 @@ if {$level eq "emp_slice"} {
   }
   close $report
   puts "view_ocv: derates added to the arcs of $pins inputs"
+
+  # view_ocv_deltas leaves the derates at 1.0, as the model was written
+  set budget_nominal [view_budget_nominal $budget_ports]
+  set report [open $build/views/${level}_${corner}_budget.tsv w]
+  puts $report "pin\tnominal_min_ps\tearliest_ps\tnominal_max_ps\tlatest_ps"
+  foreach delay {min max} {
+    set shifts($delay) [view_budget_apply $build/views/${level}_$corner.lib \
+      $build/views/${level}_${corner}_budget_$delay.lib $budget_targets $budget_nominal $delay 1.0]
+  }
+  foreach pin [lsort -dictionary [dict keys $budget_targets]] {
+    puts $report [join [list $pin \
+      [format %.2f [dict get $budget_nominal $pin min]] [format %.2f [dict get $budget_targets $pin min]] \
+      [format %.2f [dict get $budget_nominal $pin max]] [format %.2f [dict get $budget_targets $pin max]]] \t]
+  }
+  close $report
+  puts "view_budget: [dict size $budget_targets] outputs at their budgets"
 }

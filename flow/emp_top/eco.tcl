@@ -288,7 +288,11 @@ set_max_transition 320 [current_design]
 # ECO's own reroute. Slew is repaired with a margin, and hold with one that
 # covers the reroute: in run r16 the third round repaired a scan-stitch path
 # to +8 ps at FF on its extraction, and its reroute took 11 ps of it (-3.0 ps
-# at sign-off), so the margin is 15 ps, not 8.
+# at sign-off), so the margin is 15 ps, not 8. Only the last round takes
+# 15 ps: in runs r17 and r18 the first round at 15 ps put in 2,481 hold
+# buffers, and the next extraction read setup 70 to 130 ps worse; the
+# rounds before the last keep 8 ps, and the last one's reroute is the only
+# one that no later round repairs.
 #
 # The margin alone did not cover a detour on M2. In run r13 two nets that
 # the second round buffered (108 and 154 um apart) were routed on M2 with
@@ -302,7 +306,7 @@ if {$stage eq "eco"} {
   repair_design -slew_margin 15 -cap_margin 10
 }
 repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin [expr {$stage eq "eco3" ? 15 : 8}]
 puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Unchanged cells are locked through legalization, so that only new and

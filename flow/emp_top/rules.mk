@@ -15,7 +15,7 @@ include flow/emp_top/files.mk
 # TOP_SLICE_VIEW_DIR can name a stub that holds the same files.
 TOP_SLICE_VIEW_DIR ?= $(FLOW_BUILD)/emp_slice/views
 TOP_SLICE_LEF       = $(wildcard $(TOP_SLICE_VIEW_DIR)/emp_slice.lef)
-TOP_SLICE_LIBS      = $(wildcard $(TOP_SLICE_VIEW_DIR)/emp_slice_slow.lib $(TOP_SLICE_VIEW_DIR)/emp_slice_fast.lib)
+TOP_SLICE_LIBS      = $(wildcard $(foreach corner,slow fast,$(TOP_SLICE_VIEW_DIR)/emp_slice_$(corner).lib $(TOP_SLICE_VIEW_DIR)/emp_slice_$(corner)_budget_min.lib $(TOP_SLICE_VIEW_DIR)/emp_slice_$(corner)_budget_max.lib))
 
 # The top runs beside the slice on a shared machine, so its thread count is
 # fixed here and not taken from the command line.
