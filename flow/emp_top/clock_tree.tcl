@@ -224,9 +224,18 @@ proc build_out {clock name loads kinds target delay_buffer step} {
 # Slice trunk
 # ------------------------------------------------------------------------------
 # An H from the clock port to the four slice clock pins: a root buffer under
-# the port, a centre buffer above the channel between slices 1 and 2, two
-# repeaters and one end buffer between each pair of slices. Every branch
-# has the same length, so the four pins are reached at the same time.
+# the port, then for each side a centre buffer above the channel between
+# slices 1 and 2, a repeater, and one end buffer for each slice between its
+# pair. Every branch has the same length and the same buffers, so the four
+# pins are reached at the same time.
+#
+# Each fork lies at the input of two buffers rather than at the output of
+# one. In run emp_top r17 the single centre buffer drove both 105 um runs
+# (50.5 fF): its stage took 78 ps at SS, 52 ps of it in the wire, and
+# handed the repeaters a 166 ps edge; each end buffer drove two 104 um runs
+# (42.2 fF, 65 ps, a 108 ps edge). The slice pins came at 293 to 310 ps
+# from the clock port, and the latest slice register at 630.6 ps at the
+# late derate, over the 600 ps limit.
 proc build_trunk {slices buffer y} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm clk] getNet]
@@ -244,19 +253,20 @@ proc build_trunk {slices buffer y} {
 
   set root_net [clock_net clk_trunk_root]
   clock_cell clkbuf_trunk_root $buffer $centre $top $port_net $root_net
-  set centre_net [clock_net clk_trunk_centre]
-  clock_cell clkbuf_trunk_centre $buffer $centre $y $root_net $centre_net
-  foreach side {west east} first {0 2} {
+  foreach side {west east} first {0 2} sign {-1 1} {
     set pin_a [lindex $pins $first]
     set pin_b [lindex $pins [expr {$first + 1}]]
     set end_x [expr {([lindex $pin_a 1] + [lindex $pin_b 1]) / 2.0}]
     set mid_x [expr {($centre + $end_x) / 2.0}]
+    set centre_net [clock_net clk_trunk_centre_$side]
+    clock_cell clkbuf_trunk_centre_$side $buffer [expr {$centre + $sign * 2.0}] $y $root_net $centre_net
     set mid_net [clock_net clk_trunk_$side]
     clock_cell clkbuf_trunk_$side $buffer $mid_x $y $centre_net $mid_net
-    set end_net [clock_net clk_trunk_${side}_end]
-    clock_cell clkbuf_trunk_${side}_end $buffer $end_x $y $mid_net $end_net
-    [lindex $pin_a 0] connect $end_net
-    [lindex $pin_b 0] connect $end_net
+    foreach pin [list $pin_a $pin_b] end {0 1} offset {-2.0 2.0} {
+      set end_net [clock_net clk_trunk_${side}_end$end]
+      clock_cell clkbuf_trunk_${side}_end$end $buffer [expr {$end_x + $offset}] $y $mid_net $end_net
+      [lindex $pin 0] connect $end_net
+    }
   }
   clear_clock_sources
   return [$block findInst clkbuf_trunk_root]
