@@ -48,3 +48,6 @@ emp_top_r17,emp_top,eco2,2026-12-22T03:25Z,b174b3c,-0.1271,-5.3959,0.0133,0,0,47
 emp_top_r17,emp_top,final,2026-12-22T04:00Z,b174b3c,-0.0129,-0.0346,0.0119,0,0,4583.2,43631,sign-off FAIL: setup -12.9 ps at SS on stage3_rsp_ready to u_port3.u_output (3 endpoints); hold and every clock item pass; IR open (tool); flat: no boundary path below 0, insertion 630.6 ps at the late derate (emp_top_r17_views.rst)
 emp_top_r18,emp_top,global_route,2026-12-22T01:51Z,ef24f64,-0.0522,-1.4322,-0.0147,0,,4855.9,40443,slice views with OCV and a 160 ps input slew limit; no flow margin; ECO hold margin 15 ps (emp_top_r17_views.rst)
 emp_top_r18,emp_top,eco,2026-12-22T04:40Z,ef24f64,-0.0369,-0.9846,-0.0281,0,0,4855.9,40443,ECO round 1 (figures before the round) after two DRT-1231 retries; round 2 read -71.6 ps before and -5.1 ps after its repair and was killed by the kernel for memory in its detailed route (emp_top_r17_views.rst)
+emp_top_r18,emp_top,eco3,2026-12-22T06:55Z,ef24f64,-0.0072,,0.0199,0,,,,ECO round 3 (figures before the round; after its repair -3.1 ps and hold +15.0 ps); stopped by hand in its detailed route for memory (emp_top_r19_budgets.rst)
+emp_top_r19,emp_top,eco,2026-12-22T07:40Z,9114047,-0.0369,,-0.0595,0,,,,budget views of the slice outputs; ECO round 1 (figures before the round; after its repair +2.1 ps and hold +8.0 ps); lost with the machine in its DRT-1231 retry (emp_top_r19_budgets.rst)
+emp_top_r20,emp_top,global_route,2026-12-22,064b76b-dirty,-0.0574,,-0.0061,0,,,,split clock trunk (committed as 48da610); slice pins 224 to 249 ps at global route against 254 to 326 ps in r18; lost with the machine before its detailed route (emp_top_r19_budgets.rst)
