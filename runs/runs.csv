@@ -51,3 +51,6 @@ emp_top_r18,emp_top,eco,2026-12-22T04:40Z,ef24f64,-0.0369,-0.9846,-0.0281,0,0,48
 emp_top_r18,emp_top,eco3,2026-12-22T06:55Z,ef24f64,-0.0072,,0.0199,0,,,,ECO round 3 (figures before the round; after its repair -3.1 ps and hold +15.0 ps); stopped by hand in its detailed route for memory (emp_top_r19_budgets.rst)
 emp_top_r19,emp_top,eco,2026-12-22T07:40Z,9114047,-0.0369,,-0.0595,0,,,,budget views of the slice outputs; ECO round 1 (figures before the round; after its repair +2.1 ps and hold +8.0 ps); lost with the machine in its DRT-1231 retry (emp_top_r19_budgets.rst)
 emp_top_r20,emp_top,global_route,2026-12-22,064b76b-dirty,-0.0574,,-0.0061,0,,,,split clock trunk (committed as 48da610); slice pins 224 to 249 ps at global route against 254 to 326 ps in r18; lost with the machine before its detailed route (emp_top_r19_budgets.rst)
+emp_slice_r17,emp_slice,final,2026-12-22T10:46Z,48da610,-0.0004,-0.0004,0.0138,0,0,4503.2,35023,release run; sign-off FAIL: setup -0.45 ps at SS on u_bank1.entry_request_key[18] to u_result.rsp_action[31] (1 of 10833 endpoints); ECO repaired to 3 ps and its reroute took 3.4 ps (release_r21.rst)
+emp_slice_r18,emp_slice,final,2026-12-22T14:34Z,48da610-dirty,0.0002,0.0,0.0138,0,0,4503.7,35025,r17's routed database with the ECO's setup margin at 8 ps; sign-off PASS (28 items) with setup +2.37 ps at SS and hold +13.6 ps (release_r21.rst)
+emp_top_r21,emp_top,final,2026-12-22T13:50Z,48da610,0.0019,0.0,0.0029,0,0,5391.6,46667,release run on slice r17; sign-off FAIL on a stale pending row and on levels (the slice failed), every slack item passes (setup +1.9 ps SS, hold +2.9 ps FF), IR open (tool); flat: 0 of 5120 boundary paths over budget, insertion 511.4 to 586.2 ps, skew 74.8 ps (release_r21.rst)

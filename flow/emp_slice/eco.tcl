@@ -90,9 +90,11 @@ if {$clock_target - $centre > 5.0} {
 # ------------------------------------------------------------------------------
 # Slew and load first, on the extraction: a 108-pin select net on one BUFx10
 # passed the placement estimate and reached 0.38 ns of slew routed (run r13).
-# Hold to 12 ps at every corner, which leaves the top its own margin.
+# Setup to 8 ps: in the release run of commit 48da610 (slice r17) a 3 ps
+# repair lost 3.4 ps in the reroute and signed off at -0.45 ps. Hold to 12 ps
+# at every corner, which leaves the top its own margin.
 repair_design -max_utilization 70
-repair_timing -setup -setup_margin 3 -max_utilization 70
+repair_timing -setup -setup_margin 8 -max_utilization 70
 repair_timing -hold -hold_margin 12 -max_utilization 70
 
 # ------------------------------------------------------------------------------

@@ -22,13 +22,10 @@ chip are in [doc/integration.rst](doc/integration.rst).
 
 Each figure names the run that made it and the commit it ran from. Runs are listed in
 [runs/runs.csv](runs/runs.csv) with a record of each run that decided something, and the sign-off
-figures of the last full runs are in [runs/signoff.csv](runs/signoff.csv). Run emp_slice r16 is the
-slice of the last release run, `make signoff` on a clean clone of a18e174
-([runs/emp_top_r15_release.rst](runs/emp_top_r15_release.rst)). The latest full top is run emp_top r17, built
-outside a release run from its floorplan with the flow of commit b174b3c on the slice of run emp_slice
-r16, and signed off with `--record` ([runs/emp_top_r17_views.rst](runs/emp_top_r17_views.rst)). The
-committed flow has changed since (commit ef24f64, slice views with on-chip variation); its one run,
-emp_top r18, was stopped by the kernel for memory in its second ECO round.
+figures of the last full runs are in [runs/signoff.csv](runs/signoff.csv). The latest release run,
+`make signoff` on a clean clone of commit 48da610 (4 h 44 min), built run emp_slice r17 and run
+emp_top r21 ([runs/release_r21.rst](runs/release_r21.rst)). Rows below that name an earlier run have
+not yet been brought to it.
 
 | Target (specification) | Measured | Commit and run |
 |---|---|---|
@@ -41,13 +38,13 @@ emp_top r18, was stopped by the kernel for memory in its second ECO round.
 | Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 43,631 routed with taps, clock, slew and hold buffers (r17) | run emp_top r17 (b174b3c) |
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
 | Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | runs emp_slice r16 (goals pass), emp_top r07 |
-| Core clock 833 ps at SS with 5% OCV, slice | signed off: setup +2.6 ps at SS, hold +14.4 ps at FF; with the budgets of fefff10, +1.9 ps and +2.0 ps | a18e174 and fefff10, run emp_slice r16 (`SIGNOFF PASS` both) |
-| Core clock 833 ps at SS with 5% OCV, top | signoff `slack`: setup -12.9 ps at SS on one stage-port path (3 endpoints); hold +11.9 ps (41 of 42 items pass) | b174b3c, run emp_top r17 |
-| Flat timing across both levels | fails: setup -12.9 ps at SS on the same stage-port path, hold +2.7 ps at FF; no boundary path below 0 (r16: 33, down to -38.1 ps); against the per-field budgets of fefff10, FF passes in both modes and 279 (func) and 261 (shift) output minima are over at SS | run emp_top r17, `make flat-timing` |
-| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 532.2 to 630.6 ps (over), skew 98.4 ps; at FF 316.9 to 380.6 ps; 72 macro clock pins included (r16: 598.7 ps and 79.9 ps) | run emp_top r17 with emp_slice r16, `make flat-timing` |
+| Core clock 833 ps at SS with 5% OCV, slice | release run: setup -0.45 ps at SS on one internal path (sign-off FAIL), hold +13.6 ps; with the ECO's setup margin at 8 ps on the same routed database: setup +2.37 ps, hold +13.6 ps (`SIGNOFF PASS`) | 48da610, runs emp_slice r17 and r18 |
+| Core clock 833 ps at SS with 5% OCV, top | every signoff `slack` item passes: setup +1.9 ps at SS, hold +2.9 ps at FF | 48da610, run emp_top r21 (release run) |
+| Flat timing across both levels | fails only on the slice's own -0.4 ps path at SS in func; no boundary path over budget (0 of 5,120 func, 0 of 1,272 shift, both corners); hold +5.6 ps at SS, +2.9 ps at FF | 48da610, runs emp_top r21 and emp_slice r17, `make flat-timing` |
+| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 511.4 to 586.2 ps, skew 74.8 ps; at FF 303.6 to 362.4 ps; 72 macro clock pins included | 48da610, run emp_top r21, `make flat-timing` |
 | Slice clock pins within a few ps | 268.1 to 284.8 ps nominal at SS (r16: 256.9 to 259.5 ps) | run emp_top r17 |
 | Clock slew at most 60 ps at TT | slice and top pass every clock item (r16: 85.97 ps at 8 top pins) | runs emp_slice r16, emp_top r17 |
-| Static IR drop: slice 0.5%, top 2.5% | slice 0.34% (2.37 mV); top at sign-off 6.46% on VDD and 4.48% on VSS, with each register file at its Liberty power plus 0.5 mW; own check with 0.5 mW each (`make ir-spec`): 1.96% on VDD and 1.85% on VSS | runs emp_slice r16, emp_top r17 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% (2.06 mV); top at sign-off 6.47% on VDD and 4.49% on VSS, with each register file at its Liberty power plus 0.5 mW (open, `tool:`); own check with 0.5 mW each (`make ir-spec`): 1.84% on VDD and 1.82% on VSS | 48da610, runs emp_slice r17, emp_top r21 |
 | Power | slice 57.66 mW; top 385.38 mW with four slices, the register files at their typical Liberty power | runs emp_slice r16, emp_top r17 |
 | SLVT cells at most 25% | 0.00% in the slice, the top and the pool of 157,552 cells (`scripts/check_slvt.py`) | runs emp_slice r16, emp_top r17 |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
@@ -58,56 +55,36 @@ emp_top r18, was stopped by the kernel for memory in its second ECO round.
 
 ## Status
 
-Release 1.0 has not been made. The last release run (`make signoff` on a clean clone of a18e174)
-signed off the slice and built a top that missed the clock insertion limit. No release run has used the
-flow since.
+Release 1.0 has not been made. The release run of commit 48da610 ended `signoff_all: FAIL` on three
+steps, all from one cause and one stale row:
 
-- Signed off: the slice, run emp_slice r16 of the release run (`SIGNOFF PASS`, 27 checks, the die-area
-  goal included), and again with the port budgets of commit fefff10, one for each port field
-  (`SIGNOFF PASS`, 27 checks; setup +1.9 ps at SS, hold +2.0 ps at FF), its database unchanged.
-- Not signed off: the top. Run emp_top r17 ends `SIGNOFF FAIL` with 25 checks passed, DRC and LVS among
-  them. Every clock item passes (the grouped split of slow clock sinks, commit 31dd910), and hold passes
-  with the ECO's 15 ps margin. Setup misses by 12.9 ps at SS on one stage-port path (`stage3_rsp_ready`
-  to port 3's output buffer). That run's flow asked 50 ps more setup margin on every slice input, and its
-  repair ended on those inputs. The `clocks` item failed only because its pending row had nothing left
-  to hold, and the row is removed.
-- The slice's timing views were optimistic: OpenSTA's `write_timing_model` leaves the 5% derates out,
-  and its setup values assume an ideal edge at each input. The committed flow (commit ef24f64) writes
-  the views with the derates and a 160 ps slew limit on each input, in place of run r17's flow margin. On
-  run r16's top the new views read the 108 closest slice inputs 2.6 to 32.1 ps worse than flat timing,
-  where the old ones read 17 to 49 ps better. The one run of that flow, emp_top r18, was killed by the
-  kernel for memory in its second ECO round, beside run r17's sign-off and flat timing, at -5.1 ps after
-  that round's repair on the flow's timing.
-- The IR check is open as a `tool:` item. Sign-off adds the limits' 0.5 mW to each register file's own
-  Liberty power (6.46 mW internal), where the requirements assume 0.5 mW in all; sign-off 1.6d gave the
-  same figures again. The project's own check, `make ir-spec` (OpenROAD, each register file at 0.5 mW,
-  default activity), stands in and passes on run r17 (1.96% on VDD, 1.85% on VSS against 2.5%), the
-  first full run with the grid's north halo.
-- Flat timing fails (run emp_top r17): setup -12.9 ps on the same stage-port path, and the latest slice
-  register at 630.6 ps against the 600 ps insertion limit. No boundary path between the top and a slice
-  has negative slack (run r16: 33, down to -38.1 ps). Against the per-field budgets every input and
-  output maximum fits; 279 output minima at SS do not (-106.0 ps at worst).
-- Slice budgets: `make slice-capacity` compares what the slice meets at each port with the flat
-  figures. On run r17 every input and output maximum has room, and every output minimum has none: the
-  top's capture of slice outputs is worst at SS and the slice's hold at FF, and a budget is one figure
-  for both corners.
+- The slice (run emp_slice r17) missed setup by 0.45 ps at SS on one internal path (1 of 10,833
+  endpoints), and flat timing failed on the same path in each slice. The slice ECO now repairs setup to
+  8 ps; on the same routed database that gives `SIGNOFF PASS` (run emp_slice r18, 28 items, setup
+  +2.37 ps). No release run has used it yet.
+- The top (run emp_top r21) passes every slack item (setup +1.9 ps at SS, hold +2.9 ps at FF), every
+  clock item, DRC, LVS, power and the rest. Its verdict is FAIL because the pending row for its slack
+  had nothing left under it (removed since) and because `levels` read the slice's FAIL. Its IR check stays
+  open as a `tool:` item: sign-off adds the limits' 0.5 mW to each register file's own Liberty power
+  (6.46 mW internal), where the requirements assume 0.5 mW; tried again with sign-off 1.6d in the release
+  run, same figures. `make ir-spec` (each register file at 0.5 mW) stands in and passes (1.84% and
+  1.82% against 2.5%).
+- Flat timing: no boundary path over the slice budgets at either corner in either mode, and the
+  insertion and skew limits met (586.2 ps, 74.8 ps) with the split clock trunk of commit 48da610.
+- The scan shift, SLVT, own drop, four-state and floorplan checks and the hand-off pass in the release
+  run; CI passes (14 of 14 steps).
 - Closed: the specification, the interface document, the review table, the reference model, both Murphi
   models, the RTL of both levels, the testbench with coverage and mutants, the lane buffer occupancy
   check with two mutants, the constraints of both levels and modes, the SLVT check, and CI.
 - Every open item is listed with its figure and run in `signoff/pending`.
 - Known weaknesses: the SRAM and register-file timing views are typical only, so every slack that
   touches them is an estimate, and the register files' typical Liberty gives them 13 times the
-  specification's power. No bench run fills a lane buffer to all 8 entries, which the design cannot do
-  (design review, DR-6); the one-extra-credit mutant is caught at 7 held. In the `clock_ratio` run every
-  management reset pulse spans a `mgmt_clk` edge, because in signoff's mutant netlists a pulse between
-  two edges does not reach the synchronizer's first flop; such pulses are tested at 1.2 GHz in
-  `mgmt_reset`. The own IR check times cells with OpenSTA's default activity, which gives them
-  42.5 mW against sign-off's 13.3 mW from the workload, so its cell-driven drops read high. Runs emp_top
-  r17 and r18 ran in clones with the slice's stages and the top's synthesis copied from run r16's build,
-  and their sign-off ran with no lock to compare (the limits are the committed ones, which CI's lock check
-  compares). The ECO's 15 ps hold margin in every round put 2,481 hold buffers into run r17's first
-  round (786 at 8 ps in r16), and the next extraction read setup 70 to 130 ps worse in both runs; only the
-  last round needs that margin.
+  specification's power. The slice's setup room after the 8 ps ECO margin is thin (+2.37 ps at
+  sign-off, +0.2 ps on the flow's timing). Slice 2's registers are clocked about 18 ps later than the
+  other three slices' in the release run, not yet traced. The top's global route ended its incremental
+  pass with three gcells over by one track. The own IR check times cells with OpenSTA's default
+  activity, so its cell-driven drops read high. doc/plan.rst and doc/integration.rst still give the
+  figures of runs emp_top r16 and r17 in most sections.
 
 RTL freeze is declared at commit b58bf68. Later RTL changes need a reason from a report, a review or a
 failing test; none has been made since.
