@@ -9,7 +9,7 @@ register port on a 250 MHz management clock.
 
 ![Routed top level](runs/emp_top_final.png)
 
-*The top of run emp_top r17 after its third ECO round, with its four slices as blocks along the south
+*The top of run emp_top r21 (release run of commit 48da610), written by `flow/common/picture.tcl`, with its four slices as blocks along the south
 edge and the clock's routes drawn. The slice of run emp_slice r16, with its clock routes, is in
 [runs/emp_slice_final.png](runs/emp_slice_final.png).*
 
