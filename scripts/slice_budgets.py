@@ -8,6 +8,7 @@ import argparse
 import fnmatch
 import math
 import os
+import re
 import sys
 
 
@@ -85,17 +86,60 @@ def rst_table(header, rows):
     return "\n".join(lines)
 
 
+def field_name(port):
+    return re.sub(r"\[\d+\]$", "", re.sub(r"^lane\d_", "laneP_", port))
+
+
+# Worst figure of each port field and side over the four positions, both
+# corners and, where the budget is the same, both modes
+def field_table(rows):
+    fields = []
+    for row in rows:
+        key = (field_name(row["port"]), row["direction"], row["delay"])
+        if key not in fields:
+            fields.append(key)
+    table = []
+    for field, direction, delay in fields:
+        side = [row for row in rows if field_name(row["port"]) == field and row["direction"] == direction
+                and row["delay"] == delay]
+        by_mode = {mode: {row["budget"] for row in side if row["mode"] == mode} for mode in MODES}
+        if len({frozenset(budgets) for budgets in by_mode.values()}) == 1:
+            groups = [("both", side)]
+        else:
+            groups = [(mode, [row for row in side if row["mode"] == mode]) for mode in MODES]
+        for mode, group in groups:
+            if not group:
+                continue
+            budgets = {row["budget"] for row in group}
+            if len(budgets) != 1:
+                fail(f"{field} {direction} {delay} {mode}: budgets {sorted(budgets)} differ within a field")
+            budget = budgets.pop()
+            pick = max if delay == "max" else min
+            worst = pick(group, key=lambda row: row["figure"])
+            room = budget - worst["figure"] if delay == "max" else worst["figure"] - budget
+            table.append([f"``{field}``", mode, f"{direction} {delay}", f"{budget:g}", f"{worst['figure']:.1f}",
+                          f"{worst['slice']} ``{worst['port']}``, {worst['mode']} {worst['corner']}",
+                          f"{room:.1f}"])
+    return rst_table(["Ports", "Mode", "Side", "Budget (ps)", "Worst (ps)", "Found at", "Room (ps)"], table)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Propose slice port budgets from a flat run.")
     parser.add_argument("run", help="flat run directory, for example build/flat_r13c")
     parser.add_argument("--margin", type=float, default=10.0,
                         help="margin between the extreme figure and the proposed budget, in ps")
+    parser.add_argument("--fields", action="store_true",
+                        help="the room of each port field to the budget in force instead of a proposal")
     args = parser.parse_args()
 
     rows = []
     for mode in MODES:
         for corner in CORNERS:
             rows += read_boundary(os.path.join(args.run, f"{mode}_{corner}", "boundary.tsv"), mode, corner)
+
+    if args.fields:
+        print(field_table(rows))
+        return
 
     # A class whose budget differs between modes, or that has paths in one
     # mode only, gets a row per mode
