@@ -12,68 +12,68 @@ edge, so that one abstract and one set of port budgets serve all four.
 
 Ports, registers and ordering rules are specified in the interface document
 (Iqaluit-EMP Interface and Register Map). Sizes, clocks and budgets are
-derived in the specification (Iqaluit-EMP Specification). Every figure
-below names the run that made it.
-
-The release build rebuilt both levels from one clean checkout. Its slice,
-run emp_slice r16, ended SIGNOFF PASS with the figures of run emp_slice
-r15, and its top was run emp_top r15. The latest top is run emp_top r16,
-which starts from run r15's placement and builds the clock tree, the
-routing and three ECO rounds again with the slice of run emp_slice r16. Its
-flat timing, scan shift, SLVT, own IR and hand-off steps have run, and its
-sign-off ended SIGNOFF FAIL on the slack and clock checks. Where run r16
-has no figure, the figure of an earlier run is given with that run's name.
-The slice is signed off. The top is not signed off, and its open items are
-listed in section 8.
+derived in the specification (Iqaluit-EMP Specification). The figures
+below come from the release run of commit 6604589, one ``make signoff``
+on a clean clone, which built run emp_slice r19 and run emp_top r22
+(``runs/release_r22.rst``). A figure from any other run names it.
+The slice is signed off. The top is not signed off: one setup path and
+its static drop at sign-off stay open (section 8.2).
 
 
 ==========
 1. Views
 ==========
 
-The views for chip integration are listed below with the make target that
-writes them and their state. Paths are relative to the repository.
+``make handoff`` writes the views below into ``build/handoff``, one folder
+for each level, from the final databases and the sign-off parasitics of
+the release run. Paths are relative to that folder.
 
-================================  ==============================================  ===============  ===========================================
-View                              File                                            Target           State
-================================  ==============================================  ===============  ===========================================
-Slice abstract (LEF)              ``build/emp_slice/views/emp_slice.lef``         ``slice-views``  Routed database, run emp_slice r16
-Slice timing (Liberty, SS/FF/TT)  ``build/emp_slice/views/emp_slice_*.lib``       ``slice-views``  Run emp_slice r16, one corner a session
-Slice GDS, netlist, SPEF          ``build/handoff/emp_slice/``                    ``handoff``      Signed off (r16), written with top r17
-Slice constraints                 ``constraints/emp_slice.{func,shift}.sdc``      none             Source
-Slice budgets                     ``signoff/emp_slice.toml``                      none             Source, section 7
-Top GDS, netlist, SPEF            ``build/handoff/emp_top/``                      ``handoff``      Routed, run emp_top r17, not signed off
-Top abstract and Liberty          ``build/emp_top/views/``                        ``top-views``    Run emp_top r17, SS and FF, one a session
-Top constraints                   ``constraints/emp_top.{func,shift}.sdc``        none             Source
-Stage pin order                   ``build/handoff/emp_top/stage_pins.{rst,csv}``  ``handoff``      Run emp_top r17, section 9.3 shows r13's
-Flat timing reports               ``build/flat/``                                 ``flat-timing``  Run emp_top r17, fails, section 7
-================================  ==============================================  ===============  ===========================================
+===================================  ==================================================  ======================================
+View                                 File                                                Made from
+===================================  ==================================================  ======================================
+Top GDS with its four slices         ``emp_top/emp_top.gds``                             Final GDS of both levels
+Top netlist (top and slice modules)  ``emp_top/emp_top.v``                               Final database of the top
+Top parasitics at SS and FF          ``emp_top/emp_top_{slow,fast}.spef``                Sign-off extraction
+Top abstract                         ``emp_top/emp_top.lef``                             Final database
+Top timing at SS and FF              ``emp_top/emp_top_{slow,fast}.lib``                 One corner a session, no driving cell
+Top constraints by mode              ``emp_top/emp_top.{func,shift}.sdc``                Final database, references expanded
+Stage pin order                      ``emp_top/stage_pins.{rst,csv}``                    Routed top database (section 9.3)
+Slice GDS, netlist                   ``emp_slice/emp_slice.{gds,v}``                     Signed-off slice
+Slice parasitics at SS and FF        ``emp_slice/emp_slice_{slow,fast}.spef``            Sign-off extraction
+Slice abstract                       ``emp_slice/emp_slice.lef``                         Final database
+Slice timing at SS, FF and TT        ``emp_slice/emp_slice_{slow,fast,typical}.lib``     One corner a session, no driving cell
+Slice budget views                   ``emp_slice/emp_slice_*_budget_{min,max}.lib``      Timing views and the output budgets
+Slice constraints by mode            ``emp_slice/emp_slice.{func,shift}.sdc``            Final database, references expanded
+Slice port budgets                   ``emp_slice/emp_slice_budgets.txt``                 The slice's SDC, as signed off
+Flat timing reports                  ``flat/{func,shift}_{slow,fast}/``                  ``make flat-timing`` (section 7)
+===================================  ==================================================  ======================================
 
-The slice's views are those of run emp_slice r16, and the top's abstract
-and Liberty those of run emp_top r17, which read the slice's views as they
-stood before commit ef24f64 (without the derates described below). The
-hand-off of run emp_top r17 passed and wrote 34 files with the slice of run
-emp_slice r16, signed off with the budgets of commit fefff10. The flat
-timing reports are those of run emp_top r17 with the same slice, against
-those budgets. Sections 2 to 9 still give run r16's figures where they
-name it. The stage pin table of section 9.3 is still the one generated
-from run emp_top r13, because the later tables have not been copied into
-these notes.
+The script checks that the slice cell in the top GDS equals the slice's
+signed-off GDS, that the netlists are those that sign-off extracted, and
+that no SDC sources a file outside the folder. In the release run it
+wrote every view, 40 files, and failed one check: timed with the top's
+hand-off SDC, the worst hold slack reads 29.1 ps in the functional
+mode and 30.6 ps in shift, where the project's SDC reads 21.9 ps. The
+top's hand-off SDCs are therefore not yet equal in effect to the ones
+that it was signed off with, and the cause has not been traced (section
+8.2).
 
 The slice's timing views carry the on-chip variation that OpenSTA's
-``write_timing_model`` leaves out: it wrote slice r16's slow view byte for
-byte the same with the SDC's 5% derates and without them
-(``flow/common/view_ocv.tcl``). Each input's setup and hold values are
+``write_timing_model`` leaves out. Each input's setup and hold values are
 single numbers, so the flow adds to them the slack that the derates take
 inside the slice, setup timed at an input transition of 160 ps, and gives
 every data input that 160 ps as its ``max_transition``. The level above
-must keep the slice's inputs within 160 ps; the cells' own 320 ps stays set
-on the whole top. On run emp_top r16's routed database the views written
-so from slice r16 read the 108 slice inputs that flat timing put under
-30 ps of setup slack 2.6 to 32.1 ps worse than flat timing (13.1 ps on
-average), where the views without them had read 17 to 49 ps better. The
-top derates the views' clock-to-output arcs as cells of its own, as flat
-timing derates the slice's output paths.
+must keep the slice's inputs within 160 ps, and the cells' own 320 ps
+stays set on the whole top. The top derates the views' clock-to-output
+arcs as cells of its own.
+
+The top reads each slice output through two budget views besides, one for
+early and one for late analysis, in which the clock-to-output arc is moved
+to the earliest and the latest change that the slice's output budgets
+allow (``flow/common/view_budget.tcl``). The top's capture of slice
+outputs is so timed against the budgets, where the actual view at SS is
+far later than the slice's output minimum and would hide a capture that
+breaks it.
 
 
 ===========
@@ -81,17 +81,18 @@ timing derates the slice's output paths.
 ===========
 
 The core clock ``clk`` (1.2 GHz) enters at the centre of the north edge. A
-top-level trunk feeds the four slice clock pins and the top's own leaves,
-and each slice has its own tree. The management clock ``mgmt_clk``
-(250 MHz, asynchronous to ``clk``) enters on the west edge and has a tree of
-its own. In shift mode both clocks run at 100 MHz.
+top-level trunk feeds the four slice clock pins, and a tree of its own,
+delayed at its root, feeds the top's registers and its 40 register-file
+clock pins. Each slice has its own tree. The trunk forks only at buffer
+inputs: a centre buffer on each side and an end buffer for each slice pin,
+so that no trunk stage drives two long runs. The management clock
+``mgmt_clk`` (250 MHz, asynchronous to ``clk``) enters on the west edge and
+has a tree of its own. In shift mode both clocks run at 100 MHz.
 
-The figures of this section come from two sources, which state them at
-different derates. The flat timing times both levels together with the 5%
-OCV of the constraints, and the flow's final stage reports nominal arrivals
-of the top alone. Sections 2.1 and 2.2 give the flat figures of run
-emp_top r16 with the slice of run emp_slice r16, and section 2.3 gives the
-final stage of run emp_top r16.
+Sections 2.1 and 2.2 give the figures of the release run's flat timing,
+which times both levels together with the 5% OCV of the constraints.
+Section 2.3 gives the flow's final stage of the top, which reports nominal
+arrivals at SS without derate.
 
 
 2.1 Clock at the port registers
@@ -103,31 +104,28 @@ nearest the mean clock arrival of the top's own registers. Each register
 counts with the mean of its early and late arrival, (early + late) / 2. The
 top's sign-off picks its reference in the same way through the sign-off
 tool's ``at_mean_arrival``, with the slices and register files as blocks.
-The flat timing of run emp_top r16 picked the references below. Register
-names are given without the suffix that synthesis adds to the cell name.
+The release run's flat timing picked the references below. Register names
+are given without the suffix that synthesis adds to the cell name.
 
 =====  ======  ============  ========================================  =============  =============
 Mode   Corner  Clock         Reference register                        Top mean (ps)  Top registers
 =====  ======  ============  ========================================  =============  =============
-func   SS      ``clk``       ``u_lane_p1_s0.rsp_data_out[23]``         526.7          4,536
-func   FF      ``clk``       ``u_port2.u_output.entry2[46]``           313.1          4,536
-func   SS      ``mgmt_clk``  ``u_mgmt.u_reset_sync.capture1``          330.9          305
-func   FF      ``mgmt_clk``  ``u_mgmt.override_check[1]``              203.0          305
-shift  SS      ``clk``       ``u_lane_p2_s3.rsp_data_out[7]``          522.0          3,125
-shift  FF      ``clk``       ``u_port0.receive_data[13]``              310.6          3,125
-shift  SS      ``mgmt_clk``  ``u_mgmt.ctl_rdata[18]``                  248.7          40
-shift  FF      ``mgmt_clk``  ``u_mgmt.ctl_rdata[11]``                  159.7          40
+func   SS      ``clk``       ``u_port1.u_reorder.done[5]``             508.0          4,536
+func   FF      ``clk``       ``u_port0.u_input.entry0[24]``            301.6          4,536
+func   SS      ``mgmt_clk``  ``u_mgmt.u_reset_sync.capture1``          325.2          305
+func   FF      ``mgmt_clk``  ``u_mgmt.gen_entry[3].high[21]``          197.9          305
+shift  SS      ``clk``       ``u_port1.u_input.entry1[25]``            498.6          3,125
+shift  FF      ``clk``       ``u_port2.u_input.entry0[64]``            295.9          3,125
+shift  SS      ``mgmt_clk``  ``u_mgmt.u_reset_sync.rst_sync_n``        248.1          40
+shift  FF      ``mgmt_clk``  ``u_mgmt.ctl_rdata[1]``                   156.6          40
 =====  ======  ============  ========================================  =============  =============
 
 The neighbouring stages balance their own port registers to the same
 figures, so that the stage budgets hold as written. In functional operation
-their port registers must see ``clk`` 526.7 ps at SS and 313.1 ps at FF
-after it reaches the pool's ``clk`` pin, taken as the mean of the early and
-late arrival. A host on the control port balances to 330.9 ps at SS and
-203.0 ps at FF after the ``mgmt_clk`` pin.
-
-These balance figures are those of run emp_top r16. A stage that was
-balanced to the figures of run emp_top r13 must be balanced again.
+their port registers must see ``clk`` 508.0 ps at SS and 301.6 ps
+at FF after it reaches the pool's ``clk`` pin, taken as the mean of the
+early and late arrival. A host on the control port balances to
+325.2 ps at SS and 197.9 ps at FF after the ``mgmt_clk`` pin.
 
 
 2.2 Every sink
@@ -135,54 +133,55 @@ balanced to the figures of run emp_top r13 must be balanced again.
 
 The flat timing reads the late arrival of the rising clock at every
 register and macro clock pin of both levels, at the late derate of 1.05,
-counted from the clock pin of the pool. The figures of run emp_top r16 are
+counted from the clock pin of the pool. The release run's figures are
 listed below.
 
 ============  ======  ===============================  =============  ===========  ===========
 Clock         Corner  Sinks                            Earliest (ps)  Latest (ps)  Spread (ps)
 ============  ======  ===============================  =============  ===========  ===========
-``clk``       SS      24,028 registers, 72 macro pins  518.8          598.7        79.9
-``clk``       FF      24,028 registers, 72 macro pins  319.2          362.0        42.8
-``mgmt_clk``  SS      305 registers                    254.5          374.0        119.5
-``mgmt_clk``  FF      305 registers                    160.7          227.9        67.2
+``clk``       SS      24,028 registers, 72 macro pins  507.0          596.6        89.6
+``clk``       FF      24,028 registers, 72 macro pins  300.6          366.4        65.8
+``mgmt_clk``  SS      305 registers                    236.2          369.8        133.5
+``mgmt_clk``  FF      305 registers                    148.0          234.1        86.1
 ============  ======  ===============================  =============  ===========  ===========
 
 The specification limits the insertion delay to 600 ps at every sink and
-the skew of ``clk`` to 100 ps across both levels. Both clocks stay inside
-the insertion limit at both corners in run emp_top r16, the latest ``clk``
-sink at SS by 1.3 ps, and ``clk`` has a skew of 79.9 ps at SS. The flat
+the skew of ``clk`` to 100 ps across both levels. Both clocks stay inside the insertion limit at both corners, the latest
+``clk`` sink at SS by 3.4 ps, and ``clk`` has a skew of 89.6 ps at SS.
+Slice 3's registers are clocked about 14 ps later than the other three
+slices' (section 7.2). The flat
 check holds the skew limit to ``clk`` only.
 
 
 2.3 Sinks by kind
 =================
 
-The flow's final stage reports the nominal arrival at SS, without derate,
-counted from the clock port. The figures of run emp_top r16, on the final
-extraction after its third ECO round, are listed below.
+The flow's final stage of run emp_top r22 reports the nominal arrival
+at SS, without derate, counted from the clock port, on the final
+extraction after its third ECO round. The figures are listed below.
 
-============  ==========================================  =====  ===============  =============
+============  ==========================================  =====  ===============  =========
 Clock         Sinks                                       Count  Min to max (ps)  Mean (ps)
-============  ==========================================  =====  ===============  =============
-``clk``       Top flops                                   4,536  488.0 to 545.9   512.6
-``clk``       Register-file clock pins                    40     495.5 to 529.0   506.5
-``clk``       Slice clock pins                            4      256.9 to 259.5   258.3
-``clk``       Slice leaves, pin plus the view's 252.6 ps  4      509.6 to 512.1   not reported
-``clk``       Every top sink                              4,580  256.9 to 545.9   512.3
-``mgmt_clk``  Flops                                       305    235.8 to 349.6   332.6
-============  ==========================================  =====  ===============  =============
+============  ==========================================  =====  ===============  =========
+``clk``       Top flops                                   4,536  459.3 to 544.7   494.6
+``clk``       Register-file clock pins                    40     469.9 to 503.7   488.1
+``clk``       Slice clock pins                            4      243.0 to 260.9   249.9
+``clk``       Slice leaves, pin plus the view's 247.4 ps  4      490.5 to 508.3   not reported
+``clk``       Every top sink                              4,580  243.0 to 544.7   494.3
+``mgmt_clk``  Flops                                       305    215.1 to 342.3   323.5
+============  ==========================================  =====  ===============  =========
 
-Inside the slice, the final stage of run emp_slice r16 placed the flop
-clock pins 209.4 ps to 251.3 ps and the SRAM clock pins 236.7 ps to
-255.0 ps after the slice's clock pin, nominal at SS.
+Inside the slice, the final stage of run emp_slice r19 placed the flop
+clock pins 218.7 ps to 248.6 ps and the SRAM clock pins 243.5 ps to 249.0 ps after the
+slice's clock pin, nominal at SS.
 
-The plan (section 4) places every sink in one window at SS, which
-ends at 571 ps nominal so that the 5% late derate keeps the 600 ps limit.
-In run emp_top r16 the top's sinks lie between 488.0 ps and 545.9 ps, the
-window that the plan gives as built, and the latest reaches
-573.2 ps with the late derate. The four slice pins lie within 2.6 ps of
-each other. The flat timing of section 2.2, which judges the limits across
-both levels, finds them met.
+The plan (section 4) places every sink in one window at SS, which ends at
+571 ps nominal so that the 5% late derate keeps the 600 ps limit. In the
+release run the top's sinks and the slice registers lie between 459.3 ps
+and 544.7 ps nominal, and the four slice pins within 17.9 ps of each
+other. The write-bus registers of ``u_core_ctl``, behind the bus clock
+gate, lie near the late end (543.3 ps for ``wr_data[221]``), and one of
+them launches the one top path that misses setup (section 8.2).
 
 
 2.4 Clock, reset and test pins
@@ -242,14 +241,9 @@ driven by a ``BUFx2_ASAP7_75t_R`` as well.
 
 Every stage output comes from a register, and every stage input goes to
 one, except ``stageN_rsp_ready``, which passes one gate level. In the
-sign-off of run emp_top r16, 40 of the 42 slack items passed, setup at SS
-among them. The two that failed are hold at FF in the functional and the
-shift mode, on one scan stitch inside the top (section 8.2). The sign-off
-log of run r16 gives no slack for each port path, so the port figures are
-still those of run emp_top r13, in whose sign-off all 42 slack items
-passed, with setup +0.4 ps at SS and hold +3.9 ps at FF in the functional
-mode. The path from ``stage3_rsp_ready`` had +0.4 ps at SS, both in that
-sign-off and in the flat timing of run r13.
+top's sign-off of the release run every slack item of the stage and
+control ports passes, in both modes at SS and FF. The one item that fails
+is setup at SS on a write-bus path into slice 3 (section 8.2).
 
 
 ===========
@@ -377,36 +371,33 @@ Offset from the other rail  25 um in x and y        25 um in x and y
 ==========================  ======================  ======================
 
 
+
 5.2 Power
 =========
 
-The sign-off of run emp_top r16 passed its power check (4 of 4 items) and
-recorded 385.66 mW for the pool, but its log gives no figures by part. The
-power by part below is therefore that of the sign-off power check on the
-routed database of run emp_top r13, 385.16 mW in all. It was measured with
-the activity of the workload run (``+test=workload``, functional mode, TT,
-``clk`` at 833 ps, ``mgmt_clk`` at 4 ns). Each slice counts with the
-57.66 mW of its own run, emp_slice r15, which run emp_slice r16 repeats to
-the last digit. The activity comes from a run without cell delays, so
-glitch power is left out. The power is listed below by part. Both rails
-carry the whole of it.
+The release run's sign-off measured the power of each level with the
+activity of the workload run (``+test=workload``, functional mode, TT,
+``clk`` at 833 ps, ``mgmt_clk`` at 4 ns). The top counts each slice with
+the power of its own run, its SRAMs included. The activity comes from a
+run without cell delays, so glitch power is left out. The power is listed
+below by part. Both rails carry the whole of it.
 
 ========================================  ==========
 Part                                      Power (mW)
 ========================================  ==========
-Slices, 4 x 57.66 mW (run emp_slice r15)  230.64
+Slices, 4 x 57.66 mW (run emp_slice r19)  230.64
 Register files, 20 ``fakeregfile_32x46``  141.76
-Top cells, clock network                  6.69
+Top cells, clock network                  7.17
 Top cells, sequential                     4.82
-Top cells, combinational                  1.25
-Total, ``VDD`` and ``VSS`` each           385.16
+Top cells, combinational                  1.09
+Total, ``VDD`` and ``VSS`` each           385.47
 ========================================  ==========
 
-The register files' share is the check's macro power of 372.40 mW less the
-slices. Of it, 131.75 mW is the internal power that the register file's
-typical Liberty view gives at the workload's activity, where the
-specification assumes 0.5 mW for each macro. The figure is an estimate
-(section 8).
+The register files' share is the check's macro power of 372.40 mW less
+the slices. Of it, 129.17 mW is the internal power that
+the register file's typical Liberty view gives at the workload's activity,
+where the specification assumes 0.5 mW for each macro. The figure is an
+estimate (section 8).
 
 
 5.3 Static IR drop
@@ -416,52 +407,45 @@ The specification's 3% of each rail is shared between the levels, because
 their drops add: 0.5% inside the slice and 2.5% in the top grid. The top's
 drop is measured by two checks, which differ in the register files' power.
 Sign-off counts each register file at its typical Liberty power plus
-0.5 mW, 7.09 mW each in the power figures of section 5.2. The own
-check (``make ir-spec``, OpenROAD's analysis fed at the points of section
-5.1) counts each register file at the specification's 0.5 mW, with the
-default activity for the cells, 52.0 mW in all. The static drop of each
-level is listed below. The top's figures are against the 0.70 V of the
-analysis, with ideal supplies at the points of section 5.1.
+0.5 mW. The own check (``make ir-spec``, OpenROAD's analysis fed at the
+points of section 5.1) counts each register file at the specification's
+0.5 mW, with OpenSTA's default activity for the cells. The static drop of
+each level in the release run is listed below. The top's figures are
+against the 0.70 V of the analysis, with ideal supplies at the points of
+section 5.1.
 
-=====  =============  =========  =======  ================  ================  =====
-Level  Run            Check      Rail     Worst drop        Average drop      Share
-=====  =============  =========  =======  ================  ================  =====
-Slice  emp_slice r16  Sign-off   ``VDD``  0.29%             not recorded      0.5%
-Slice  emp_slice r16  Sign-off   ``VSS``  0.34%             not recorded      0.5%
-Top    emp_top r16    Sign-off   ``VDD``  6.47% (45.3 mV)   not in the log    2.5%
-Top    emp_top r16    Sign-off   ``VSS``  4.49% (31.5 mV)   not in the log    2.5%
-Top    emp_top r16    Own check  ``VDD``  1.81% (12.68 mV)  0.33% (2.34 mV)   2.5%
-Top    emp_top r16    Own check  ``VSS``  1.72% (12.00 mV)  0.33% (2.32 mV)   2.5%
-=====  =============  =========  =======  ================  ================  =====
+=====  =============  =========  =======  ================  =====
+Level  Run            Check      Rail     Worst drop        Share
+=====  =============  =========  =======  ================  =====
+Slice  emp_slice r19  Sign-off   ``VDD``  0.28% (1.95 mV)   0.5%
+Slice  emp_slice r19  Sign-off   ``VSS``  0.29% (2.06 mV)   0.5%
+Top    emp_top r22    Sign-off   ``VDD``  6.46% (45.2 mV)   2.5%
+Top    emp_top r22    Sign-off   ``VSS``  4.48% (31.4 mV)   2.5%
+Top    emp_top r22    Own check  ``VDD``  1.77% (12.39 mV)  2.5%
+Top    emp_top r22    Own check  ``VSS``  1.72% (12.04 mV)  2.5%
+=====  =============  =========  =======  ================  =====
 
 The slice meets its share. At sign-off the top fails its share on both
 rails, worst at the register files (``u_port1.u_handle_rf`` at 313.486 um,
 194.304 um on ``VDD`` and ``u_port2.u_result_rf2`` at 538.450 um,
 193.536 um on ``VSS``), so the pool does not meet the specification's 3%
-per rail at sign-off. The check stands open on the pending list
-(section 8.2). With the register files at 0.5 mW the top meets its share,
-worst in the band above the slices (309.123 um, 201.150 um on ``VDD`` and
-725.409 um, 201.420 um on ``VSS``).
+per rail at sign-off, and the check stands open (section 8.2). With the
+register files at 0.5 mW the top meets its share, worst in the band above
+the slices (301.077 um, 201.150 um on ``VDD`` and 309.123 um, 201.420 um
+on ``VSS``), and the slice and top drops together come to 2.05% on
+``VDD`` and 2.01% on ``VSS``, inside 3%.
 
-Run emp_top r16 has the top grid of run r15, with M5 and M6 straps at a
-5.4 um pitch, M7 and M8 at 12.5 um and an M5 grid of 1.35 um over each
-register file. A later change to that grid (commit 9bbe3cf) cuts the slice
-grid's north halo to 0.81 um, so that the first row's ``VSS`` rail gets
-its M5 stacks along the slices. On run r15's top with the grid rebuilt, it
-took the own check's ``VSS`` drop from 4.06% to 1.80%. The change has not
-been through a full run. On run r15's grid without it, run r16 reads
-1.72% on ``VSS``. Run r15's worst ``VSS`` point was a slice pin's delay
-link in the first row above slice 2, and run r16 stands the slice pin
-buffers and their links in the trunk's row instead, so fewer cells draw on
-that rail. That reading comes from the two worst points and was not
-checked by a run of its own.
+The top grid has M5 and M6 straps at a 5.4 um pitch, M7 and M8 at 12.5 um
+and an M5 grid of 1.35 um over each register file. The slice grid's north
+halo is 0.81 um, so that the first row's ``VSS`` rail above each slice
+gets its M5 stacks along the slice.
 
 
 ===================
 6. Slice Abstract
 ===================
 
-The slice abstract of run emp_slice r16 has the figures below. They have
+The slice abstract of run emp_slice r19 has the figures below. They have
 not changed since run emp_slice r08.
 
 ==================================  =======================================================
@@ -502,21 +486,21 @@ with the west edge, with plain channels of 8.064 um between them (runs
 emp_top r07 and r15).
 
 
+
 ==================================
 7. Slice Budgets and Flat Timing
 ==================================
 
-7.1 Present budgets
-===================
+7.1 Budgets
+===========
 
 The slice's port budgets are one set for all four positions and both modes,
 with one entry for each port field, and stand in ``signoff/emp_slice.toml``
-and the slice's SDCs (commit fefff10). Each counts from the mean clock
-arrival at the slice's own registers, late for a maximum and early for a
-minimum. Every input, ``clk`` included, is driven by a
-``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. Slice r16's database
-was signed off with them (``SIGNOFF PASS``, setup +1.9 ps at SS, hold
-+2.0 ps at FF).
+and the slice's SDCs. Each counts from the mean clock arrival at the
+slice's own registers, late for a maximum and early for a minimum. Every
+input, ``clk`` included, is driven by a ``BUFx2_ASAP7_75t_R`` and every
+output drives 5 fF. The slice of the release run, emp_slice r19, was
+signed off with them. The set is listed below.
 
 ===============================================  =====  ================  ================
 Slice ports                                      Mode   Input             Output
@@ -543,41 +527,35 @@ Slice ports                                      Mode   Input             Output
 The top must deliver each slice input inside its range after the mean
 clock arrival at the slice's registers, and must capture each slice output
 with no more than the output maximum of its own wire, logic and setup, and
-no less than the output minimum. In flat timing of run emp_top r17 every
-input and output maximum and minimum fits at FF, and every maximum fits at
-SS; the output minima do not at SS (279 paths in func, down to -106.0 ps).
-The slice meets these minima at FF and not much more
-(``make slice-capacity``), and the top's capture of slice outputs is worst
-at SS, so the one figure for both corners can't hold both levels. Sections
-7.2 and 7.3 give run r16's figures, against the budgets as they stood
-then.
+no less than the output minimum. The derivation of the set is given in the
+specification, section 8.
 
 
 7.2 Flat figures
 ================
 
-``make flat-timing`` was run on the sign-off netlists and parasitics of run
-emp_top r16 and run emp_slice r16, each mode and corner in a session of its
-own. It judges every boundary path of each slice against the budget of its
-port, from the mean clock arrival of that slice's registers. All four
-sessions ran to the end and reported FLAT FAIL. The figures of the whole
-design are listed below.
+``make flat-timing`` ran on the sign-off netlists and parasitics of both
+levels in the release run, each mode and corner in a session of its own,
+all four side by side. It judges every boundary path of each slice against
+the budget of its port, from the mean clock arrival of that slice's
+registers. The figures of the whole design are listed below.
 
 ==========================  ============  ============  ============  ============
 Figure                      func, SS      func, FF      shift, SS     shift, FF
 ==========================  ============  ============  ============  ============
-Setup WNS                   -38.1 ps      +195.9 ps     +604.3 ps     +715.8 ps
-Hold WNS                    +10.0 ps      -3.0 ps       +10.0 ps      -3.0 ps
-Boundary paths over budget  706 of 5,120  302 of 5,120  417 of 1,272  320 of 1,272
+Verdict                     FLAT PASS     FLAT PASS     FLAT PASS     FLAT PASS
+Setup WNS                   +4.5 ps       +190.0 ps     +605.1 ps     +716.2 ps
+Hold WNS                    +29.1 ps      +10.4 ps      +30.6 ps      +9.9 ps
+Boundary paths over budget  0 of 5,120    0 of 5,120    0 of 1,272    0 of 1,272
 ==========================  ============  ============  ============  ============
 
-The worst setup path runs on the lane from port 3 to slice 0, from
-``u_lane_p3_s0.req_valid_out`` to ``u_slice0/u_lane3.body[4][21]``. Its
-launch clock arrives 571.6 ps late and its capture clock 476.7 ps early,
-and the two share no clock path but the port, so no reconvergence
-pessimism is removed. The hold miss at FF in both modes lies inside the top, on the scan
-stitch from ``u_port1.receive_data[95]`` to ``u_port1.receive_data[99]``,
-and sign-off reports the same endpoint (section 8.2).
+The worst setup path lies inside slice 3, from
+``u_bank1.entry_request_key[18]`` to ``u_result.rsp_action[28]``, the
+path family on which the slice's own sign-off is closest. The write-bus
+path from ``u_core_ctl.wr_data[221]`` to slice 3, which the top's sign-off
+reads at -14.5 ps on the slice's timing view, reaches the slice pin at
+600.2 ps against its budget of 620 ps and meets setup in flat timing
+(section 8.2).
 
 The mean clock arrivals of each slice's registers, from which its boundary
 figures count, are listed below for the functional mode.
@@ -585,107 +563,17 @@ figures count, are listed below for the functional mode.
 =====  =============  ============  =============  ============
 Slice  SS early (ps)  SS late (ps)  FF early (ps)  FF late (ps)
 =====  =============  ============  =============  ============
-0      476.7          549.6         304.7          348.6
-1      475.6          548.5         303.7          347.5
-2      480.1          553.3         297.9          340.8
-3      480.6          553.7         298.6          341.5
+0      459.2          531.8         297.7          341.9
+1      463.4          536.3         301.0          345.5
+2      466.2          538.6         299.4          343.2
+3      478.4          552.8         304.2          348.7
 =====  =============  ============  =============  ============
 
-The worst figure of each slice and port class in the functional mode is
-listed below. An input maximum and an output maximum must not exceed the
-budget, and an input minimum and an output minimum must not fall below it.
-
-=====  ==========  ======  =======  ===============================  =======  ===============================
-Slice  Class       Budget  SS (ps)  Port at SS                       FF (ps)  Port at FF
-=====  ==========  ======  =======  ===============================  =======  ===============================
-0      input max   500     610.4    ``wr_row[6]``                    354.6    ``wr_data[66]``
-0      input min   20      104.2    ``lane0_req_key[11]``            39.9     ``lane0_req_key[11]``
-0      output max  450     475.1    ``lane3_rsp_tag[3]``             343.0    ``lane3_rsp_tag[3]``
-0      output min  0       -96.3    ``lane0_rsp_location[8]``        -40.3    ``lane0_rsp_ecc_corrected``
-1      input max   500     460.5    ``lane3_req_key[10]``            247.3    ``lane3_req_key[3]``
-1      input min   20      93.7     ``rst_n``                        29.4     ``rst_n``
-1      output max  450     379.0    ``lane3_rsp_valid``              255.4    ``lane3_rsp_valid``
-1      output min  0       -114.6   ``lane0_rsp_action[5]``          -46.8    ``lane2_rsp_location[8]``
-2      input max   500     439.9    ``lane0_req_valid``              256.0    ``wr_data[210]``
-2      input min   20      94.5     ``rst_n``                        34.4     ``rst_n``
-2      output max  450     378.6    ``lane0_credit``                 256.5    ``lane0_rsp_ecc_corrected``
-2      output min  0       -121.4   ``lane1_rsp_action[4]``          -59.6    ``lane1_rsp_location[8]``
-3      input max   500     631.3    ``wr_data[17]``                  402.1    ``wr_data[210]``
-3      input min   20      95.3     ``lane3_req_valid``              37.7     ``lane3_req_valid``
-3      output max  450     510.2    ``lane0_rsp_action[8]``          349.8    ``lane0_rsp_action[8]``
-3      output min  0       -109.7   ``lane3_rsp_ecc_error``          -47.9    ``lane3_rsp_ecc_error``
-=====  ==========  ======  =======  ===============================  =======  ===============================
-
-The paths over budget are counted by class below.
-
-==========  ============  ============  ============  ============
-Class       func, SS      func, FF      shift, SS     shift, FF
-==========  ============  ============  ============  ============
-input max   310           0             20            20
-input min   0             0             0             0
-output max  28            0             31            0
-output min  368           302           366           300
-Total       706 of 5,120  302 of 5,120  417 of 1,272  320 of 1,272
-==========  ============  ============  ============  ============
-
-At SS in the functional mode the input misses lie on the write bus of
-slices 0 and 3 (256 on ``wr_data``, 13 on ``wr_row`` and 2 on ``wr_bank``)
-and on the requests of the two longest lanes, lane 3 of slice 0 (26) and
-lane 0 of slice 3 (13). The output maximum misses lie on the same two lanes
-(12 on slice 0 and 16 on slice 3), and the output minimum misses on the
-lane results and credits of every slice. The flat hold is met on every
-boundary path, so the slice's output minimum budget is stricter than the
-top needs. In the shift mode the scan inputs 0, 1, 2, 10 and 11 of every
-slice miss their 2,000 ps, by up to 906.6 ps at SS on ``scan_in[0]`` of
-slice 0.
-
-At SS in the functional mode 706 of the 5,120 boundary paths are over the
-present budgets, so flat timing does not agree with the slice budgets. The
-set derived from these figures is given in section 7.3. Until the slice
-has been closed against it, the budgets of section 7.1 stand as the slice
-was signed off with them.
-
-
-7.3 Proposed budgets
-====================
-
-``scripts/slice_budgets.py`` derives the set again from the boundary
-figures of a flat run in both modes at SS and FF. For each class of port
-and each side it takes the extreme over the four positions and adds a
-margin of 10 ps, rounded outward to the whole picosecond. The set that it
-proposes from the flat figures of run emp_top r16 is listed below beside
-the present budget.
-
-=================================  =====  ==========  ============  ============================================  ===========  =============
-Ports                              Mode   Side        Extreme (ps)  Found at                                      Budget (ps)  Proposed (ps)
-=================================  =====  ==========  ============  ============================================  ===========  =============
-``laneP_req_*``                    both   input max   578.4         u_slice0 ``lane3_req_tag[3]``, func SS        500          589
-``laneP_req_*``                    both   input min   37.1          u_slice3 ``lane3_req_valid``, shift FF        20           27
-``laneP_rsp_*``, ``laneP_credit``  both   output max  513.2         u_slice3 ``lane0_rsp_action[8]``, shift SS    450          524
-``laneP_rsp_*``, ``laneP_credit``  both   output min  -121.4        u_slice2 ``lane1_rsp_action[4]``, func SS     0            -132
-``wr_*``                           both   input max   631.3         u_slice3 ``wr_data[17]``, func SS             500          642
-``wr_*``                           both   input min   41.6          u_slice1 ``wr_data[245]``, func FF            20           31
-``rst_n``                          both   input max   397.7         u_slice3 ``rst_n``, func SS                   500          408
-``rst_n``                          both   input min   28.8          u_slice1 ``rst_n``, shift FF                  20           18
-``scan_in``, ``scan_out``          func   input max   no path
-``scan_in``, ``scan_out``          shift  input max   2,906.6       u_slice0 ``scan_in[0]``, shift SS             2,000        2,917
-``scan_in``, ``scan_out``          func   input min   no path
-``scan_in``, ``scan_out``          shift  input min   64.5          u_slice3 ``scan_in[10]``, shift FF            20           54
-``scan_in``, ``scan_out``          both   output max  no path
-``scan_in``, ``scan_out``          both   output min  no path
-=================================  =====  ==========  ============  ============================================  ===========  =============
-
-The proposed set was not adopted: slice r16, timed alone with it, missed
-setup by 125.1 ps at SS and hold by 92.0 ps at FF. The per-field set of
-section 7.1 replaced it. Most rows ask more of
-the slice than the present set. Its lane requests and write bus may arrive
-up to 589 ps and 642 ps after the mean clock arrival at its registers, and
-its lane outputs must allow 524 ps outside the slice and must not change
-until 132 ps after it, where the present set gives 500 ps, 450 ps and
-0 ps. The input minima of the lane requests, the write bus and ``scan_in``
-rise above the present 20 ps, and that of ``rst_n`` falls to 18 ps. Where
-a row has no path, the flat run had no figure, and the present budget
-stays.
+Slice 3 is clocked 12 ps to 19 ps later than the other three at SS, as
+the top's end buffer for its pin carries one delay link. The room of each
+port field against its budget is tabulated in the specification, section
+8, from the same flat run. The least is 5.8 ps, on the request key of
+lane 3 into slice 0 at SS, and 16.8 ps on the write data into slice 0.
 
 
 =============================
@@ -702,76 +590,64 @@ both levels and the flat timing derate their cell arcs by 10% each way
 those views and are estimates:
 
 * Every slack of a path through an SRAM or register-file arc, in the
-  sign-off of the slice (run emp_slice r16), in the sign-off of the top
-  (run emp_top r16) and in the flat timing of run emp_top r16. The slice's
-  setup margin of +2.6 ps in run emp_slice r16 is thin, and every path
-  that touches an SRAM is timed on its typical view.
+  sign-off of both levels and in the flat timing of the release run. The
+  slice's setup slack of +2.37 ps at SS is thin, and every path that
+  touches an SRAM is timed on its typical view.
 * The clock arrivals at the 72 macro clock pins of section 2, whose loads
   come from the same views.
-* The slice's power of 57.66 mW, which holds its SRAMs, and the register
-  files' power (section 5.2), and with them the top's static drop of
-  section 5.3.
+* The slice's power, which holds its SRAMs, and the register files' power
+  (section 5.2), and with them the static drops of section 5.3.
 
 
 8.2 Open items
 ==============
 
-The items that stand open in ``signoff/pending`` are listed below with the
-figures of the latest runs that measured them.
+The items that stand open in ``signoff/pending`` after the release run are
+listed below.
 
 ======================  =======================  ========================================================
 Key                     Item                     Figure and run
 ======================  =======================  ========================================================
-``emp_top:slack``       Top slack at sign-off    Hold -3.0 ps at FF on one scan stitch inside the top,
-                                                 in both modes, and setup +1.9 ps at SS, sign-off of
-                                                 run emp_top r16
-``emp_top:clocks``      Clock slew within 60 ps  85.97 ps at TT, 8 of 4,841 clock pins, sign-off of run
-                        at TT                    emp_top r16. The flow's fix (bfb1451) has not run
-``emp_top:ir``          Top static drop against  Sign-off of run emp_top r16 with each register file
-                        its 2.5% share           at 7.09 mW: 6.47% on ``VDD``, 4.49% on ``VSS``. Own
-                                                 check of run r16 at 0.5 mW each: 1.81% and 1.72%
+``emp_top:slack``       Top slack at sign-off    Setup -14.5 ps at SS on ``u_core_ctl.wr_data[221]`` to
+                                                 ``u_slice3/wr_data[221]``, 1 of 12,478 endpoints,
+                                                 timed on the slice's Liberty view, run emp_top r22.
+                                                 Flat timing meets the path (600.2 ps at the pin
+                                                 against its 620 ps budget)
+``emp_top:ir``          Top static drop against  Sign-off counts each register file at its Liberty
+                        its 2.5% share           power plus 0.5 mW: 6.46% on ``VDD``, 4.48% on
+                                                 ``VSS``. Own check at 0.5 mW each: 1.77% and 1.72%
                                                  (section 5.3)
-``flat_timing``         Flat timing across       Setup -38.1 ps at SS and hold -3.0 ps at FF, boundary
-                        both levels              paths over budget 706 of 5,120 at SS and 302 of 5,120
-                                                 at FF in the functional mode, run emp_top r16
-                                                 (section 7.2)
-``slice_budgets``       Slice budgets derived    Proposed from the flat figures of run emp_top r16
-                        from flat figures        (section 7.3), not set, because the slice has not been
-                                                 closed against them
-``release_1_0``         Release 1.0              Not made. The top of run emp_top r16 is not signed
-                                                 off, and no release build has used its flow
+``release_1_0``         Release 1.0              Not made, because the top is not signed off
 ======================  =======================  ========================================================
 
-Run emp_top r16 and its checks had reached the following steps when these
-notes were last updated.
+The launching register of the failing path is clocked 543.3 ps after the
+clock port, 49 ps after the mean of the top's flops, because it hangs
+behind the write bus's clock gate on a leaf that the tree's balancing
+delayed. Its data runs about 390 um east to slice 3, and the third ECO
+round could not rebuffer it further. The slice's view gives the pin a
+setup time of 68.2 ps, which holds the slack that the slice's derates take
+at a 160 ps input edge, where the pin sees 14 ps, and flat timing meets
+the path. Until the top's sign-off passes, the integrator must take the
+top as not signed off.
 
-==============  ========================================================================
-Step            State
-==============  ========================================================================
-Slice build     Passed, run emp_slice r16 of the release build
-Slice sign-off  SIGNOFF PASS, 27 checks passed, run emp_slice r16
-Slice check     Passed (supply pins, flow settings, 12 scan chains of 405 flops)
-Top build       Passed, run emp_top r16, from run r15's placement with three ECO rounds
-Top sign-off    SIGNOFF FAIL, run emp_top r16. 25 checks passed, DRC, LVS and routing
-                among them. Slack and clocks failed, and IR is open
-Flat timing     FLAT FAIL in all four sessions, run emp_top r16 (section 7.2)
-Scan shift      SCAN PASS, 59 chains, 14,258 bits checked, run emp_top r16
-SLVT            SLVT PASS, 0.00% in the slice, the top's own cells and the pool, run
-                emp_top r16
-Own IR check    IR_SPEC PASS, 1.81% on ``VDD`` and 1.72% on ``VSS``, run emp_top r16
-Hand-off        Passed, 34 files, run emp_top r16
-Four-state      No result in these notes
-==============  ========================================================================
+The steps of the release run ended as listed below, with their wall times.
 
-The clocks check of run r16's sign-off failed the slew limit at TT. Eight
-of 4,841 clock pins are over 60 ps, the worst 85.97 ps at
-``u_port2.receive_data[138]``, and every one is on the net of a buffer that
-an ECO round added for slow clock sinks. Since commit bfb1451 the flow
-gives each 25 um group of such sinks a buffer of its own, and no full run
-has used it yet. The slack check failed hold at FF alone, by 3.0 ps on one
-endpoint in both modes, the scan stitch from ``u_port1.receive_data[95]``
-to ``u_port1.receive_data[99]``, which the flat timing finds too. The DRC
-deck ran on 399 of the die's 1,992 windows. The electrical check passed.
+==============  ======  =========
+Step            Result  Wall time
+==============  ======  =========
+four_state      pass    5 s
+slice_build     pass    3,022 s
+top_build       pass    13,189 s
+slice_signoff   pass    1,347 s
+slice_check     pass    2 s
+flat_timing     pass    2,112 s
+scan_shift      pass    251 s
+slvt            pass    0 s
+ir_spec         pass    528 s
+top_signoff     FAIL    3,415 s
+top_check       pass    32 s
+handoff         FAIL    160 s
+==============  ======  =========
 
 
 =========
@@ -823,9 +699,9 @@ Step  Signal                        Width  Dir  Pins in group
 13    ``stageN_rsp_ecc_error``      1      out  136
 ====  ============================  =====  ===  =============
 
-The groups of the routed top of runs emp_top r13 and r15 span the
-positions below, as pin centres from the top's west edge. Every stage pin
-lies at 235.392 um from the south edge.
+The groups of the release run's routed top span the positions below, as
+pin centres from the top's west edge. Every stage pin lies at
+235.392 um from the south edge.
 
 =====  ====  ======================
 Stage  Pins  First to last pin (um)
@@ -841,13 +717,9 @@ Stage  Pins  First to last pin (um)
 =======================
 
 The table below is generated by ``scripts/handoff_pins.tcl`` from the routed
-database of run emp_top r13, and ``make handoff`` writes it to
-``build/handoff/emp_top/stage_pins.rst`` with a CSV copy beside it. It is
-copied here unchanged, and is replaced by the script's output whenever the
-top is routed again. The table below is still that of run emp_top r13,
-and each of its 544 pins has the same layer and position in the final DEF
-of run emp_top r15. The hand-off of run emp_top r16 wrote its own table,
-which has not been copied here or compared with this one.
+top database of the release run, run emp_top r22, and ``make handoff``
+writes it to ``build/handoff/emp_top/stage_pins.rst`` with a CSV copy
+beside it. It is copied here unchanged.
 
 .. Generated by scripts/handoff_pins.tcl from the routed top database. Do not edit.
 

@@ -141,27 +141,30 @@ slice has its own tree. Every flop and every one of the 72 macro clock pins
 at both levels lies in one window at SS. The insertion limit is 600 ps at
 the late derate, so with 5% OCV the window ends at 571 ps nominal, and the
 skew limit of 100 ps gives its width with the derate on both sides. The
-slice's tree adds 252.6 ps from its pin at SS (its Liberty view, run
-emp_slice r16). The top's trunk is an H of BUFx12f_ASAP7_75t_L buffers
-14 um above the slices' north edges, with one buffer for each slice pin in
-the same row and an upright stub down to the pin. The top routes its clock
-nets on M5 to M7, so that every horizontal run of the trunk takes M6: on
-the extraction of run r15 a 105 um run took 51.5 ps on M4 and 27.2 ps on M6.
-The top's own registers and its 40 register-file clock pins hang on a
-separate tree, whose root is delayed by a chain of BUFx4_ASAP7_75t_L links
-beside the clock port. The global-route stage aims that tree at the slice
-registers plus 50 ps, the difference between global routes and extraction
-in run r15, and at most 550 ps. Each ECO round then works on the
-extraction. Every slice pin gets whole links (about 24.6 ps each) below its
-buffer until it lies within half a link of the latest pin without links,
-and links that are no longer needed are taken off. The core chain then
-gains or loses links until the core's mean lies within half a link of the
-slice registers. In run emp_top r16 the final extraction put the four slice
-pins at 256.9 ps to 259.5 ps, the slice registers at 509.6 ps to 512.1 ps,
-the top's flops at 488.0 ps to 545.9 ps (mean 512.6 ps) and the register
-files at 495.5 ps to 529.0 ps, nominal at SS from the clock port
-(``runs/emp_top_r16_clock.rst``). The window is therefore 488 ps to 546 ps
-nominal, and ends at 573 ps with the late derate.
+slice's tree adds 247.4 ps from its pin at SS (its Liberty
+view, run emp_slice r19). The top's trunk runs in
+BUFx12f_ASAP7_75t_L buffers 14 um above the slices' north edges and forks
+only at buffer inputs. The root buffer beside the clock port drives a
+centre buffer for each side, each side's repeater drives an end buffer for
+each slice pin, and an upright stub runs down to the pin. No trunk stage
+therefore drives two 105 um runs. With one centre buffer for both sides
+(run emp_top r17), that buffer drove 50.5 fF, its stage took 78 ps at SS
+and the slice pins came at 293 ps to 310 ps. The top routes its clock nets
+on M5 to M7, so that every horizontal run of the trunk takes M6, and the
+global-route stage times with the tree's parasitics. The top's own
+registers and its 40 register-file clock pins hang on a separate tree,
+whose root is delayed by a chain of BUFx4_ASAP7_75t_L links beside the
+clock port. The global-route stage aims that tree at the slice registers
+plus 50 ps, the difference between global routes and extraction, and at
+most 550 ps. Each ECO round then works on the extraction. Every slice pin
+gets whole links (about 24.6 ps each) below its buffer until it lies within
+half a link of the latest pin without links, and links that are no longer
+needed are taken off. The core chain then gains or loses links until the
+core's mean lies within half a link of the slice registers. In the release
+run (run emp_top r22) the final extraction put the four slice pins at
+243.0 ps to 260.9 ps, the slice registers at 490.5 ps to 508.3 ps (pin plus the view), the top's flops at
+459.3 ps to 544.7 ps (mean 494.6 ps) and the register files at 469.9 ps to 503.7 ps, nominal at SS from the
+clock port. The window is therefore 459 ps to 545 ps nominal (section 9.7).
 Macro clock pins hang on the register tree, so that they are balanced with
 the flops that feed them.
 The management clock has its own tree from the west edge, which also stays
@@ -372,72 +375,86 @@ after the slice's mean clock arrival, and must capture each slice output
 with no more than the output maximum of its own wire, logic and setup and
 no less than the output minimum. ``scan_en`` and ``test_mode`` are static
 in every mode and have no budget. No flat boundary figure may exceed the
-budget of its slice. Each maximum lies between the flat figure of run
-emp_top r17 and what slice r16 meets (``make slice-capacity``); each output
-minimum lies at what the slice holds at FF, and the top's capture at SS
-breaks it (below).
+budget of its slice.
 
-The set is derived again from the flat figures by ``scripts/slice_budgets.py``,
-which reads each boundary path's figure from ``boundary.tsv`` of a flat run
-in both modes at SS and FF, and proposes for each class of port and each
-side the extreme over the four positions with a margin of 10 ps. The flat
-run of run emp_top r16, the first on the rebuilt tree with every sink
-inside the window, gives the set below. A maximum is the latest figure plus
-the margin and a minimum the earliest less the margin.
+The set was derived from two figures for each field. The flat figure is
+what the top delivers or needs at that port, over the four positions, both
+corners and both modes. ``make slice-capacity`` gives the other, what the
+slice meets alone with each port's delay at 0 from its reference, in both
+modes at SS and FF. Each maximum lies between the flat figure of run
+emp_top r17 and the slice's capacity of run emp_slice r16, and each output
+minimum lies at what the slice holds at FF. The class-wide set that
+``scripts/slice_budgets.py`` first proposed from run emp_top r16's flat
+figures, with 10 ps over the extreme of each class, asked more than the
+slice meets. Timed alone with it, slice r16 missed setup by 125.1 ps at SS
+and hold by 92.0 ps at FF, so each field got a budget of its own instead.
 
-=================================  =====  ==========  ============  ======================================  =======  ========
-Slice ports                        Mode   Side        Extreme (ps)  Found at (r16 flat)                     Present  Proposed
-=================================  =====  ==========  ============  ======================================  =======  ========
-``laneP_req_*``                    both   input max   578.4         slice 0 ``lane3_req_tag[3]``, func SS   500      589
-``laneP_req_*``                    both   input min   37.1          slice 3 ``lane3_req_valid``, shift FF   20       27
-``laneP_rsp_*``, ``laneP_credit``  both   output max  513.2         slice 3 ``lane0_rsp_action[8]``, SS     450      524
-``laneP_rsp_*``, ``laneP_credit``  both   output min  -121.4        slice 2 ``lane1_rsp_action[4]``, SS     0        -132
-``wr_*``                           both   input max   631.3         slice 3 ``wr_data[17]``, func SS        500      642
-``wr_*``                           both   input min   41.6          slice 1 ``wr_data[245]``, func FF       20       31
-``rst_n``                          both   input max   397.7         slice 3, func SS                        500      408
-``rst_n``                          both   input min   28.8          slice 1, shift FF                       20       18
-``scan_in``                        shift  input max   2,906.6       slice 0 ``scan_in[0]``, SS              2,000    2,917
-``scan_in``                        shift  input min   64.5          slice 3 ``scan_in[10]``, FF             20       54
-=================================  =====  ==========  ============  ======================================  =======  ========
+The output minima hold at FF and not much more, and the top's capture of a
+slice output is closest at SS. The top is therefore timed on budget views
+of the slice (``flow/common/view_budget.tcl``), in which each output
+changes at the earliest and the latest time that its budget allows, so
+that its hold repair keeps the output minimum at SS too. In the flat timing
+of run emp_top r17, before the budget views, 279 output minima at SS were
+over their budgets, down to -106 ps against -35 ps to -60 ps. In the
+release run none is.
 
-The proposed set is not in ``signoff/emp_slice.toml`` or the slice's SDC,
-because slice r16 does not meet it. Timed alone with the proposed delays in
-its SDC, slice r16 missed setup by 125.1 ps at SS (``wr_valid`` to the
-write clock gate's enable, and 86.4 ps from ``lane3_req_valid`` to the lane
-registers) and hold by 92.0 ps at FF (``lane3_credit`` against the output
-minimum of -132 ps).
+The room of each field in the release run's flat timing is listed below
+(``scripts/slice_budgets.py --fields``), as the worst figure over the four
+positions, both corners and, where the budget is the same, both modes.
+Room is the budget less the figure for a maximum and the figure less the
+budget for a minimum, so a negative room is a path over budget.
 
-``make slice-capacity`` (``scripts/slice_capacity.tcl`` and
-``scripts/slice_capacity.py``) asks the slice the other question. It sets
-every port's delay to 0 from the SDC's reference, reads each port's slack
-in both modes at SS and FF, and so finds the latest input delay and the
-largest output delay that the slice meets, and the smallest minimum
-delays. Against the flat figures field by field, a budget can lie between
-the two only where the room is not negative. On slice r16 and run r16's
-flat run, 19 of its 60 rows have negative room:
+===========================  =====  ==========  ===========  ==========  ================================================  =========
+Ports                        Mode   Side        Budget (ps)  Worst (ps)  Found at                                          Room (ps)
+===========================  =====  ==========  ===========  ==========  ================================================  =========
+``laneP_credit``             both   output max  570          474.4       u_slice3 ``lane0_credit``, shift slow             95.6
+``laneP_credit``             both   output min  -35          15.5        u_slice0 ``lane1_credit``, func slow              50.5
+``laneP_req_valid``          both   input max   500          401.7       u_slice0 ``lane3_req_valid``, func slow           98.3
+``laneP_req_valid``          both   input min   5            28.2        u_slice2 ``lane2_req_valid``, shift fast          23.2
+``laneP_rsp_ecc_corrected``  both   output max  570          465.7       u_slice3 ``lane0_rsp_ecc_corrected``, shift slow  104.3
+``laneP_rsp_ecc_corrected``  both   output min  -50          -20.2       u_slice0 ``lane2_rsp_ecc_corrected``, func slow   29.8
+``laneP_rsp_ecc_error``      both   output max  570          432.5       u_slice3 ``lane0_rsp_ecc_error``, shift slow      137.5
+``laneP_rsp_ecc_error``      both   output min  -50          0.2         u_slice2 ``lane0_rsp_ecc_error``, func slow       50.2
+``laneP_rsp_hit``            both   output max  570          438.2       u_slice3 ``lane0_rsp_hit``, shift slow            131.8
+``laneP_rsp_hit``            both   output min  -55          -10.2       u_slice0 ``lane1_rsp_hit``, func slow             44.8
+``laneP_rsp_valid``          both   output max  570          420.5       u_slice3 ``lane0_rsp_valid``, shift slow          149.5
+``laneP_rsp_valid``          both   output min  -60          3.9         u_slice0 ``lane0_rsp_valid``, func slow           63.9
+``rst_n``                    both   input max   500          350.3       u_slice0 ``rst_n``, func slow                     149.7
+``rst_n``                    both   input min   5            23.8        u_slice2 ``rst_n``, shift fast                    18.8
+``wr_valid``                 both   input max   515          429.5       u_slice0 ``wr_valid``, func slow                  85.5
+``wr_valid``                 both   input min   20           75.5        u_slice2 ``wr_valid``, shift fast                 55.5
+``laneP_req_bank``           func   input max   515          485.2       u_slice0 ``lane3_req_bank[1]``, func slow         29.8
+``laneP_req_bank``           func   input min   5            40.0        u_slice0 ``lane0_req_bank[1]``, func fast         35.0
+``laneP_req_key``            func   input max   525          519.2       u_slice0 ``lane3_req_key[0]``, func slow          5.8
+``laneP_req_key``            func   input min   5            34.2        u_slice1 ``lane0_req_key[3]``, func fast          29.2
+``laneP_req_row``            func   input max   550          517.2       u_slice0 ``lane3_req_row[6]``, func slow          32.8
+``laneP_req_row``            func   input min   5            41.7        u_slice0 ``lane0_req_row[0]``, func fast          36.7
+``laneP_req_tag``            func   input max   565          530.2       u_slice0 ``lane3_req_tag[1]``, func slow          34.8
+``laneP_req_tag``            func   input min   5            46.1        u_slice3 ``lane3_req_tag[1]``, func fast          41.1
+``laneP_rsp_action``         both   output max  570          442.0       u_slice3 ``lane0_rsp_action[13]``, shift slow     128.0
+``laneP_rsp_action``         both   output min  -55          -16.5       u_slice0 ``lane2_rsp_action[11]``, func slow      38.5
+``laneP_rsp_location``       both   output max  570          448.0       u_slice3 ``lane0_rsp_location[2]``, shift slow    122.0
+``laneP_rsp_location``       both   output min  -40          -23.1       u_slice0 ``lane2_rsp_location[5]``, func slow     16.9
+``laneP_rsp_tag``            both   output max  570          434.4       u_slice3 ``lane0_rsp_tag[2]``, shift slow         135.6
+``laneP_rsp_tag``            both   output min  -55          -19.6       u_slice0 ``lane1_rsp_tag[3]``, func slow          35.4
+``wr_bank``                  func   input max   605          559.2       u_slice0 ``wr_bank[1]``, func slow                45.8
+``wr_bank``                  func   input min   20           101.4       u_slice2 ``wr_bank[0]``, func fast                81.4
+``wr_data``                  func   input max   620          603.2       u_slice0 ``wr_data[77]``, func slow               16.8
+``wr_data``                  func   input min   20           46.4        u_slice1 ``wr_data[140]``, func fast              26.4
+``wr_row``                   func   input max   635          567.2       u_slice0 ``wr_row[7]``, func slow                 67.8
+``wr_row``                   func   input min   20           100.7       u_slice2 ``wr_row[6]``, func fast                 80.7
+``scan_in``                  shift  input max   2950         2827.9      u_slice0 ``scan_in[2]``, shift slow               122.1
+``scan_in``                  shift  input min   20           60.1        u_slice3 ``scan_in[10]``, shift fast              40.1
+===========================  =====  ==========  ===========  ==========  ================================================  =========
 
-* Request key and tag, and write data, on the input maximum: the top
-  delivered ``lane3_req_key[7]`` to slice 0 at 572.4 ps, where the slice
-  meets 527.5 ps on its worst key bit, and ``wr_data[17]`` to slice 3 at
-  631.3 ps against 623.5 ps. Request valid, bank and row, write valid, bank
-  and row and reset have 6 to 106 ps of room.
-* Every output field on its minimum side, in both modes: the top's
-  capture registers of slice outputs read -121.4 ps (``lane1_rsp_action[4]``
-  of slice 2, SS) where the slice holds its outputs for -42.3 to -62.0 ps
-  at FF. Flat hold on those paths passes (32.5 ps at FF at worst), so the
-  paths are safe; the budgets, which hold one figure at both corners, are
-  what fails: the figures are worst at SS and the capacity at FF.
-* Every input minimum and output maximum has room (39 to 107 ps and 90 to
-  216 ps).
-
-The input maxima are the top's to deliver. Where the slice's Liberty view
-carried no on-chip variation (Iqaluit-EMP Integration Notes, section 1), the top
-delivered each input as late as the slice's underated paths allowed; views
-with the derates and a 160 ps slew limit on each input (from commit
-ef24f64) make it deliver them earlier. The output minima need either hold
-delay on the top's short response paths, up to about 80 ps at SS on each of
-some 560 paths, or a budget that counts at each corner. Neither is in this
-plan yet.
+Every field has positive room, so no flat boundary figure exceeds its
+budget. Fields marked func have no boundary path in the shift mode, where
+the lanes and the write bus are held. The least room is 5.8 ps, on the
+request key into slice 0 from lane 3, the longest lane, and the write
+data has 16.8 ps. The output minima keep 16.9 ps to 63.9 ps, where 279
+of them were broken at SS in run emp_top r17, before the budget views. The margin
+of the set is therefore at least 5.8 ps on every field in the release run,
+and the set stands as it is.
 
 Each budget counts from the same reference at both levels of analysis. The
 stage and control ports count from the top register nearest the mean clock
@@ -446,10 +463,9 @@ corner. The slices and register files are blocks at the top's sign-off and
 stay out of that mean, and flat timing picks its reference the same way. A
 slice port counts from the mean clock arrival of all registers of that
 slice, late for maximum and early for minimum delays, as at the slice's own
-sign-off. In flat timing of run emp_top r13 the top's mean was 490.2 ps at
-SS, and the slices' means lay 14 to 32 ps after it (``scripts/flat_timing.tcl``).
-In the flat run of run emp_top r16 the top's mean was 526.7 ps at SS, and
-the slices' means lay at 548.5 to 553.7 ps late and 475.6 to 480.6 ps early.
+sign-off (``scripts/flat_timing.tcl``). In the release run's flat timing
+the top's mean was 508.0 ps at SS, and the slices' means lay at
+531.8 to 552.8 ps late and 459.2 to 478.4 ps early.
 
 
 ===================================
@@ -633,6 +649,17 @@ reach it. With the 5% late derate the worst sink arrives at
 520 x 1.05 = 546 ps, 54 ps inside the 600 ps insertion limit. The macro
 clock-pin loads come from the typical-only views, so these figures are
 estimates.
+
+As built in the release run (run emp_top r22, nominal at SS), the slice
+pins lie at 243.0 ps to 260.9 ps and the slice's own tree adds 247.4 ps
+(its view), so the slice registers sit at 490.5 ps to 508.3 ps, close to
+the estimate. The top's tree is aimed at their mean, and its flops lie at
+459.3 ps to 544.7 ps (mean 494.6 ps) and its register-file clock pins at
+469.9 ps to 503.7 ps. The window is therefore 459 ps to 545 ps, 86 ps
+wide. With the late derate its end becomes 572 ps, inside the 600 ps
+limit, and its width 90 ps of the 100 ps skew limit. Flat timing of the
+same run, which derates every cell and wire of both levels, reads
+507.0 ps to 596.6 ps at SS, with 89.6 ps of skew (Iqaluit-EMP Integration Notes, section 2.2).
 
 9.8 IR-drop split
 =================

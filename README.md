@@ -9,9 +9,9 @@ register port on a 250 MHz management clock.
 
 ![Routed top level](runs/emp_top_final.png)
 
-*The top of run emp_top r21 (release run of commit 48da610), written by `flow/common/picture.tcl`, with its four slices as blocks along the south
-edge and the clock's routes drawn. The slice of run emp_slice r16, with its clock routes, is in
-[runs/emp_slice_final.png](runs/emp_slice_final.png).*
+*The top of run emp_top r21 (release run of commit 48da610), written by `flow/common/picture.tcl`, with its
+four slices as blocks along the south edge and the clock's routes drawn. The slice, with its clock routes,
+is in [runs/emp_slice_final.png](runs/emp_slice_final.png) (run emp_slice r16).*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is kept in
@@ -23,68 +23,73 @@ chip are in [doc/integration.rst](doc/integration.rst).
 Each figure names the run that made it and the commit it ran from. Runs are listed in
 [runs/runs.csv](runs/runs.csv) with a record of each run that decided something, and the sign-off
 figures of the last full runs are in [runs/signoff.csv](runs/signoff.csv). The latest release run,
-`make signoff` on a clean clone of commit 48da610 (4 h 44 min), built run emp_slice r17 and run
-emp_top r21 ([runs/release_r21.rst](runs/release_r21.rst)). Rows below that name an earlier run have
-not yet been brought to it.
+`make signoff` on a clean clone of commit 6604589, built run emp_slice r19 and run emp_top r22
+([runs/release_r22.rst](runs/release_r22.rst)); `signoff run --release` ran at each level on the same
+build. Rows that name another run were not measured by it.
 
 | Target (specification) | Measured | Commit and run |
 |---|---|---|
-| 4 lookups a cycle with disjoint tables (bar 3.96) | 4.000 | a18e174, signoff `bench`, run emp_slice r16 |
-| Request-to-result latency at most 13 cycles | 12 cycles | a18e174, signoff `bench`, run emp_slice r16 |
+| 4 lookups a cycle with disjoint tables (bar 3.96) | 4.000 | 6604589, signoff `bench`, run emp_slice r19 |
+| Request-to-result latency at most 13 cycles | 12 cycles | 6604589, signoff `bench`, run emp_slice r19 |
 | Bench: 12 runs at most, under 40 s | 11 runs, 15.7 s of simulation | a18e174, signoff `bench`, run emp_slice r16 |
-| Mutants caught: 26 of 30, 14 of 20 in control | 100% and 100% (signoff `mutants`) | a18e174, run emp_slice r16; 791cd7f, run emp_top r13 |
-| Coverage: 90% of lines and branches | 100% and 100% | a18e174, run emp_slice r16 |
-| Slice size about 26,000 cells, ceiling 52,000 (WAYS 2 to 4) | 20,799 synthesized (WAYS = 4), 30,563 placed at sign-off, 34,389 routed with taps and fill | a18e174, run emp_slice r16 |
-| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 43,631 routed with taps, clock, slew and hold buffers (r17) | run emp_top r17 (b174b3c) |
+| Mutants caught: 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (signoff `mutants`) | 6604589, run emp_slice r19 |
+| Coverage: 90% of lines and branches | 100% (164 of 164) and 100% (47 of 47) | 6604589, run emp_slice r19 |
+| Slice size about 26,000 cells, ceiling 52,000 (WAYS 2 to 4) | 20,799 synthesized (WAYS = 4), 31,199 placed at sign-off, 35,025 in the final database with taps and fill | 6604589, run emp_slice r19 |
+| Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 45,710 in the final database with taps, clock, slew and hold buffers | 6604589, run emp_top r22 |
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
-| Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | runs emp_slice r16 (goals pass), emp_top r07 |
-| Core clock 833 ps at SS with 5% OCV, slice | release run: setup -0.45 ps at SS on one internal path (sign-off FAIL), hold +13.6 ps; with the ECO's setup margin at 8 ps on the same routed database: setup +2.37 ps, hold +13.6 ps (`SIGNOFF PASS`) | 48da610, runs emp_slice r17 and r18 |
-| Core clock 833 ps at SS with 5% OCV, top | every signoff `slack` item passes: setup +1.9 ps at SS, hold +2.9 ps at FF | 48da610, run emp_top r21 (release run) |
-| Flat timing across both levels | fails only on the slice's own -0.4 ps path at SS in func; no boundary path over budget (0 of 5,120 func, 0 of 1,272 shift, both corners); hold +5.6 ps at SS, +2.9 ps at FF | 48da610, runs emp_top r21 and emp_slice r17, `make flat-timing` |
-| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 511.4 to 586.2 ps, skew 74.8 ps; at FF 303.6 to 362.4 ps; 72 macro clock pins included | 48da610, run emp_top r21, `make flat-timing` |
-| Slice clock pins within a few ps | 268.1 to 284.8 ps nominal at SS (r16: 256.9 to 259.5 ps) | run emp_top r17 |
-| Clock slew at most 60 ps at TT | slice and top pass every clock item (r16: 85.97 ps at 8 top pins) | runs emp_slice r16, emp_top r17 |
-| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% (2.06 mV); top at sign-off 6.47% on VDD and 4.49% on VSS, with each register file at its Liberty power plus 0.5 mW (open, `tool:`); own check with 0.5 mW each (`make ir-spec`): 1.84% on VDD and 1.82% on VSS | 48da610, runs emp_slice r17, emp_top r21 |
-| Power | slice 57.66 mW; top 385.38 mW with four slices, the register files at their typical Liberty power | runs emp_slice r16, emp_top r17 |
-| SLVT cells at most 25% | 0.00% in the slice, the top and the pool of 157,552 cells (`scripts/check_slvt.py`) | runs emp_slice r16, emp_top r17 |
+| Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | 6604589, runs emp_slice r19 (goal passes), emp_top r07 |
+| Core clock 833 ps at SS with 5% OCV, slice | setup +2.37 ps at SS, hold +13.6 ps; `signoff run --release`: `SIGNOFF PASS` | 6604589, run emp_slice r19 |
+| Core clock 833 ps at SS with 5% OCV, top | 41 of 42 signoff `slack` items pass; setup -14.5 ps at SS on one write-bus path into slice 3, timed on the slice's view (open) | 6604589, run emp_top r22 |
+| Flat timing across both levels | `FLAT PASS` at SS and FF in both modes: setup +4.5 ps at SS, hold +10.4 ps at FF in func; 0 of 5,120 (func) and 0 of 1,272 (shift) boundary paths over budget; least room 5.8 ps | 6604589, runs emp_top r22 and emp_slice r19, `make flat-timing` |
+| Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 507.0 to 596.6 ps, skew 89.6 ps; at FF 300.6 to 366.4 ps; 72 macro clock pins included | 6604589, run emp_top r22, `make flat-timing` |
+| Slice clock pins within a few ps | 243.0 to 260.9 ps nominal at SS | 6604589, run emp_top r22 |
+| Clock slew at most 60 ps at TT | slice and top pass every clock item | 6604589, runs emp_slice r19, emp_top r22 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.28% on VDD, 0.29% (2.06 mV) on VSS; top at sign-off 6.46% (45.2 mV) on VDD and 4.48% (31.4 mV) on VSS, with each register file at its Liberty power plus 0.5 mW (open, `tool:`); own check with 0.5 mW each (`make ir-spec`): 1.77% on VDD and 1.72% on VSS | 6604589, runs emp_slice r19, emp_top r22 |
+| Power | slice 57.66 mW; top 385.47 mW with four slices, the register files at their typical Liberty power | 6604589, runs emp_slice r19, emp_top r22 |
+| SLVT cells at most 25% | 0.00% in the slice, the top and the pool (`scripts/check_slvt.py`) | 6604589, runs emp_slice r19, emp_top r22 |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
-| Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6; top on M2 to M7, grid to M9 | runs emp_slice r16, emp_top r13 |
+| Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6 (signoff `routing`); top on M2 to M7, grid to M9 | 6604589, run emp_slice r19; run emp_top r13 |
 | Chains of at most 500 flops | slice 12 x 405; top 10 x 453 and 1 x 299 | runs emp_slice r08, emp_top r05 |
-| Scan shift through every chain | slice: 12 chains pass; top with slices: 59 chains pass, 14,258 bits checked | runs emp_slice r16, emp_top r17 |
+| Scan shift through every chain | slice: 12 chains pass; top with slices: 59 chains pass, 14,258 bits checked | 6604589, runs emp_slice r19, emp_top r22 |
 
 ## Status
 
-Release 1.0 has not been made. The release run of commit 48da610 ended `signoff_all: FAIL` on three
-steps, all from one cause and one stale row:
+Release 1.0 has not been made, and the pool is not signed off. The release run of commit 6604589
+(`make signoff` on a clean clone, [runs/release_r22.rst](runs/release_r22.rst)) gives:
 
-- The slice (run emp_slice r17) missed setup by 0.45 ps at SS on one internal path (1 of 10,833
-  endpoints), and flat timing failed on the same path in each slice. The slice ECO now repairs setup to
-  8 ps; on the same routed database that gives `SIGNOFF PASS` (run emp_slice r18, 28 items, setup
-  +2.37 ps). No release run has used it yet.
-- The top (run emp_top r21) passes every slack item (setup +1.9 ps at SS, hold +2.9 ps at FF), every
-  clock item, DRC, LVS, power and the rest. Its verdict is FAIL because the pending row for its slack
-  had nothing left under it (removed since) and because `levels` read the slice's FAIL. Its IR check stays
-  open as a `tool:` item: sign-off adds the limits' 0.5 mW to each register file's own Liberty power
-  (6.46 mW internal), where the requirements assume 0.5 mW; tried again with sign-off 1.6d in the release
-  run, same figures. `make ir-spec` (each register file at 0.5 mW) stands in and passes (1.84% and
-  1.82% against 2.5%).
-- Flat timing: no boundary path over the slice budgets at either corner in either mode, and the
-  insertion and skew limits met (586.2 ps, 74.8 ps) with the split clock trunk of commit 48da610.
-- The scan shift, SLVT, own drop, four-state and floorplan checks and the hand-off pass in the release
-  run; CI passes (14 of 14 steps).
+- The slice (run emp_slice r19) is signed off: `SIGNOFF PASS` in the run and with `--release`, setup
+  +2.37 ps at SS, and its figures within 2% of runs/signoff.csv.
+- The top (run emp_top r22) is not signed off. One of its 42 slack items fails: setup -14.5 ps at SS on
+  the write-bus path from `u_core_ctl.wr_data[221]` into slice 3, timed on the slice's Liberty view. The
+  register hangs behind the write bus's clock gate on a leaf that the tree's balancing delayed, 49 ps
+  after the top's mean, and the third ECO round could not rebuffer its 390 um run. Flat timing of the
+  same databases meets that path (600.2 ps at the slice pin against its 620 ps budget). The view's
+  setup time at that pin, 68.2 ps, holds the slack that the slice's derates take, taken at a 160 ps
+  input edge where this pin sees 14 ps; that is the likely reason for the difference, not yet checked
+  by a run of its own. No fix has been run. Its IR check stays open as a `tool:` item: sign-off adds the limits' 0.5 mW
+  to each register file's own Liberty power, where the requirements assume 0.5 mW; tried again in this
+  run with sign-off 1.6d, same cause. `make ir-spec` (each register file at 0.5 mW) stands in and
+  passes (1.77% and 1.72% against 2.5%). Clocks, DRC, LVS, electrical, power and the rest pass.
+- Flat timing passes at SS and FF in both modes, with no boundary path over the slice budgets and the
+  insertion and skew limits met (596.6 ps, 89.6 ps).
+- The scan shift, SLVT, own drop, four-state and floorplan checks pass in the release run. The hand-off
+  wrote every view but failed its own SDC check: the top's hand-off SDCs give a worst hold slack of
+  29.1 ps where the top's own SDC gives 21.9 ps (listed in `signoff/pending`, cause not yet traced).
 - Closed: the specification, the interface document, the review table, the reference model, both Murphi
   models, the RTL of both levels, the testbench with coverage and mutants, the lane buffer occupancy
-  check with two mutants, the constraints of both levels and modes, the SLVT check, and CI.
+  check with two mutants, the constraints of both levels and modes, the slice budgets, the SLVT check,
+  and CI.
 - Every open item is listed with its figure and run in `signoff/pending`.
 - Known weaknesses: the SRAM and register-file timing views are typical only, so every slack that
   touches them is an estimate, and the register files' typical Liberty gives them 13 times the
-  specification's power. The slice's setup room after the 8 ps ECO margin is thin (+2.37 ps at
-  sign-off, +0.2 ps on the flow's timing). Slice 2's registers are clocked about 18 ps later than the
-  other three slices' in the release run, not yet traced. The top's global route ended its incremental
-  pass with three gcells over by one track. The own IR check times cells with OpenSTA's default
-  activity, so its cell-driven drops read high. doc/plan.rst and doc/integration.rst still give the
-  figures of runs emp_top r16 and r17 in most sections.
+  specification's power. The slice's setup room is thin (+2.37 ps at sign-off, +4.5 ps in flat timing,
+  both on the same internal path family in `u_bank1` to `u_result`). The latest `clk` sink lies 3.4 ps
+  inside the 600 ps insertion limit. Slice 3 is clocked 12 to 19 ps later than the other three
+  slices. The top's detailed routes in ECO rounds 1 and 3 each stopped once on pins without access
+  (DRT-1231) and were started again by the flow, which added about 40 minutes. The own IR check times
+  cells with OpenSTA's default activity, so its cell-driven drops read high. The layout pictures are of
+  runs emp_top r21 and emp_slice r16.
 
 RTL freeze is declared at commit b58bf68. Later RTL changes need a reason from a report, a review or a
 failing test; none has been made since.
@@ -115,7 +120,8 @@ Other targets:
 | `make model` | the Murphi models of the messages and of the pipeline (outside CI) |
 | `make four-state` | Icarus check that no output is unknown after reset |
 | `make coverage` | `signoff run --only coverage` |
-| `make signoff` | every level to GDS, `signoff run` on each, flat timing, scan shift, SLVT, hand-off and four-state checks, one verdict line (`build/release/steps.txt`) |
+| `make signoff` | every level to GDS, `signoff run` on each, flat timing, scan shift, SLVT, own drop (`ir-spec`), floorplan, hand-off and four-state checks, one verdict line (`build/release/steps.txt`) |
+| `make release` | the same with `signoff run --release` at both levels |
 | `make slvt-check` | SLVT share of each level and of the pool (`scripts/check_slvt.py`) |
 | `make ir-spec` | static drop of the top with each register file at the requirements' 0.5 mW (`scripts/ir_spec.tcl`) |
 
