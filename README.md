@@ -9,7 +9,7 @@ register port on a 250 MHz management clock.
 
 ![Routed top level](runs/emp_top_final.png)
 
-*The top of run emp_top r21 (release run of commit 48da610), written by `flow/common/picture.tcl`, with its
+*The top of run emp_top r22 (release run of commit 6604589), written by `flow/common/picture.tcl`, with its
 four slices as blocks along the south edge and the clock's routes drawn. The slice, with its clock routes,
 is in [runs/emp_slice_final.png](runs/emp_slice_final.png) (run emp_slice r16).*
 
@@ -88,8 +88,8 @@ Release 1.0 has not been made, and the pool is not signed off. The release run o
   inside the 600 ps insertion limit. Slice 3 is clocked 12 to 19 ps later than the other three
   slices. The top's detailed routes in ECO rounds 1 and 3 each stopped once on pins without access
   (DRT-1231) and were started again by the flow, which added about 40 minutes. The own IR check times
-  cells with OpenSTA's default activity, so its cell-driven drops read high. The layout pictures are of
-  runs emp_top r21 and emp_slice r16.
+  cells with OpenSTA's default activity, so its cell-driven drops read high. The slice's layout picture is of
+  run emp_slice r16.
 
 RTL freeze is declared at commit b58bf68. Later RTL changes need a reason from a report, a review or a
 failing test; none has been made since.
