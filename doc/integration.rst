@@ -51,12 +51,12 @@ Flat timing reports                  ``flat/{func,shift}_{slow,fast}/``         
 The script checks that the slice cell in the top GDS equals the slice's
 signed-off GDS, that the netlists are those that sign-off extracted, and
 that no SDC sources a file outside the folder. In the release run it
-wrote every view, 40 files, and failed one check: timed with the top's
-hand-off SDC, the worst hold slack reads 29.1 ps in the functional
-mode and 30.6 ps in shift, where the project's SDC reads 21.9 ps. The
-top's hand-off SDCs are therefore not yet equal in effect to the ones
-that it was signed off with, and the cause has not been traced (section
-8.2).
+wrote every view, 40 files, and failed one check: the read-back of the
+top's hand-off SDCs gave a worst hold slack of 29.1 ps where the project's
+SDC gives 21.9 ps. The read-back had timed the top on the slice's actual
+slow view, where the project's figures use its budget views. With the
+read-back on the budget views, ``scripts/handoff.sh`` on the release run's
+build passes, with equal setup and hold slack in both modes.
 
 The slice's timing views carry the on-chip variation that OpenSTA's
 ``write_timing_model`` leaves out. Each input's setup and hold values are

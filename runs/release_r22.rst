@@ -137,10 +137,19 @@ the top failed in both modes::
     sdc_check: FAIL slack differs, emp_top emp_top.func.sdc, worst hold slack: project SDC 21.9277 ps, hand-off SDC 29.1324 ps
     sdc_check: FAIL slack differs, emp_top emp_top.shift.sdc, worst hold slack: project SDC 21.9277 ps, hand-off SDC 30.6301 ps
 
-In run r21 the same check passed. The cause has not been traced; the
-figures show that the top's hand-off SDCs, written from the final database
-with the port references expanded, do not yet time the top as its own SDC
-does. The expected failures of the check's self-tests fired.
+In run r21 the same check passed; there the two views gave the same worst
+hold slack. Cause: the read-back
+(``scripts/handoff_sdc_check.tcl``) timed the top on the slice's actual
+slow view, where the project's figures (``scripts/handoff_sdc.tcl``, with
+``flow/common/setup.tcl``) use the slice's budget views, which move each
+output to the earliest change that its budget allows. Fix: the read-back
+loads the budget views from the hand-off folder with ``-min`` and
+``-max``. ``scripts/handoff.sh`` on the release run's build then passes::
+
+    sdc_check: emp_top emp_top.func.sdc, worst hold slack: project SDC 21.9277 ps, hand-off SDC 21.9277 ps
+    handoff: PASS, 40 files
+
+The expected failures of the check's self-tests fired.
 
 Against runs/signoff.csv (runs emp_slice r18 and emp_top r21): the slice's
 figures agree within 2% (``record`` 19 of 19 in the ``--release`` run);

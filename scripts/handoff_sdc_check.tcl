@@ -60,7 +60,9 @@ if {$level eq "emp_slice"} {
   read_liberty $lib_dir/fakeram_256x128.lib
 } else {
   read_liberty $lib_dir/fakeregfile_32x46.lib
-  read_liberty $handoff/emp_slice/emp_slice_slow.lib
+  # The slice's budget views, early and late, as the project's figures read them
+  read_liberty -min $handoff/emp_slice/emp_slice_slow_budget_min.lib
+  read_liberty -max $handoff/emp_slice/emp_slice_slow_budget_max.lib
 }
 read_verilog $handoff/$level/$level.v
 link_design $level

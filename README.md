@@ -74,8 +74,10 @@ Release 1.0 has not been made, and the pool is not signed off. The release run o
 - Flat timing passes at SS and FF in both modes, with no boundary path over the slice budgets and the
   insertion and skew limits met (596.6 ps, 89.6 ps).
 - The scan shift, SLVT, own drop, four-state and floorplan checks pass in the release run. The hand-off
-  wrote every view but failed its own SDC check: the top's hand-off SDCs give a worst hold slack of
-  29.1 ps where the top's own SDC gives 21.9 ps (listed in `signoff/pending`, cause not yet traced).
+  wrote every view but failed its own SDC check, because the check timed the top on the slice's actual
+  view where the project's figures use the slice's budget views (hold 29.1 ps against 21.9 ps). With
+  the check reading the budget views (`scripts/handoff_sdc_check.tcl`), `scripts/handoff.sh` on the same
+  build passes (40 files); a release run has not run it yet.
 - Closed: the specification, the interface document, the review table, the reference model, both Murphi
   models, the RTL of both levels, the testbench with coverage and mutants, the lane buffer occupancy
   check with two mutants, the constraints of both levels and modes, the slice budgets, the SLVT check,
