@@ -102,8 +102,15 @@ that fails is the path above (``fail setup/func/SS: -0.014455 ns ...; 1 of
 (45.2 mV) on VDD and 4.48% (31.4 mV) on VSS with each register file at its
 Liberty power plus 0.5 mW, tried again with sign-off 1.6d; ``make ir-spec``
 gives 1.77% and 1.72%. Clocks, DRC, LVS, electrical, power (385.47 mW) and
-the rest pass. ``signoff run --release`` on the same build gave the same
-slack and IR items. The global route ended with no overflow.
+the rest pass. ``signoff run --release`` on the same build (21:14 to
+22:24 UTC) ended::
+
+    SIGNOFF FAIL emp_top (not signed off): 27 passed; failed: ir, slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+with the same slack and IR items, ``ir`` now failed rather than open as
+the release bars allow nothing open. Its ``record`` item (20 of 20) read
+the clone's runs/signoff.csv after the release run's own sign-off had
+rewritten it, so it compared the run with itself. The global route ended with no overflow.
 
 Flat timing
 ===========
