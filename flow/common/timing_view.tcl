@@ -53,19 +53,24 @@ if {$level eq "emp_slice"} {
 # The model's setup and hold arcs take the derates that write_timing_model
 # leaves out (flow/common/view_ocv.tcl), for the slice, which the top reads
 # as a block. Each input's figures are kept beside the view.
-# The inputs are timed for setup at a transition of 160 ps, which becomes
-# their max_transition, about half the cells' own 320 ps.
-set view_input_slew 160
+# The setup arcs become tables over the input's transition up to 160 ps,
+# which becomes the inputs' max_transition, about half the cells' own
+# 320 ps.
+set view_input_slews {0 10 20 40 80 160}
 if {$level eq "emp_slice"} {
   source flow/common/view_ocv.tcl
-  set deltas [view_ocv_deltas clk $view_input_slew]
-  set pins [view_ocv_apply $build/views/${level}_$corner.lib $deltas 1.0 $view_input_slew]
+  set deltas [view_ocv_deltas clk $view_input_slews]
+  set pins [view_ocv_apply $build/views/${level}_$corner.lib $deltas 1.0 $view_input_slews]
   set report [open $build/views/${level}_${corner}_ocv.tsv w]
-  puts $report "pin\tsetup_ps\thold_ps"
+  puts $report "pin\t[join [lmap slew $view_input_slews {format setup_ps_at_%d $slew}] \t]\thold_ps"
   foreach pin [lsort -dictionary [dict keys $deltas]] {
-    set setup [expr {[dict exists $deltas $pin setup] ? [format %.2f [dict get $deltas $pin setup]] : "-"}]
+    if {[dict exists $deltas $pin setup]} {
+      set setup [lmap delta [dict get $deltas $pin setup] {format %.2f $delta}]
+    } else {
+      set setup [lrepeat [llength $view_input_slews] -]
+    }
     set hold  [expr {[dict exists $deltas $pin hold]  ? [format %.2f [dict get $deltas $pin hold]]  : "-"}]
-    puts $report "$pin\t$setup\t$hold"
+    puts $report "$pin\t[join $setup \t]\t$hold"
   }
   close $report
   puts "view_ocv: derates added to the arcs of $pins inputs"
