@@ -59,13 +59,21 @@ read-back on the budget views, ``scripts/handoff.sh`` on the release run's
 build passes, with equal setup and hold slack in both modes.
 
 The slice's timing views carry the on-chip variation that OpenSTA's
-``write_timing_model`` leaves out. Each input's setup and hold values are
-single numbers, so the flow adds to them the slack that the derates take
-inside the slice, setup timed at an input transition of 160 ps, and gives
-every data input that 160 ps as its ``max_transition``. The level above
-must keep the slice's inputs within 160 ps, and the cells' own 320 ps
-stays set on the whole top. The top derates the views' clock-to-output
-arcs as cells of its own.
+``write_timing_model`` leaves out. The model gives each input's setup and
+hold as single numbers, taken with an ideal edge and without the derates.
+The flow (``flow/common/view_ocv.tcl``) times every input from the clock
+port with the SDC's derates, and turns each setup arc into a table over
+the input's transition (0, 10, 20, 40, 80 and 160 ps): at each index the
+model's value plus the slack that the derates and that input edge take
+inside the slice. Hold arcs take the derates' slack at an ideal edge,
+which a slower edge only eases. Every data input gets the last index,
+160 ps, as its ``max_transition``. The level above must keep the slice's
+inputs within 160 ps, and the cells' own 320 ps stays set on the whole
+top. The top derates the views' clock-to-output arcs as cells of its own.
+Up to commit 6604589 (runs emp_slice r19 and emp_top r22) the setup arcs
+stayed single values with the 160 ps figure, so that every input paid for
+a 160 ps edge; at a 14 ps edge that came to about 28 ps more than the
+table now gives (``wr_data[221]``, slow view of run emp_slice r19).
 
 The top reads each slice output through two budget views besides, one for
 early and one for late analysis, in which the clock-to-output arc is moved
