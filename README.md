@@ -39,7 +39,7 @@ build. Rows that name another run were not measured by it.
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
 | Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | 6604589, runs emp_slice r19 (goal passes), emp_top r07 |
 | Core clock 833 ps at SS with 5% OCV, slice | setup +2.37 ps at SS, hold +13.6 ps; `signoff run --release`: `SIGNOFF PASS` | 6604589, run emp_slice r19 |
-| Core clock 833 ps at SS with 5% OCV, top | 41 of 42 signoff `slack` items pass; setup -14.5 ps at SS on one write-bus path into slice 3, timed on the slice's view (open) | 6604589, run emp_top r22 |
+| Core clock 833 ps at SS with 5% OCV, top | release run: 41 of 42 signoff `slack` items pass; setup -14.5 ps at SS on one write-bus path into slice 3, timed on the slice's view. The same top on slice views with setup tables over the input transition: every `slack` item passes, setup +14.1 ps at SS, hold +10.35 ps at FF (check run r04, not a release run) | 6604589, run emp_top r22; 6d28237, [check r04](runs/checks_r04_view_tables.rst) |
 | Flat timing across both levels | `FLAT PASS` at SS and FF in both modes: setup +4.5 ps at SS, hold +10.4 ps at FF in func; 0 of 5,120 (func) and 0 of 1,272 (shift) boundary paths over budget; least room 5.8 ps | 6604589, runs emp_top r22 and emp_slice r19, `make flat-timing` |
 | Clock insertion at most 600 ps, skew within 100 ps | flat, late derate at SS: 507.0 to 596.6 ps, skew 89.6 ps; at FF 300.6 to 366.4 ps; 72 macro clock pins included | 6604589, run emp_top r22, `make flat-timing` |
 | Slice clock pins within a few ps | 243.0 to 260.9 ps nominal at SS | 6604589, run emp_top r22 |
@@ -61,16 +61,17 @@ Release 1.0 has not been made, and the pool is not signed off. The release run o
 - The slice (run emp_slice r19) is signed off: `SIGNOFF PASS` in the run and with `--release`, setup
   +2.37 ps at SS, and its figures within 2% of runs/signoff.csv.
 - The top (run emp_top r22) is not signed off. One of its 42 slack items fails: setup -14.5 ps at SS on
-  the write-bus path from `u_core_ctl.wr_data[221]` into slice 3, timed on the slice's Liberty view. The
-  register hangs behind the write bus's clock gate on a leaf that the tree's balancing delayed, 49 ps
-  after the top's mean, and the third ECO round could not rebuffer its 390 um run. Flat timing of the
-  same databases meets that path (600.2 ps at the slice pin against its 620 ps budget). The view's
-  setup time at that pin, 68.2 ps, holds the slack that the slice's derates take, taken at a 160 ps
-  input edge where this pin sees 14 ps; that is the likely reason for the difference, not yet checked
-  by a run of its own. No fix has been run. Its IR check stays open as a `tool:` item: sign-off adds the limits' 0.5 mW
-  to each register file's own Liberty power, where the requirements assume 0.5 mW; tried again in this
-  run with sign-off 1.6d, same cause. `make ir-spec` (each register file at 0.5 mW) stands in and
-  passes (1.77% and 1.72% against 2.5%). Clocks, DRC, LVS, electrical, power and the rest pass.
+  the write-bus path from `u_core_ctl.wr_data[221]` into slice 3, timed on the slice's Liberty view,
+  where flat timing of the same databases meets it (600.2 ps at the slice pin against its 620 ps
+  budget). The cause was the view: its setup value at each input held the slack that the slice's
+  derates take at a 160 ps input edge, where this pin sees 14 ps. Commit 6d28237 writes each setup arc
+  as a table over the input transition; on it the same top database passes every slack item with setup
+  +14.1 ps at SS ([runs/checks_r04_view_tables.rst](runs/checks_r04_view_tables.rst), a sign-off run on
+  the r22 database, not a release run). A release run of the new views has not finished. Its IR check
+  stays open as a `tool:` item: sign-off adds the limits' 0.5 mW to each register file's own Liberty
+  power, where the requirements assume 0.5 mW; tried again in this run with sign-off 1.6d, same cause.
+  `make ir-spec` (each register file at 0.5 mW) stands in and passes (1.77% and 1.72% against 2.5%).
+  Clocks, DRC, LVS, electrical, power and the rest pass.
 - Flat timing passes at SS and FF in both modes, with no boundary path over the slice budgets and the
   insertion and skew limits met (596.6 ps, 89.6 ps).
 - The scan shift, SLVT, own drop, four-state and floorplan checks pass in the release run. The hand-off
