@@ -337,10 +337,12 @@ foreach inst $locked {
 # The wires of every net on a new, moved or resized cell are removed, so that
 # the router connects them afresh
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $locations $name] &&
       [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -348,6 +350,61 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The wires next to them go as well. In the release run of commit 1ca78f4
+# the first round stopped three times on a scan pin without access
+# (DRT-1231), each time on another flop of the lane registers beside the
+# round's new hold buffers, and each time routing the nets within a micron
+# of the named flop again let it pass (flow/common/eco_access.tcl); one pin
+# came up per attempt, so three attempts were not enough. The same nets are
+# now taken around every changed cell from the start: the signal nets of at
+# most 16 pins on every cell within a micron of one, found through 5 um
+# bins. Clock nets and larger nets are kept, as in eco_access.tcl.
+proc eco_neighbour_nets {block changed margin bin} {
+  set bins {}
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    for {set x [expr {[$b xMin] / $bin}]} {$x <= [$b xMax] / $bin} {incr x} {
+      for {set y [expr {[$b yMin] / $bin}]} {$y <= [$b yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
+    }
+  }
+  set nets {}
+  set seen {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        if {![dict exists $bins $x,$y]} continue
+        foreach other [dict get $bins $x,$y] {
+          set key [$other getName]
+          if {[dict exists $seen $key]} continue
+          set b [$other getBBox]
+          if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+          dict set seen $key 1
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[llength [$net getITerms]] > 16} continue
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  puts "eco: [dict size $seen] cells within [expr {$margin / 1000.0}] um of [llength $changed] changed ones"
+  return $nets
+}
+set before [dict size $touched]
+dict for {name net} [eco_neighbour_nets $block $changed 1000 5000] {
+  dict set touched $name $net
+}
+puts "eco: [expr {[dict size $touched] - $before}] nets next to changed cells added"
 # One flop's SE pin lost its access point in the first attempt of runs r12
 # and r13 alike (DRT-1231), so its nets are routed afresh from the start
 set access [open $build/eco_access.txt a]
