@@ -59,4 +59,4 @@ emp_top_r22,emp_top,final,2026-12-22T21:08Z,6604589,-0.0145,-0.0145,0.0104,0,0,5
 checks_r04,emp_top,final,2026-12-22T23:56Z,6d28237,0.0141,0.0,0.0104,,,,,signoff run on the top database of run emp_top r22 with slice views of r19 written with setup tables over the input transition; slack passes (setup +14.1 ps at SS on u_slice3/wr_data[221]; r22: -14.5 ps); levels and record fail as the folder holds no slice run; IR open (tool); no layout changed (checks_r04_view_tables.rst)
 emp_slice_r20,emp_slice,final,2026-12-23T00:22Z,1ca78f4,0.0002,0.0,0.0138,0,0,4503.7,35025,release run (clean clone of 6d28237 moved to 1ca78f4 before sign-off); same figures as r19; sign-off PASS and --release PASS (28 items; record 19 of 19); views with setup tables over the input transition (release_r23.rst)
 emp_top_r23,emp_top,eco,2026-12-23T02:04Z,1ca78f4,,,,0,,,,release run on slice r20; global route -45.1 ps setup SS and -27.5 ps hold FF with no overflow (r22: -71.6/-22.7); the first ECO round stopped on DRT-1231 in three attempts (a new scan pin each time); no top figures (release_r23.rst)
-checks_r05,emp_top,eco,2026-12-23T02:48Z,1ca78f4-dirty,,,,,0,,,first ECO round on r23's routed database with the nets around every changed cell rerouted: passed at the first attempt (16668 nets; 0 violations); repair setup +7.9 ps and hold +8.0 ps (checks_r05_eco_access.rst)
+checks_r05,emp_top,eco,2026-12-23T02:48Z,0e25ba8-dirty,,,,,0,,,first ECO round on r23's routed database with the nets around every changed cell rerouted: passed at the first attempt (16668 nets; 0 violations); repair setup +7.9 ps and hold +8.0 ps (checks_r05_eco_access.rst)

@@ -22,10 +22,12 @@ chip are in [doc/integration.rst](doc/integration.rst).
 
 Each figure names the run that made it and the commit it ran from. Runs are listed in
 [runs/runs.csv](runs/runs.csv) with a record of each run that decided something, and the sign-off
-figures of the last full runs are in [runs/signoff.csv](runs/signoff.csv). The latest release run,
-`make signoff` on a clean clone of commit 6604589, built run emp_slice r19 and run emp_top r22
+figures of the last full runs are in [runs/signoff.csv](runs/signoff.csv). The latest complete release
+run, `make signoff` on a clean clone of commit 6604589, built run emp_slice r19 and run emp_top r22
 ([runs/release_r22.rst](runs/release_r22.rst)); `signoff run --release` ran at each level on the same
-build. Rows that name another run were not measured by it.
+build. The release run of commit 1ca78f4 (runs emp_slice r20 and emp_top r23,
+[runs/release_r23.rst](runs/release_r23.rst)) stopped in the top's first ECO round, so the table keeps
+the figures of r22 unless a row names another run. Rows that name another run were not measured by it.
 
 | Target (specification) | Measured | Commit and run |
 |---|---|---|
@@ -55,8 +57,19 @@ build. Rows that name another run were not measured by it.
 
 ## Status
 
-Release 1.0 has not been made, and the pool is not signed off. The release run of commit 6604589
-(`make signoff` on a clean clone, [runs/release_r22.rst](runs/release_r22.rst)) gives:
+Release 1.0 has not been made, and the pool is not signed off.
+
+- The release run of commit 1ca78f4 ([runs/release_r23.rst](runs/release_r23.rst)) signed off the slice
+  again (run emp_slice r20, `SIGNOFF PASS`, also with `--release`, every figure equal to r19) and
+  stopped in the top's first ECO round (run emp_top r23): the detailed router stopped on a scan pin
+  without access (DRT-1231) in each of three attempts, a new pin each time, so no top sign-off, flat
+  timing or hand-off ran. Commit 0bab0d7 reroutes the small nets around every cell that a round
+  changes from the start; on r23's routed database the round then passes at the first attempt
+  ([runs/checks_r05_eco_access.rst](runs/checks_r05_eco_access.rst)). Rounds 2 and 3, the final stage
+  and sign-off have not run with it in a release run.
+
+The release run of commit 6604589 (`make signoff` on a clean clone,
+[runs/release_r22.rst](runs/release_r22.rst)) gives:
 
 - The slice (run emp_slice r19) is signed off: `SIGNOFF PASS` in the run and with `--release`, setup
   +2.37 ps at SS, and its figures within 2% of runs/signoff.csv.
