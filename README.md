@@ -80,7 +80,7 @@ The release run of commit 6604589 (`make signoff` on a clean clone,
   derates take at a 160 ps input edge, where this pin sees 14 ps. Commit 6d28237 writes each setup arc
   as a table over the input transition; on it the same top database passes every slack item with setup
   +14.1 ps at SS ([runs/checks_r04_view_tables.rst](runs/checks_r04_view_tables.rst), a sign-off run on
-  the r22 database, not a release run). A release run of the new views has not finished. Its IR check
+  the r22 database, not a release run). The release run of the new views stopped before the top's sign-off. Its IR check
   stays open as a `tool:` item: sign-off adds the limits' 0.5 mW to each register file's own Liberty
   power, where the requirements assume 0.5 mW; tried again in this run with sign-off 1.6d, same cause.
   `make ir-spec` (each register file at 0.5 mW) stands in and passes (1.77% and 1.72% against 2.5%).
