@@ -305,7 +305,27 @@ if {$stage eq "eco"} {
 } else {
   repair_design -slew_margin 15 -cap_margin 10
 }
-repair_timing -setup -setup_margin 2
+#
+# The registers that drive the write bus and the lanes into the slices are
+# scan flops, and every scan flop is dont_use for synthesis and placement,
+# so that each keeps the drive of the flop it replaced. The setup repair
+# could then only size the cells after such a flop, and no buffer went on
+# its output (RSZ-0075 on each QN). In the continuation of run r23 after
+# check r05, the third round stopped at -3.3 ps on u_slice0/wr_data[83]
+# behind an SDFHx1 that drove 18.4 fF at a 235 ps edge, and the final
+# stage read -8.3 ps. The setup repair may size placed scan flops up to
+# SDFHx2 to x4 (same pins, one to six sites wider); on the same input the
+# round repaired to +2.6 ps with 21 flops resized (check r06).
+#
+# The last round's reroute took 5.0 ps from that path (-3.3 ps after the
+# repair, -8.3 ps at the final stage), and no round repairs after it, so
+# the last round asks 8 ps of setup; the rounds before keep 2 ps, since the
+# next round reads their extraction. On the same input an 8 ps margin
+# resized 57 cells (30 of them scan flops) to +8.0 ps (check r06).
+set scan_sizes {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+unset_dont_use $scan_sizes
+repair_timing -setup -setup_margin [expr {$stage eq "eco3" ? 8 : 2}]
+set_dont_use $scan_sizes
 repair_timing -hold -hold_margin [expr {$stage eq "eco3" ? 15 : 8}]
 puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
