@@ -110,9 +110,24 @@ proc align_slice_pins {delay_buffer step} {
   clear_clock_sources
 }
 
+#
+# The last round changes no link. In the continuation of run r23 after
+# check r05, the third round's extraction put slice 0 at 261.6 ps with the
+# link that the second round had added, 237.6 ps less the link's nominal
+# 24 ps, against 246.9 ps for the latest pin without links: 0.39 of a
+# link, so the link came off and slice 0's clock came 28 ps earlier. Every
+# write-bus path into slice 0 started the round's repair at down to
+# -32.5 ps, and the +8.0 ps that the repair reached read -4.0 ps on the
+# round's own extraction (check r06). A link put on or taken off moves
+# every path into its slice by 25 to 29 ps, which only a later round times
+# on wires.
 set ::slice_view_latency [view_clock_latency $views/emp_slice_slow.lib]
-align_slice_pins BUFx4_ASAP7_75t_L 24.0
-align_core_to_slices clkdelay_core BUFx4_ASAP7_75t_L 24.0
+if {$stage eq "eco3"} {
+  puts "clock: the last round keeps the links of the round before"
+} else {
+  align_slice_pins BUFx4_ASAP7_75t_L 24.0
+  align_core_to_slices clkdelay_core BUFx4_ASAP7_75t_L 24.0
+}
 
 # ------------------------------------------------------------------------------
 # Input ports
