@@ -337,9 +337,17 @@ if {$stage eq "eco"} {
 # the last round asks 8 ps of setup; the rounds before keep 2 ps, since the
 # next round reads their extraction. On the same input an 8 ps margin
 # resized 57 cells (30 of them scan flops) to +8.0 ps (check r06).
+#
+# With the links kept, the same input repaired to +8.1 ps and the final
+# stage read -1.0 ps on u_slice3/wr_data[137]: the reroute of the hold
+# buffers' neighbourhood took 9.1 ps from that path (5.0 ps on the launch
+# clock's leaf buffer, 4.3 ps on two rerouted wires), more than the 8 ps
+# asked (check r06). The last round asks 15 ps; on that input it repaired
+# to +15.1 ps with 25 cells resized. That run's final stage was lost with
+# its machine, so the release run is the first to read it.
 set scan_sizes {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 unset_dont_use $scan_sizes
-repair_timing -setup -setup_margin [expr {$stage eq "eco3" ? 8 : 2}]
+repair_timing -setup -setup_margin [expr {$stage eq "eco3" ? 15 : 2}]
 set_dont_use $scan_sizes
 repair_timing -hold -hold_margin [expr {$stage eq "eco3" ? 15 : 8}]
 puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
