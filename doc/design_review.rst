@@ -2,9 +2,9 @@
 Iqaluit-EMP Design Review
 ##########################################
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each worked concrete cases through it (ordinary
-operation, limits and mode changes, budgets) and reported faults with a
+The plan was reviewed before design work against the requirements and the
+plan alone. The review worked concrete cases through it (ordinary
+operation, limits and mode changes, budgets) and gave each fault with a
 failing case. Findings DR-1 to DR-8 come from that review. The revised plan
 was reviewed again, and cases R2-1 to R2-5 come from that second review.
 M1 is a counterexample that the Murphi model of the control handshake found
