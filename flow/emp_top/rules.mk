@@ -26,8 +26,13 @@ TOP_ROUTE_STAGES = $(addprefix $(TOP)/,cts.odb global_route.odb route.odb eco.od
 $(TOP_ROUTE_STAGES): override FLOW_THREADS := 6
 $(TOP_ROUTE_STAGES): export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 
-# Detailed routing, alone and in each ECO round, takes most of the run
-$(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco.spef $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/eco3.odb: override FLOW_THREADS := 8
+# Detailed routing, alone and in each ECO round, takes most of the run, and
+# the top routes alone: the slice's sign-off, the only step beside it, takes
+# 4 threads. On a 15-core machine at 2.0 GHz the slice's build took 6,172 s
+# at 8 threads where earlier machines took 2,947 to 3,329 s (release run of
+# commit 9582285), so the top's routes take 12 threads. The count stays
+# fixed, so that a run repeats.
+$(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco.spef $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/eco3.odb: override FLOW_THREADS := 12
 
 # ------------------------------------------------------------------------------
 # Synthesis
