@@ -39,6 +39,16 @@ Stage                  Setup    Hold SS  Hold FF  Note
 =====================  =======  =======  =======  =======================
 Clock tree             +5.6     +6.7     n/a      39,109 cells
 Global route           -39.1    -27.5    -27.6    no overflow, 13.11%
+ECO 1, before repair   -5.4     -63.9    -59.8    after detailed routing,
+                                                  0 violations, 59 min
+ECO 1, after repair    +5.1     +8.0     n/a      1,824 buffers on 1,697
+                                                  nets, 1,291 hold
+                                                  buffers, 18,927 nets
+                                                  rerouted, 0 violations,
+                                                  first attempt
+ECO 2, before repair   -64.3    +4.4     -8.4
+ECO 2, after repair    +2.6     +8.0     n/a      12 slow nets split,
+                                                  2,407 nets rerouted
 =====================  =======  =======  =======  =======================
 
 The global route read -39.1 ps of setup and -27.5 ps of hold at SS, where
@@ -46,3 +56,22 @@ runs r23 and r24 read -45.1 ps and -11.4 ps on the same inputs; hold at FF
 is the same (-27.5 and -27.6 ps). The cause was not found: no database of
 run r24 is left to compare, and the machine and the restart of global
 placement are the only known differences.
+
+The detailed routing took 59 minutes at 12 threads (9 h 30 min of
+processor time) and ended with 0 violations, 860,767 um of wire. The first
+ECO round took 77 minutes. Before each round the slice clock pins read
+243.0 to 267.2 ps (round 1) and 245.5 to 276.4 ps (round 2), nominal at
+SS, against 243.0 to 260.9 ps at the final stage of run r22.
+
+The second round's detailed route stopped once on a pin without access
+(DRT-1231, in ``u_lane_p1_s2.rsp_data_out[18]``, a lane register flop) at
+about 14:18, and ``flow/common/eco_run.sh`` started it again with that
+flop's neighbourhood routed afresh. The run was in that second attempt
+when the session ended at 14:30 UTC; the third round, the final stage,
+both levels' views and sign-off of the top, flat timing and hand-off did
+not run. The clone and its build folder hold every stage database through
+``eco.odb``, and a ``make signoff`` started again in that clone keeps them
+where the stamps match.
+
+Against runs/signoff.csv: the slice's figures are equal (``record`` 19 of
+19); the top made no sign-off figures.

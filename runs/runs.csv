@@ -63,3 +63,5 @@ checks_r05,emp_top,eco,2026-12-23T02:48Z,0e25ba8-dirty,,,,,0,,,first ECO round o
 checks_r06,emp_top,final,2026-12-23T07:27Z,4e820d0,-0.0010,-0.0010,0.0105,,0,,45438,third ECO round of the top run again on the second round of r23's continuation (not a release run): with SDFHx2 to x4 allowed in the setup repair the round reached +8.0 ps (was -3.3) and the final stage -4.0 ps (was -8.3); with the last round keeping the clock links as well it started at -3.2 ps (not -32.5) and the final stage read -1.0 ps on u_slice3/wr_data[137] (5.0 ps launch clock and 4.3 ps wire from the reroute); hold +24.3 ps SS and +10.5 ps FF (checks_r06_last_round.rst)
 emp_slice_r21,emp_slice,final,2026-12-23T05:27Z,4e820d0,0.0002,0.0,0.0138,0,0,4503.7,35025,release run (clean clone of 4073e64 moved to 873fa86 and 4e820d0 before the top's ECO); slice build 3329 s; --release PASS (28 items; record 19 of 19) with the figures of r19 and r20 (release_r24.rst)
 emp_top_r24,emp_top,eco,2026-12-23T08:25Z,4e820d0,,,,0,,,,release run on slice r21; global route as r23; ECO 1 +7.9/+8.0 ps passed detailed routing at the first attempt; ECO 2 +2.2 ps; ECO 3 started at +0.7 ps with the links kept and repaired to +8.1 ps; lost with its machine in ECO 3's detailed routing (release_r24.rst)
+emp_slice_r22,emp_slice,final,2026-12-23T11:00Z,3efefd5,0.0002,0.0,0.0138,0,0,4503.7,35025,release run (clean clone of 9582285 moved to 3efefd5 before the top's global placement); slice build 6172 s on a 2.0 GHz machine; --release PASS (28 items; record 19 of 19) with the figures of r19 (release_r25.rst)
+emp_top_r25,emp_top,eco2,2026-12-23T14:25Z,3efefd5,,,,0,,,,release run on slice r22; global route -39.1 ps setup and -27.5 ps hold at SS with no overflow; ECO 1 -5.4 to +5.1 ps with 0 violations at the first attempt; ECO 2 -64.3 to +2.6 ps, detailed route stopped once on DRT-1231 and was in its second attempt when the session ended (release_r25.rst)

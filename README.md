@@ -11,7 +11,7 @@ register port on a 250 MHz management clock.
 
 *The top of run emp_top r22 (release run of commit 6604589), written by `flow/common/picture.tcl`, with its
 four slices as blocks along the south edge and the clock's routes drawn. The slice, with its clock routes,
-is in [runs/emp_slice_final.png](runs/emp_slice_final.png) (run emp_slice r16).*
+is in [runs/emp_slice_final.png](runs/emp_slice_final.png) (run emp_slice r22, release run of commit 3efefd5).*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is kept in
@@ -28,6 +28,8 @@ run, `make signoff` on a clean clone of commit 6604589, built run emp_slice r19 
 build. The release run of commit 1ca78f4 (runs emp_slice r20 and emp_top r23,
 [runs/release_r23.rst](runs/release_r23.rst)) stopped in the top's first ECO round, so the table keeps
 the figures of r22 unless a row names another run. Rows that name another run were not measured by it.
+The three release runs after it (runs emp_slice r20 to r22) rebuilt the slice to every figure of r19;
+none of them reached the top's sign-off (section Status).
 
 | Target (specification) | Measured | Commit and run |
 |---|---|---|
@@ -59,14 +61,24 @@ the figures of r22 unless a row names another run. Rows that name another run we
 
 Release 1.0 has not been made, and the pool is not signed off.
 
-- The release run of commit 1ca78f4 ([runs/release_r23.rst](runs/release_r23.rst)) signed off the slice
-  again (run emp_slice r20, `SIGNOFF PASS`, also with `--release`, every figure equal to r19) and
-  stopped in the top's first ECO round (run emp_top r23): the detailed router stopped on a scan pin
-  without access (DRT-1231) in each of three attempts, a new pin each time, so no top sign-off, flat
-  timing or hand-off ran. Commit 0bab0d7 reroutes the small nets around every cell that a round
-  changes from the start; on r23's routed database the round then passes at the first attempt
-  ([runs/checks_r05_eco_access.rst](runs/checks_r05_eco_access.rst)). Rounds 2 and 3, the final stage
-  and sign-off have not run with it in a release run.
+- The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst)) signed off the slice
+  again (run emp_slice r22, `SIGNOFF PASS` with `--release`, every figure equal to r19) and did not
+  finish the top (run emp_top r25) within the session: on this machine (15 cores at 2.0 GHz) the slice's
+  build took 6,172 s where earlier machines took about 3,000 s, so a whole release run takes about
+  twice the 5.5 hours of run r22. The top's first ECO round passed at the first attempt (+5.1 ps
+  setup, 0 violations); the second round repaired to +2.6 ps and its detailed route stopped once on a
+  pin without access and was started again, where the session ended. No top sign-off, flat timing or
+  hand-off ran. The top's detailed routes and ECO rounds now take 12 threads (commit 3efefd5).
+- The release run of commit 4e820d0 ([runs/release_r24.rst](runs/release_r24.rst), runs emp_slice r21
+  and emp_top r24) signed off the slice and was lost with its machine in the top's third ECO round.
+  Its first round passed detailed routing at the first attempt with the reroute of commit 0bab0d7
+  (run r23 had stopped there on DRT-1231, three times), and the third round, with the clock links kept
+  (commit 4e820d0), started at +0.7 ps and repaired to +8.1 ps.
+- On the third round's input of run r23's continuation (check run r06,
+  [runs/checks_r06_last_round.rst](runs/checks_r06_last_round.rst), not a release run), the final
+  stage read -1.0 ps at SS on `u_slice3/wr_data[137]` after the round had repaired to +8.1 ps: its
+  reroute took 9.1 ps. Commit 9582285 asks 15 ps of the last round; no run has yet read its final
+  stage.
 
 The release run of commit 6604589 (`make signoff` on a clean clone,
 [runs/release_r22.rst](runs/release_r22.rst)) gives:
@@ -104,8 +116,15 @@ The release run of commit 6604589 (`make signoff` on a clean clone,
   inside the 600 ps insertion limit. Slice 3 is clocked 12 to 19 ps later than the other three
   slices. The top's detailed routes in ECO rounds 1 and 3 each stopped once on pins without access
   (DRT-1231) and were started again by the flow, which added about 40 minutes. The own IR check times
-  cells with OpenSTA's default activity, so its cell-driven drops read high. The slice's layout picture is of
-  run emp_slice r16.
+  cells with OpenSTA's default activity, so its cell-driven drops read high. The top's global route in
+  run emp_top r25 read -39.1 ps of setup and -27.5 ps of hold at SS where runs r23 and r24 read -45.1 ps
+  and -11.4 ps on the same inputs; the cause was not found. A release run takes longer than an
+  eight-hour session on a 2.0 GHz machine of 15 cores; its stamps let a run started again in the same
+  folder keep every stage whose inputs did not change. Three places still repeat code between the
+  levels that the merge into flow/common left: the removal of a buffer in both clock_tree.tcl (12
+  lines), one procedure of the two floorplan checks (12 lines) and the neighbour search of the two
+  eco.tcl (`duplicates`); they were not merged, since a change to the slice's scripts would have
+  rebuilt the slice inside the release run.
 
 RTL freeze is declared at commit b58bf68. Later RTL changes need a reason from a report, a review or a
 failing test; none has been made since.
