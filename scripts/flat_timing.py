@@ -15,6 +15,7 @@ import fnmatch
 import os
 import subprocess
 import sys
+import time
 import tomllib
 
 
@@ -51,6 +52,12 @@ def main():
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--threads", default="2")
+    # One deadline for all sessions, counted from their start. The release
+    # run of commit 3efefd5, on 15 cores at 2.0 GHz beside both levels'
+    # sign-off, killed the functional SS session at the former 3,600 s
+    # (runs/release_r25.rst); the four sessions took 2,112 s on the
+    # faster machines of run r22.
+    parser.add_argument("--timeout", type=float, default=7200.0)
     args = parser.parse_args()
 
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -81,9 +88,10 @@ def main():
                          subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT)))
 
     results = []
+    deadline = time.monotonic() + args.timeout
     for mode, corner, out, log, process in jobs:
         try:
-            code = process.wait(timeout=3600)
+            code = process.wait(timeout=max(1.0, deadline - time.monotonic()))
         except subprocess.TimeoutExpired:
             process.kill()
             code = "time-out"
