@@ -45,7 +45,7 @@ emp_top_r16,emp_top,final,2026-12-21T22:26Z,49cd232,0.0019,0.0000,-0.0030,0,0,46
 emp_top_r17,emp_top,global_route,2026-12-22T01:26Z,b174b3c,-0.0675,-1.3797,-0.0317,0,,4322.7,38017,flow asks 50 ps more setup margin at the slice clock pins (figures include it); grid halo 0.81 um; ECO hold margin 15 ps; slice r16 views (emp_top_r17_views.rst)
 emp_top_r17,emp_top,eco,2026-12-22T02:49Z,b174b3c,-0.0822,-0.4843,-0.0473,0,0,4322.7,38017,ECO round 1 (figures before the round on its extraction): 2845 repair and 2481 hold buffers; 9238 nets routed again (emp_top_r17_views.rst)
 emp_top_r17,emp_top,eco2,2026-12-22T03:25Z,b174b3c,-0.1271,-5.3959,0.0133,0,0,4773.0,43389,ECO round 2 (figures before the round): setup 70 to 130 ps worse than round 1 had left it on its own timing (emp_top_r17_views.rst)
-emp_top_r17,emp_top,final,2026-12-22T04:00Z,b174b3c,-0.0129,-0.0346,0.0119,0,0,4583.2,43631,sign-off FAIL: setup -12.9 ps at SS on stage3_rsp_ready to u_port3.u_output (3 endpoints); hold and every clock item pass; IR open (tool); flat: no boundary path below 0, insertion 630.6 ps at the late derate (emp_top_r17_views.rst)
+emp_top_r17,emp_top,final,2026-12-22T04:00Z,b174b3c,-0.0129,-0.0346,0.0119,0,0,4583.2,43631,"sign-off FAIL: setup -12.9 ps at SS on stage3_rsp_ready to u_port3.u_output (3 endpoints); hold and every clock item pass; IR open (tool); flat: no boundary path below 0, insertion 630.6 ps at the late derate (emp_top_r17_views.rst)"
 emp_top_r18,emp_top,global_route,2026-12-22T01:51Z,ef24f64,-0.0522,-1.4322,-0.0147,0,,4855.9,40443,slice views with OCV and a 160 ps input slew limit; no flow margin; ECO hold margin 15 ps (emp_top_r17_views.rst)
 emp_top_r18,emp_top,eco,2026-12-22T04:40Z,ef24f64,-0.0369,-0.9846,-0.0281,0,0,4855.9,40443,ECO round 1 (figures before the round) after two DRT-1231 retries; round 2 read -71.6 ps before and -5.1 ps after its repair and was killed by the kernel for memory in its detailed route (emp_top_r17_views.rst)
 emp_top_r18,emp_top,eco3,2026-12-22T06:55Z,ef24f64,-0.0072,,0.0199,0,,,,ECO round 3 (figures before the round; after its repair -3.1 ps and hold +15.0 ps); stopped by hand in its detailed route for memory (emp_top_r19_budgets.rst)
@@ -53,9 +53,9 @@ emp_top_r19,emp_top,eco,2026-12-22T07:40Z,9114047,-0.0369,,-0.0595,0,,,,budget v
 emp_top_r20,emp_top,global_route,2026-12-22,064b76b-dirty,-0.0574,,-0.0061,0,,,,split clock trunk (committed as 48da610); slice pins 224 to 249 ps at global route against 254 to 326 ps in r18; lost with the machine before its detailed route (emp_top_r19_budgets.rst)
 emp_slice_r17,emp_slice,final,2026-12-22T10:46Z,48da610,-0.0004,-0.0004,0.0138,0,0,4503.2,35023,release run; sign-off FAIL: setup -0.45 ps at SS on u_bank1.entry_request_key[18] to u_result.rsp_action[31] (1 of 10833 endpoints); ECO repaired to 3 ps and its reroute took 3.4 ps (release_r21.rst)
 emp_slice_r18,emp_slice,final,2026-12-22T14:34Z,48da610-dirty,0.0002,0.0,0.0138,0,0,4503.7,35025,r17's routed database with the ECO's setup margin at 8 ps; sign-off PASS (28 items) with setup +2.37 ps at SS and hold +13.6 ps (release_r21.rst)
-emp_top_r21,emp_top,final,2026-12-22T13:50Z,48da610,0.0019,0.0,0.0029,0,0,5391.6,46667,release run on slice r17; sign-off FAIL on a stale pending row and on levels (the slice failed), every slack item passes (setup +1.9 ps SS, hold +2.9 ps FF), IR open (tool); flat: 0 of 5120 boundary paths over budget, insertion 511.4 to 586.2 ps, skew 74.8 ps (release_r21.rst)
-emp_slice_r19,emp_slice,final,2026-12-22T17:29Z,6604589,0.0002,0.0,0.0138,0,0,4503.7,35025,release run; same routed database as r17 and ECO as r18 (8 ps margin); sign-off PASS (28 items) with setup +2.37 ps at SS and hold +13.6 ps, also with --release (release_r22.rst)
-emp_top_r22,emp_top,final,2026-12-22T21:08Z,6604589,-0.0145,-0.0145,0.0104,0,0,5338.8,45710,release run on slice r19; sign-off FAIL on one slack item: setup -14.5 ps at SS on u_core_ctl.wr_data[221] to u_slice3/wr_data[221] timed on the slice's view; IR open (tool); flat PASS in all four sessions with 0 boundary paths over budget; insertion 507.0 to 596.6 ps, skew 89.6 ps (release_r22.rst)
+emp_top_r21,emp_top,final,2026-12-22T13:50Z,48da610,0.0019,0.0,0.0029,0,0,5391.6,46667,"release run on slice r17; sign-off FAIL on a stale pending row and on levels (the slice failed), every slack item passes (setup +1.9 ps SS, hold +2.9 ps FF), IR open (tool); flat: 0 of 5120 boundary paths over budget, insertion 511.4 to 586.2 ps, skew 74.8 ps (release_r21.rst)"
+emp_slice_r19,emp_slice,final,2026-12-22T17:29Z,6604589,0.0002,0.0,0.0138,0,0,4503.7,35025,"release run; same routed database as r17 and ECO as r18 (8 ps margin); sign-off PASS (28 items) with setup +2.37 ps at SS and hold +13.6 ps, also with --release (release_r22.rst)"
+emp_top_r22,emp_top,final,2026-12-22T21:08Z,6604589,-0.0145,-0.0145,0.0104,0,0,5338.8,45710,"release run on slice r19; sign-off FAIL on one slack item: setup -14.5 ps at SS on u_core_ctl.wr_data[221] to u_slice3/wr_data[221] timed on the slice's view; IR open (tool); flat PASS in all four sessions with 0 boundary paths over budget; insertion 507.0 to 596.6 ps, skew 89.6 ps (release_r22.rst)"
 checks_r04,emp_top,final,2026-12-22T23:56Z,6d28237,0.0141,0.0,0.0104,,,,,signoff run on the top database of run emp_top r22 with slice views of r19 written with setup tables over the input transition; slack passes (setup +14.1 ps at SS on u_slice3/wr_data[221]; r22: -14.5 ps); levels and record fail as the folder holds no slice run; IR open (tool); no layout changed (checks_r04_view_tables.rst)
 emp_slice_r20,emp_slice,final,2026-12-23T00:22Z,1ca78f4,0.0002,0.0,0.0138,0,0,4503.7,35025,release run (clean clone of 6d28237 moved to 1ca78f4 before sign-off); same figures as r19; sign-off PASS and --release PASS (28 items; record 19 of 19); views with setup tables over the input transition (release_r23.rst)
 emp_top_r23,emp_top,eco,2026-12-23T02:04Z,1ca78f4,,,,0,,,,release run on slice r20; global route -45.1 ps setup SS and -27.5 ps hold FF with no overflow (r22: -71.6/-22.7); the first ECO round stopped on DRT-1231 in three attempts (a new scan pin each time); no top figures (release_r23.rst)
@@ -64,4 +64,4 @@ checks_r06,emp_top,final,2026-12-23T07:27Z,4e820d0,-0.0010,-0.0010,0.0105,,0,,45
 emp_slice_r21,emp_slice,final,2026-12-23T05:27Z,4e820d0,0.0002,0.0,0.0138,0,0,4503.7,35025,release run (clean clone of 4073e64 moved to 873fa86 and 4e820d0 before the top's ECO); slice build 3329 s; --release PASS (28 items; record 19 of 19) with the figures of r19 and r20 (release_r24.rst)
 emp_top_r24,emp_top,eco,2026-12-23T08:25Z,4e820d0,,,,0,,,,release run on slice r21; global route as r23; ECO 1 +7.9/+8.0 ps passed detailed routing at the first attempt; ECO 2 +2.2 ps; ECO 3 started at +0.7 ps with the links kept and repaired to +8.1 ps; lost with its machine in ECO 3's detailed routing (release_r24.rst)
 emp_slice_r22,emp_slice,final,2026-12-23T11:00Z,3efefd5,0.0002,0.0,0.0138,0,0,4503.7,35025,release run (clean clone of 9582285 moved to 3efefd5 before the top's global placement); slice build 6172 s on a 2.0 GHz machine; --release PASS (28 items; record 19 of 19) with the figures of r19 (release_r25.rst)
-emp_top_r25,emp_top,eco2,2026-12-23T14:25Z,3efefd5,,,,0,,,,release run on slice r22; global route -39.1 ps setup and -27.5 ps hold at SS with no overflow; ECO 1 -5.4 to +5.1 ps with 0 violations at the first attempt; ECO 2 -64.3 to +2.6 ps, detailed route stopped once on DRT-1231 and was in its second attempt when the session ended (release_r25.rst)
+emp_top_r25,emp_top,final,2026-12-23T19:18Z,3efefd5,0.0057,0.0,0.0114,0,0,5397.7,47153,"release run on slice r22 (ECO 2's second attempt run by hand with the flow's command); sign-off OPEN: every check passes but ir (tool), all 42 slack items (setup +5.7 ps SS, hold +11.4 ps FF); flat: three sessions PASS, func SS timed out in the make step and failed on a rerun with clk insertion 625.1 ps and skew 116.7 ps (late gated branch u_lane_p1_s1.request_clk), setup +4.5 ps and 0 of 5,120 boundary paths over budget; top --release stopped twice by a memory guard (release_r25.rst)"
