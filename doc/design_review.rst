@@ -80,7 +80,10 @@ bench run or script that covers it.
      - ``make flat-timing`` (``scripts/flat_timing.tcl``) reads every
        register and the 72 macro clock pins of both levels at the late
        derate and fails above 600 ps or 100 ps of skew. In the release run
-       (run emp_top r22) it read 507.0 ps to 596.6 ps at SS, with 89.6 ps of skew. The window as built
+       (run emp_top r22) it read 507.0 ps to 596.6 ps at SS, with 89.6 ps of skew. In the release run of
+       commit 3efefd5 (run emp_top r25) it read 508.4 ps to 625.1 ps and 116.7 ps of skew and fails, on
+       one gated lane branch whose gate hangs on a distant leaf (signoff/pending, key ``flat_timing``).
+       The window as built
        is derived in the specification, sections 4 and 9.7. Signoff's
        ``clocks`` check sees each level's own registers only.
    * - DR-6
@@ -127,11 +130,12 @@ bench run or script that covers it.
      - Split of 0.5% in the slice and 2.5% in the top, with each bump
        modelled as source points along the M9 straps on a stated pitch.
      - Signoff's ``ir`` check at both levels in the release run: the
-       slice drops 0.28% on ``VDD`` and 0.29% on ``VSS`` against its 0.5% share (run emp_slice r19). At the top it stays open (signoff/pending,
+       slice drops 0.28% on ``VDD`` and 0.29% on ``VSS`` against its 0.5% share (runs emp_slice r19 and r22). At the top it stays open (signoff/pending,
        key ``emp_top:ir``), because the check counts each register file at
        its typical Liberty power plus 0.5 mW rather than at 0.5 mW, and
-       reads 6.46% on ``VDD`` and 4.48% on ``VSS``. ``make ir-spec`` counts each register file at
-       0.5 mW and reads 1.77% on ``VDD`` and 1.72% on ``VSS`` on the same database.
+       reads 6.46% on ``VDD`` and 4.48% on ``VSS`` (run emp_top r22; 6.48% and 4.49% in run emp_top r25).
+       ``make ir-spec`` counts each register file at 0.5 mW and reads 1.77% on ``VDD`` and 1.72% on
+       ``VSS`` on the same database (1.81% and 1.81% in run emp_top r25).
    * - R2-1
      - A two-entry output buffer either loses a result when the stage stops
        taking them, or, if a read waits for a free entry, returns only two

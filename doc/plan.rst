@@ -161,10 +161,12 @@ gets whole links (about 24.6 ps each) below its buffer until it lies within
 half a link of the latest pin without links, and links that are no longer
 needed are taken off. The core chain then gains or loses links until the
 core's mean lies within half a link of the slice registers. In the release
-run (run emp_top r22) the final extraction put the four slice pins at
+run of commit 6604589 (run emp_top r22) the final extraction put the four slice pins at
 243.0 ps to 260.9 ps, the slice registers at 490.5 ps to 508.3 ps (pin plus the view), the top's flops at
 459.3 ps to 544.7 ps (mean 494.6 ps) and the register files at 469.9 ps to 503.7 ps, nominal at SS from the
-clock port. The window is therefore 459 ps to 545 ps nominal (section 9.7).
+clock port. The window is therefore 459 ps to 545 ps nominal (section 9.7). In the release run of
+commit 3efefd5 (run emp_top r25) one gated lane branch ended at 571.2 ps, outside the window
+(section 9.7).
 Macro clock pins hang on the register tree, so that they are balanced with
 the flops that feed them.
 The management clock has its own tree from the west edge, which also stays
@@ -660,6 +662,17 @@ wide. With the late derate its end becomes 572 ps, inside the 600 ps
 limit, and its width 90 ps of the 100 ps skew limit. Flat timing of the
 same run, which derates every cell and wire of both levels, reads
 507.0 ps to 596.6 ps at SS, with 89.6 ps of skew (Iqaluit-EMP Integration Notes, section 2.2).
+
+The release run of commit 3efefd5 (run emp_top r25) did not hold the
+window. Its slice pins lie at 238.4 ps to 259.0 ps and the top's flops at
+468.2 ps to 571.2 ps (mean 496.8 ps), nominal at SS. The late end is the
+gated branch of the lane from port 1 to slice 1. Its clock gate hangs on
+a register-tree leaf 108 um to its west, whose wire takes 51 ps, and two
+leaf delay links below the gate stay in place after routing. With the
+late derate the branch reaches 625.1 ps in flat timing, and the skew
+116.7 ps, so the window as built misses both limits in that run. A gated
+branch must therefore be checked against the window's end on the routed
+extraction, and its gate placed on a leaf near it.
 
 9.8 IR-drop split
 =================
