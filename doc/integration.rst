@@ -13,11 +13,17 @@ edge, so that one abstract and one set of port budgets serve all four.
 Ports, registers and ordering rules are specified in the interface document
 (Iqaluit-EMP Interface and Register Map). Sizes, clocks and budgets are
 derived in the specification (Iqaluit-EMP Specification). The figures
-below come from the release run of commit 6604589, one ``make signoff``
-on a clean clone, which built run emp_slice r19 and run emp_top r22
-(``runs/release_r22.rst``). A figure from any other run names it.
-The slice is signed off. The top is not signed off: one setup path and
-its static drop at sign-off stay open (section 8.2).
+below come from the release run of commit 3efefd5, ``make signoff`` on a
+clean clone, which built run emp_slice r22 and run emp_top r25
+(``runs/release_r25.rst``). A figure from any other run names it.
+
+The slice is signed off. The top is not signed off. Every slack item of
+its sign-off passes, but its static drop at sign-off stays open as a tool
+item (section 8.2). The functional flat timing at SS was stopped by the
+script's time-out inside the release run and was run again on the same
+databases. That rerun meets every boundary budget, but the latest ``clk``
+sink and the skew of ``clk`` exceed the specification's limits at SS
+(section 2.2).
 
 
 ==========
@@ -50,13 +56,31 @@ Flat timing reports                  ``flat/{func,shift}_{slow,fast}/``         
 
 The script checks that the slice cell in the top GDS equals the slice's
 signed-off GDS, that the netlists are those that sign-off extracted, and
-that no SDC sources a file outside the folder. In the release run it
-wrote every view, 40 files, and failed one check: the read-back of the
-top's hand-off SDCs gave a worst hold slack of 29.1 ps where the project's
-SDC gives 21.9 ps. The read-back had timed the top on the slice's actual
-slow view, where the project's figures use its budget views. With the
-read-back on the budget views, ``scripts/handoff.sh`` on the release run's
-build passes, with equal setup and hold slack in both modes.
+that no SDC sources a file outside the folder. In the release run the
+hand-off step passed. It wrote every view, 40 files, and every check
+passed, as listed below. The SDC read-backs time each level on the budget
+views at SS.
+
+==========================  ==============================================================
+Check                       Result
+==========================  ==============================================================
+Slice cell in the top GDS   Equal to the slice's signed-off GDS, 94 cells equal
+Top SDC, func               Setup +5.73 ps and hold +25.05 ps, equal to the project's SDC
+Top SDC, shift              Setup +614.15 ps and hold +27.95 ps, equal to the project's SDC
+Slice SDC, func             Setup +2.37 ps and hold +20.86 ps, equal to the project's SDC
+Slice SDC, shift            Setup +6,852.88 ps and hold +24.14 ps, equal to the project's SDC
+Slice port budgets          40 groups written
+Stage pins                  544 pins written, 136 for each stage
+Self-tests                  A moved shape, a renamed slice cell and a bad SDC are refused
+==========================  ==============================================================
+
+The hand-off of the release run of commit 6604589 (run emp_top r22) had
+failed its SDC read-back, which then timed the top on the slice's actual
+slow view. The
+hand-off's copy of ``flat/func_slow`` holds an empty summary, because it
+was taken from the functional SS session before its rerun had finished.
+The figures of that session are read from ``build/flat/func_slow``
+(section 7.2).
 
 The slice's timing views carry the on-chip variation that OpenSTA's
 ``write_timing_model`` leaves out. The model gives each input's setup and
@@ -98,9 +122,10 @@ so that no trunk stage drives two long runs. The management clock
 has a tree of its own. In shift mode both clocks run at 100 MHz.
 
 Sections 2.1 and 2.2 give the figures of the release run's flat timing,
-which times both levels together with the 5% OCV of the constraints.
-Section 2.3 gives the flow's final stage of the top, which reports nominal
-arrivals at SS without derate.
+which times both levels together with the 5% OCV of the constraints. The
+functional figures at SS come from the rerun of that session on the
+release run's databases (section 7.2). Section 2.3 gives the flow's final
+stage of the top, which reports nominal arrivals at SS without derate.
 
 
 2.1 Clock at the port registers
@@ -112,28 +137,30 @@ nearest the mean clock arrival of the top's own registers. Each register
 counts with the mean of its early and late arrival, (early + late) / 2. The
 top's sign-off picks its reference in the same way through the sign-off
 tool's ``at_mean_arrival``, with the slices and register files as blocks.
-The release run's flat timing picked the references below. Register names
-are given without the suffix that synthesis adds to the cell name.
+The release run's flat timing picked the references below, and the
+top's sign-off of run emp_top r25 gives the same means at SS and FF.
+Register names are given without the suffix that synthesis adds to the
+cell name.
 
 =====  ======  ============  ========================================  =============  =============
 Mode   Corner  Clock         Reference register                        Top mean (ps)  Top registers
 =====  ======  ============  ========================================  =============  =============
-func   SS      ``clk``       ``u_port1.u_reorder.done[5]``             508.0          4,536
-func   FF      ``clk``       ``u_port0.u_input.entry0[24]``            301.6          4,536
-func   SS      ``mgmt_clk``  ``u_mgmt.u_reset_sync.capture1``          325.2          305
-func   FF      ``mgmt_clk``  ``u_mgmt.gen_entry[3].high[21]``          197.9          305
-shift  SS      ``clk``       ``u_port1.u_input.entry1[25]``            498.6          3,125
-shift  FF      ``clk``       ``u_port2.u_input.entry0[64]``            295.9          3,125
-shift  SS      ``mgmt_clk``  ``u_mgmt.u_reset_sync.rst_sync_n``        248.1          40
-shift  FF      ``mgmt_clk``  ``u_mgmt.ctl_rdata[1]``                   156.6          40
+func   SS      ``clk``       ``u_core_ctl.bucket_word[217]``           510.6          4,536
+func   FF      ``clk``       ``u_lane_p0_s0.rsp_data_out[28]``         304.5          4,536
+func   SS      ``mgmt_clk``  ``u_mgmt.u_reset_sync.capture1``          322.0          305
+func   FF      ``mgmt_clk``  ``u_mgmt.gen_entry[0].high[11]``          196.2          305
+shift  SS      ``clk``       ``u_lane_p3_s3.rsp_data_out[12]``         500.9          3,125
+shift  FF      ``clk``       ``u_port3.launch_data[44]``               297.8          3,125
+shift  SS      ``mgmt_clk``  ``u_mgmt.ctl_rdata[3]``                   237.7          40
+shift  FF      ``mgmt_clk``  ``u_mgmt.ctl_rdata[3]``                   150.0          40
 =====  ======  ============  ========================================  =============  =============
 
 The neighbouring stages balance their own port registers to the same
 figures, so that the stage budgets hold as written. In functional operation
-their port registers must see ``clk`` 508.0 ps at SS and 301.6 ps
+their port registers must see ``clk`` 510.6 ps at SS and 304.5 ps
 at FF after it reaches the pool's ``clk`` pin, taken as the mean of the
 early and late arrival. A host on the control port balances to
-325.2 ps at SS and 197.9 ps at FF after the ``mgmt_clk`` pin.
+322.0 ps at SS and 196.2 ps at FF after the ``mgmt_clk`` pin.
 
 
 2.2 Every sink
@@ -147,49 +174,58 @@ listed below.
 ============  ======  ===============================  =============  ===========  ===========
 Clock         Corner  Sinks                            Earliest (ps)  Latest (ps)  Spread (ps)
 ============  ======  ===============================  =============  ===========  ===========
-``clk``       SS      24,028 registers, 72 macro pins  507.0          596.6        89.6
-``clk``       FF      24,028 registers, 72 macro pins  300.6          366.4        65.8
-``mgmt_clk``  SS      305 registers                    236.2          369.8        133.5
-``mgmt_clk``  FF      305 registers                    148.0          234.1        86.1
+``clk``       SS      24,028 registers, 72 macro pins  508.4          625.1        116.7
+``clk``       FF      24,028 registers, 72 macro pins  304.2          389.4        85.2
+``mgmt_clk``  SS      305 registers                    211.1          368.3        157.2
+``mgmt_clk``  FF      305 registers                    130.4          223.3        92.9
 ============  ======  ===============================  =============  ===========  ===========
 
 The specification limits the insertion delay to 600 ps at every sink and
-the skew of ``clk`` to 100 ps across both levels. Both clocks stay inside the insertion limit at both corners, the latest
-``clk`` sink at SS by 3.4 ps, and ``clk`` has a skew of 89.6 ps at SS.
-Slice 3's registers are clocked about 14 ps later than the other three
-slices' (section 7.2). The flat
-check holds the skew limit to ``clk`` only.
+the skew of ``clk`` to 100 ps across both levels. The flat check holds the
+skew limit to ``clk`` only. At FF both clocks meet both limits, and
+``mgmt_clk`` meets the insertion limit at SS. At SS the latest ``clk``
+sink lies 25.1 ps beyond the insertion limit and the skew of ``clk`` is
+16.7 ps over its limit, so the functional session at SS ends in
+``FLAT FAIL`` with one clock limit missed, although every path meets
+timing. The summary does not name the latest sink. A walk of the clock
+path on the final database (slow corner, final extraction) finds it on the
+17 flops of ``u_lane_p1_s1.req_data_out``, at 571.2 ps nominal, behind the
+clock gate of that lane (section 8.2). In the release run of
+commit 6604589 (run emp_top r22) the same check read 596.6 ps and
+89.6 ps. Slice 3's registers are clocked 9 ps to 24 ps later than the
+other three slices' at SS (section 7.2).
 
 
 2.3 Sinks by kind
 =================
 
-The flow's final stage of run emp_top r22 reports the nominal arrival
+The flow's final stage of run emp_top r25 reports the nominal arrival
 at SS, without derate, counted from the clock port, on the final
 extraction after its third ECO round. The figures are listed below.
 
 ============  ==========================================  =====  ===============  =========
 Clock         Sinks                                       Count  Min to max (ps)  Mean (ps)
 ============  ==========================================  =====  ===============  =========
-``clk``       Top flops                                   4,536  459.3 to 544.7   494.6
-``clk``       Register-file clock pins                    40     469.9 to 503.7   488.1
-``clk``       Slice clock pins                            4      243.0 to 260.9   249.9
-``clk``       Slice leaves, pin plus the view's 247.4 ps  4      490.5 to 508.3   not reported
-``clk``       Every top sink                              4,580  243.0 to 544.7   494.3
-``mgmt_clk``  Flops                                       305    215.1 to 342.3   323.5
+``clk``       Top flops                                   4,536  468.2 to 571.2   496.8
+``clk``       Register-file clock pins                    40     478.3 to 506.1   488.5
+``clk``       Slice clock pins                            4      238.4 to 259.0   249.0
+``clk``       Slice leaves, pin plus the view's 247.4 ps  4      485.8 to 506.4   not reported
+``clk``       Every top sink                              4,580  238.4 to 571.2   496.5
+``mgmt_clk``  Flops                                       305    186.4 to 336.2   315.9
 ============  ==========================================  =====  ===============  =========
 
-Inside the slice, the final stage of run emp_slice r19 placed the flop
+Inside the slice, the final stage of run emp_slice r22 placed the flop
 clock pins 218.7 ps to 248.6 ps and the SRAM clock pins 243.5 ps to 249.0 ps after the
 slice's clock pin, nominal at SS.
 
 The plan (section 4) places every sink in one window at SS, which ends at
 571 ps nominal so that the 5% late derate keeps the 600 ps limit. In the
-release run the top's sinks and the slice registers lie between 459.3 ps
-and 544.7 ps nominal, and the four slice pins within 17.9 ps of each
-other. The write-bus registers of ``u_core_ctl``, behind the bus clock
-gate, lie near the late end (543.3 ps for ``wr_data[221]``), and one of
-them launches the one top path that misses setup (section 8.2).
+release run the top's flops lie between 468.2 ps and 571.2 ps nominal, so
+that the latest of them ends 0.2 ps past the window, and the four slice
+pins lie within 20.6 ps of each other. In run emp_top r22 the top's flops
+ended at 544.7 ps and the slice pins lay within 17.9 ps. The flat timing
+of the release run reads the latest ``clk`` sink beyond the 600 ps limit
+at SS (section 2.2).
 
 
 2.4 Clock, reset and test pins
@@ -249,9 +285,12 @@ driven by a ``BUFx2_ASAP7_75t_R`` as well.
 
 Every stage output comes from a register, and every stage input goes to
 one, except ``stageN_rsp_ready``, which passes one gate level. In the
-top's sign-off of the release run every slack item of the stage and
-control ports passes, in both modes at SS and FF. The one item that fails
-is setup at SS on a write-bus path into slice 3 (section 8.2).
+top's sign-off of the release run (run emp_top r25) every one of the 42
+slack items passes, in both modes at SS, TT and FF, those of the stage and
+control ports included. The worst setup slack is +5.7 ps at SS, on a lane
+register into ``u_slice0/lane3_req_tag[2]``, and the worst hold slack is
++11.4 ps at FF. Paths that touch a register file are estimates
+(section 8.1).
 
 
 ===========
@@ -383,7 +422,8 @@ Offset from the other rail  25 um in x and y        25 um in x and y
 5.2 Power
 =========
 
-The release run's sign-off measured the power of each level with the
+The release run's sign-off (runs emp_slice r22 and emp_top r25) measured
+the power of each level with the
 activity of the workload run (``+test=workload``, functional mode, TT,
 ``clk`` at 833 ps, ``mgmt_clk`` at 4 ns). The top counts each slice with
 the power of its own run, its SRAMs included. The activity comes from a
@@ -393,12 +433,12 @@ below by part. Both rails carry the whole of it.
 ========================================  ==========
 Part                                      Power (mW)
 ========================================  ==========
-Slices, 4 x 57.66 mW (run emp_slice r19)  230.64
-Register files, 20 ``fakeregfile_32x46``  141.76
-Top cells, clock network                  7.17
-Top cells, sequential                     4.82
-Top cells, combinational                  1.09
-Total, ``VDD`` and ``VSS`` each           385.47
+Slices, 4 x 57.66 mW (run emp_slice r22)  230.64
+Register files, 20 ``fakeregfile_32x46``  141.75
+Top cells, clock network                  7.79
+Top cells, sequential                     4.81
+Top cells, combinational                  1.07
+Total, ``VDD`` and ``VSS`` each           386.07
 ========================================  ==========
 
 The register files' share is the check's macro power of 372.40 mW less
@@ -425,23 +465,26 @@ section 5.1.
 =====  =============  =========  =======  ================  =====
 Level  Run            Check      Rail     Worst drop        Share
 =====  =============  =========  =======  ================  =====
-Slice  emp_slice r19  Sign-off   ``VDD``  0.28% (1.95 mV)   0.5%
-Slice  emp_slice r19  Sign-off   ``VSS``  0.29% (2.06 mV)   0.5%
-Top    emp_top r22    Sign-off   ``VDD``  6.46% (45.2 mV)   2.5%
-Top    emp_top r22    Sign-off   ``VSS``  4.48% (31.4 mV)   2.5%
-Top    emp_top r22    Own check  ``VDD``  1.77% (12.39 mV)  2.5%
-Top    emp_top r22    Own check  ``VSS``  1.72% (12.04 mV)  2.5%
+Slice  emp_slice r22  Sign-off   ``VDD``  0.28% (1.95 mV)   0.5%
+Slice  emp_slice r22  Sign-off   ``VSS``  0.29% (2.06 mV)   0.5%
+Top    emp_top r25    Sign-off   ``VDD``  6.48% (45.3 mV)   2.5%
+Top    emp_top r25    Sign-off   ``VSS``  4.49% (31.4 mV)   2.5%
+Top    emp_top r25    Own check  ``VDD``  1.81% (12.66 mV)  2.5%
+Top    emp_top r25    Own check  ``VSS``  1.80% (12.63 mV)  2.5%
 =====  =============  =========  =======  ================  =====
 
 The slice meets its share. At sign-off the top fails its share on both
 rails, worst at the register files (``u_port1.u_handle_rf`` at 313.486 um,
 194.304 um on ``VDD`` and ``u_port2.u_result_rf2`` at 538.450 um,
 193.536 um on ``VSS``), so the pool does not meet the specification's 3%
-per rail at sign-off, and the check stands open (section 8.2). With the
-register files at 0.5 mW the top meets its share, worst in the band above
-the slices (301.077 um, 201.150 um on ``VDD`` and 309.123 um, 201.420 um
-on ``VSS``), and the slice and top drops together come to 2.05% on
-``VDD`` and 2.01% on ``VSS``, inside 3%.
+per rail at sign-off, and the check stands open as a tool item
+(section 8.2). With the register files at 0.5 mW the top meets its share,
+worst in the band above the slices, at a hold buffer (309.123 um,
+201.150 um) on ``VDD`` and at the read-clock buffer of
+``u_port3.u_handle_rf`` (724.815 um, 201.420 um) on ``VSS``. The slice
+and top drops together then come to 2.09% on ``VDD`` and 2.10% on
+``VSS``, inside 3%. Every figure of this section rests on the register
+files' typical views and is an estimate (section 8.1).
 
 The top grid has M5 and M6 straps at a 5.4 um pitch, M7 and M8 at 12.5 um
 and an M5 grid of 1.35 um over each register file. The slice grid's north
@@ -453,7 +496,7 @@ gets its M5 stacks along the slice.
 6. Slice Abstract
 ===================
 
-The slice abstract of run emp_slice r19 has the figures below. They have
+The slice abstract of run emp_slice r22 has the figures below. They have
 not changed since run emp_slice r08.
 
 ==================================  =======================================================
@@ -507,7 +550,7 @@ with one entry for each port field, and stand in ``signoff/emp_slice.toml``
 and the slice's SDCs. Each counts from the mean clock arrival at the
 slice's own registers, late for a maximum and early for a minimum. Every
 input, ``clk`` included, is driven by a ``BUFx2_ASAP7_75t_R`` and every
-output drives 5 fF. The slice of the release run, emp_slice r19, was
+output drives 5 fF. The slice of the release run, emp_slice r22, was
 signed off with them. The set is listed below.
 
 ===============================================  =====  ================  ================
@@ -546,24 +589,31 @@ specification, section 8.
 levels in the release run, each mode and corner in a session of its own,
 all four side by side. It judges every boundary path of each slice against
 the budget of its port, from the mean clock arrival of that slice's
-registers. The figures of the whole design are listed below.
+registers. The functional session at SS was stopped by the script's
+3,600 s time-out, and the make step failed after 4,209 s. That session was
+then run again alone, on the release run's databases, with a 7,200 s
+deadline (``scripts/flat_timing.py --modes func --corners slow``), and
+wrote its reports to ``build/flat/func_slow``. The functional SS figures
+below come from that rerun, not from the make step. The figures of the
+whole design are listed below.
 
 ==========================  ============  ============  ============  ============
 Figure                      func, SS      func, FF      shift, SS     shift, FF
 ==========================  ============  ============  ============  ============
-Verdict                     FLAT PASS     FLAT PASS     FLAT PASS     FLAT PASS
-Setup WNS                   +4.5 ps       +190.0 ps     +605.1 ps     +716.2 ps
-Hold WNS                    +29.1 ps      +10.4 ps      +30.6 ps      +9.9 ps
+Verdict                     FLAT FAIL     FLAT PASS     FLAT PASS     FLAT PASS
+Setup WNS                   +4.5 ps       +201.7 ps     +614.1 ps     +722.3 ps
+Hold WNS                    +25.1 ps      +11.4 ps      +27.9 ps      +8.0 ps
 Boundary paths over budget  0 of 5,120    0 of 5,120    0 of 1,272    0 of 1,272
+Clock limits missed         1             0             not checked   not checked
 ==========================  ============  ============  ============  ============
 
-The worst setup path lies inside slice 3, from
+The functional session at SS fails on the clock limits alone. Its
+latest ``clk`` sink reads 625.1 ps against the 600 ps limit and the skew
+of ``clk`` 116.7 ps against 100 ps (section 2.2). The clock limits are
+checked in functional mode only. The worst setup path lies inside
+slice 3, and at equal slack inside slices 0 and 1, from
 ``u_bank1.entry_request_key[18]`` to ``u_result.rsp_action[28]``, the
-path family on which the slice's own sign-off is closest. The write-bus
-path from ``u_core_ctl.wr_data[221]`` to slice 3, which the top's sign-off
-reads at -14.5 ps on the slice's timing view, reaches the slice pin at
-600.2 ps against its budget of 620 ps and meets setup in flat timing
-(section 8.2).
+path family on which the slice's own sign-off is closest.
 
 The mean clock arrivals of each slice's registers, from which its boundary
 figures count, are listed below for the functional mode.
@@ -571,17 +621,18 @@ figures count, are listed below for the functional mode.
 =====  =============  ============  =============  ============
 Slice  SS early (ps)  SS late (ps)  FF early (ps)  FF late (ps)
 =====  =============  ============  =============  ============
-0      459.2          531.8         297.7          341.9
-1      463.4          536.3         301.0          345.5
-2      466.2          538.6         299.4          343.2
-3      478.4          552.8         304.2          348.7
+0      467.6          540.7         302.3          346.7
+1      464.9          537.9         301.7          346.2
+2      455.7          527.7         294.7          338.8
+3      476.6          551.7         304.0          349.3
 =====  =============  ============  =============  ============
 
-Slice 3 is clocked 12 ps to 19 ps later than the other three at SS, as
-the top's end buffer for its pin carries one delay link. The room of each
-port field against its budget is tabulated in the specification, section
-8, from the same flat run. The least is 5.8 ps, on the request key of
-lane 3 into slice 0 at SS, and 16.8 ps on the write data into slice 0.
+Slice 3 is clocked 9 ps to 24 ps later than the other three at SS. The
+room of each port field against its budget is tabulated in the
+specification, section 8, from the flat timing of run emp_top r22. In the
+release run the least room is 10.9 ps, on the request tag of lane 3 into
+slice 0 at SS (``lane3_req_tag[2]``), and 13.4 ps on the write data into
+slice 3 (``wr_data[15]``).
 
 
 =============================
@@ -616,46 +667,70 @@ listed below.
 ======================  =======================  ========================================================
 Key                     Item                     Figure and run
 ======================  =======================  ========================================================
-``emp_top:slack``       Top slack at sign-off    Setup -14.5 ps at SS on ``u_core_ctl.wr_data[221]`` to
-                                                 ``u_slice3/wr_data[221]``, 1 of 12,478 endpoints,
-                                                 timed on the slice's Liberty view, run emp_top r22.
-                                                 Flat timing meets the path (600.2 ps at the pin
-                                                 against its 620 ps budget)
 ``emp_top:ir``          Top static drop against  Sign-off counts each register file at its Liberty
-                        its 2.5% share           power plus 0.5 mW: 6.46% on ``VDD``, 4.48% on
-                                                 ``VSS``. Own check at 0.5 mW each: 1.77% and 1.72%
-                                                 (section 5.3)
-``release_1_0``         Release 1.0              Not made, because the top is not signed off
+                        its 2.5% share           power plus 0.5 mW: 6.48% on ``VDD``, 4.49% on
+                                                 ``VSS``. Own check at 0.5 mW each: 1.81% and 1.80%.
+                                                 Run emp_top r25 (section 5.3). Open as a tool item
+``flat_timing``         Flat clock limits        ``clk`` insertion 625.1 ps and skew 116.7 ps at SS in
+                                                 functional mode, against 600 ps and 100 ps, on the
+                                                 gated branch of the lane from port 1 to slice 1.
+                                                 Run emp_top r25 (section 2.2)
+``release_1_0``         Release 1.0              Not made, because the top is not signed off and flat
+                                                 timing fails
 ======================  =======================  ========================================================
 
-The launching register of the failing path is clocked 543.3 ps after the
-clock port, 49 ps after the mean of the top's flops, because it hangs
-behind the write bus's clock gate on a leaf that the tree's balancing
-delayed. Its data runs about 390 um east to slice 3, and the third ECO
-round could not rebuffer it further. The slice's view gives the pin a
-setup time of 68.2 ps, which holds the slack that the slice's derates take
-at a 160 ps input edge, where the pin sees 14 ps, and flat timing meets
-the path. Until the top's sign-off passes, the integrator must take the
-top as not signed off.
+The top's slack item is closed. After run emp_top r22 it had stood open
+on one write-bus path into slice 3, at -14.5 ps of setup on the slice's
+Liberty view. In run emp_top r25 every slack item passes (section 3).
+
+The clock limits of the flat timing are no sign-off check and stand in
+``signoff/pending`` under the key ``flat_timing``. In the release run the
+latest ``clk`` sink at SS lies 25.1 ps beyond the specification's
+insertion limit, and the skew of ``clk`` 16.7 ps beyond its limit
+(section 2.2). The latest sinks are the 17 flops of one leaf below the
+clock gate of the lane from port 1 to slice 1. The gate hangs on a
+register-tree leaf 108 um to its west, whose wire takes 51 ps, and two
+leaf delay links below it stay in place after routing. Until the top's
+sign-off passes, the integrator must take the top as not signed off.
+
+The release run was not one uninterrupted ``make signoff``. The detailed
+route of the top's second ECO round stopped in its first attempt on a pin
+without access, and its second attempt was run outside make with the
+flow's own command (``openroad -threads 12 flow/emp_top/eco.tcl``). The
+make was then started again and kept that database. The functional flat
+session at SS was run again after its time-out (section 7.2). The top's
+``signoff run --release`` was started twice beside the run and was
+stopped both times by a memory guard, so it did not run on this build.
+The slice's ``signoff run --release`` on run emp_slice r22 gave
+``SIGNOFF PASS``.
 
 The steps of the release run ended as listed below, with their wall times.
+The make ended with ``signoff_all: FAIL, 1 steps failed: flat_timing``.
 
 ==============  ======  =========
 Step            Result  Wall time
 ==============  ======  =========
-four_state      pass    5 s
-slice_build     pass    3,022 s
-top_build       pass    13,189 s
-slice_signoff   pass    1,347 s
-slice_check     pass    2 s
-flat_timing     pass    2,112 s
-scan_shift      pass    251 s
-slvt            pass    0 s
-ir_spec         pass    528 s
-top_signoff     FAIL    3,415 s
-top_check       pass    32 s
-handoff         FAIL    160 s
+slice_build     pass    0 s
+four_state      pass    6 s
+top_build       pass    4,758 s
+slice_signoff   pass    3,124 s
+slice_check     pass    3 s
+flat_timing     FAIL    4,209 s
+scan_shift      pass    424 s
+slvt            pass    1 s
+ir_spec         pass    1,018 s
+top_signoff     pass    6,817 s
+top_check       pass    46 s
+handoff         pass    331 s
 ==============  ======  =========
+
+The slice's build kept the database of the run's first start, whose build
+took 6,172 s. The top's wall time covers only the last start of the make,
+which kept the second ECO round's database and ran the extraction after
+it, the third round, the final stage, the GDS and the views. The earlier starts are recorded in
+``runs/release_r25.rst``. The ``top_signoff`` step passes on the verdict
+``SIGNOFF OPEN``, which leaves ``ir`` open. The flat timing step failed on
+the time-out of its functional SS session.
 
 
 =========
@@ -725,7 +800,7 @@ Stage  Pins  First to last pin (um)
 =======================
 
 The table below is generated by ``scripts/handoff_pins.tcl`` from the routed
-top database of the release run, run emp_top r22, and ``make handoff``
+top database of the release run, run emp_top r25, and ``make handoff``
 writes it to ``build/handoff/emp_top/stage_pins.rst`` with a CSV copy
 beside it. It is copied here unchanged.
 
