@@ -190,8 +190,9 @@ Diagnosis
 The latest sinks are the 17 request-lane flops of lane port 1 to slice 1
 on one leaf (``u_lane_p1_s1.req_data_out[*]``, 571.2 ps nominal at SS
 from the clock port, where the top's flops average 496.8 ps). Walking
-their clock back to the port on the final database (OpenROAD, slow
-corner, final extraction), arrivals at each cell's input and output::
+their clock back to the port on the final database with
+``scripts/clock_path.tcl`` (OpenROAD, slow corner, final extraction),
+arrivals at each cell's input and output::
 
     clkbuf_2_0__f_u_lane_p1_s1.request_clk  BUFx4   in 533.4  out 569.8  at 276.75 151.74
     clkleafdelay_998                         BUFx2   in 515.3  out 533.3  at 277.51 151.47
