@@ -12,17 +12,11 @@ source flow/common/setup.tcl
 source flow/emp_top/clock_tree.tcl
 read_db $build/6_final.odb
 
-# Parasitics before and after the SDC, as the final stage reads them
-proc annotate {} {
-  global build corners
-  foreach corner $corners {
-    read_spef -corner $corner $build/6_final_$corner.spef
-  }
-}
-annotate
+# Clock arrivals need the final extraction, not the SDC's reference register
 set ::clock_tree_built 1
 read_constraints
-annotate
+set corner [lindex $corners 0]
+read_spef -corner $corner $build/6_final_$corner.spef
 set origin [clock_port_arrival clk]
 
 # Latest sinks
