@@ -274,20 +274,7 @@ foreach net [$block getNets] {
 verdict route_layers [expr {[llength $high] == 0}] \
   [expr {[llength $high] ? "above $top_layer: [join [lrange [lsort -unique $high] 0 4] {, }]" : "nothing above $top_layer"}]
 
-set supply_layers {}
-foreach name {VDD VSS} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    lappend supply_layers "$name has no pin"
-    continue
-  }
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {$layer ne $supply_layer} { lappend supply_layers "$name on $layer" }
-    }
-  }
-}
+set supply_layers [supply_pin_faults $block $supply_layer]
 verdict supply_pins [expr {[llength $supply_layers] == 0}] \
   [expr {[llength $supply_layers] ? [join [lsort -unique $supply_layers] "; "] : "VDD and VSS pins on $supply_layer"}]
 

@@ -228,20 +228,7 @@ verdict pins [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? [join [lrange [lsort -unique $wrong] 0 5] "; "] : \
     "$signal_pins signal pins on $top_layer or below, stage groups 0 to 3 west to east on the north edge, control on the west, test on the east"}]
 
-set wrong {}
-foreach name {VDD VSS} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
-    lappend wrong "$name has no pin"
-    continue
-  }
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {$layer ne $supply_layer} { lappend wrong "$name on $layer" }
-    }
-  }
-}
+set wrong [supply_pin_faults $block $supply_layer]
 verdict supply_pins [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? [join [lsort -unique $wrong] "; "] : "VDD and VSS pins on $supply_layer"}]
 

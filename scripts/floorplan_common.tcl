@@ -126,3 +126,22 @@ proc check_scan_chains {chain_count chain_limit} {
       [join $lengths /] $visited $flop_total \
       [expr {[llength $wrong] ? "; [join [lrange $wrong 0 4] {; }]" : ""}]]
 }
+
+# Supply pins on any layer but the given one, or missing, as a list of faults
+proc supply_pin_faults {block supply_layer} {
+  set faults {}
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+      lappend faults "$name has no pin"
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ne $supply_layer} { lappend faults "$name on $layer" }
+      }
+    }
+  }
+  return $faults
+}

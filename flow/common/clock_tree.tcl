@@ -39,3 +39,33 @@ proc resize_clock_cell {inst step} {
   $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes $index]_ASAP7_75t_L]
   return 1
 }
+
+# A clock buffer is taken out and its loads are joined to its input net
+proc remove_clock_buffer {inst} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+}
+
+# The tree builder pads its trees to its own estimate of the gated branches.
+# The pads are taken out, and each level builds its branches out to its own
+# target instead.
+proc remove_delay_buffers {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      remove_clock_buffer $inst
+      incr removed
+    }
+  }
+  puts "clock: $removed delay buffers removed"
+}

@@ -6,9 +6,16 @@
 # usage: eco_run.sh LEVEL SCRIPT LOG_NAME
 # The detailed router of an ECO round can stop on a pin without an access
 # point (DRT-1231), on a net that the round did not touch. The stage is then
-# run again from its input with that instance named in BUILD/eco_access.txt,
+# run again from its input with that instance named in an access list,
 # so that the nets on it and on its neighbours are routed afresh as well.
 # Three attempts at most; any other failure stops at once.
+#
+# The list (BUILD/eco_access_LOG_NAME.txt) is kept while the stage's input
+# database (BUILD/ECO_FROM.odb, route.odb by default) stays the same, so
+# that a stage started again, by hand or by a new make, does not repeat an
+# attempt that is known to stop: in the release run of commit 3efefd5 a
+# second round that was started again would have repeated a 50-minute
+# attempt that had stopped on DRT-1231. A new input empties it.
 
 set -u
 level=$1
@@ -16,9 +23,16 @@ script=$2
 name=$3
 build=${FLOW_BUILD:-build}/$level
 log=$build/logs/$name.log
-access=$build/eco_access.txt
+access=$build/eco_access_$name.txt
 mkdir -p "$build/logs"
-: > "$access"
+input=$(sha256sum "$build/${ECO_FROM:-route}.odb" | cut -d' ' -f1) || exit 1
+if [ -f "$access" ] && [ "$(cat "$access.input" 2> /dev/null)" = "$input" ]; then
+  echo "eco_run: $(grep -c . "$access") instances named by earlier attempts on the same input are kept"
+else
+  : > "$access"
+  echo "$input" > "$access.input"
+fi
+export ECO_ACCESS=$access
 for attempt in 1 2 3; do
   if LEVEL=$level BUILD_DIR=$build FLOW_THREADS=$FLOW_THREADS \
        ${OPENROAD:-openroad} -exit -no_init -threads "$FLOW_THREADS" "$script" > "$log" 2>&1; then

@@ -96,33 +96,6 @@ proc clock_branch_report {{label ""}} {
 }
 
 # ------------------------------------------------------------------------------
-# Delay buffers of the tree builder
-# ------------------------------------------------------------------------------
-# The builder pads the register tree to its estimate of the gated branches.
-# The pads are taken out, and each branch is built out to the target instead.
-proc remove_delay_buffers {} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} continue
-    set in_net  [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$out_net getITerms] {
-      if {![$iterm isOutputSignal]} { lappend loads $iterm }
-    }
-    odb::dbInst_destroy $inst
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $in_net
-    }
-    odb::dbNet_destroy $out_net
-    incr removed
-  }
-  puts "clock: $removed delay buffers removed"
-}
-
-# ------------------------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------------------------
 # Each SRAM clock pin gets a buffer of its own at the pin, fed from the input
@@ -284,22 +257,6 @@ proc delay_chain_above {inst} {
   set above [$driver getInst]
   if {[string match clkdelay* [$above getName]]} { return $above }
   return ""
-}
-
-proc remove_clock_buffer {inst} {
-  set block [ord::get_db_block]
-  set in_net  [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$out_net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads $iterm }
-  }
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  odb::dbNet_destroy $out_net
 }
 
 # The cells that size a branch: the buffer right under its anchor, where the

@@ -139,15 +139,7 @@ foreach inst [$block getInsts] {
   }
 }
 source flow/common/eco_access.tcl
-dict for {name net} [access_nets $build] {
-  dict set changed $name $net
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $changed] nets to route again"
-global_route -end_incremental
+reroute_nets $changed
 
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $build/reports/eco_route_drc.rpt \

@@ -142,35 +142,6 @@ proc clock_net {name} {
   return $net
 }
 
-proc remove_clock_buffer {inst} {
-  set in_net  [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$out_net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads $iterm }
-  }
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  odb::dbNet_destroy $out_net
-}
-
-# The builder pads its trees to its own estimate of the gated branches. The
-# pads are taken out, and each branch is built out to the target instead.
-proc remove_delay_buffers {} {
-  set removed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match delaybuf_* [$inst getName]]} {
-      remove_clock_buffer $inst
-      incr removed
-    }
-  }
-  clear_clock_sources
-  puts "clock: $removed delay buffers removed"
-}
-
 # ------------------------------------------------------------------------------
 # Delay chain at a root
 # ------------------------------------------------------------------------------

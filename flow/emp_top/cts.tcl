@@ -49,6 +49,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 remove_delay_buffers
+clear_clock_sources
 estimate_parasitics -placement
 clock_report clk built
 clock_report mgmt_clk built

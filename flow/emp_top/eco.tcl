@@ -450,19 +450,8 @@ dict for {name net} [eco_neighbour_nets $block $changed 1000 5000] {
 puts "eco: [expr {[dict size $touched] - $before}] nets next to changed cells added"
 # One flop's SE pin lost its access point in the first attempt of runs r12
 # and r13 alike (DRT-1231), so its nets are routed afresh from the start
-set access [open $build/eco_access.txt a]
-puts $access {u_port3.u_reorder.done\[16\]$_SDFF_PP0_}
-close $access
 source flow/common/eco_access.tcl
-dict for {name net} [access_nets $build] {
-  dict set touched $name $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
+reroute_nets $touched [list {u_port3.u_reorder.done\[16\]$_SDFF_PP0_}]
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -102,10 +102,11 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
   read -39.1 ps of setup and -27.5 ps of hold at SS where runs r23 and r24 read -45.1 ps and -11.4 ps on
   the same inputs; the cause was not found. A release run takes longer than an eight-hour session on a
   2.0 GHz machine of 15 cores, and running the top's `--release` beside it needs more than 47 GB.
-  Three places still repeat code between the levels that the merge into flow/common left: the removal
-  of a buffer in both clock_tree.tcl (12 lines), one procedure of the two floorplan checks (12 lines)
-  and the neighbour search of the two eco.tcl (`duplicates`); they were not merged, since a change to
-  the slice's scripts would have rebuilt the slice inside the release run.
+  The last code that the levels repeated (the removal of a clock buffer, the supply-pin check of the
+  floorplan checks, and the rerouting of an ECO round's nets) now stands once in flow/common and
+  scripts/floorplan_common.tcl; the slice built with it gave the same logs, through its ECO, as the
+  scripts before (commit of this change); the two levels' pdn.tcl and detail_place.tcl still share
+  their supply-net lines and stage bodies, which are not procedures.
 - Earlier release runs: commit 6604589 ([runs/release_r22.rst](runs/release_r22.rst), runs emp_slice r19
   and emp_top r22) failed one top slack item on the slice's view (setup -14.5 ps), passed flat timing;
   commits 1ca78f4, 4e820d0 and the first session of 3efefd5 ([runs/release_r23.rst](runs/release_r23.rst),
