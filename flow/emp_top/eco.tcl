@@ -110,7 +110,44 @@ proc align_slice_pins {delay_buffer step} {
   clear_clock_sources
 }
 
-#
+# Late leaves on the extraction: a leaf whose sinks come later than the
+# mean of the free-running sinks (those behind no clock gate) by more than
+# the limit loses the delay link right ahead of it, and the net that takes
+# the leaf over loses its wires, so that it is routed to the leaf again.
+# The tree step adds such links to leaves that the placement estimate puts
+# early, and the branch step puts gated branches on the window on that
+# estimate; nothing took links off when the routes put a branch late. On
+# the extraction of run emp_top r26's detailed route every gated branch
+# came after the free sinks (494.4 ps): the lanes' request branches by 10
+# to 55 ps and the core control's two by 35 and 40 ps, and the latest,
+# u_lane_p0_s2's at 548.9 ps, sat behind a link of 24.6 ps. In the final
+# extraction of run r25 the flops behind u_lane_p1_s1's request gate kept
+# two links (36 ps) and ended at 571.2 ps, 74 ps after the register mean,
+# which broke the flat run's insertion and skew limits. A link's input net
+# is the gated branch's own, a few microns long. Only the rounds before the
+# last take links off, so that a later round times the change on wires.
+proc trim_late_leaves {limit} {
+  set block [ord::get_db_block]
+  set reference [lindex [dict get [branch_means] free] 0]
+  set removed 0
+  dict for {name mean} [leaf_means clk] {
+    set offset [expr {$mean - $reference}]
+    if {$offset <= $limit} continue
+    set inst [$block findInst $name]
+    if {[delay_depth $inst] == 0} continue
+    set link [[clock_driver [clock_input $inst]] getInst]
+    set input [[$link findITerm A] getNet]
+    puts [format "clock: leaf %s at %.1f ps, %.1f ps after the free sinks, link %s taken off" \
+      $name $mean $offset [$link getName]]
+    remove_clock_buffer $link
+    if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+    incr removed
+  }
+  clear_clock_sources
+  puts [format "clock: %d late leaves lost a link on the extraction (free sinks at %.1f ps)" $removed $reference]
+  return $removed
+}
+
 # The last round changes no link. In the continuation of run r23 after
 # check r05, the third round's extraction put slice 0 at 261.6 ps with the
 # link that the second round had added, 237.6 ps less the link's nominal
@@ -125,6 +162,9 @@ set ::slice_view_latency [view_clock_latency $views/emp_slice_slow.lib]
 if {$stage eq "eco3"} {
   puts "clock: the last round keeps the links of the round before"
 } else {
+  leaf_spread clk extracted
+  branch_report extracted
+  trim_late_leaves 30.0
   align_slice_pins BUFx4_ASAP7_75t_L 24.0
   align_core_to_slices clkdelay_core BUFx4_ASAP7_75t_L 24.0
 }

@@ -105,7 +105,7 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
   The last code that the levels repeated (the removal of a clock buffer, the supply-pin check of the
   floorplan checks, and the rerouting of an ECO round's nets) now stands once in flow/common and
   scripts/floorplan_common.tcl; the slice built with it gave the same logs, through its ECO, as the
-  scripts before (commit of this change); the two levels' pdn.tcl and detail_place.tcl still share
+  scripts before (commit 2cc5f47); the two levels' pdn.tcl and detail_place.tcl still share
   their supply-net lines and stage bodies, which are not procedures.
 - Earlier release runs: commit 6604589 ([runs/release_r22.rst](runs/release_r22.rst), runs emp_slice r19
   and emp_top r22) failed one top slack item on the slice's view (setup -14.5 ps), passed flat timing;
