@@ -166,6 +166,8 @@ run of commit 6604589 (run emp_top r22) the final extraction put the four slice 
 459.3 ps to 544.7 ps (mean 494.6 ps) and the register files at 469.9 ps to 503.7 ps, nominal at SS from the
 clock port. The window is therefore 459 ps to 545 ps nominal (section 9.7). In the release run of
 commit 3efefd5 (run emp_top r25) one gated lane branch ended at 571.2 ps, outside the window
+(section 9.7). The first two ECO rounds now take leaf delay links off gated branches that end late on
+the extraction; in development run emp_top r26 the top's flops ended at 474.9 ps to 542.4 ps
 (section 9.7).
 Macro clock pins hang on the register tree, so that they are balanced with
 the flops that feed them.
@@ -670,9 +672,23 @@ gated branch of the lane from port 1 to slice 1. Its clock gate hangs on
 a register-tree leaf 108 um to its west, whose wire takes 51 ps, and two
 leaf delay links below the gate stay in place after routing. With the
 late derate the branch reaches 625.1 ps in flat timing, and the skew
-116.7 ps, so the window as built misses both limits in that run. A gated
-branch must therefore be checked against the window's end on the routed
-extraction, and its gate placed on a leaf near it.
+116.7 ps, so the window as built misses both limits in that run.
+
+The tree step balances each gated branch on the placement estimate, and on
+the routed extraction every branch comes later than the free-running
+sinks: on the detailed route of run emp_top r26, the lanes' request
+branches by 10 ps to 55 ps and the core control's two branches by 35 ps
+and 40 ps, against 494.4 ps for the free sinks. The builder feeds the
+eighteen gates from four leaves of their own (72 um to 112 um of wire to
+each gate), so no gate has a nearer driver of its level, and a gate moved
+or resized on global routes had its net laid again on the signal layers
+(trials a and b of run r26). The first two ECO rounds therefore take the
+leaf delay link off every leaf that comes more than 30 ps after the free
+sinks on their extraction (54 and 16 links in run r26), and the last round
+times the result. The final stage of run r26 (a development run, not a
+release run) put the top's flops at 474.9 ps to 542.4 ps (mean 502.0 ps)
+and the slice pins at 239.4 ps to 251.3 ps, nominal at SS, inside the
+window's end of 571 ps.
 
 9.8 IR-drop split
 =================

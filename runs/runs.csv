@@ -65,3 +65,5 @@ emp_slice_r21,emp_slice,final,2026-12-23T05:27Z,4e820d0,0.0002,0.0,0.0138,0,0,45
 emp_top_r24,emp_top,eco,2026-12-23T08:25Z,4e820d0,,,,0,,,,release run on slice r21; global route as r23; ECO 1 +7.9/+8.0 ps passed detailed routing at the first attempt; ECO 2 +2.2 ps; ECO 3 started at +0.7 ps with the links kept and repaired to +8.1 ps; lost with its machine in ECO 3's detailed routing (release_r24.rst)
 emp_slice_r22,emp_slice,final,2026-12-23T11:00Z,3efefd5,0.0002,0.0,0.0138,0,0,4503.7,35025,release run (clean clone of 9582285 moved to 3efefd5 before the top's global placement); slice build 6172 s on a 2.0 GHz machine; --release PASS (28 items; record 19 of 19) with the figures of r19 (release_r25.rst)
 emp_top_r25,emp_top,final,2026-12-23T19:18Z,3efefd5,0.0057,0.0,0.0114,0,0,5397.7,47153,"release run on slice r22 (ECO 2's second attempt run by hand with the flow's command); sign-off OPEN: every check passes but ir (tool), all 42 slack items (setup +5.7 ps SS, hold +11.4 ps FF); flat: three sessions PASS, func SS timed out in the make step and failed on a rerun with clk insertion 625.1 ps and skew 116.7 ps (late gated branch u_lane_p1_s1.request_clk), setup +4.5 ps and 0 of 5,120 boundary paths over budget; top --release stopped twice by a memory guard (release_r25.rst)"
+emp_slice_r23,emp_slice,final,2026-12-23T21:53Z,2cc5f47,0.0002,0.0,0.0138,0,0,4503.7,35025,development build with the procedures merged into flow/common: the same placement and tree databases byte for byte and the same Liberty views and abstract as a clone of b48917b built beside it; every final figure of r22 (emp_top_r26_clock.rst)
+emp_top_r26,emp_top,final,2026-12-24T00:48Z,aefa962,0.0028,0.0,0.0024,0,0,5288.0,45453,"development run, not a release run: stages through the route extraction from a clone of b48917b, ECO rounds to sign-off at aefa962 on slice r23; the first two ECO rounds took 54 and 16 late leaf delay links off; final top flops 474.9 to 542.4 ps nominal at SS (r25: 468.2 to 571.2 ps); two global-route trials not kept (emp_top_r26_clock.rst)"

@@ -81,10 +81,20 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
   (596.6 ps, 89.6 ps). The fix, not made yet, is in the tree step and the ECO rounds: take leaf delay
   links off a branch that ends past the window on the routed extraction, and hang each clock gate on a
   leaf near it.
+- A development run after it (runs emp_slice r23 and emp_top r26,
+  [runs/emp_top_r26_clock.rst](runs/emp_top_r26_clock.rst)) tested the clock fix. It is not a release
+  run: the top's stages through the route extraction came from a clone of commit b48917b, and its ECO
+  rounds, final stage, views and sign-off ran at commit aefa962 in one `make signoff`. On the
+  detailed route's extraction every gated branch came 10 to 55 ps after the free-running sinks, the
+  latest behind a leaf delay link. The first two ECO rounds now take the link off every leaf that
+  comes more than 30 ps after those sinks (54 and 16 links). The final stage put the top's flops at
+  474.9 to 542.4 ps nominal at SS (run r25: 468.2 to 571.2 ps), with setup +2.8 ps at SS and hold
+  +2.4 ps at FF. Its sign-off and flat timing are in the run record.
 - The release run was not one uninterrupted `make signoff`. It spanned two sessions on a 2.0 GHz
   machine, and the second ECO round's second attempt was run by hand with the flow's command and the
-  access list of its first attempt, since `flow/common/eco_run.sh` starts each stage with an empty list
-  and would have repeated 50 minutes that were known to fail.
+  access list of its first attempt, since `flow/common/eco_run.sh` then started each stage with an empty
+  list and would have repeated 50 minutes that were known to fail. From commit 2cc5f47 the list is kept
+  while the stage's input database stays the same.
 - The scan shift (59 chains), SLVT, own drop, four-state and floorplan checks and the hand-off
   (40 files) pass in the release run.
 - Closed: the specification, the interface document, the review table, the reference model, both Murphi
@@ -96,12 +106,19 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
   touches them is an estimate, and the register files' typical Liberty gives them 13 times the
   specification's power. The slice's setup room is thin (+2.37 ps at sign-off, +4.5 ps in flat timing).
   The top's last ECO round asked 15 ps of setup and reached +4.7 ps (`RSZ-0062` on
-  `u_slice3/wr_data[15]`); the final stage read +5.7 ps. Gated clock branches are not balanced again
-  after routing, which is what broke the insertion limit in run r25. The own IR check times cells with
-  OpenSTA's default activity, so its cell-driven drops read high. The top's global route in run r25
-  read -39.1 ps of setup and -27.5 ps of hold at SS where runs r23 and r24 read -45.1 ps and -11.4 ps on
-  the same inputs; the cause was not found. A release run takes longer than an eight-hour session on a
-  2.0 GHz machine of 15 cores, and running the top's `--release` beside it needs more than 47 GB.
+  `u_slice3/wr_data[15]`); the final stage read +5.7 ps. In run r26 the second round stopped at
+  -12.7 ps on `u_slice3/wr_data[14]` and the final stage read +2.8 ps. Gated clock branches are
+  balanced on the placement estimate and come 10 to 55 ps late on the routed extraction; the ECO
+  rounds correct them only by taking leaf delay links off, so a late branch with no link below its
+  gate stays late, and the split of slow clock pins adds a buffer stage (the latest flop after run
+  r26's first round, 548.6 ps, sat behind one). The own IR check times cells with OpenSTA's default
+  activity, so its cell-driven drops read high. The top's global route in run r25 read -39.1 ps of
+  setup and -27.5 ps of hold at SS where runs r23 and r24 read -45.1 ps and -11.4 ps on the same
+  inputs; the clone of run r26 read -45.1 ps and -11.4 ps again, so r25's figures were not repeated
+  and their cause was not found. A release run takes longer than an eight-hour session on a
+  2.0 GHz machine of 15 cores, and running the top's `--release` beside it needs more than 47 GB;
+  on the 15-core machine of run r26 the slice built in 70 minutes and the top's stages in about
+  3 hours (runs/emp_top_r26_clock.rst).
   The last code that the levels repeated (the removal of a clock buffer, the supply-pin check of the
   floorplan checks, and the rerouting of an ECO round's nets) now stands once in flow/common and
   scripts/floorplan_common.tcl; the slice built with it gave the same logs, through its ECO, as the
