@@ -83,6 +83,9 @@ bench run or script that covers it.
        (run emp_top r22) it read 507.0 ps to 596.6 ps at SS, with 89.6 ps of skew. In the release run of
        commit 3efefd5 (run emp_top r25) it read 508.4 ps to 625.1 ps and 116.7 ps of skew and fails, on
        one gated lane branch whose gate hangs on a distant leaf (signoff/pending, key ``flat_timing``).
+       With the ECO rounds taking leaf delay links off late gated branches (commit aefa962), development
+       run emp_top r26 read 511.2 ps to 594.9 ps and 83.7 ps of skew at SS, within both limits; it is not
+       a release run.
        The window as built
        is derived in the specification, sections 4 and 9.7. Signoff's
        ``clocks`` check sees each level's own registers only.

@@ -688,7 +688,11 @@ sinks on their extraction (54 and 16 links in run r26), and the last round
 times the result. The final stage of run r26 (a development run, not a
 release run) put the top's flops at 474.9 ps to 542.4 ps (mean 502.0 ps)
 and the slice pins at 239.4 ps to 251.3 ps, nominal at SS, inside the
-window's end of 571 ps.
+window's end of 571 ps, and its flat timing read 511.2 ps to 594.9 ps with
+83.7 ps of skew at the late derate, within both limits. A branch that is
+late with no leaf link below its gate keeps its lateness (``u_lane_p3_s0``,
+41 ps after the free sinks in run r26), and costs the lanes it launches
+into the slices' input budgets.
 
 9.8 IR-drop split
 =================

@@ -122,9 +122,13 @@ Setup WNS at SS before repair   -31.5 ps             -57.6 ps             -16.5 
 Repaired to (setup, hold)       +7.9 ps, +8.0 ps     -12.7 ps, +8.0 ps    +8.2 ps, +15.0 ps
 ==============================  ===================  ===================  ===================
 
-Round 1 took links off the 41 leaves of the core control's two branches
-(33.4 to 44.6 ps after the free sinks), the four of ``u_lane_p0_s2``'s
-branch (53.6 to 56.2 ps) and nine of three other lane branches. On its
+Round 1 took links off 39 leaves of the core control's two branches (27
+of the command branch and 12 of the bus branch, 33.4 to 44.6 ps after the
+free sinks), the four of ``u_lane_p0_s2``'s branch (53.6 to 56.2 ps) and
+eleven of four other lane branches (``p1_s3``, ``p2_s1``, ``p2_s2``,
+``p3_s1``). Round 2 took 16 more (11 of the command branch, 2 of
+``p2_s2``, 3 of ``p3_s1``). ``u_lane_p3_s0``'s branch stayed at 532.3 ps,
+41 ps after the free sinks, since none of its leaves had a link. On its
 extraction the latest flop was no longer a gated one:
 ``u_port2.receive_data[63]`` at 548.6 ps sat behind ``clkbuf_split_8``, a
 buffer that the same round's split of slow clock pins put 84 um from its
@@ -163,3 +167,57 @@ Hold buffers (rounds 1 to 3)    1,359 in round 3     714, 147 and 1,290
 The slice of this run (run emp_slice r23) has every final figure of run
 emp_slice r22: setup +0.2 ps and hold +19.2 ps at SS, hold +13.8 ps at FF,
 35,025 cells.
+
+Sign-off and flat timing
+========================
+
+``make signoff`` went on after the build (``build/release/steps.txt``)::
+
+    slice_signoff    pass    1182 s
+    slice_check      pass       1 s
+    flat_timing      FAIL    1815 s
+    scan_shift       pass     262 s
+    slvt             pass       0 s
+
+- Slice (run emp_slice r23): ``SIGNOFF PASS emp_slice: 28 passed``.
+- Top (run emp_top r26): every check that had reported when this record
+  was written passes, all 42 ``slack`` items among them, except ``ir``
+  (6.469% on VDD and 4.4806% on VSS, the ``tool:`` row; sign-off 1.6d,
+  tried again).
+- Flat timing (``scripts/flat_timing.py``, ``build/flat``)::
+
+    FLAT FAIL slow func: setup 4.5 ps, hold 19.5 ps, 3 over budget, 0 clock limits missed
+    FLAT PASS fast func: setup 204.3 ps, hold 2.4 ps, 5120 boundary paths within budget
+    FLAT PASS slow shift: setup 617.1 ps, hold 30.3 ps, 1272 boundary paths within budget
+    FLAT PASS fast shift: setup 721.6 ps, hold 8.3 ps, 1272 boundary paths within budget
+
+  The clock limits now hold: ``clk`` insertion 511.2 to 594.9 ps with
+  83.7 ps of skew at SS (run r25: 508.4 to 625.1 ps, 116.7 ps) and 310.2
+  to 369.2 ps with 59.0 ps at FF, at the late derate, over 24,028
+  registers and the 72 macro pins. Three boundary paths at SS exceed the
+  slice's input budgets::
+
+    u_slice0/lane3_req_key[2]   input max figure_ps 538.8 budget_ps 525.0 OVER
+    u_slice0/lane3_req_key[30]  input max figure_ps 527.8 budget_ps 525.0 OVER
+    u_slice3/wr_data[155]       input max figure_ps 620.2 budget_ps 620.0 OVER
+
+  The lane into slice 0's lane 3 is port 3's, whose request branch
+  (``u_lane_p3_s0``) stayed 41 ps after the free sinks with no link to
+  take off; a later launch clock puts its data later against the slice
+  registers that the budget counts from. That is the likely cause of the
+  first two; it was not traced path by path. The write-bus path misses
+  by 0.2 ps.
+
+What is left
+============
+
+- A gated branch that is late with no leaf link below its gate
+  (``u_lane_p3_s0`` here) has no correction after the tree step. The
+  branch's lateness comes from the gate-level nets and the gate's own
+  delay buffer, which on global routes could not be judged (trials a and
+  b); on the extraction, the delay buffer ahead of such a gate is the
+  next thing to take off, with the gate-level net left on its wires.
+- The split of slow clock pins adds a buffer stage below the leaf, 55 ps
+  after it in round 1 (``clkbuf_split_8``); hanging a far sink on a nearer
+  leaf of its own branch would keep the stage count.
+- This run is not a release run, and no ``--release`` ran on it.

@@ -89,7 +89,12 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
   latest behind a leaf delay link. The first two ECO rounds now take the link off every leaf that
   comes more than 30 ps after those sinks (54 and 16 links). The final stage put the top's flops at
   474.9 to 542.4 ps nominal at SS (run r25: 468.2 to 571.2 ps), with setup +2.8 ps at SS and hold
-  +2.4 ps at FF. Its sign-off and flat timing are in the run record.
+  +2.4 ps at FF. Flat timing now holds the clock limits
+  (`clk` 511.2 to 594.9 ps, skew 83.7 ps at SS) but fails its functional SS session on 3 of 5,120
+  boundary paths over the slice's input budgets by 0.2 to 13.8 ps (two on the lane from port 3 to
+  slice 0, whose request branch stayed 41 ps late with no link to take off, and one write-bus bit);
+  the other three sessions pass. The slice signs off (`SIGNOFF PASS`, 28 passed) and every top
+  check that reported passes, all 42 slack items among them, except the `tool:` item `ir`.
 - The release run was not one uninterrupted `make signoff`. It spanned two sessions on a 2.0 GHz
   machine, and the second ECO round's second attempt was run by hand with the flow's command and the
   access list of its first attempt, since `flow/common/eco_run.sh` then started each stage with an empty
