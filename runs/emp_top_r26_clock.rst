@@ -178,12 +178,23 @@ Sign-off and flat timing
     flat_timing      FAIL    1815 s
     scan_shift       pass     262 s
     slvt             pass       0 s
+    ir_spec          pass     598 s
+    top_signoff      pass    3113 s
+    top_check        pass      28 s
+    handoff          FAIL       0 s
+    signoff_all: FAIL, 2 steps failed: flat_timing handoff
 
 - Slice (run emp_slice r23): ``SIGNOFF PASS emp_slice: 28 passed``.
-- Top (run emp_top r26): every check that had reported when this record
-  was written passes, all 42 ``slack`` items among them, except ``ir``
-  (6.469% on VDD and 4.4806% on VSS, the ``tool:`` row; sign-off 1.6d,
-  tried again).
+- Top (run emp_top r26): ``SIGNOFF OPEN emp_top (not signed off): 28
+  passed; open: ir``. All 42 ``slack`` items pass. ``ir`` reads 6.469% on
+  VDD and 4.4806% on VSS, the ``tool:`` row, tried again with sign-off
+  1.6d; ``make ir-spec`` reads 1.824% on VDD and 1.864% on VSS (limit
+  2.5%).
+- The hand-off stopped before building anything: the slice's budget
+  views were older than the slice's final database. That is the touch
+  described under "What was run" (the final database's date was moved
+  after its views were written); the step's check is right, and the hand-
+  off was not built for this run.
 - Flat timing (``scripts/flat_timing.py``, ``build/flat``)::
 
     FLAT FAIL slow func: setup 4.5 ps, hold 19.5 ps, 3 over budget, 0 clock limits missed
@@ -221,3 +232,12 @@ What is left
   after it in round 1 (``clkbuf_split_8``); hanging a far sink on a nearer
   leaf of its own branch would keep the stage count.
 - This run is not a release run, and no ``--release`` ran on it.
+
+Picture
+=======
+
+``runs/emp_top_r26_final.png``: the final top of this run, written by
+``flow/common/picture.tcl`` with the commands of ``make top-picture-final``
+but under its own name, so that the README keeps the release run's picture.
+The clock's routes are drawn; the four slices are the blocks along the
+south edge.

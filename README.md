@@ -93,8 +93,10 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
   (`clk` 511.2 to 594.9 ps, skew 83.7 ps at SS) but fails its functional SS session on 3 of 5,120
   boundary paths over the slice's input budgets by 0.2 to 13.8 ps (two on the lane from port 3 to
   slice 0, whose request branch stayed 41 ps late with no link to take off, and one write-bus bit);
-  the other three sessions pass. The slice signs off (`SIGNOFF PASS`, 28 passed) and every top
-  check that reported passes, all 42 slack items among them, except the `tool:` item `ir`.
+  the other three sessions pass. The slice signs off (`SIGNOFF PASS`, 28 passed), and the top
+  ends `SIGNOFF OPEN` with 28 checks passing, all 42 slack items among them, and only the `tool:`
+  item `ir` open (`make ir-spec`: 1.82% and 1.86%). Its hand-off step stopped on view dates, an effect
+  of how the run's slice outputs were carried over (run record).
 - The release run was not one uninterrupted `make signoff`. It spanned two sessions on a 2.0 GHz
   machine, and the second ECO round's second attempt was run by hand with the flow's command and the
   access list of its first attempt, since `flow/common/eco_run.sh` then started each stage with an empty
