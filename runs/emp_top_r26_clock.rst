@@ -26,7 +26,8 @@ A development run on a 15-core machine (AMD EPYC), not a release run.
   elapsed times. The first build's stamps were taken before three scripts
   of the ECO stage were edited at 20:49 UTC, so ``make`` saw a new stamp
   and started the slice's ECO again; that restart was stopped, and the
-  ECO, final and view outputs were touched in order, since the scripts they
+  ECO and final databases and the views' done mark (not the view files) were
+  touched in order, since the scripts they
   ran with are the ones that the new stamps hash (the restart's log
   replaced the first ECO log; the clone's ECO log stands for it).
 - Top: the clone of commit b48917b ran ``make signoff`` through the top's
