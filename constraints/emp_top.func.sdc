@@ -20,16 +20,16 @@ set_clock_uncertainty -hold    8 [get_clocks mgmt_clk]
 # ------------------------------------------------------------------------------
 # Clock crossings
 # ------------------------------------------------------------------------------
-# The clocks are asynchronous. The core request enters the core through a
-# two-flop synchronizer, and the staged command is copied only while that
-# request is high, so its path is bounded to one core period, less than the
-# synchronizer's two cycles, and has no hold check.
+# The clocks are asynchronous. The core request and the core acknowledge
+# each cross through a two-flop synchronizer, and the data that goes with
+# them is read only while the synchronized request or acknowledge is high.
+# Every path of each direction is bounded to 833 ps, one period of clk at
+# its highest rate, which is the crossing delay that the handshake's timing
+# argument assumes (specification, section 4): with it, the acknowledge of
+# a withdrawn core request has passed the management synchronizer within the
+# four mgmt_clk cycles for which the request is then held low. No hold check.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
-
-# The core acknowledge returns through a two-flop synchronizer, and the read
-# data is held until the request falls, so this direction has the same bound
-# and no hold check either.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
 

@@ -67,17 +67,32 @@ module emp_mgmt
   assign local_access = idle & ~core_address;
   assign local_write  = local_access & ctl_write;
 
-  // A new core access waits for the acknowledge of the previous one to
-  // fall. After a management reset this also covers a handshake that the
-  // reset abandoned.
-  assign core_start = idle & core_address & ~core_ack_sync;
+  // A new core access waits for the acknowledge of the previous one to be
+  // low. After a withdrawal (management reset, or ctl_req falling while the
+  // core request is open) it also waits until holdoff is 0, so that an
+  // acknowledge that the core raises for the withdrawn request has risen,
+  // fallen and passed u_ack_sync before the next request rises. The timing
+  // argument is in the specification, section 4.
+  logic [1:0] holdoff;
 
-  // The host holds ctl_req until the acknowledge, so a request that falls
-  // while a core access is open was dropped at a management reset. The core
-  // request is withdrawn at once, because the synchronized reset arrives
-  // two edges later and the late acknowledge must not answer the next access.
+  assign core_start = idle & core_address & ~core_ack_sync & (holdoff == 2'd0);
+
+  // core_done completes the open access. core_abandon withdraws it when the
+  // host drops ctl_req first, which happens together with a management
+  // reset or after the pool took an acknowledged access again (interface,
+  // section 5.1). The withdrawn access gets no acknowledge.
   assign core_done    = core_req & core_ack_sync & ctl_req;
   assign core_abandon = core_req & ~ctl_req;
+
+  // Loaded at the edge that withdraws the request and at every edge in
+  // reset; the request can rise again four edges after the last load
+  always_ff @(posedge mgmt_clk) begin
+    if (reset | core_abandon) begin
+      holdoff <= 2'd3;
+    end else if (holdoff != 2'd0) begin
+      holdoff <= holdoff - 2'd1;
+    end
+  end
 
   // ==========================================================================
   // Staging registers
