@@ -371,8 +371,9 @@ If ``ctl_req`` is high when the management logic leaves reset, the access is
 taken as a new one, so an abandoned write to ``COMMIT`` or ``PORT_CFG_P``
 can be carried out twice in all. An access to a staging register is
 acknowledged at the fifth edge after the release. An access to ``COMMIT``
-or ``PORT_CFG_P`` starts only when the core's acknowledge of the abandoned
-access is seen low, and then completes normally.
+or ``PORT_CFG_P`` starts no earlier than the fourth edge after the
+management logic leaves reset, and only when the core's acknowledge of the
+abandoned access is seen low. It then completes normally.
 
 
 4.3 Power-up and release order

@@ -68,10 +68,9 @@ that it asserts and releases on a clock edge. The clock of a domain must run
 while its reset is asserted.
 
 While the control port is in use, ``clk`` must run at least three times as
-fast as ``mgmt_clk`` (750 MHz against 250 MHz). At 1.2 GHz it runs 4.8 times
-as fast. The core then drops its side of an abandoned handshake within one
-``mgmt_clk`` cycle, before the management logic can start the next one
-(section 7.2).
+fast as ``mgmt_clk`` (750 MHz against 250 MHz), at any phase. At 1.2 GHz it
+runs 4.8 times as fast. While no control access is open, either clock may
+stop, and ``clk`` may run at any rate.
 
 1.3 Test
 ========
@@ -167,21 +166,22 @@ Bits         Field     Meaning
 ==========================
 
 The figures below hold with ``stageN_rsp_ready`` high, in the absence of
-contention at a bank and of earlier results waiting on the port.
+contention at a bank, of requests queued in a lane buffer by earlier
+contention, and of earlier results waiting on the port.
 
-================================================  ========================================
-Figure                                            Value
-================================================  ========================================
-Latency, request edge to ``rsp_valid`` high       12 cycles, every port and slice
-Latency limit (the specification's)               13 cycles
-Lookups per port                                  1 per cycle
-Lookups for the pool, groups on disjoint banks    4 per cycle (4.8 G/s)
-Sustained workload figure (the specification's)   at least 3.96 per cycle
-Lookups per port, all ports on one shared bank    1/2 (two ports), 1/4 (four ports)
-Requests held by a port, at most                  37 (2 buffered, 32 tags, 3 results)
-Control access to a staging register              ``ctl_ack`` at most 2 cycles after
-Control access to ``COMMIT`` or ``PORT_CFG_P``    ``ctl_ack`` at most 16 cycles after
-================================================  ========================================
+===========================================================  ===================================
+Figure                                                       Value
+===========================================================  ===================================
+Latency, request edge to ``rsp_valid`` high                  12 cycles, every port and slice
+Latency limit (the specification's)                          13 cycles
+Lookups per port                                             1 per cycle
+Lookups for the pool, groups on disjoint banks               4 per cycle (4.8 G/s)
+Sustained workload figure (the specification's)              at least 3.96 per cycle
+Lookups per port, all ports on one shared bank               1/2 (two ports), 1/4 (four ports)
+Requests held by a port, at most                             37 (2 buffered, 32 tags, 3 results)
+Control access to a staging register or an unlisted address  ``ctl_ack`` at most 2 cycles after
+Control access to ``COMMIT`` or ``PORT_CFG_P``               ``ctl_ack`` at most 16 cycles after
+===========================================================  ===================================
 
 A port holds at most 37 requests: two in its input buffer that have no
 tag yet, 32 that own a reorder tag, and three finished results in its
@@ -314,9 +314,11 @@ An access follows four phases at the pins, all sampled on ``mgmt_clk``:
 1. The host raises ``ctl_req`` with ``ctl_write``, ``ctl_addr`` and
    ``ctl_wdata`` valid, and holds all four until it sees ``ctl_ack`` high.
 2. The pool raises ``ctl_ack`` from a register. For a read, ``ctl_rdata``
-   is valid while ``ctl_ack`` is high.
+   is valid while ``ctl_ack`` is high. For a write, ``ctl_rdata`` stays 0.
 3. The host drops ``ctl_req``.
-4. The pool drops ``ctl_ack``, and ``ctl_rdata`` returns to 0.
+4. The pool drops ``ctl_ack``, and ``ctl_rdata`` returns to 0. ``ctl_ack``
+   falls at the first ``mgmt_clk`` edge at which ``ctl_req`` is sampled
+   low.
 
 A new access may start in any cycle after ``ctl_ack`` has been sampled low.
 A write takes effect before ``ctl_ack`` rises. Accesses to ``COMMIT`` and
@@ -325,11 +327,18 @@ acknowledge pair through two-flop synchronizers. The core raises its
 acknowledge only after the access has taken effect in the core, including
 the bank write of a commit.
 
-If ``ctl_req`` falls while an access to ``COMMIT`` or ``PORT_CFG_P`` is open
-in the core, which a host does only together with a management reset, the
+A host drops ``ctl_req`` before ``ctl_ack`` only while ``mgmt_rst_n`` is
+low or up to the fifth ``mgmt_clk`` edge after it rises. ``ctl_req`` can
+also fall while an access to ``COMMIT`` or ``PORT_CFG_P`` is open in the
+core when the pool has taken an acknowledged access again after a
+management reset (section 7.2), and the host, which has already seen
+``ctl_ack``, ends the access with an ordinary phase 3. In both cases the
 management logic withdraws its request to the core at once and gives that
-access no acknowledge. A core acknowledge reaches ``ctl_ack`` only while
-``ctl_req`` is high.
+access no acknowledge. It then holds the request low for four ``mgmt_clk``
+cycles before it starts the next core access, so that an acknowledge that
+the core raises for the withdrawn access cannot answer the next one
+(specification, section 4). A core acknowledge reaches ``ctl_ack`` only
+while ``ctl_req`` is high.
 
 5.2 Register map
 ================
@@ -435,7 +444,9 @@ Output                                       Condition                         V
 Reset figures count rising clock edges of the reset's own domain from the
 first edge at which the reset pin is sampled low, which is the first or the
 second edge after it falls. Release figures count in the same way from the
-first edge at which the pin is sampled high.
+first edge at which the pin is sampled high. For a pulse shorter than a
+cycle, counting starts at the first edge after the fall, and release
+figures at the first edge after the rise.
 
 7.1 Core reset alone
 ====================
@@ -460,7 +471,9 @@ result or credit reach the restarted logic. No lookup transfers after a
 core reset until software has written ``PORT_CFG_P`` with the enable set,
 because a table must not be looked up in the default banks by accident. A
 stage request held high from the first cycle after the reset ends therefore
-waits for that write.
+waits for that write. No status bit records a core reset. Software learns of
+it from the system's reset control, and ``PORT_CFG_P`` then reads its reset
+value.
 
 7.2 Management reset alone
 ==========================
@@ -481,14 +494,11 @@ A pulse on ``mgmt_rst_n`` of any length, including one shorter than a
 
 The management logic leaves reset within five edges after ``mgmt_rst_n``
 rises. A request that is high then is taken as a new access. The
-management logic holds its request to the core low for at least one
-``mgmt_clk`` cycle after it withdraws it, however short the reset pulse.
-The core drops its acknowledge within three ``clk`` cycles of seeing that
-request low, which is inside that cycle because ``clk`` runs at least three
-times as fast as ``mgmt_clk`` (section 1.2). The pool then starts no core
-access until it has seen the core's acknowledge of the abandoned access
-low, so the new access may take longer than section 2.4 states but
-completes normally.
+management logic holds its request to the core low from the reset until
+the fourth edge after it leaves reset, however short the reset pulse, and
+starts no core access before it has seen the core's acknowledge low
+(specification, section 4). The new access may therefore take longer than
+section 2.4 states, but completes normally.
 
 7.3 Power-up
 ============
@@ -547,7 +557,8 @@ testbench must accept every order.
      - An access that the core had taken before the reset finishes with its
        own data, because the core's acknowledge and read data are kept while
        the request is high. A ``PORT_CFG_P`` write whose core acknowledge was
-       raised before the reset is undone by it. Any other is carried out
+       raised before the reset acts at its third edge (section 7.1) is undone
+       by it. Any other is carried out
        after the reset, on the reset values, even if it had already taken
        effect before it. A ``COMMIT`` is written before or after the reset,
        possibly twice, and ``ctl_ack`` rises only after a complete write. An
@@ -555,8 +566,9 @@ testbench must accept every order.
        out after the core leaves reset, on the reset values.
    * - Control access and management reset
      - As section 7.2. The core completes or ignores the abandoned access by
-       the four-phase rules, and the next access starts only after the core's
-       acknowledge is low.
+       the four-phase rules. The next core access starts four ``mgmt_clk``
+       cycles after the withdrawal at the earliest, and only with the core's
+       acknowledge low.
    * - Results from several slices for one port
      - Returned in request order. A result that arrives before an earlier one
        waits in the reorder buffer.
@@ -577,12 +589,11 @@ testbench must accept every order.
      - Base, size and enable lie in one register, so an enable always
        arrives with its group. A core reset clears both together.
    * - R2-3: new access after a management reset
-     - The management side starts no core access until it has seen the
-       core's acknowledge low. The core drops an acknowledge within three
-       ``clk`` cycles of seeing its request low, less than the two
-       ``mgmt_clk`` cycles for which the management logic holds it low
-       (sections 1.2 and 7.2), so an acknowledge raised for the abandoned
-       access has fallen before the new request reaches the core.
+     - After a withdrawal the management side holds its core request low
+       for four ``mgmt_clk`` cycles and then starts a core access only with
+       the core's acknowledge seen low. An acknowledge raised for the
+       abandoned access has by then fallen and passed the synchronizer
+       (specification, section 4), so it cannot complete the new access.
    * - R2-4: management reset during a commit
      - The staging, ``BUCKET`` and ``OVERRIDE`` registers have no reset, and
        the core copies the whole command when it accepts it. A commit that

@@ -188,10 +188,40 @@ domain alone does is specified in the interface document, section 7.
 
 While the control port is in use, ``clk`` must run at least three times as
 fast as ``mgmt_clk`` (750 MHz against 250 MHz), and at 1.2 GHz it runs 4.8
-times as fast. A withdrawn request to the core stays low for at least one
-``mgmt_clk`` cycle, and the core drops its acknowledge within three ``clk``
-cycles of seeing it low, so an abandoned handshake is closed before the
-next one starts.
+times as fast. The control handshake then rests on the timing argument
+below, which the crossing bounds of the functional constraints serve.
+
+A core request can be withdrawn before its acknowledge, by a management
+reset or by ``ctl_req`` falling, after the core has already taken it. The
+core then raises its acknowledge late, and that acknowledge must neither
+answer the next request nor be missed while it is still on its way. Let
+the request fall at ``mgmt_clk`` edge W, with Tm the ``mgmt_clk`` period,
+Tc the ``clk`` period and D the delay of each crossing path. The bounds
+are listed below.
+
+============================================  ================================
+Quantity                                      Bound
+============================================  ================================
+Crossing delay D, each direction              833 ps, not above Tc
+``clk`` period Tc                             at most Tm / 3
+Falling request at the core's first flop      W + D
+First ``clk`` edge that samples it            W + D + Tc
+Core acknowledge low for good                 W + D + 4 Tc
+Falling acknowledge at the management flop    W + 2 D + 4 Tc, at most W + 2 Tm
+============================================  ================================
+
+The first ``clk`` edge after the request's fall arrives samples it, maybe
+into a metastable state. The core's synchronizer and its acknowledge
+register then take up to three more cycles, one of them for a sample that
+resolved the old way. The acknowledge cannot rise again, because the core
+raises it only while its synchronized request is high. On the management
+side the fall arrives by edge W+2. Edge W+2 can sample it metastable, edge
+W+3 samples it for certain, and ``core_ack_sync``, the second flop, is low
+for good from edge W+4. Any earlier rise of the acknowledge has passed
+through by then. The management logic therefore holds its request low
+until edge W+4, and starts a core access only with ``core_ack_sync`` low.
+A management reset loads the hold-off at every edge of the reset, so the
+request stays low until the fourth edge after the logic leaves reset.
 
 
 ===========
@@ -546,9 +576,11 @@ buffers leave 2 to spare.
 A tag is taken at edge 1 and retires at the reorder read at edge 11, and it
 can be taken again for a launch at edge 12. A port at one lookup a cycle
 without contention therefore holds 11 tags. The 32 tags leave 21 cycles for
-bank contention and result-port stalls before the port's input stops, which
-covers a full lane buffer of eight served at a quarter rate on a bank
-shared by four ports.
+result-port stalls before the port's input stops. A full lane buffer of
+eight served at a quarter rate on a bank shared by four ports takes 32
+cycles to drain, so that case is not covered by the spare cycles. Under
+contention the lane's eight credits stop the port's input before its tags
+run out.
 
 9.5 Input and output buffers
 ============================
