@@ -74,6 +74,7 @@
       "+test=core_reset_control",
       "+test=mgmt_reset",
       "+test=clock_ratio",
+      "+test=withdrawn",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

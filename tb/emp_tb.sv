@@ -29,6 +29,7 @@ module emp_tb;
   localparam int     PIPE_LATENCY     = 12;
   localparam int     LATENCY_LIMIT    = 13;
   localparam int     STAGING_ACK_MAX  = 2;
+  localparam int     CORE_ACK_MIN     = 2;
   localparam int     CORE_ACK_MAX     = 16;
   localparam int     ACK_TIMEOUT      = 400;
   localparam int     STAGING_COUNT    = 10;
@@ -188,6 +189,15 @@ module emp_tb;
   int     random_half;
   bit     span_edge;
 
+  // Clock edges, and the management clock period that a run may change
+  longint core_edge_ps;
+  longint mgmt_edge_ps;
+  int     mgmt_period_ps = MGMT_PERIOD_PS;
+  int     mgmt_high_ps   = MGMT_HALF_PS;
+  int     mgmt_low_ps    = MGMT_PERIOD_PS - MGMT_HALF_PS;
+  int     mgmt_skew_ps;
+  bit     mgmt_retime;
+
   // ==========================================================================
   // Scoreboard state
   // ==========================================================================
@@ -329,8 +339,12 @@ module emp_tb;
   // Failure report and watchdog
   // ==========================================================================
 
+  // $realtime goes through a variable, because Verilator rounds it to whole nanoseconds inside
+  // an expression
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   function automatic void fail(string message);
@@ -378,6 +392,7 @@ module emp_tb;
     forever begin
       #(real'(low_ps) / 1000.0);
       clk = 1'b1;
+      core_edge_ps = now_ps();
       #(real'(high_ps) / 1000.0);
       clk = 1'b0;
     end
@@ -389,16 +404,44 @@ module emp_tb;
     low_ps = ps - high_ps;
   endfunction
 
+  // A retime stretches one low phase of mgmt_clk, so that its next rising edge comes mgmt_skew_ps
+  // after a rising edge of clk. With a period of whole clk periods the edges then keep that relation.
+  function automatic int mgmt_low_time();
+    longint target;
+    if (!mgmt_retime)
+      return mgmt_low_ps;
+    mgmt_retime = 1'b0;
+    target = core_edge_ps + longint'(mgmt_skew_ps);
+    while (target < now_ps() + longint'(mgmt_low_ps))
+      target += longint'(period_ps);
+    return int'(target - now_ps());
+  endfunction
+
   // The management clock starts at an odd phase to the core clock
   initial begin : management_clock
     #(real'(MGMT_PHASE_PS) / 1000.0);
     forever begin
       mgmt_clk = 1'b1;
-      #(real'(MGMT_HALF_PS) / 1000.0);
+      mgmt_edge_ps = now_ps();
+      #(real'(mgmt_high_ps) / 1000.0);
       mgmt_clk = 1'b0;
-      #(real'(MGMT_HALF_PS) / 1000.0);
+      #(real'(mgmt_low_time()) / 1000.0);
     end
   end
+
+  // clk at core_ps, and mgmt_clk at ratio times that with its rising edges skew_ps after those of clk
+  task automatic lock_clocks(int core_ps, int ratio, int skew_ps);
+    set_core_period(core_ps);
+    wait_core(4);
+    mgmt_period_ps = ratio * core_ps;
+    mgmt_high_ps = mgmt_period_ps / 2;
+    mgmt_low_ps = mgmt_period_ps - mgmt_high_ps;
+    mgmt_skew_ps = skew_ps;
+    mgmt_retime = 1'b1;
+    while (mgmt_retime)
+      @(mgmt_tick);
+    wait_mgmt(4);
+  endtask
 
   initial begin : core_edges
     forever begin
@@ -1076,7 +1119,7 @@ module emp_tb;
     ctl_samples = 0;
 
     // The response limits hold once both domains have left reset
-    ctl_settled = !mgmt_in_reset && raise_ps >= mgmt_rise_ps + longint'(MGMT_RELEASE_MAX + 1) * MGMT_PERIOD_PS;
+    ctl_settled = !mgmt_in_reset && raise_ps >= mgmt_rise_ps + longint'(MGMT_RELEASE_MAX + 1) * mgmt_period_ps;
     if (core_reg)
       ctl_settled &= !core_in_reset && !core_access_abandoned
                      && raise_ps >= core_rise_ps + longint'(CORE_RELEASE_MAX + 4) * period_ps;
@@ -1125,7 +1168,7 @@ module emp_tb;
         else if (ctl_ack && !(mgmt_reset_count != 0 && mgmt_cycle <= mgmt_fall_cycle + RESET_ACT_EDGES)) begin
           // An acknowledge while a reset takes effect is not taken: a request that is high through
           // the reset, or raised during it, is a new access once the management logic has restarted.
-          ctl_current.ack_ps = now_ps() - MGMT_HALF_PS;
+          ctl_current.ack_ps = mgmt_edge_ps;
           ctl_current.rdata = ctl_rdata;
           cycles = int'(mgmt_cycle - ctl_raise_cycle - 1);
           bound = core_reg ? CORE_ACK_MAX : is_staging_register(ctl_job.addr) ? STAGING_ACK_MAX : ACK_TIMEOUT;
@@ -1133,6 +1176,13 @@ module emp_tb;
               && cycles > bound)
             fail($sformatf("control access to %02h: ctl_ack %0d cycles after the request, limit %0d",
                            ctl_job.addr, cycles, bound));
+
+          // The core's acknowledge of this request comes back through two synchronizer flops, which
+          // sample it at the first edge after the request at the earliest. A sooner ctl_ack answers
+          // an older, withdrawn request.
+          if (core_reg && cycles < CORE_ACK_MIN)
+            fail($sformatf("control access to %02h: ctl_ack %0d cycle(s) after the request, before its core acknowledge can return",
+                           ctl_job.addr, cycles));
           if (core_reg && core_fall_ps >= 0
               && ctl_current.raise_ps > core_fall_ps + longint'(RESET_ACT_EDGES + 1) * period_ps
               && (core_in_reset || ctl_current.ack_ps < core_rise_ps + longint'(CORE_RELEASE_MIN) * period_ps))
@@ -1324,17 +1374,38 @@ module emp_tb;
     @(core_tick);
     fall_offset = $urandom_range(low_ps - 20);
     #(real'(fall_offset) / 1000.0);
+    assert_core();
+    repeat (length) @(core_tick);
+    #(real'($urandom_range(fall_offset, low_ps - 20)) / 1000.0);
+    release_core();
+  endtask
+
+  function automatic void assert_core();
     rst_n = 1'b0;
     core_in_reset = 1'b1;
     core_fall_cycle = cycle;
     core_fall_ps = now_ps();
     core_flush_pending = 1'b1;
-    repeat (length) @(core_tick);
-    #(real'($urandom_range(fall_offset, low_ps - 20)) / 1000.0);
-    rst_n = 1'b1;
-    core_in_reset = 1'b0;
-    core_rise_ps = now_ps();
-    core_rise_cycle = cycle;
+  endfunction
+
+  // A time moved a few picoseconds off any rising edge of clk, so that the edge that first sees a
+  // change of rst_n is known
+  function automatic longint off_core_edge(longint at_ps);
+    longint phase;
+    phase = (at_ps - core_edge_ps) % longint'(period_ps);
+    if (phase < 3 || phase > longint'(period_ps - 3))
+      return at_ps + 6;
+    return at_ps;
+  endfunction
+
+  // rst_n low from fall_ps for width_ps, which may be shorter than a clk cycle
+  task automatic core_reset_at(longint fall_ps, int width_ps);
+    fall_ps = off_core_edge(fall_ps);
+    if (fall_ps > now_ps())
+      #(real'(fall_ps - now_ps()) / 1000.0);
+    assert_core();
+    #(real'(off_core_edge(fall_ps + longint'(width_ps)) - now_ps()) / 1000.0);
+    release_core();
   endtask
 
   // mgmt_rst_n falls offset_ps after a falling edge of mgmt_clk. The host drops its request with it,
@@ -1354,7 +1425,7 @@ module emp_tb;
   // samples it low
   task automatic mgmt_release(int length);
     longint release_ps;
-    release_ps = mgmt_fall_ps + longint'(length) * MGMT_PERIOD_PS + longint'($urandom_range(MGMT_PERIOD_PS - 20));
+    release_ps = mgmt_fall_ps + longint'(length) * mgmt_period_ps + longint'($urandom_range(mgmt_period_ps - 20));
     if (release_ps > now_ps())
       #(real'(release_ps - now_ps()) / 1000.0);
     release_mgmt();
@@ -1370,8 +1441,16 @@ module emp_tb;
 
   task automatic mgmt_reset_pulse(int length, bit keep);
     @(mgmt_tick);
-    mgmt_assert($urandom_range(MGMT_PERIOD_PS - 20), keep);
+    mgmt_assert($urandom_range(mgmt_period_ps - 20), keep);
     mgmt_release(length);
+  endtask
+
+  // A pulse of width_ps that starts offset_ps after a rising edge of mgmt_clk
+  task automatic mgmt_pulse(int offset_ps, int width_ps, bit keep);
+    @(posedge mgmt_clk);
+    mgmt_assert(offset_ps, keep);
+    #(real'(width_ps) / 1000.0);
+    release_mgmt();
   endtask
 
   // ==========================================================================
@@ -2341,7 +2420,7 @@ module emp_tb;
       // edges, so a late ctl_ack comes from an acknowledge raised after the reset
       if (result.ack_ps < fall_ps && word != cfg_word(reset_cfg(p)))
         fail($sformatf("PORT_CFG_%0d write acknowledged before a core reset left %08h", p, word));
-      else if (result.ack_ps > fall_ps + longint'(RESET_ACT_EDGES) * (period_ps + MGMT_PERIOD_PS)
+      else if (result.ack_ps > fall_ps + longint'(RESET_ACT_EDGES) * (period_ps + mgmt_period_ps)
                && word != cfg_word(written))
         fail($sformatf("PORT_CFG_%0d write acknowledged after a core reset left %08h", p, word));
       else if (word != cfg_word(written) && word != cfg_word(reset_cfg(p)))
@@ -2542,10 +2621,10 @@ module emp_tb;
     int to_edge;
     if (!span_edge)
       return $urandom_range(100, 900);
-    to_edge = MGMT_PERIOD_PS - int'((now_ps() - longint'(MGMT_PHASE_PS)) % longint'(MGMT_PERIOD_PS));
-    if (to_edge > MGMT_PERIOD_PS - 100)
+    to_edge = mgmt_period_ps - int'((now_ps() - mgmt_edge_ps) % longint'(mgmt_period_ps));
+    if (to_edge > mgmt_period_ps - 100)
       return to_edge + 20;
-    return to_edge + $urandom_range(20, MGMT_PERIOD_PS - 40 - to_edge);
+    return to_edge + $urandom_range(20, mgmt_period_ps - 40 - to_edge);
   endfunction
 
   task automatic wait_after_raise(int ticket, int delay_ps);
@@ -2733,10 +2812,10 @@ module emp_tb;
         @(mgmt_tick);
       edge_index = i % 4;
       if (i < 24)
-        offset = MGMT_HALF_PS + MGMT_PERIOD_PS * edge_index
+        offset = mgmt_high_ps + mgmt_period_ps * edge_index
                  + ((i / 4) % 2 == 0 ? -1 : 1) * $urandom_range(1, 300);
       else
-        offset = $urandom_range(MGMT_PERIOD_PS * 12);
+        offset = $urandom_range(mgmt_period_ps * 12);
       mgmt_assert(offset, 1'b0);
       mgmt_release(1 + $urandom_range(3));
       ctl_wait(ticket, result);
@@ -2766,7 +2845,7 @@ module emp_tb;
 
     // A request raised during the reset is taken as a new access when it ends
     @(mgmt_tick);
-    mgmt_assert($urandom_range(MGMT_PERIOD_PS - 20), 1'b0);
+    mgmt_assert($urandom_range(mgmt_period_ps - 20), 1'b0);
     ticket = post_access(1'b0, REG_PORT_CFG + 8'd1, 32'h0, 1'b1);
     mgmt_release(3);
     ctl_wait(ticket, result);
@@ -2776,7 +2855,7 @@ module emp_tb;
       check_read(REG_PORT_CFG + 8'd1, result.rdata);
     prepare_commit(b);
     @(mgmt_tick);
-    mgmt_assert($urandom_range(MGMT_PERIOD_PS - 20), 1'b0);
+    mgmt_assert($urandom_range(mgmt_period_ps - 20), 1'b0);
     ticket = post_access(1'b1, REG_COMMIT, $urandom, 1'b1);
     mgmt_release(2);
     ctl_wait(ticket, result);
@@ -2820,6 +2899,200 @@ module emp_tb;
     set_traffic(TRAFFIC_RANDOM, 80, READY_RANDOM, 90);
     wait_core(100);
     drain();
+  endtask
+
+  // ==========================================================================
+  // Run: withdrawn core requests
+  // ==========================================================================
+
+  // A PORT_CFG write that the host holds after its ctl_ack is taken again after a management reset
+  // pulse. The host ends it with an ordinary phase 3 at the falling edge after the fourth rising edge
+  // past the pulse, where the pool has just raised the retaken core request, so the pool withdraws
+  // it at the fifth. Returns the first rising edge of mgmt_clk after the pulse.
+  task automatic withdraw_retaken(int p, logic [31:0] word, int offset_ps, int width_ps, output longint first_edge);
+    ctl_result_t result;
+    int          ticket;
+    ctl_min_pause = 12;
+    ctl_max_pause = 12;
+    ticket = post_access(1'b1, REG_PORT_CFG + 8'(p), word, 1'b0);
+    while (ctl_ticket != ticket || ctl_state != CTL_RELEASE)
+      @(mgmt_tick);
+    ctl_min_pause = 0;
+    ctl_max_pause = 0;
+    mgmt_pulse(offset_ps, width_ps, 1'b1);
+    first_edge = mgmt_release_cycle + 1;
+    while (mgmt_cycle < first_edge + 4)
+      @(mgmt_tick);
+    ctl_release_pins();
+    ctl_wait(ticket, result);
+    if (result.done || mgmt_cycle != first_edge + 5)
+      fail($sformatf("bench: held PORT_CFG_%0d write not ended at the fifth edge after the pulse (done %0d, edge %0d)",
+                     p, result.done, mgmt_cycle - first_edge));
+  endtask
+
+  // The next core access is raised so that the edge gap after the withdrawal samples it
+  task automatic raise_after_withdrawal(longint first_edge, int gap, bit write, logic [7:0] addr,
+                                        logic [31:0] wdata, output int ticket);
+    while (mgmt_cycle < first_edge + 4 + gap)
+      @(mgmt_tick);
+    ticket = ctl_post(write, addr, wdata, REQUIRED | KEEP);
+    ctl_follow_now();
+  endtask
+
+  // Port 0 looks up every way of one bucket with the keys of an image
+  task automatic look_up_bucket(int b, logic [BUCKET_DATA-1:0] image);
+    port_cfg_t cfg;
+    longint    limit;
+    int        checked;
+    cfg = current_cfg(0);
+    checked = directed_checked;
+    for (int w = 0; w < STAGED_WAYS; w++) begin
+      directed_bucket[0].push_back(group_address(cfg, 4'(b / ROWS), 8'(b)));
+      directed_key[0].push_back(image[ENTRY_BITS * w + 1 +: KEY_BITS]);
+    end
+    limit = cycle + 400;
+    while (directed_busy() && cycle < limit)
+      @(core_tick);
+    drain();
+    if (directed_checked != checked + STAGED_WAYS)
+      fail($sformatf("%0d of %0d lookups of bucket %03h were checked", directed_checked - checked, STAGED_WAYS, b));
+  endtask
+
+  // A commit of a new bucket for bank 13, row 9A follows the withdrawn request, and rst_n may pulse
+  // for 650 ps just after the edge that samples it. Its ctl_ack may rise only once the bucket is in
+  // the bank, before or after the core reset, so port 0 must then find every staged key.
+  task automatic commit_after_withdrawal(int offset_ps, int gap, int reset_offset_ps);
+    ctl_result_t            result;
+    logic [BUCKET_DATA-1:0] image;
+    longint                 first_edge;
+    int                     ticket;
+    int                     b;
+    b = 13 * ROWS + 8'h9A;
+    restage(b);
+    image = staged_image();
+    withdraw_retaken(3, 32'h2C, offset_ps, 1200, first_edge);
+    raise_after_withdrawal(first_edge, gap, 1'b1, REG_COMMIT, $urandom, ticket);
+    if (reset_offset_ps >= 0)
+      core_reset_at(mgmt_edge_ps + longint'(mgmt_period_ps + reset_offset_ps), 650);
+    ctl_wait(ticket, result);
+    if (reset_offset_ps >= 0) begin
+      wait_core(CORE_RELEASE_MAX + 4);
+      enable_port(0, make_cfg(13, 0, 1'b1));
+    end
+    look_up_bucket(b, image);
+  endtask
+
+  // A read of PORT_CFG_P raised at the first falling edge after a 150 ps management reset pulse. The
+  // read before it has just ended, and its acknowledge, still in the synchronizer, can put off the
+  // core request by an edge, so that the reset withdraws it as well.
+  task automatic read_after_pulse(int p, int offset_ps);
+    ctl_result_t result;
+    ctl_sync();
+    mgmt_pulse(offset_ps, 150, 1'b1);
+    ctl_wait(ctl_post(1'b0, REG_PORT_CFG + 8'(p), 32'h0, REQUIRED | CHECK | KEEP), result);
+  endtask
+
+  // Lookups of port p at full rate with keys that hit under cfg, so that a lookup mapped with any
+  // other group shows up as a miss
+  function automatic void queue_group_hits(int p, port_cfg_t cfg, int count);
+    logic [BUCKET_BITS-1:0] address;
+    logic [BUCKET_DATA-1:0] image;
+    int                     way;
+    for (int i = 0; i < count; i++) begin
+      address = BUCKET_BITS'($urandom);
+      image = latest_image(int'(group_map(cfg, address)));
+      way = $urandom_range(STAGED_WAYS - 1);
+      for (int w = 0; w < STAGED_WAYS; w++)
+        if (!image[ENTRY_BITS * way])
+          way = (way + 1) % STAGED_WAYS;
+      directed_bucket[p].push_back(address);
+      directed_key[p].push_back(image[ENTRY_BITS * way + 1 +: KEY_BITS]);
+    end
+  endfunction
+
+  // A PORT_CFG_1 write that moves the port from home to moved follows the withdrawn request, with
+  // lookups running on every port. From the write's request on, port 1 looks up keys of the moved
+  // group at full rate, and each lookup that transfers after ctl_ack must find its key.
+  task automatic move_after_withdrawal(int offset_ps, int width_ps, int gap, port_cfg_t home, port_cfg_t moved);
+    ctl_result_t result;
+    longint      first_edge;
+    longint      limit;
+    int          ticket;
+    withdraw_retaken(1, cfg_word(home), offset_ps, width_ps, first_edge);
+    raise_after_withdrawal(first_edge, gap, 1'b1, REG_PORT_CFG + 8'd1, cfg_word(moved), ticket);
+    queue_group_hits(1, moved, 48);
+    ctl_wait(ticket, result);
+    limit = cycle + 400;
+    while (directed_busy() && cycle < limit)
+      @(core_tick);
+    wait_core(20);
+    set_port(1, home);
+    wait_core(10);
+  endtask
+
+  task automatic test_withdrawn();
+    int        offsets [3] = '{300, 1500, 2600};
+    int        skews [5] = '{0, 1, -1, 500, -500};
+    int        start_ps;
+    int        errors_at_start;
+    port_cfg_t home;
+    port_cfg_t moved;
+
+    // 1.2 GHz and 250 MHz at a free phase, with and without a core reset after the commit
+    enable_port(0, make_cfg(13, 0, 1'b1));
+    special_key_pct = 0;
+    hot_pct = 0;
+    errors_at_start = errors;
+    for (int i = 0; i < 12; i++) begin
+      commit_after_withdrawal(offsets[i % 3], 1 + (i / 3) % 2, i < 6 ? -1 : 200);
+      if (i == 5 || i == 11)
+        $display("emp_tb: commits after a withdrawal, %s core reset: %0d check(s) failed", i == 5 ? "without" : "with",
+                 errors - errors_at_start);
+      if (i == 5)
+        errors_at_start = errors;
+    end
+
+    // clk exactly three times mgmt_clk, pulses all over the cycle, with the rising edges together
+    // and then a picosecond or half a clk cycle apart
+    set_port(1, make_cfg(9, 1, 1'b0));
+    set_port(3, make_cfg(12, 2, 1'b0));
+    errors_at_start = errors;
+    foreach (skews[i]) begin
+      lock_clocks(1000, 3, skews[i]);
+      for (int offset = 100; offset < 2900; offset += 200)
+        read_after_pulse(offset % 400 == 100 ? 1 : 3, offset);
+    end
+    $display("emp_tb: reads after a pulse at a 3:1 clock ratio: %0d check(s) failed", errors - errors_at_start);
+
+    // 1.2 GHz and a third of it, pulses from 0.1 to 1.3 ns early or late in the cycle or across its
+    // rising edge, with the rising edges together and then mgmt_clk a picosecond early. Port 1 has
+    // bank 0 to itself and the ports run at half rate between moves, so that its input buffer stays
+    // empty and a lookup launches at the edge after it transfers, with the group of that moment.
+    lock_clocks(833, 3, 0);
+    home = make_cfg(0, 0, 1'b1);
+    moved = make_cfg(14, 2, 1'b1);
+    enable_port(0, make_cfg(13, 0, 1'b1));
+    enable_port(1, home);
+    enable_port(2, make_cfg(12, 2, 1'b1));
+    enable_port(3, make_cfg(12, 2, 1'b1));
+    set_traffic(TRAFFIC_RANDOM, 50, READY_HIGH, 100);
+    wait_core(40);
+    errors_at_start = errors;
+    for (int skew = 0; skew >= -1; skew--) begin
+      lock_clocks(833, 3, skew);
+      for (int width = 100; width <= 1300; width += 100)
+        for (int position = 0; position < 3; position++) begin
+          case (position)
+            0:       start_ps = 60;
+            1:       start_ps = mgmt_period_ps - 60 - width;
+            default: start_ps = mgmt_period_ps - width / 2;
+          endcase
+          for (int gap = 1; gap <= 2; gap++)
+            move_after_withdrawal(start_ps, width, gap, home, moved);
+        end
+    end
+    drain();
+    $display("emp_tb: group moves after a withdrawal at a 3:1 clock ratio: %0d check(s) failed", errors - errors_at_start);
   endtask
 
   // ==========================================================================
@@ -3013,6 +3286,7 @@ module emp_tb;
       "core_reset_control": banks = 16'h0020;
       "mgmt_reset":         banks = 16'h1113;
       "clock_ratio":        banks = 16'h1113;
+      "withdrawn":          banks = 16'hF001;
       "random":             banks = random_half == 0 ? 16'h00FF : 16'hFF00;
       default:              banks = 16'h0000;
     endcase
@@ -3028,6 +3302,7 @@ module emp_tb;
       "core_reset_control": test_core_reset_control();
       "mgmt_reset":         test_mgmt_reset();
       "clock_ratio":        test_clock_ratio();
+      "withdrawn":          test_withdrawn();
       "random":             test_random();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
