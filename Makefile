@@ -83,9 +83,11 @@ slvt-check:
 	$(PYTHON) scripts/check_slvt.py $(OUT)/emp_slice/6_final.v $(OUT)/emp_top/6_final.v
 
 # Static drop of the top with each register file at the requirements' 0.5 mW
-# (sign-off adds its macro figure to the register files' own Liberty power)
+# and each slice at its sign-off power (sign-off adds its macro figure to the
+# register files' own Liberty power)
 ir-spec:
 	IR_ODB=$(OUT)/emp_top/6_final.odb IR_SPEF=$(OUT)/emp_top/6_final_slow.spef BUILD_DIR=$(OUT)/emp_top \
+	  IR_SLICE_REPORT=$(SLICE_SIGNOFF)/report.json \
 	  openroad -exit -no_init -threads 4 scripts/ir_spec.tcl
 
 signoff:

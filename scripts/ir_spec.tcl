@@ -5,14 +5,19 @@
 
 # Run from the repository root:
 #   IR_ODB=build/emp_top/6_final.odb IR_SPEF=build/emp_top/6_final_slow.spef \
+#     IR_SLICE_REPORT=build/signoff/emp_slice/report.json \
 #     IR_LIMIT=2.5 IR_REGFILE_MW=0.5 openroad -exit -no_init -threads 4 scripts/ir_spec.tcl
 # IR_REGFILE_MW=liberty keeps the register files at their Liberty power.
+# IR_SLICE_MW sets the slice's power in mW in place of its sign-off figure.
 
 # The register files get their power from a copy of the kit's Liberty view,
 # written here without internal power and with the leakage set to the figure
-# asked for. set_pdnsim_inst_power can't be used for this: in the installed
-# OpenROAD it adds to the Liberty power of the instance instead of replacing
-# it, while the report's total shows the replaced figure.
+# asked for. The slice's budget views, written by write_timing_model, hold no
+# power at all, so their copies get the slice's sign-off power as leakage.
+# That figure counts each SRAM at its Liberty power plus 3 mW. Neither can
+# use set_pdnsim_inst_power: in the installed OpenROAD it adds to the
+# Liberty power of the instance instead of replacing it, while the report's
+# total shows the replaced figure.
 
 set ::env(LEVEL)        emp_top
 set ::env(FLOW_CORNERS) typical
@@ -36,6 +41,9 @@ set regfile [expr {[info exists ::env(IR_REGFILE_MW)] ? $::env(IR_REGFILE_MW) : 
 set out     [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/emp_top"}]/ir_spec
 set kit_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
 set own_lib $out/fakeregfile_32x46.lib
+set slice_report [expr {[info exists ::env(IR_SLICE_REPORT)] ? $::env(IR_SLICE_REPORT) : "build/signoff/emp_slice/report.json"}]
+set slice_given  [expr {[info exists ::env(IR_SLICE_MW)] ? $::env(IR_SLICE_MW) : ""}]
+set slice_views  [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "build/emp_slice/views"}]
 set supply  0.70
 
 if {![string is double -strict $limit] || $limit <= 0} {
@@ -44,7 +52,15 @@ if {![string is double -strict $limit] || $limit <= 0} {
 if {$regfile ne "liberty" && (![string is double -strict $regfile] || $regfile < 0)} {
   fail "register file power '$regfile' is neither a figure in mW nor 'liberty'"
 }
-foreach file [list $odb $config $kit_lib {*}$spef] {
+if {$slice_given ne "" && (![string is double -strict $slice_given] || $slice_given <= 0)} {
+  fail "slice power '$slice_given' is not a positive figure in mW"
+}
+set slice_libs {}
+foreach bound {min max} {
+  lappend slice_libs $slice_views/emp_slice_typical_budget_$bound.lib
+}
+foreach file [list $odb $config $kit_lib {*}$spef {*}$slice_libs \
+              {*}[expr {$slice_given eq "" ? $slice_report : ""}]] {
   if {![file readable $file]} {
     fail "$file cannot be read"
   }
@@ -58,8 +74,8 @@ file mkdir $out
 # [power] sources, one "net layer x y" line per point, and writes the
 # register file's Liberty view
 set helper {
-import re, sys, tomllib
-config, kit, own, microwatts = sys.argv[1:]
+import json, re, sys, tomllib
+config, kit, own, microwatts, report, given, out, *slice_views = sys.argv[1:]
 with open(config, 'rb') as handle:
     sources = tomllib.load(handle)['power']['sources']
 for net, points in sources.items():
@@ -84,13 +100,44 @@ if microwatts != 'liberty':
     if count != 1:
         raise SystemExit(f'{count} cell_leakage_power lines in the kit view')
     open(own, 'w').write(text)
+
+# Slice power: the sign-off figure, or the one given
+if given:
+    slice_mw = float(given)
+else:
+    figures = json.load(open(report)).get('figures', {})
+    if 'power_mw' not in figures:
+        raise SystemExit(f'{report} holds no power_mw figure')
+    slice_mw = float(figures['power_mw'])
+if slice_mw <= 0:
+    raise SystemExit(f'slice power {slice_mw} mW is not above zero')
+scale = {'1mW': 1e-3, '1uW': 1.0, '100nW': 1e1, '10nW': 1e2, '1nW': 1e3, '1pW': 1e6}
+for view in slice_views:
+    text = open(view).read()
+    unit = re.search(r'leakage_power_unit\s*:\s*"?([0-9]+[munp]?W)"?', text)
+    if not unit or unit.group(1) not in scale:
+        raise SystemExit(f'no known leakage unit in {view}')
+    if 'cell_leakage_power' in text:
+        raise SystemExit(f'{view} already holds a leakage power')
+    text, count = re.subn(r'(cell\s*\(\s*"?emp_slice"?\s*\)\s*\{)',
+                          rf'\g<1>\n    cell_leakage_power : {slice_mw * 1e3 * scale[unit.group(1)]:.6g};', text)
+    if count != 1:
+        raise SystemExit(f'{count} emp_slice cells in {view}')
+    open(f'{out}/{view.rsplit("/", 1)[-1]}', 'w').write(text)
+print('slice', slice_mw)
 }
 set microwatts [expr {$regfile eq "liberty" ? "liberty" : $regfile * 1e3}]
-if {[catch {exec python3 -c $helper $config $kit_lib $own_lib $microwatts} listing]} {
+if {[catch {exec python3 -c $helper $config $kit_lib $own_lib $microwatts $slice_report $slice_given $out \
+              {*}$slice_libs} listing]} {
   fail "inputs not prepared: [lindex [split $listing "\n"] end]"
 }
+set slice_mw [lindex [split $listing "\n"] end]
+if {[lindex $slice_mw 0] ne "slice" || ![string is double -strict [lindex $slice_mw 1]]} {
+  fail "unparsed slice power '$slice_mw'"
+}
+set slice_mw [lindex $slice_mw 1]
 set points [dict create]
-foreach line [split $listing "\n"] {
+foreach line [lrange [split $listing "\n"] 0 end-1] {
   if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]] ||
       ![string is double -strict [lindex $line 3]]} {
     fail "unparsed supply point '$line'"
@@ -106,20 +153,25 @@ foreach net {VDD VSS} {
 # ------------------------------------------------------------------------------
 # Design and power
 # ------------------------------------------------------------------------------
-# The common setup reads the kit's register file view by its path. While it
-# runs, read_liberty is wrapped to read the own view in its place.
+# The common setup reads the kit's register file view and the slice's views
+# by their paths. While it runs, read_liberty is wrapped to read the own
+# copies in their place.
+set replaced [dict create]
 if {$regfile ne "liberty"} {
-  rename read_liberty read_kit_liberty
-  proc read_liberty {args} {
-    global kit_lib own_lib
-    read_kit_liberty {*}[lmap arg $args {expr {$arg eq $kit_lib ? $own_lib : $arg}}]
-  }
+  dict set replaced $kit_lib $own_lib
 }
+foreach file $slice_libs {
+  dict set replaced $file $out/[file tail $file]
+}
+rename read_liberty read_kit_liberty
+proc read_liberty {args} {
+  global replaced
+  read_kit_liberty {*}[lmap arg $args {expr {[dict exists $replaced $arg] ? [dict get $replaced $arg] : $arg}}]
+}
+set ::env(SLICE_VIEW_DIR) $slice_views
 source flow/common/setup.tcl
-if {$regfile ne "liberty"} {
-  rename read_liberty {}
-  rename read_kit_liberty read_liberty
-}
+rename read_liberty {}
+rename read_kit_liberty read_liberty
 
 # Typical corner with OpenSTA's default activity. The parasitics are optional
 # and change only the switching part of the cells' power.
@@ -152,6 +204,26 @@ foreach name $regfiles {
 }
 puts [format "IR_SPEC database %s, %d register files at %s, up to %.3f mW each" $odb [llength $regfiles] \
   [expr {$regfile eq "liberty" ? "their Liberty power" : "$regfile mW"}] $highest]
+
+# Every slice instance must draw the slice's power
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "emp_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+if {![llength $slices]} {
+  fail "no emp_slice instance in $odb"
+}
+foreach name $slices {
+  set power [expr {[lindex [sta::instance_power [get_cells $name] [sta::cmd_scene]] 3] * 1e3}]
+  if {$power <= 0 || abs($power - $slice_mw) > 1e-3 * $slice_mw} {
+    fail [format "%s draws %.4f mW, not %.4f mW" $name $power $slice_mw]
+  }
+}
+set total [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] * 1e3}]
+puts [format "IR_SPEC %d slices at %.3f mW each (%s), design %.2f mW" [llength $slices] $slice_mw \
+  [expr {$slice_given eq "" ? $slice_report : "given"}] $total]
 
 # ------------------------------------------------------------------------------
 # Grid resistance

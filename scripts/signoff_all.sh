@@ -98,6 +98,9 @@ if [ $slice_built = 1 ] && [ $top_built = 1 ]; then
   step flat_timing make flat-timing
   step scan_shift make scan-shift
   step slvt make slvt-check
+
+  # The drop check reads the slice's power from its finished sign-off
+  wait "$slice_pid"
   step ir_spec make ir-spec
 fi
 for pid in $slice_pid $top_pid $four_state_pid; do
