@@ -21,7 +21,7 @@ type
 
   part_t      : enum {LANES, CONTROL};
   tag_state_t : enum {FREE, SENT, DONE};
-  phase_t     : enum {IDLE, WAIT_ACK, WAIT_RELEASE};
+  phase_t     : enum {IDLE, WAIT_ACK, ACKED, WAIT_RELEASE};
   kind_t      : enum {STAGE_WRITE, COMMIT, CONFIG_WRITE, CONFIG_READ};
 
   -- lane message: request, result or credit
@@ -95,6 +95,9 @@ var
   mgmt_command  : command_t;
   next_id       : access_t;
   staging       : boolean;
+  holdoff       : boolean;
+  ack_stage1    : boolean;
+  ack_stage1_id : access_t;
   ack_sync      : boolean;
   ack_sync_id   : access_t;
 
@@ -199,10 +202,11 @@ begin
          end end;
 end;
 
--- The core follows every change of core_req within three clk cycles (two
--- synchronizer stages and one register), which is less than one mgmt_clk
--- cycle. The host and the management block act only at mgmt_clk edges, so
--- they see the core caught up.
+-- The core has followed core_req. The hold-off gives this before a core
+-- access, and the clock ratio elsewhere: the core sees every request and
+-- takes a withdrawn one, if at all, before the host's next staging write.
+-- With clk below about 950 MHz a core reset that ends as the request
+-- falls can break the latter.
 function CoreSettled(): boolean;
 begin
   return request_sync = core_req & (core_ack -> request_sync);
@@ -273,6 +277,9 @@ begin
   undefine mgmt_command;
   next_id    := 0;
   staging    := false;
+  holdoff    := false;
+  ack_stage1 := false;
+  undefine ack_stage1_id;
   ack_sync   := false;
   undefine ack_sync_id;
 
@@ -482,6 +489,17 @@ end;
 -- Host at the control port
 -- =============================================================================
 
+-- The block samples ctl_req low at its next edge, before the host can raise
+-- it again, and withdraws an open core request at once.
+procedure DropRequest();
+begin
+  ctl_req := false;
+  if !mgmt_reset & core_req then
+    core_req := false;
+    holdoff  := true;
+  end;
+end;
+
 procedure HostRequest(kind: kind_t);
 begin
   host_access.kind   := kind;
@@ -527,7 +545,16 @@ rule "host takes acknowledge"
 ==>
 begin
   assert ack_serial = host_access.serial "acknowledge for another host access";
-  ctl_req    := false;
+  host_phase := ACKED;
+end;
+
+-- A management reset after the acknowledge clears ctl_ack, and the pool
+-- takes the access again. Dropping ctl_req then withdraws its core request.
+rule "host drops request"
+  part = CONTROL & host_phase = ACKED & CoreSettled()
+==>
+begin
+  DropRequest();
   host_phase := WAIT_RELEASE;
 end;
 
@@ -546,15 +573,9 @@ rule "host abandons access"
   part = CONTROL & (reset_pending | mgmt_reset) & host_phase = WAIT_ACK & CoreSettled()
 ==>
 begin
-  ctl_req    := false;
+  DropRequest();
   host_phase := IDLE;
   undefine host_access;
-
-  -- The block samples ctl_req low at its next edge, before the host can
-  -- raise it again, and withdraws an open core request at once.
-  if !mgmt_reset & core_req then
-    core_req := false;
-  end;
 end;
 
 -- =============================================================================
@@ -571,11 +592,9 @@ begin
   ack_serial := host_access.serial;
 end;
 
--- Waiting for the old acknowledge to fall also covers a handshake that a
--- management reset abandoned.
 rule "management starts core access"
   part = CONTROL & !mgmt_reset & ctl_req & !ctl_ack & !core_req &
-  host_access.kind != STAGE_WRITE & !ack_sync & CoreSettled()
+  host_access.kind != STAGE_WRITE & !ack_sync & !holdoff & CoreSettled()
 ==>
 begin
   mgmt_command.kind    := host_access.kind;
@@ -635,6 +654,7 @@ begin
   ctl_ack       := false;
   undefine ack_serial;
   core_req      := false;
+  holdoff       := true;
 end;
 
 rule "management reset released"
@@ -642,6 +662,17 @@ rule "management reset released"
 ==>
 begin
   mgmt_reset := false;
+end;
+
+-- Loaded at each withdrawal and held in reset. The counter runs out four
+-- edges later, when the core has seen the request low and its last
+-- acknowledge has passed both synchronizer stages.
+rule "hold-off runs out"
+  part = CONTROL & holdoff & !mgmt_reset &
+  CoreSettled() & !core_ack & !ack_stage1 & !ack_sync
+==>
+begin
+  holdoff := false;
 end;
 
 -- =============================================================================
@@ -657,19 +688,33 @@ begin
     assert !core_ack "request raised while the core still acknowledges";
   end;
 
-  -- a request that falls before the acknowledge was abandoned by a management reset
+  -- a request that falls before the acknowledge was withdrawn
   if core_busy & !request_sync then
     core_abandon := true;
   end;
 end;
 
-rule "acknowledge crosses to management"
-  part = CONTROL & ack_sync != core_ack
+-- Each stage samples at its own time, so a pulse of core_ack that the
+-- core has already dropped can still reach ack_sync.
+rule "acknowledge enters first stage"
+  part = CONTROL & ack_stage1 != core_ack
 ==>
 begin
-  ack_sync := core_ack;
+  ack_stage1 := core_ack;
   if core_ack then
-    ack_sync_id := core_ack_id;
+    ack_stage1_id := core_ack_id;
+  else
+    undefine ack_stage1_id;
+  end;
+end;
+
+rule "acknowledge crosses to management"
+  part = CONTROL & ack_sync != ack_stage1
+==>
+begin
+  ack_sync := ack_stage1;
+  if ack_stage1 then
+    ack_sync_id := ack_stage1_id;
   else
     undefine ack_sync_id;
   end;
@@ -760,4 +805,5 @@ liveness "returns to idle"
   (part = LANES & !core_reset & LanesEmpty() &
    forall p: port_t do forall t: tag_t do ports[p].state[t] = FREE end end) |
   (part = CONTROL & !core_reset & !reset_pending & !mgmt_reset & host_phase = IDLE & !ctl_ack &
-   !core_req & !request_sync & !core_busy & !core_ack & !ack_sync & !write_pending);
+   !core_req & !holdoff & !request_sync & !core_busy & !core_ack & !ack_stage1 & !ack_sync &
+   !write_pending);

@@ -9,7 +9,7 @@ set -uo pipefail
 out=${1:?usage: run.sh OUTPUT_FOLDER [broken]}
 mode=${2:-models}
 here=$(cd "$(dirname "$0")" && pwd)
-threads=2
+threads=4
 limit=300
 failed=0
 
@@ -103,8 +103,13 @@ if [ "$mode" = models ]; then
 
 elif [ "$mode" = broken ]; then
   if break_model broken_core_settled "$here/emp_messages.m" \
-       'host_access.kind != STAGE_WRITE & !ack_sync & CoreSettled()' 'host_access.kind != STAGE_WRITE & !ack_sync'; then
+       'CoreSettled() & !core_ack & !ack_stage1 & !ack_sync' '!core_ack & !ack_stage1 & !ack_sync'; then
     check broken_core_settled "$out/broken_core_settled.m" "still acknowledges|acknowledge taken for another access"
+  fi
+
+  if break_model broken_no_holdoff "$here/emp_messages.m" \
+       '!ack_sync & !holdoff & CoreSettled()' '!ack_sync & CoreSettled()'; then
+    check broken_no_holdoff "$out/broken_no_holdoff.m" "acknowledge taken for another access"
   fi
 
   if break_model broken_no_withdraw "$here/emp_messages.m" \
