@@ -8,7 +8,8 @@ operation, limits and mode changes, budgets) and gave each fault with a
 failing case. Findings DR-1 to DR-8 come from that review. The revised plan
 was reviewed again, and cases R2-1 to R2-5 come from that second review.
 M1 is a counterexample that the Murphi model of the control handshake found
-after the RTL was written. The specification and the interface document
+after the RTL was written. M2 was found after layout, in cases worked at the
+rated and at the lowest clock ratio. The specification and the interface document
 carry every fix.
 
 Bench runs are named by their ``+test`` argument, as listed in
@@ -196,11 +197,26 @@ bench run or script that covers it.
        completes the old access, and its acknowledge answers the new one.
        An abandoned commit can likewise copy staging written after it.
      - high
-     - A withdrawn core request stays low for at least one ``mgmt_clk``
-       cycle. The core drops its acknowledge within three ``clk`` cycles of
-       seeing the request low, and ``clk`` must run at least three times as
-       fast as ``mgmt_clk`` (4.8 times at 1.2 GHz).
-     - ``model/murphi/run.sh`` (the messages model, and a copy in which the
-       core need not follow its request, which fails). The model assumes
-       that the core follows within one ``mgmt_clk`` cycle, which the
-       three-times rule gives. ``+test=mgmt_reset`` runs at 1.2 GHz.
+     - A withdrawn core request stays low for four ``mgmt_clk`` cycles, and
+       the next core access starts only with the core's acknowledge seen
+       low (specification, section 4).
+     - ``model/murphi/run.sh`` (the messages model, and copies whose
+       hold-off ends before the core has followed its request or is not
+       waited for, which fail). ``+test=mgmt_reset`` runs at 1.2 GHz.
+   * - M2
+     - The core has already taken a request that is then withdrawn, by a
+       management reset or by ``ctl_req`` falling after the pool took an
+       acknowledged access again. Its acknowledge rises late, and passes
+       the management synchronizer after the next core access has started
+       with ``core_ack_sync`` low. It completes that access: a ``COMMIT``
+       is acknowledged before its bank write, or never written when a core
+       reset follows, a ``PORT_CFG_P`` read returns 0, and lookups after
+       the acknowledge of a ``PORT_CFG_P`` write use the old group.
+     - high
+     - The hold-off of M1, counted with both synchronizers and the sampling
+       edge, with each crossing bounded to 833 ps in the constraints. A
+       withdrawn ``COMMIT`` that a core reset has held can still be taken
+       after the host's next staging write when ``clk`` runs below about
+       950 MHz at 250 MHz ``mgmt_clk``. That case is not fixed.
+     - ``+test=withdrawn`` (fails on the RTL without the hold-off),
+       ``model/murphi/run.sh broken`` (``broken_no_holdoff``)
