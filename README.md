@@ -34,9 +34,9 @@ another run were not measured by it. The slice of r22 has every sign-off figure 
 |---|---|---|
 | 4 lookups a cycle with disjoint tables (bar 3.96) | 4.000 | 6604589, signoff `bench`, run emp_slice r19 |
 | Request-to-result latency at most 13 cycles | 12 cycles | 6604589, signoff `bench`, run emp_slice r19 |
-| Bench: 12 runs at most, under 40 s | 11 runs, 15.7 s of simulation | a18e174, signoff `bench`, run emp_slice r16 |
-| Mutants caught: 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (signoff `mutants`) | 6604589, run emp_slice r19 |
-| Coverage: 90% of lines and branches | 100% (164 of 164) and 100% (47 of 47) | 6604589, run emp_slice r19 |
+| Bench: 12 runs at most, under 40 s | 12 runs, 14.3 s of simulation | dfba84f, `signoff run --only lock,design,bench,mutants,coverage` |
+| Mutants caught: 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (signoff `mutants`) | dfba84f, the same run |
+| Coverage: 90% of lines and branches | 100% (457 of 457) and 100% (152 of 152) | dfba84f, the same run |
 | Slice size about 26,000 cells, ceiling 52,000 (WAYS 2 to 4) | 20,799 synthesized (WAYS = 4), 31,199 placed at sign-off, 35,025 in the final database with taps and fill | 3efefd5, run emp_slice r22 |
 | Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 38,822 placed at sign-off; 47,153 in the final database with taps, clock, slew and hold buffers | 3efefd5, run emp_top r25 |
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
@@ -59,6 +59,24 @@ another run were not measured by it. The slice of r22 has every sign-off figure 
 ## Status
 
 Release 1.0 has not been made, and the pool is not signed off.
+
+- Since the runs below, the management logic holds a withdrawn core request low for four `mgmt_clk`
+  cycles (commit 4b2367a, design review M2), because the late acknowledge of a withdrawn request could
+  complete the next `COMMIT` or `PORT_CFG_P` access. `+test=withdrawn` fails on the RTL before it and
+  passes after it. The own drop check now gives each slice its sign-off power. The first layout with
+  the hold-off, run emp_top r27 on slice run r24 ([runs/emp_top_r27_handshake.rst](runs/emp_top_r27_handshake.rst)),
+  reached the top's final stage (setup +11.8 ps at SS, hold +12.7 ps at FF, on the flow's timing), but
+  its GDS step stopped on the slice's missing GDS, and no sign-off, flat timing or routed drop check
+  has run on it. Every sign-off figure below is therefore of a layout without the hold-off. On r27's
+  placement the own drop check with the slices powered reads 2.289% on VDD and 1.918% on VSS against
+  2.5%, worst at `u_slice0`'s supply pins. The slice of r24 read setup -3.7 ps at SS on the flow's
+  timing, where run r23 read +0.2 ps on the same inputs.
+- Weaknesses found with the hold-off: a withdrawn `COMMIT` that a core reset has held can still be
+  taken after the host's next staging write when `clk` runs below about 950 MHz at 250 MHz
+  `mgmt_clk` (design review M2, not fixed); `+test=withdrawn` reproduces cases B and C of the old RTL
+  only with exactly coincident clock edges, as the zero-delay simulation resolves them; its check that
+  a core access's `ctl_ack` comes at least two edges after the request is the only bound the interface
+  supports; the Murphi messages model takes 188 s of its 300 s limit.
 
 The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst)) gives:
 
@@ -137,7 +155,8 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
   [runs/release_r24.rst](runs/release_r24.rst)) did not reach the top's sign-off.
 
 RTL freeze is declared at commit b58bf68. Later RTL changes need a reason from a report, a review or a
-failing test; none has been made since.
+failing test. One has been made since: the hold-off of a withdrawn core request (commit 4b2367a,
+finding M2 of the design review, failing run `+test=withdrawn`).
 
 
 ## Building and testing
@@ -168,7 +187,7 @@ Other targets:
 | `make signoff` | every level to GDS, `signoff run` on each, flat timing, scan shift, SLVT, own drop (`ir-spec`), floorplan, hand-off and four-state checks, one verdict line (`build/release/steps.txt`) |
 | `make release` | the same with `signoff run --release` at both levels |
 | `make slvt-check` | SLVT share of each level and of the pool (`scripts/check_slvt.py`) |
-| `make ir-spec` | static drop of the top with each register file at the requirements' 0.5 mW (`scripts/ir_spec.tcl`) |
+| `make ir-spec` | static drop of the top with each register file at the requirements' 0.5 mW and each slice at its sign-off power (`scripts/ir_spec.tcl`) |
 
 ## Tools
 
