@@ -458,8 +458,12 @@ drop is measured by two checks, which differ in the register files' power.
 Sign-off counts each register file at its typical Liberty power plus
 0.5 mW. The own check (``make ir-spec``, OpenROAD's analysis fed at the
 points of section 5.1) counts each register file at the specification's
-0.5 mW, with OpenSTA's default activity for the cells. The static drop of
-each level in the release run is listed below. The top's figures are
+0.5 mW and each slice at its sign-off power, with OpenSTA's default
+activity for the cells. Its figures below are from the release run, when
+it left the slices without power. On the placement of run emp_top r27,
+with each slice at 57.66 mW, it reads 2.289% (16.02 mV) on ``VDD`` and
+1.918% (13.43 mV) on ``VSS``. The static drop of each level in the release
+run is listed below. The top's figures are
 against the 0.70 V of the analysis, with ideal supplies at the points of
 section 5.1.
 
