@@ -56,11 +56,29 @@ at 0.5 mW gave::
     IR_SPEC PASS VDD  2.289%  16.02 mV at u_slice0 VDD (100.008, 73.257) (limit 2.5%)
     IR_SPEC PASS VSS  1.918%  13.43 mV at u_slice0 VSS (100.008, 72.873) (limit 2.5%)
 
+Slice sign-off
+==============
+
+``make signoff`` at commit 6222662 in the same clone, started at 15:28 UTC
+once the slice's and the top's GDS and views were built, took both builds
+as up to date (``slice_build pass 0 s``, ``top_build pass 0 s``). The
+slice's sign-off (run emp_slice r24) failed on one slack item::
+
+    FAIL  slack        35 of 36 items passed, 230 s
+            fail setup/func/SS: -0.00394 ns (at least 0), rst_n to _34581_/D; 2 of 10833 endpoints miss, by 0.005378 ns in all
+    SIGNOFF FAIL emp_slice (not signed off): 27 passed; failed: slack
+
+Every other check passed, power 57.66 mW. The path is the slice's reset
+input to a flop, the one the flow's final stage read at -3.7 ps. Run
+emp_slice r23 passed this item at +0.2 ps on the same inputs, so the two
+builds differ after the route. The cause was not traced.
+
 Not done
 ========
 
-The top's GDS step stopped, because ``make slice-views`` does not build
-the slice's GDS, which the top's GDS merges. ``make slice-final`` was
-started after it. Neither level's sign-off, flat timing, the scan and
-SLVT checks, nor the drop check on the routed top ran on this layout, so
-the layout is not checked, and the figures above are the flow's own.
+The top's GDS step stopped at first, because ``make slice-views`` does not
+build the slice's GDS, which the top's GDS merges. ``make slice-final`` and
+the top's GDS and views were then run in the clone (done at 15:27 UTC).
+The top's sign-off, flat timing, the scan and SLVT checks ran after the
+session's landing and are not recorded here, so the top's layout is not
+checked, and its figures above are the flow's own.

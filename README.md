@@ -69,8 +69,9 @@ Release 1.0 has not been made, and the pool is not signed off.
   its GDS step stopped on the slice's missing GDS, and no sign-off, flat timing or routed drop check
   has run on it. Every sign-off figure below is therefore of a layout without the hold-off. On r27's
   placement the own drop check with the slices powered reads 2.289% on VDD and 1.918% on VSS against
-  2.5%, worst at `u_slice0`'s supply pins. The slice of r24 read setup -3.7 ps at SS on the flow's
-  timing, where run r23 read +0.2 ps on the same inputs.
+  2.5%, worst at `u_slice0`'s supply pins. The slice of r24 fails its sign-off on one slack item, setup
+  -3.94 ps at SS from `rst_n` to one flop (2 of 10,833 endpoints), where run r23 passed at +0.2 ps on
+  the same inputs; every other slice check passes.
 - Weaknesses found with the hold-off: a withdrawn `COMMIT` that a core reset has held can still be
   taken after the host's next staging write when `clk` runs below about 950 MHz at 250 MHz
   `mgmt_clk` (design review M2, not fixed); `+test=withdrawn` reproduces cases B and C of the old RTL
