@@ -73,12 +73,24 @@ input to a flop, the one the flow's final stage read at -3.7 ps. Run
 emp_slice r23 passed this item at +0.2 ps on the same inputs, so the two
 builds differ after the route. The cause was not traced.
 
+Drop check on the routed top
+============================
+
+``make ir-spec`` on the final database and its SS parasitics, with each
+slice at the power of the slice's sign-off above (16:20 UTC)::
+
+    IR_SPEC 4 slices at 57.661 mW each (build/signoff/emp_slice/report.json), design 282.22 mW
+    IR_SPEC PASS VDD  2.295%  16.07 mV at u_slice0 VDD (100.008, 73.257) (limit 2.5%)
+    IR_SPEC PASS VSS  1.919%  13.43 mV at u_slice0 VSS (100.008, 72.873) (limit 2.5%)
+
+Both rails meet the 2.5% share, with 0.2% left on ``VDD``.
+
 Not done
 ========
 
 The top's GDS step stopped at first, because ``make slice-views`` does not
 build the slice's GDS, which the top's GDS merges. ``make slice-final`` and
 the top's GDS and views were then run in the clone (done at 15:27 UTC).
-The top's sign-off, flat timing, the scan and SLVT checks ran after the
-session's landing and are not recorded here, so the top's layout is not
+The top's sign-off, flat timing, the scan and SLVT checks were still running
+at the session's end and are not recorded here, so the top's layout is not
 checked, and its figures above are the flow's own.

@@ -68,8 +68,8 @@ Release 1.0 has not been made, and the pool is not signed off.
   reached the top's final stage (setup +11.8 ps at SS, hold +12.7 ps at FF, on the flow's timing), but
   its GDS step stopped on the slice's missing GDS, and no sign-off, flat timing or routed drop check
   has run on it. Every sign-off figure below is therefore of a layout without the hold-off. On r27's
-  placement the own drop check with the slices powered reads 2.289% on VDD and 1.918% on VSS against
-  2.5%, worst at `u_slice0`'s supply pins. The slice of r24 fails its sign-off on one slack item, setup
+  routed top the own drop check with the slices powered (57.66 mW each) reads 2.295% (16.07 mV) on VDD
+  and 1.919% (13.43 mV) on VSS against 2.5%, worst at `u_slice0`'s supply pins (`make ir-spec`). The slice of r24 fails its sign-off on one slack item, setup
   -3.94 ps at SS from `rst_n` to one flop (2 of 10,833 endpoints), where run r23 passed at +0.2 ps on
   the same inputs; every other slice check passes.
 - Weaknesses found with the hold-off: a withdrawn `COMMIT` that a core reset has held can still be
