@@ -214,9 +214,6 @@ bench run or script that covers it.
        the acknowledge of a ``PORT_CFG_P`` write use the old group.
      - high
      - The hold-off of M1, counted with both synchronizers and the sampling
-       edge, with each crossing bounded to 833 ps in the constraints. A
-       withdrawn ``COMMIT`` that a core reset has held can still be taken
-       after the host's next staging write when ``clk`` runs below about
-       950 MHz at 250 MHz ``mgmt_clk``. That case is not fixed.
+       edge, with each crossing bounded to 833 ps in the constraints.
      - ``+test=withdrawn`` (fails on the RTL without the hold-off),
        ``model/murphi/run.sh broken`` (``broken_no_holdoff``)

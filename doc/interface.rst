@@ -70,7 +70,8 @@ while its reset is asserted.
 While the control port is in use, ``clk`` must run at least three times as
 fast as ``mgmt_clk`` (750 MHz against 250 MHz), at any phase. At 1.2 GHz it
 runs 4.8 times as fast. While no control access is open, either clock may
-stop, and ``clk`` may run at any rate.
+stop, and ``clk`` may run at any rate, except that ``clk`` keeps that ratio
+until four ``mgmt_clk`` cycles after ``ctl_req`` or ``mgmt_rst_n`` falls.
 
 1.3 Test
 ========

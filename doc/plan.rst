@@ -205,21 +205,28 @@ Quantity                                      Bound
 Crossing delay D, each direction              833 ps, not above Tc
 ``clk`` period Tc                             at most Tm / 3
 Falling request at the core's first flop      W + D
-First ``clk`` edge that samples it            W + D + Tc
-Core acknowledge low for good                 W + D + 4 Tc
-Falling acknowledge at the management flop    W + 2 D + 4 Tc, at most W + 2 Tm
+Last ``clk`` edge that can take the request   W + D + 2 Tc
+Core acknowledge low for good                 W + D + 3 Tc
+Falling acknowledge at the management flop    W + 2 D + 3 Tc, at most W + 5 Tm / 3
 ============================================  ================================
 
-The first ``clk`` edge after the request's fall arrives samples it, maybe
-into a metastable state. The core's synchronizer and its acknowledge
-register then take up to three more cycles, one of them for a sample that
-resolved the old way. The acknowledge cannot rise again, because the core
-raises it only while its synchronized request is high. On the management
-side the fall arrives by edge W+2. Edge W+2 can sample it metastable, edge
-W+3 samples it for certain, and ``core_ack_sync``, the second flop, is low
-for good from edge W+4. Any earlier rise of the acknowledge has passed
-through by then. The management logic therefore holds its request low
-until edge W+4, and starts a core access only with ``core_ack_sync`` low.
+The core's request synchronizer has two flops. If the first ``clk`` edge
+after the request's fall arrives samples it cleanly, that edge is at most
+W + D + Tc, and the synchronized request is low from the next edge. If it
+samples it metastable, that edge is at about W + D, and the synchronized
+request is low two edges later. The core copies a command only at an edge
+before which its synchronized request is high, so the last edge at which it
+can take a withdrawn request is W + D + 2 Tc. At 250 MHz ``mgmt_clk`` that
+is at most 3.5 ns after W (``clk`` at 750 MHz), before edge W+1, the first
+that can take the host's next staging write; a core reset only holds the
+copy back within that window. The acknowledge register clears at the next
+edge, by W + D + 3 Tc, and cannot rise again, because the core raises it
+only while its synchronized request is high. On the management side the
+fall arrives by edge W+2. Edge W+2 can sample it metastable, edge W+3
+samples it for certain, and ``core_ack_sync``, the second flop, is low for
+good from edge W+4. Any earlier rise of the acknowledge has passed through
+by then. The management logic therefore holds its request low until edge
+W+4, and starts a core access only with ``core_ack_sync`` low.
 A management reset loads the hold-off at every edge of the reset, so the
 request stays low until the fourth edge after the logic leaves reset.
 

@@ -72,9 +72,7 @@ Release 1.0 has not been made, and the pool is not signed off.
   and 1.919% (13.43 mV) on VSS against 2.5%, worst at `u_slice0`'s supply pins (`make ir-spec`). The slice of r24 fails its sign-off on one slack item, setup
   -3.94 ps at SS from `rst_n` to one flop (2 of 10,833 endpoints), where run r23 passed at +0.2 ps on
   the same inputs; every other slice check passes.
-- Weaknesses found with the hold-off: a withdrawn `COMMIT` that a core reset has held can still be
-  taken after the host's next staging write when `clk` runs below about 950 MHz at 250 MHz
-  `mgmt_clk` (design review M2, not fixed); `+test=withdrawn` reproduces cases B and C of the old RTL
+- Weaknesses found with the hold-off: `+test=withdrawn` reproduces cases B and C of the old RTL
   only with exactly coincident clock edges, as the zero-delay simulation resolves them; its check that
   a core access's `ctl_ack` comes at least two edges after the request is the only bound the interface
   supports; the Murphi messages model takes 188 s of its 300 s limit.
