@@ -6,7 +6,12 @@
 source flow/common/setup.tcl
 source flow/emp_slice/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
-read_db $build/route.odb
+
+# A second round starts from the first's database, timed on its extraction
+# (ECO_FROM and ECO_STAGE)
+set from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+read_db $build/$from.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -16,9 +21,9 @@ set block [ord::get_db_block]
 # the router's patches. Read before the SDC, so that it picks its reference
 # register as sign-off does, and again after it for the SDC's loads.
 proc annotate {} {
-  global build corners
+  global build corners from
   foreach corner $corners {
-    read_spef -corner $corner $build/route.spef
+    read_spef -corner $corner $build/$from.spef
   }
 }
 annotate
@@ -26,7 +31,7 @@ set ::clock_tree_built 1
 read_constraints
 annotate
 clock_report routed
-report_routed_stage eco_before
+report_routed_stage ${stage}_before
 
 set placed {}
 foreach inst [$block getInsts] {
@@ -148,4 +153,4 @@ check_antennas -report_file $build/reports/eco_antennas.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
-save_stage eco
+save_stage $stage
