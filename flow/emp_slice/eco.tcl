@@ -98,8 +98,19 @@ if {$clock_target - $centre > 5.0} {
 # Setup to 8 ps: in the release run of commit 48da610 (slice r17) a 3 ps
 # repair lost 3.4 ps in the reroute and signed off at -0.45 ps. Hold to 12 ps
 # at every corner, which leaves the top its own margin.
+#
+# A later round sizes and swaps, and inserts no buffer on a setup path:
+# run emp_slice r25's second round stopped in the buffering move with
+# RSZ-0074 (no global route to 7 of the 8 pins of a net that the first
+# round had cloned and its reroute had routed). The path that the first
+# round's reroute left at -3.9 ps in run r24 (rst_n to _34581_/D) has a
+# BUFx2 that drives 8 fF at its head and a pin swap that cost 4 ps.
 repair_design -max_utilization 70
-repair_timing -setup -setup_margin 8 -max_utilization 70
+if {$stage eq "eco"} {
+  repair_timing -setup -setup_margin 8 -max_utilization 70
+} else {
+  repair_timing -setup -setup_margin 8 -max_utilization 70 -skip_buffering
+}
 repair_timing -hold -hold_margin 12 -max_utilization 70
 
 # ------------------------------------------------------------------------------
