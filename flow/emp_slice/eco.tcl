@@ -6,12 +6,7 @@
 source flow/common/setup.tcl
 source flow/emp_slice/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
-
-# A second round starts from the first's database, timed on its extraction
-# (ECO_FROM and ECO_STAGE)
-set from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
-set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
-read_db $build/$from.odb
+read_db $build/route.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -21,9 +16,9 @@ set block [ord::get_db_block]
 # the router's patches. Read before the SDC, so that it picks its reference
 # register as sign-off does, and again after it for the SDC's loads.
 proc annotate {} {
-  global build corners from
+  global build corners
   foreach corner $corners {
-    read_spef -corner $corner $build/$from.spef
+    read_spef -corner $corner $build/route.spef
   }
 }
 annotate
@@ -31,7 +26,7 @@ set ::clock_tree_built 1
 read_constraints
 annotate
 clock_report routed
-report_routed_stage ${stage}_before
+report_routed_stage eco_before
 
 set placed {}
 foreach inst [$block getInsts] {
@@ -98,19 +93,8 @@ if {$clock_target - $centre > 5.0} {
 # Setup to 8 ps: in the release run of commit 48da610 (slice r17) a 3 ps
 # repair lost 3.4 ps in the reroute and signed off at -0.45 ps. Hold to 12 ps
 # at every corner, which leaves the top its own margin.
-#
-# A later round sizes and swaps, and inserts no buffer on a setup path:
-# run emp_slice r25's second round stopped in the buffering move with
-# RSZ-0074 (no global route to 7 of the 8 pins of a net that the first
-# round had cloned and its reroute had routed). The path that the first
-# round's reroute left at -3.9 ps in run r24 (rst_n to _34581_/D) has a
-# BUFx2 that drives 8 fF at its head and a pin swap that cost 4 ps.
 repair_design -max_utilization 70
-if {$stage eq "eco"} {
-  repair_timing -setup -setup_margin 8 -max_utilization 70
-} else {
-  repair_timing -setup -setup_margin 8 -max_utilization 70 -skip_buffering
-}
+repair_timing -setup -setup_margin 8 -max_utilization 70
 repair_timing -hold -hold_margin 12 -max_utilization 70
 
 # ------------------------------------------------------------------------------
@@ -164,4 +148,4 @@ check_antennas -report_file $build/reports/eco_antennas.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
-save_stage $stage
+save_stage eco
