@@ -148,20 +148,17 @@ $(SLICE)/eco.odb: $(SLICE)/eco.stamp $(SLICE)/route.odb $(SLICE)/route.spef
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) \
 	  bash flow/common/eco_run.sh emp_slice flow/emp_slice/eco.tcl eco
 
-# A second round on the extraction of the first, for the misses that the
-# first round's own reroute leaves: in run emp_slice r24 the first round
-# ended at +4.1 ps on its estimate and the rerouted database at -3.7 ps
-# (rst_n to one flop, one long branch of a 56-sink reset net, and the
-# clock root that the round added)
+# A sizing round on the extraction of the first, for the misses that the
+# first round's own reroute leaves (flow/emp_slice/eco_last.tcl)
 $(SLICE)/eco.spef: export EXTRACT_STAGE = eco
 $(SLICE)/eco.spef: $(SLICE)/eco.odb flow/emp_slice/extract.tcl
 	$(call stage_run,emp_slice,flow/emp_slice/extract.tcl,extract_eco)
 
-$(SLICE)/eco2.stamp: $(SLICE)/eco.stamp FORCE
+$(SLICE)/eco2.stamp: $(SLICE)/eco.stamp flow/emp_slice/eco_last.tcl FORCE
 	$(stamp_recipe)
 $(SLICE)/eco2.odb: $(SLICE)/eco2.stamp $(SLICE)/eco.odb $(SLICE)/eco.spef
-	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco ECO_STAGE=eco2 \
-	  bash flow/common/eco_run.sh emp_slice flow/emp_slice/eco.tcl eco2
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco \
+	  bash flow/common/eco_run.sh emp_slice flow/emp_slice/eco_last.tcl eco2
 
 $(SLICE)/final.stamp: $(SLICE)/eco2.stamp flow/common/final.tcl flow/common/clock_tree.tcl flow/emp_slice/final.tcl FORCE
 	$(stamp_recipe)
