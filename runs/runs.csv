@@ -69,3 +69,4 @@ emp_slice_r23,emp_slice,final,2026-12-23T21:53Z,2cc5f47,0.0002,0.0,0.0138,0,0,45
 emp_top_r26,emp_top,final,2026-12-24T00:48Z,aefa962,0.0028,0.0,0.0024,0,0,5288.0,45453,"development run, not a release run: stages through the route extraction from a clone of b48917b, ECO rounds to sign-off at aefa962 on slice r23; the first two ECO rounds took 54 and 16 late leaf delay links off; final top flops 474.9 to 542.4 ps nominal at SS (r25: 468.2 to 571.2 ps); two global-route trials not kept (emp_top_r26_clock.rst)"
 emp_slice_r24,emp_slice,final,2026-12-24T10:40Z,dc9c2d0,-0.0037,-0.0048,0.0111,,,4503.3,35027,"clean clone, make slice-views: final database and views, no GDS (the views target does not build it); flow timing setup -3.7 ps at SS where r23 read +0.2 ps on the same inputs; GDS built later; sign-off at 6222662 FAIL on setup/func/SS -3.94 ps (rst_n to _34581_/D, 2 of 10,833 endpoints), every other check passes, power 57.66 mW (emp_top_r27_handshake.rst)"
 emp_top_r27,emp_top,final,2026-12-24T13:16Z,740e63f,0.0118,0.0,0.0127,,,5269.0,45934,"first layout with the hold-off of withdrawn core requests (4b2367a), on slice r24; ECO rounds took 4 and 0 leaf links off; final stage setup +11.8 ps SS, hold +20.6 ps SS and +12.7 ps FF; GDS stopped on the missing slice GDS; own drop check with slices at 57.66 mW on its placement 2.289% VDD, 1.918% VSS; sign-off, flat timing and the routed drop check not run (emp_top_r27_handshake.rst)"
+emp_slice_r25,emp_slice,final,2026-12-24T19:16Z,4cc02fc,-0.0007,-0.0007,0.0110,,,4503.1,35027,"clean clone on run r24's build folder; first ECO round again (same database), then the new sizing round eco2 resized 4 cells (-3.7 ps to +7.1 ps on its estimate, 12 nets rerouted); flow timing -0.7 ps at SS; sign-off SIGNOFF PASS, also with --release: setup +0.26 ps SS, hold +10.5 ps FF, 57.66 mW (emp_top_r28_signoff.rst)"
