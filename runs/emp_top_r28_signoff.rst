@@ -111,8 +111,12 @@ r24's slice views. The final stage's worst paths all start at
 
 ``clone28921``, a clone that the last round made, stands at
 (482.6, 207.1) um, within 5 um of its eight loads, and drives 7.5 fF. The
-159 ps counts the wire from ``load_slew26735`` (25 um away) into it. Why
-that stage takes 159 ps on the final extraction was not traced.
+159 ps counts the wire into it. Read again on the final database with its
+SS parasitics and the pins' own lines (a probe outside the flow), the
+68-load net ``net26734`` of ``load_slew26735`` (25 um away) reaches
+``clone28921/A`` after 75.3 ps of wire with 227 ps of slew, and the BUFx4
+then takes 84.2 ps. Why the routed branch to that pin is so resistive
+(layer, detour or extraction) was not traced.
 
 Drop check on the routed top
 ============================
@@ -126,3 +130,50 @@ above (21:26 UTC)::
     IR_SPEC PASS VSS  1.919%  13.43 mV at u_slice0 VSS (100.008, 72.873) (limit 2.5%)
 
 The figures equal run r27's: the ECO rounds leave the grid as it was.
+
+Sign-off and own checks
+=======================
+
+``make signoff JOBS=8`` in the clone (``build/release/steps.txt``, from
+19:16 UTC; the slice's build was up to date)::
+
+    slice_build      pass       0 s
+    four_state       pass       5 s
+    top_build        pass    7620 s
+    slice_signoff    pass    1612 s
+    slice_check      pass       2 s
+    flat_timing      FAIL    2462 s
+    scan_shift       pass     312 s
+    slvt             pass       1 s
+
+The slice's sign-off in the run ended ``SIGNOFF PASS emp_slice: 28 passed``
+with the figures above, and wrote ``runs/signoff.csv``. The top's sign-off
+fails one slack item on the final stage's path::
+
+    FAIL  slack        41 of 42 items passed, 2096 s
+            fail setup/func/SS: -0.054823 ns (at least 0), stage2_req_valid to u_port2.u_input.entry1[70]$_DFFE_PP_/D; 9 of 12482 endpoints miss, by 0.4368 ns in all
+
+Every other check that had ended by 22:18 UTC passed: lock, size,
+structure, design, equiv, bench, rtl, coverage, gatesim, mutants,
+placement, lvs, electrical, parasitics, corners, crossings, grid, power,
+macros, drc, clocks, constrained, exceptions and sdc. Flat timing on the
+sign-off netlists and parasitics::
+
+    FLAT FAIL slow func: setup -54.8 ps, hold 19.7 ps, 0 over budget, 0 clock limits missed
+    FLAT PASS fast func: setup 130.8 ps, hold 12.9 ps, 5120 boundary paths within budget
+    FLAT PASS slow shift: setup 655.0 ps, hold 23.2 ps, 1272 boundary paths within budget
+    FLAT PASS fast shift: setup 741.6 ps, hold 12.5 ps, 1272 boundary paths within budget
+
+``clk`` reaches the registers at 508.8 to 588.6 ps (skew 79.8 ps) at SS
+and 306.8 to 357.1 ps (50.4 ps) at FF, within 600 ps and 100 ps. The scan
+shift passed (59 chains, 14,256 bits) and the SLVT check read 0.00% at both
+levels.
+
+Not done
+========
+
+The top's sign-off (its ``ir`` check and the checks after it), the run's
+own drop step and the hand-off had not ended when the session closed, so
+the top has no verdict from this run, and the top's
+``signoff run --release`` was not started. No ECO was made for the setup
+miss.

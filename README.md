@@ -11,7 +11,7 @@ register port on a 250 MHz management clock.
 
 *The top of run emp_top r25 (release run of commit 3efefd5), written by `flow/common/picture.tcl`, with its
 four slices as blocks along the south edge and the clock's routes drawn. The slice, with its clock routes,
-is in [runs/emp_slice_final.png](runs/emp_slice_final.png) (run emp_slice r22, release run of commit 3efefd5).*
+is in [runs/emp_slice_final.png](runs/emp_slice_final.png) (run emp_slice r25, commit 4cc02fc).*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is kept in
@@ -41,14 +41,14 @@ another run were not measured by it. The slice of r22 has every sign-off figure 
 | Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 38,822 placed at sign-off; 47,153 in the final database with taps, clock, slew and hold buffers | 3efefd5, run emp_top r25 |
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
 | Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | 6604589, runs emp_slice r19 (goal passes), emp_top r07 |
-| Core clock 833 ps at SS with 5% OCV, slice | setup +2.37 ps at SS, hold +13.6 ps; `signoff run --release`: `SIGNOFF PASS` | 3efefd5, run emp_slice r22 |
-| Core clock 833 ps at SS with 5% OCV, top | all 42 signoff `slack` items pass: setup +5.7 ps at SS, hold +25.1 ps at SS and +11.4 ps at FF | 3efefd5, run emp_top r25 |
-| Flat timing across both levels | func SS: `FLAT FAIL` on the clock limits only (next row), setup +4.5 ps, hold +25.1 ps, 0 of 5,120 boundary paths over budget (rerun after the make step's time-out); func FF, shift SS and FF: `FLAT PASS`, hold +11.4 ps at FF, 0 of 1,272 shift paths over budget | 3efefd5, runs emp_top r25 and emp_slice r22, `make flat-timing` |
-| Clock insertion at most 600 ps, skew within 100 ps | missed: flat, late derate at SS, 508.4 to 625.1 ps, skew 116.7 ps (lane gated branch `u_lane_p1_s1.request_clk`); at FF 304.2 to 389.4 ps, skew 85.2 ps. Run r22 met both (596.6 ps, 89.6 ps) | 3efefd5, run emp_top r25, `make flat-timing` |
+| Core clock 833 ps at SS with 5% OCV, slice | setup +0.26 ps at SS, hold +10.5 ps at FF; `SIGNOFF PASS`, and with `--release` | 4cc02fc, run emp_slice r25 (the first slice with the hold-off) |
+| Core clock 833 ps at SS with 5% OCV, top | run r25: all 42 signoff `slack` items pass, setup +5.7 ps at SS, hold +25.1 ps at SS and +11.4 ps at FF; run r28, the first top with the hold-off: 41 of 42 pass, setup -54.8 ps at SS on 9 of 12,482 endpoints (open) | 3efefd5, run emp_top r25; 4cc02fc, run emp_top r28 |
+| Flat timing across both levels | run r28: func SS `FLAT FAIL` on setup alone (-54.8 ps, the top path of the slack row), hold +19.7 ps, 0 of 5,120 boundary paths over budget, no clock limit missed; func FF, shift SS and FF: `FLAT PASS`, hold +12.9 ps at FF. Run r25 failed func SS on the clock limits (next row) | 4cc02fc, runs emp_top r28 and emp_slice r25, `make flat-timing` in `make signoff`; 3efefd5, run emp_top r25 |
+| Clock insertion at most 600 ps, skew within 100 ps | met in run r28: flat, late derate at SS, 508.8 to 588.6 ps, skew 79.8 ps; at FF 306.8 to 357.1 ps, skew 50.4 ps. Run r25 missed both at SS (625.1 ps, 116.7 ps) | 4cc02fc, run emp_top r28; 3efefd5, run emp_top r25 |
 | Slice clock pins within a few ps | 238.4 to 259.0 ps nominal at SS | 3efefd5, run emp_top r25 |
 | Clock slew at most 60 ps at TT | slice and top pass every clock item | 3efefd5, runs emp_slice r22, emp_top r25 |
-| Static IR drop: slice 0.5%, top 2.5% | slice 0.28% on VDD, 0.29% (2.06 mV) on VSS; top at sign-off 6.48% (45.3 mV) on VDD and 4.49% (31.4 mV) on VSS, with each register file at its Liberty power plus 0.5 mW (open, `tool:`); own check with 0.5 mW each (`make ir-spec`): 1.81% on VDD and 1.81% on VSS | 3efefd5, runs emp_slice r22, emp_top r25 |
-| Power | slice 57.66 mW; top 386.07 mW with four slices, the register files at their typical Liberty power | 3efefd5, runs emp_slice r22, emp_top r25 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% (2.05 mV), run r25; top at sign-off 6.48% (45.3 mV) on VDD and 4.49% (31.4 mV) on VSS, with each register file at its Liberty power plus 0.5 mW (open, `tool:`), run r25; own check (`make ir-spec`), each register file at 0.5 mW and each slice at its sign-off 57.66 mW, on the routed top of run r28: 2.295% (16.07 mV) on VDD and 1.919% (13.43 mV) on VSS | 3efefd5, run emp_top r25; 4cc02fc, runs emp_slice r25, emp_top r28 |
+| Power | slice 57.66 mW (run r22, and again in run r25); top 386.07 mW with four slices, the register files at their typical Liberty power | 3efefd5, runs emp_slice r22, emp_top r25 |
 | SLVT cells at most 25% | 0.00% in the slice, the top and the pool (`scripts/check_slvt.py`) | 3efefd5, runs emp_slice r22, emp_top r25 |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
@@ -60,24 +60,43 @@ another run were not measured by it. The slice of r22 has every sign-off figure 
 
 Release 1.0 has not been made, and the pool is not signed off.
 
-- Since the runs below, the management logic holds a withdrawn core request low for four `mgmt_clk`
-  cycles (commit 4b2367a, design review M2), because the late acknowledge of a withdrawn request could
-  complete the next `COMMIT` or `PORT_CFG_P` access. `+test=withdrawn` fails on the RTL before it and
-  passes after it. The own drop check now gives each slice its sign-off power. The first layout with
-  the hold-off, run emp_top r27 on slice run r24 ([runs/emp_top_r27_handshake.rst](runs/emp_top_r27_handshake.rst)),
-  reached the top's final stage (setup +11.8 ps at SS, hold +12.7 ps at FF, on the flow's timing), but
-  its GDS step stopped on the slice's missing GDS, and no sign-off, flat timing or routed drop check
-  has run on it. Every sign-off figure below is therefore of a layout without the hold-off. On r27's
-  routed top the own drop check with the slices powered (57.66 mW each) reads 2.295% (16.07 mV) on VDD
-  and 1.919% (13.43 mV) on VSS against 2.5%, worst at `u_slice0`'s supply pins (`make ir-spec`). The slice of r24 fails its sign-off on one slack item, setup
-  -3.94 ps at SS from `rst_n` to one flop (2 of 10,833 endpoints), where run r23 passed at +0.2 ps on
-  the same inputs; every other slice check passes.
+- The management logic holds a withdrawn core request low for four `mgmt_clk` cycles (commit 4b2367a,
+  design review M2), because the late acknowledge of a withdrawn request could complete the next
+  `COMMIT` or `PORT_CFG_P` access. `+test=withdrawn` fails on the RTL before it and passes after it.
+  The latest layout with it is runs emp_slice r25 and emp_top r28
+  ([runs/emp_top_r28_signoff.rst](runs/emp_top_r28_signoff.rst)), built by `make signoff JOBS=8` in a
+  clean clone of commit 4cc02fc on the build folder of runs r24 and r27, whose stages before the
+  changed ones stood by their content stamps. It is not a release run.
+  - Slice r25: the first ECO round ran again unchanged, and a new sizing round (`eco2`,
+    `flow/emp_slice/eco_last.tcl`) resized 4 cells on the reset path that failed run r24's sign-off
+    (-3.94 ps). `SIGNOFF PASS` (29 passed), and with `--release`: setup +0.26 ps at SS, hold +10.5 ps at
+    FF, 57.66 mW, drop 0.29%.
+  - Top r28: its three ECO rounds, final stage, GDS and views ran again on the new slice views. The
+    final stage reads setup -54.3 ps at SS on the flow's timing (hold +19.7 ps at SS, +12.9 ps at FF,
+    45,924 cells): the last round repaired to +9.5 ps (`RSZ-0062`), and after its reroute the path from
+    `stage2_req_valid` to `u_port2.u_input.entry1[70]` takes 159 ps through the round's clone
+    `clone28921`, a BUFx4 next to its loads: the 68-load net that feeds it reaches its input after
+    75.3 ps of wire with 227 ps of slew. Run r27 ended the same stages at +11.8 ps on run r24's slice
+    views. Why that branch is so resistive was not traced, and no ECO has been made for it.
+  - Top sign-off of r28 (`make signoff`, started 21:24 UTC): every check that had ended when the session
+    closed passes except `slack`, which fails setup/func/SS at -54.8 ps on the same path (9 of 12,482
+    endpoints; `signoff/pending`, `emp_top:slack`): lock, size, structure, design, equiv, bench, rtl,
+    coverage, gatesim, mutants, placement, lvs, electrical, parasitics, corners, crossings, grid, power,
+    macros, drc, clocks, constrained, exceptions and sdc. Its `ir` check and the checks after it had
+    not ended, so the run has no verdict, and the top's `signoff run --release` was not started.
+  - Own drop check on r28's routed top, each slice at its sign-off power (57.66 mW) and each register
+    file at 0.5 mW (`make ir-spec`): 2.295% (16.07 mV) on VDD and 1.919% (13.43 mV) on VSS against
+    2.5%, worst at `u_slice0`'s supply pins.
+  - Flat timing of r28 (`make flat-timing`): func SS fails on setup alone (-54.8 ps, the same path),
+    with hold +19.7 ps, 0 of 5,120 boundary paths over the slice budgets and the clock limits met
+    (`clk` 508.8 to 588.6 ps, skew 79.8 ps); the other three sessions pass. The scan shift (59 chains,
+    14,256 bits) and the SLVT check (0.00%) pass on r28.
 - Weaknesses found with the hold-off: `+test=withdrawn` reproduces cases B and C of the old RTL
   only with exactly coincident clock edges, as the zero-delay simulation resolves them; its check that
   a core access's `ctl_ack` comes at least two edges after the request is the only bound the interface
   supports; the Murphi messages model takes 188 s of its 300 s limit.
 
-The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst)) gives:
+The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst)), before the hold-off, gives:
 
 - The slice (run emp_slice r22) is signed off: `SIGNOFF PASS` in the run and with `--release`, every
   sign-off figure equal to run emp_slice r19 (setup +2.37 ps at SS).
@@ -128,7 +147,7 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
 - Every open item is listed with its figure and run in `signoff/pending`.
 - Known weaknesses: the SRAM and register-file timing views are typical only, so every slack that
   touches them is an estimate, and the register files' typical Liberty gives them 13 times the
-  specification's power. The slice's setup room is thin (+2.37 ps at sign-off, +4.5 ps in flat timing).
+  specification's power. The slice's setup room is thin (+0.26 ps at sign-off in run r25; +2.37 ps in run r22, +4.5 ps in its flat timing).
   The top's last ECO round asked 15 ps of setup and reached +4.7 ps (`RSZ-0062` on
   `u_slice3/wr_data[15]`); the final stage read +5.7 ps. In run r26 the second round stopped at
   -12.7 ps on `u_slice3/wr_data[14]` and the final stage read +2.8 ps. Gated clock branches are
