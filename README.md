@@ -94,7 +94,11 @@ Release 1.0 has not been made, and the pool is not signed off.
 - Weaknesses found with the hold-off: `+test=withdrawn` reproduces cases B and C of the old RTL
   only with exactly coincident clock edges, as the zero-delay simulation resolves them; its check that
   a core access's `ctl_ack` comes at least two edges after the request is the only bound the interface
-  supports; the Murphi messages model takes 188 s of its 300 s limit.
+  supports; the Murphi messages model takes 188 s of its 300 s limit. The slice's sizing round took
+  setup to +7.1 ps on its estimate, and the reroute of its 12 nets left -0.7 ps on the flow's timing
+  and +0.26 ps at sign-off, on a reset-net branch that the round did not reroute (cause not traced).
+  `repair_timing` could not run on the slice's first ECO database (`RSZ-0074`, and a segmentation fault
+  without the incremental route), so the sizing round is the project's own script.
 
 The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst)), before the hold-off, gives:
 
