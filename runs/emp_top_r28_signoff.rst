@@ -145,6 +145,7 @@ Sign-off and own checks
     flat_timing      FAIL    2462 s
     scan_shift       pass     312 s
     slvt             pass       1 s
+    ir_spec          pass     729 s
 
 The slice's sign-off in the run ended ``SIGNOFF PASS emp_slice: 28 passed``
 with the figures above, and wrote ``runs/signoff.csv``. The top's sign-off
@@ -167,13 +168,14 @@ sign-off netlists and parasitics::
 ``clk`` reaches the registers at 508.8 to 588.6 ps (skew 79.8 ps) at SS
 and 306.8 to 357.1 ps (50.4 ps) at FF, within 600 ps and 100 ps. The scan
 shift passed (59 chains, 14,256 bits) and the SLVT check read 0.00% at both
-levels.
+levels. The run's own drop step, with the slices' power from this run's
+slice sign-off, gave the figures above again (2.295% and 1.919%).
 
 Not done
 ========
 
-The top's sign-off (its ``ir`` check and the checks after it), the run's
-own drop step and the hand-off had not ended when the session closed, so
+The top's sign-off (its ``ir`` check and the checks after it) and the
+hand-off had not ended when the session closed, so
 the top has no verdict from this run, and the top's
 ``signoff run --release`` was not started. No ECO was made for the setup
 miss.
