@@ -22,7 +22,7 @@ TOP_SLICE_LIBS      = $(wildcard $(foreach corner,slow fast,$(TOP_SLICE_VIEW_DIR
 TOP_STAGES = $(addprefix $(TOP)/,floorplan.odb pdn.odb scan.odb global_place.odb detail_place.odb)
 $(TOP_STAGES): override FLOW_THREADS := 4
 $(TOP_STAGES): export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
-TOP_ROUTE_STAGES = $(addprefix $(TOP)/,cts.odb global_route.odb route.odb eco.odb eco2.odb eco3.odb 6_final.odb)
+TOP_ROUTE_STAGES = $(addprefix $(TOP)/,cts.odb global_route.odb route.odb eco.odb eco2.odb eco3.odb eco4.odb 6_final.odb)
 $(TOP_ROUTE_STAGES): override FLOW_THREADS := 6
 $(TOP_ROUTE_STAGES): export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 
@@ -32,7 +32,8 @@ $(TOP_ROUTE_STAGES): export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 # at 8 threads where earlier machines took 2,947 to 3,329 s (release run of
 # commit 9582285), so the top's routes take 12 threads. The count stays
 # fixed, so that a run repeats.
-$(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco.spef $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/eco3.odb: override FLOW_THREADS := 12
+$(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco.spef $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/eco3.odb \
+  $(TOP)/eco3.spef $(TOP)/eco4.odb: override FLOW_THREADS := 12
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -151,9 +152,23 @@ $(TOP)/eco3.odb: $(TOP)/eco3.stamp $(TOP)/eco2.odb $(TOP)/eco2.spef
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco2 ECO_STAGE=eco3 \
 	  bash flow/common/eco_run.sh emp_top flow/emp_top/eco.tcl eco3
 
-$(TOP)/final.stamp: $(TOP)/eco3.stamp flow/common/final.tcl flow/common/clock_tree.tcl flow/emp_top/final.tcl FORCE
+# A last round on the third's extraction splits the far loads of the long
+# wires that the third round's repair reads without wires
+# (flow/emp_top/eco_last.tcl)
+$(TOP)/eco3.spef: export EXTRACT_STAGE = eco3
+$(TOP)/eco3.spef: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
+$(TOP)/eco3.spef: $(TOP)/eco3.odb flow/emp_slice/extract.tcl
+	$(call stage_run,emp_top,flow/emp_slice/extract.tcl,extract_eco3)
+
+$(TOP)/eco4.stamp: $(TOP)/eco3.stamp flow/emp_top/eco_last.tcl FORCE
 	$(stamp_recipe)
-$(TOP)/6_final.odb: $(TOP)/final.stamp $(TOP)/eco3.odb
+$(TOP)/eco4.odb: $(TOP)/eco4.stamp $(TOP)/eco3.odb $(TOP)/eco3.spef
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco3 \
+	  bash flow/common/eco_run.sh emp_top flow/emp_top/eco_last.tcl eco4
+
+$(TOP)/final.stamp: $(TOP)/eco4.stamp flow/common/final.tcl flow/common/clock_tree.tcl flow/emp_top/final.tcl FORCE
+	$(stamp_recipe)
+$(TOP)/6_final.odb: $(TOP)/final.stamp $(TOP)/eco4.odb
 	$(call stage_run,emp_top,flow/emp_top/final.tcl,final)
 
 # The GDS holds the slice's own GDS and the kit's cells. The register file
@@ -236,7 +251,7 @@ top-place:        $(TOP)/detail_place.odb
 top-cts:          $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
 top-route:        $(TOP)/route.odb
-top-eco:          $(TOP)/eco3.odb
+top-eco:          $(TOP)/eco4.odb
 top-final:        $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-views:        $(TOP)/views/views.done
 
