@@ -460,7 +460,7 @@ Sign-off counts each register file at its typical Liberty power plus
 points of section 5.1) counts each register file at the specification's
 0.5 mW and each slice at its sign-off power, with OpenSTA's default
 activity for the cells. Its figures below are from the release run, when
-it left the slices without power. On the routed top of run emp_top r28,
+it left the slices without power. On the routed top of run emp_top r29,
 with each slice at 57.66 mW, it reads 2.295% (16.07 mV) on ``VDD`` and
 1.919% (13.43 mV) on ``VSS``, against 2.5%. The static drop of each level
 in the release run is listed below. The top's figures are

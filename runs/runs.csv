@@ -71,3 +71,4 @@ emp_slice_r24,emp_slice,final,2026-12-24T10:40Z,dc9c2d0,-0.0037,-0.0048,0.0111,,
 emp_top_r27,emp_top,final,2026-12-24T13:16Z,740e63f,0.0118,0.0,0.0127,,,5269.0,45934,"first layout with the hold-off of withdrawn core requests (4b2367a), on slice r24; ECO rounds took 4 and 0 leaf links off; final stage setup +11.8 ps SS, hold +20.6 ps SS and +12.7 ps FF; GDS stopped on the missing slice GDS; own drop check with slices at 57.66 mW on its placement 2.289% VDD, 1.918% VSS; sign-off, flat timing and the routed drop check not run (emp_top_r27_handshake.rst)"
 emp_slice_r25,emp_slice,final,2026-12-24T19:16Z,4cc02fc,-0.0007,-0.0007,0.0110,,,4503.1,35027,"clean clone on run r24's build folder; first ECO round again (same database), then the new sizing round eco2 resized 4 cells (-3.7 ps to +7.1 ps on its estimate, 12 nets rerouted); flow timing -0.7 ps at SS; sign-off SIGNOFF PASS, also with --release: setup +0.26 ps SS, hold +10.5 ps FF, 57.66 mW (emp_top_r28_signoff.rst)"
 emp_top_r28,emp_top,final,2026-12-24T21:24Z,4cc02fc,-0.0543,-0.4325,0.0129,,,5267.6,45924,"run r27's stages through detailed route; ECO rounds, final, GDS and views again on slice r25's views in make signoff; rounds repaired to +2.1, +3.2 and +9.5 ps (RSZ-0062); final -54.3 ps SS behind clone28921 of the last round (net26734 reaches it after 75.3 ps of wire); sign-off slack fails setup/func/SS -54.8 ps on 9 of 12,482 endpoints, every other ended check passes, ir not ended at close; flat timing fails func SS on that setup alone, clock limits met (508.8 to 588.6 ps, skew 79.8 ps); own drop 2.295% VDD, 1.919% VSS (emp_top_r28_signoff.rst)"
+emp_top_r29,emp_top,final,2026-12-24T23:27Z,5c55437,0.0074,0.0,0.0131,,,5268.1,45928,"run r28 with the new fourth ECO round eco4 (flow/emp_top/eco_last.tcl) on the third round's extraction: 58 of net26734's 68 loads on 4 buffers, -54.3 ps to +7.8 ps on its estimate, 5 nets rerouted; final +7.4 ps SS, hold +19.8 ps SS and +13.1 ps FF; sign-off in make signoff: 42 timing slack items pass, every other check passes but ir (tool: 6.478% VDD, 4.508% VSS), FAIL only on the stale pending row emp_top:slack; flat timing FLAT PASS in four sessions (clk 508.8 to 591.4 ps, skew 82.7 ps); own drop 2.295% VDD, 1.919% VSS; 385.38 mW (emp_top_r29_eco4.rst)"

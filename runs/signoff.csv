@@ -21,16 +21,16 @@ emp_top,bench_latency_cycles,12
 emp_top,bench_lookups_per_cycle,4
 emp_top,bench_steady_end_ns,111515
 emp_top,bench_steady_start_ns,109516
-emp_top,cell_area_um2,5045.07
+emp_top,cell_area_um2,5025.13
 emp_top,core_area_um2,192282
 emp_top,die_area_um2,194063
 emp_top,excepted_endpoints,1234
 emp_top,exceptions,22
-emp_top,hold_slack_ns,0.002368
+emp_top,hold_slack_ns,0.013117
 emp_top,max_delays_ns,4.833
 emp_top,period_ns,0.833
-emp_top,power_mw,385.375
-emp_top,setup_slack_ns,0.002758
-emp_top,synth_cells,17525
-emp_top,timed_endpoints,25612
-emp_top,wire_length_um,901125
+emp_top,power_mw,385.384
+emp_top,setup_slack_ns,0.007404
+emp_top,synth_cells,17633
+emp_top,timed_endpoints,25620
+emp_top,wire_length_um,899075

@@ -9,7 +9,7 @@ register port on a 250 MHz management clock.
 
 ![Routed top level](runs/emp_top_final.png)
 
-*The top of run emp_top r25 (release run of commit 3efefd5), written by `flow/common/picture.tcl`, with its
+*The top of run emp_top r29 (commit 5c55437), written by `flow/common/picture.tcl` (`make top-picture-final`), with its
 four slices as blocks along the south edge and the clock's routes drawn. The slice, with its clock routes,
 is in [runs/emp_slice_final.png](runs/emp_slice_final.png) (run emp_slice r25, commit 4cc02fc).*
 
@@ -42,19 +42,19 @@ another run were not measured by it. The slice of r22 has every sign-off figure 
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
 | Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | 6604589, runs emp_slice r19 (goal passes), emp_top r07 |
 | Core clock 833 ps at SS with 5% OCV, slice | setup +0.26 ps at SS, hold +10.5 ps at FF; `SIGNOFF PASS`, and with `--release` | 4cc02fc, run emp_slice r25 (the first slice with the hold-off) |
-| Core clock 833 ps at SS with 5% OCV, top | run r25: all 42 signoff `slack` items pass, setup +5.7 ps at SS, hold +25.1 ps at SS and +11.4 ps at FF; run r28, the first top with the hold-off: 41 of 42 pass, setup -54.8 ps at SS on 9 of 12,482 endpoints (open) | 3efefd5, run emp_top r25; 4cc02fc, run emp_top r28 |
-| Flat timing across both levels | run r28: func SS `FLAT FAIL` on setup alone (-54.8 ps, the top path of the slack row), hold +19.7 ps, 0 of 5,120 boundary paths over budget, no clock limit missed; func FF, shift SS and FF: `FLAT PASS`, hold +12.9 ps at FF. Run r25 failed func SS on the clock limits (next row) | 4cc02fc, runs emp_top r28 and emp_slice r25, `make flat-timing` in `make signoff`; 3efefd5, run emp_top r25 |
-| Clock insertion at most 600 ps, skew within 100 ps | met in run r28: flat, late derate at SS, 508.8 to 588.6 ps, skew 79.8 ps; at FF 306.8 to 357.1 ps, skew 50.4 ps. Run r25 missed both at SS (625.1 ps, 116.7 ps) | 4cc02fc, run emp_top r28; 3efefd5, run emp_top r25 |
+| Core clock 833 ps at SS with 5% OCV, top | run r29: all 42 signoff `slack` items pass, setup +7.4 ps at SS, hold +19.8 ps at SS and +13.1 ps at FF; run r25: all 42 pass, setup +5.7 ps | 5c55437, run emp_top r29; 3efefd5, run emp_top r25 |
+| Flat timing across both levels | run r29: `FLAT PASS` in all four sessions: func SS setup +8.1 ps, hold +19.8 ps, 5,120 boundary paths within budget; func FF hold +13.1 ps; shift SS and FF hold +21.2 ps and +13.2 ps | 5c55437, runs emp_top r29 and emp_slice r25, `make flat-timing` in `make signoff` |
+| Clock insertion at most 600 ps, skew within 100 ps | met in run r29: flat, late derate at SS, 508.8 to 591.4 ps, skew 82.7 ps; at FF 309.7 to 356.7 ps, skew 47.0 ps | 5c55437, run emp_top r29 |
 | Slice clock pins within a few ps | 238.4 to 259.0 ps nominal at SS | 3efefd5, run emp_top r25 |
 | Clock slew at most 60 ps at TT | slice and top pass every clock item | 3efefd5, runs emp_slice r22, emp_top r25 |
-| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% (2.05 mV), run r25; top at sign-off 6.48% (45.3 mV) on VDD and 4.49% (31.4 mV) on VSS, with each register file at its Liberty power plus 0.5 mW (open, `tool:`), run r25; own check (`make ir-spec`), each register file at 0.5 mW and each slice at its sign-off 57.66 mW, on the routed top of run r28: 2.295% (16.07 mV) on VDD and 1.919% (13.43 mV) on VSS | 3efefd5, run emp_top r25; 4cc02fc, runs emp_slice r25, emp_top r28 |
-| Power | slice 57.66 mW (run r22, and again in run r25); top 386.07 mW with four slices, the register files at their typical Liberty power | 3efefd5, runs emp_slice r22, emp_top r25 |
-| SLVT cells at most 25% | 0.00% in the slice, the top and the pool (`scripts/check_slvt.py`) | 3efefd5, runs emp_slice r22, emp_top r25 |
+| Static IR drop: slice 0.5%, top 2.5% | slice 0.29% (2.05 mV), run r25; top at sign-off 6.478% (45.3 mV) on VDD and 4.508% (31.6 mV) on VSS, with each register file at its Liberty power plus 0.5 mW (open, `tool:`); own check (`make ir-spec`), each register file at 0.5 mW and each slice at its sign-off 57.66 mW: 2.295% (16.07 mV) on VDD and 1.919% (13.43 mV) on VSS | 4cc02fc, run emp_slice r25; 5c55437, run emp_top r29 |
+| Power | slice 57.66 mW (run r25); top 385.38 mW with four slices, the register files at their typical Liberty power (run r29) | 4cc02fc, run emp_slice r25; 5c55437, run emp_top r29 |
+| SLVT cells at most 25% | 0.00% in the slice, the top and the pool (`scripts/check_slvt.py`) | 5c55437, runs emp_slice r25, emp_top r29 |
 | Outline about 3.5:1 | 824.256 x 235.440 um, 3.501:1 | run emp_top r07 |
 | Channels between slices at most 12 um | 8.064 um | run emp_top r07 |
 | Slice layers M1 to M6, top signals to M7, supplies to M9 | slice routed on M2 to M6 (signoff `routing`); top on M2 to M7, grid to M9 | 6604589, run emp_slice r19; run emp_top r13 |
 | Chains of at most 500 flops | slice 12 x 405; top 10 x 453 and 1 x 299 | runs emp_slice r08, emp_top r05 |
-| Scan shift through every chain | slice: 12 chains pass (run emp_slice r19); top with slices: 59 chains pass, 14,258 bits checked | 6604589, run emp_slice r19; 3efefd5, run emp_top r25 |
+| Scan shift through every chain | slice: 12 chains pass (run emp_slice r19); top with slices: 59 chains pass, 14,256 bits checked | 6604589, run emp_slice r19; 5c55437, runs emp_top r29 and emp_slice r25 |
 
 ## Status
 
@@ -63,34 +63,33 @@ Release 1.0 has not been made, and the pool is not signed off.
 - The management logic holds a withdrawn core request low for four `mgmt_clk` cycles (commit 4b2367a,
   design review M2), because the late acknowledge of a withdrawn request could complete the next
   `COMMIT` or `PORT_CFG_P` access. `+test=withdrawn` fails on the RTL before it and passes after it.
-  The latest layout with it is runs emp_slice r25 and emp_top r28
-  ([runs/emp_top_r28_signoff.rst](runs/emp_top_r28_signoff.rst)), built by `make signoff JOBS=8` in a
-  clean clone of commit 4cc02fc on the build folder of runs r24 and r27, whose stages before the
-  changed ones stood by their content stamps. It is not a release run.
+  The latest layout with it is runs emp_slice r25 and emp_top r29
+  ([runs/emp_top_r28_signoff.rst](runs/emp_top_r28_signoff.rst),
+  [runs/emp_top_r29_eco4.rst](runs/emp_top_r29_eco4.rst)), built by `make signoff JOBS=8` in a clean
+  clone, at commit 4cc02fc and then at 5c55437, on the build folder of runs r24 and r27, whose stages
+  before the changed ones stood by their content stamps. It is not a release run.
   - Slice r25: the first ECO round ran again unchanged, and a new sizing round (`eco2`,
     `flow/emp_slice/eco_last.tcl`) resized 4 cells on the reset path that failed run r24's sign-off
-    (-3.94 ps). `SIGNOFF PASS` (29 passed), and with `--release`: setup +0.26 ps at SS, hold +10.5 ps at
-    FF, 57.66 mW, drop 0.29%.
-  - Top r28: its three ECO rounds, final stage, GDS and views ran again on the new slice views. The
-    final stage reads setup -54.3 ps at SS on the flow's timing (hold +19.7 ps at SS, +12.9 ps at FF,
-    45,924 cells): the last round repaired to +9.5 ps (`RSZ-0062`), and after its reroute the path from
-    `stage2_req_valid` to `u_port2.u_input.entry1[70]` takes 159 ps through the round's clone
-    `clone28921`, a BUFx4 next to its loads: the 68-load net that feeds it reaches its input after
-    75.3 ps of wire with 227 ps of slew. Run r27 ended the same stages at +11.8 ps on run r24's slice
-    views. Why that branch is so resistive was not traced, and no ECO has been made for it.
-  - Top sign-off of r28 (`make signoff`, started 21:24 UTC): every check that had ended when the session
-    closed passes except `slack`, which fails setup/func/SS at -54.8 ps on the same path (9 of 12,482
-    endpoints; `signoff/pending`, `emp_top:slack`): lock, size, structure, design, equiv, bench, rtl,
-    coverage, gatesim, mutants, placement, lvs, electrical, parasitics, corners, crossings, grid, power,
-    macros, drc, clocks, constrained, exceptions and sdc. Its `ir` check and the checks after it had
-    not ended, so the run has no verdict, and the top's `signoff run --release` was not started.
-  - Own drop check on r28's routed top, each slice at its sign-off power (57.66 mW) and each register
+    (-3.94 ps). `SIGNOFF PASS` (28 passed, again in the run at 5c55437), and with `--release`: setup
+    +0.26 ps at SS, hold +10.5 ps at FF, 57.66 mW, drop 0.29%.
+  - Top r29: run r28's three ECO rounds on the new slice views, then a fourth round (`eco4`,
+    `flow/emp_top/eco_last.tcl`) on the third round's extraction. In run r28 the third round's repair,
+    which times the nets it changes without wires, had put a clone at the far end of a 68-load net that
+    the router laid as one 2.39 kOhm chain from pin to pin, and setup read -54.3 ps at SS. The fourth
+    round moved 58 of that net's loads to 4 buffers at their centres. The final stage reads setup
+    +7.4 ps at SS, hold +19.8 ps at SS and +13.1 ps at FF (45,928 cells).
+  - Top sign-off of r29 in `make signoff`: all 42 timing items of `slack` pass (setup +7.4 ps at SS,
+    hold +13.1 ps at FF), and every other check passes except `ir` (`tool:` row, 6.478% and 4.508%).
+    The step ended `SIGNOFF FAIL` on the one further `slack` item that sign-off adds for the pending
+    row `emp_top:slack`: the row, written for run r28, had nothing left under it, and it is gone since
+    (commit 3e3689a). RELEASE_LINE
+  - Own drop check on r29's routed top, each slice at its sign-off power (57.66 mW) and each register
     file at 0.5 mW (`make ir-spec`): 2.295% (16.07 mV) on VDD and 1.919% (13.43 mV) on VSS against
     2.5%, worst at `u_slice0`'s supply pins.
-  - Flat timing of r28 (`make flat-timing`): func SS fails on setup alone (-54.8 ps, the same path),
-    with hold +19.7 ps, 0 of 5,120 boundary paths over the slice budgets and the clock limits met
-    (`clk` 508.8 to 588.6 ps, skew 79.8 ps); the other three sessions pass. The scan shift (59 chains,
-    14,256 bits) and the SLVT check (0.00%) pass on r28.
+  - Flat timing of r29 (`make flat-timing`): `FLAT PASS` in all four sessions, func SS setup +8.1 ps,
+    hold +19.8 ps, 5,120 boundary paths within the slice budgets, `clk` at 508.8 to 591.4 ps with
+    82.7 ps of skew. The scan shift (59 chains, 14,256 bits), the SLVT check (0.00%), the floorplan
+    checks and the hand-off pass on r29.
 - Weaknesses found with the hold-off: `+test=withdrawn` reproduces cases B and C of the old RTL
   only with exactly coincident clock edges, as the zero-delay simulation resolves them; its check that
   a core access's `ctl_ack` comes at least two edges after the request is the only bound the interface
@@ -98,7 +97,12 @@ Release 1.0 has not been made, and the pool is not signed off.
   setup to +7.1 ps on its estimate, and the reroute of its 12 nets left -0.7 ps on the flow's timing
   and +0.26 ps at sign-off, on a reset-net branch that the round did not reroute (cause not traced).
   `repair_timing` could not run on the slice's first ECO database (`RSZ-0074`, and a segmentation fault
-  without the incremental route), so the sizing round is the project's own script.
+  without the incremental route), so the sizing round is the project's own script. The top's fourth
+  round, also the project's own script, times the nets that it changes without wires (it read +7.8 ps;
+  the final stage +7.4 ps), picks far loads by their edge rate, not by the route, and its reroute of
+  5 nets took the detailed router 26 minutes over the whole top. It repeats the routing lines of
+  `flow/emp_top/eco.tcl` and the path loop of `flow/emp_slice/eco_last.tcl`; they were not made one,
+  since a change to either file would have built the stages that it feeds again.
 
 The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst)), before the hold-off, gives:
 
@@ -152,7 +156,7 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
 - Known weaknesses: the SRAM and register-file timing views are typical only, so every slack that
   touches them is an estimate, and the register files' typical Liberty gives them 13 times the
   specification's power. The slice's setup room is thin (+0.26 ps at sign-off in run r25; +2.37 ps in run r22, +4.5 ps in its flat timing).
-  The top's last ECO round asked 15 ps of setup and reached +4.7 ps (`RSZ-0062` on
+  In run r25 the top's third ECO round asked 15 ps of setup and reached +4.7 ps (`RSZ-0062` on
   `u_slice3/wr_data[15]`); the final stage read +5.7 ps. In run r26 the second round stopped at
   -12.7 ps on `u_slice3/wr_data[14]` and the final stage read +2.8 ps. Gated clock branches are
   balanced on the placement estimate and come 10 to 55 ps late on the routed extraction; the ECO
