@@ -136,3 +136,25 @@ own drop check read::
     IR_SPEC 4 slices at 57.661 mW each (build/signoff/emp_slice/report.json), design 282.21 mW
     IR_SPEC PASS VDD  2.295%  16.07 mV at u_slice0 VDD (100.008, 73.257) (limit 2.5%)
     IR_SPEC PASS VSS  1.919%  13.43 mV at u_slice0 VSS (100.008, 72.873) (limit 2.5%)
+
+Release sign-off of the top
+===========================
+
+``signoff run signoff/emp_top.toml --release -j 3`` on the same database,
+with its own ``--out``, at commit 3e3689a (the pending row gone; the build
+inputs are those of 5c55437), 00:27 to 02:17 UTC, beside the end of the
+make run::
+
+    PASS  slack        42 of 42 items passed, 3244 s
+    FAIL  ir           0 of 2 items passed, 3092 s
+            fail drop/VDD: 6.4784 % (at most 2.5), 45.3 mV at u_port1.u_handle_rf.u_macro (313.486, 194.304)
+            fail drop/VSS: 4.5079 % (at most 2.5), 31.6 mV at u_port2.u_result_rf2.u_macro (538.45, 193.536)
+    PASS  drc          3 of 3 items passed, 6618 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL emp_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+``--release`` takes no pending row, so the ``tool:`` item ``ir`` counts
+as failed there, with the same figures as in the make run. Every other
+check passed, and the recorded figures matched ``runs/signoff.csv``.
+A first start of this run, at 00:25 UTC on the pending file that still
+held ``emp_top:slack``, was stopped after two minutes.

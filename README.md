@@ -82,7 +82,11 @@ Release 1.0 has not been made, and the pool is not signed off.
     hold +13.1 ps at FF), and every other check passes except `ir` (`tool:` row, 6.478% and 4.508%).
     The step ended `SIGNOFF FAIL` on the one further `slack` item that sign-off adds for the pending
     row `emp_top:slack`: the row, written for run r28, had nothing left under it, and it is gone since
-    (commit 3e3689a). RELEASE_LINE
+    (commit 3e3689a).
+    The top's `signoff run --release` on the same database, with the row gone (its own `--out`, 00:27
+    to 02:17 UTC), ended `SIGNOFF FAIL emp_top (not signed off): 29 passed; failed: ir`: all 42 slack
+    items and every other check pass, and `--release` takes no pending row, so the `tool:` item `ir`
+    counts as failed there.
   - Own drop check on r29's routed top, each slice at its sign-off power (57.66 mW) and each register
     file at 0.5 mW (`make ir-spec`): 2.295% (16.07 mV) on VDD and 1.919% (13.43 mV) on VSS against
     2.5%, worst at `u_slice0`'s supply pins.
