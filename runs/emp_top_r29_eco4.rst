@@ -142,7 +142,7 @@ Release sign-off of the top
 
 ``signoff run signoff/emp_top.toml --release -j 3`` on the same database,
 with its own ``--out``, at commit 3e3689a (the pending row gone; the build
-inputs are those of 5c55437), 00:27 to 02:17 UTC, beside the end of the
+inputs are those of 5c55437), 00:26 to 02:17 UTC, beside the end of the
 make run::
 
     PASS  slack        42 of 42 items passed, 3244 s
@@ -156,5 +156,5 @@ make run::
 ``--release`` takes no pending row, so the ``tool:`` item ``ir`` counts
 as failed there, with the same figures as in the make run. Every other
 check passed, and the recorded figures matched ``runs/signoff.csv``.
-A first start of this run, at 00:25 UTC on the pending file that still
-held ``emp_top:slack``, was stopped after two minutes.
+A first start of this run, minutes earlier, on the pending file that still
+held ``emp_top:slack``, was stopped within two minutes.

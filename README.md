@@ -83,7 +83,7 @@ Release 1.0 has not been made, and the pool is not signed off.
     The step ended `SIGNOFF FAIL` on the one further `slack` item that sign-off adds for the pending
     row `emp_top:slack`: the row, written for run r28, had nothing left under it, and it is gone since
     (commit 3e3689a).
-    The top's `signoff run --release` on the same database, with the row gone (its own `--out`, 00:27
+    The top's `signoff run --release` on the same database, with the row gone (its own `--out`, 00:26
     to 02:17 UTC), ended `SIGNOFF FAIL emp_top (not signed off): 29 passed; failed: ir`: all 42 slack
     items and every other check pass, and `--release` takes no pending row, so the `tool:` item `ir`
     counts as failed there.
