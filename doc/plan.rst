@@ -593,7 +593,11 @@ run out.
 ============================
 
 The input buffer holds two requests, so that ``stageN_req_ready`` can come
-from a register. The output buffer needs three entries. While the stage is
+from a register. While the port is ready, the entry under the write pointer
+is free, and it loads the stage's fields on every such cycle, with or
+without a request; a request moves the pointer on. ``stageN_req_valid``
+therefore reaches only the buffer's occupancy and pointer flops, and the
+enables of the entries' 152 data flops come from registers. The output buffer needs three entries. While the stage is
 ready, one result sits in entry 0 and one reorder read is in flight, so the
 registered count is 2. With two entries no read could be issued in that
 state, and the port would return two results in three cycles. With three,

@@ -79,16 +79,19 @@ module emp_input_buffer
   // Entries
   // ==========================================================================
 
-  // The entries load only on push and the head is picked by a register, so
-  // the late launch decision drives a few pointer flops and no data enables.
+  // While the port is ready the entry under the write pointer is free
+  // (ready implies not full), so it loads every ready cycle, and a cycle
+  // without a request leaves the pointer on it. Only registers drive the data
+  // enables: in_valid reaches the occupancy flops alone, and the late launch
+  // decision only the read pointer.
   always_ff @(posedge clk) begin
-    if (push & ~write_pointer) begin
+    if (in_ready & ~write_pointer) begin
       entry0 <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push & write_pointer) begin
+    if (in_ready & write_pointer) begin
       entry1 <= incoming;
     end
   end
