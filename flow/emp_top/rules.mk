@@ -8,11 +8,12 @@ TOP_ORFS = $(TOP)/orfs/results/asap7/emp_top/base
 TOP_SDC  = constraints/emp_top.func.sdc constraints/emp_top.shift.sdc
 include flow/emp_top/files.mk
 
-# The slice abstract joins the floorplan's stamp once it has been written,
-# and the slice's timing views join the ECO's: a new slice with the same
-# outline and pins is then timed and repaired again on the routed top,
-# without placing and routing the top anew. Before the views exist,
-# TOP_SLICE_VIEW_DIR can name a stub that holds the same files.
+# The slice's abstract and timing views join the floorplan's stamp once
+# they have been written. Every top stage reads the timing views
+# (flow/common/setup.tcl), and placement, the clock tree and the routes are
+# timing driven, so a new slice view builds the top anew, as a build from an
+# empty folder would. Before the views exist, TOP_SLICE_VIEW_DIR can name a
+# stub that holds the same files.
 TOP_SLICE_VIEW_DIR ?= $(FLOW_BUILD)/emp_slice/views
 TOP_SLICE_LEF       = $(wildcard $(TOP_SLICE_VIEW_DIR)/emp_slice.lef)
 TOP_SLICE_LIBS      = $(wildcard $(foreach corner,slow fast,$(TOP_SLICE_VIEW_DIR)/emp_slice_$(corner).lib $(TOP_SLICE_VIEW_DIR)/emp_slice_$(corner)_budget_min.lib $(TOP_SLICE_VIEW_DIR)/emp_slice_$(corner)_budget_max.lib))
@@ -70,7 +71,7 @@ $(TOP)/units_stat.txt: $(TOP)/synth.stamp
 # Physical stages
 # ------------------------------------------------------------------------------
 $(TOP)/floorplan.stamp: $(TOP)/synth.stamp $(TOP_SDC) $(COMMON_TCL) flow/common/pins.tcl \
-                        $(TOP_SLICE_LEF) flow/emp_top/floorplan.tcl FORCE
+                        $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) flow/emp_top/floorplan.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/1_synth.v
 	$(call stage_run,emp_top,flow/emp_top/floorplan.tcl,floorplan)
