@@ -160,9 +160,21 @@ $(SLICE)/eco2.odb: $(SLICE)/eco2.stamp $(SLICE)/eco.odb $(SLICE)/eco.spef
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco \
 	  bash flow/common/eco_run.sh emp_slice flow/emp_slice/eco_last.tcl eco2
 
-$(SLICE)/final.stamp: $(SLICE)/eco2.stamp flow/common/final.tcl flow/common/clock_tree.tcl flow/emp_slice/final.tcl FORCE
+# A last round on the sizing round's extraction splits the far loads of the
+# long wires that the sizing round's reroute leaves (flow/common/eco_split.tcl)
+$(SLICE)/eco2.spef: export EXTRACT_STAGE = eco2
+$(SLICE)/eco2.spef: $(SLICE)/eco2.odb flow/emp_slice/extract.tcl
+	$(call stage_run,emp_slice,flow/emp_slice/extract.tcl,extract_eco2)
+
+$(SLICE)/eco3.stamp: $(SLICE)/eco2.stamp flow/common/eco_split.tcl FORCE
 	$(stamp_recipe)
-$(SLICE)/6_final.odb: $(SLICE)/final.stamp $(SLICE)/eco2.odb
+$(SLICE)/eco3.odb: $(SLICE)/eco3.stamp $(SLICE)/eco2.odb $(SLICE)/eco2.spef
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco2 ECO_STAGE=eco3 \
+	  bash flow/common/eco_run.sh emp_slice flow/common/eco_split.tcl eco3
+
+$(SLICE)/final.stamp: $(SLICE)/eco3.stamp flow/common/final.tcl flow/common/clock_tree.tcl flow/emp_slice/final.tcl FORCE
+	$(stamp_recipe)
+$(SLICE)/6_final.odb: $(SLICE)/final.stamp $(SLICE)/eco3.odb
 	$(call stage_run,emp_slice,flow/emp_slice/final.tcl,final)
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
@@ -203,7 +215,7 @@ slice-place:        $(SLICE)/detail_place.odb
 slice-cts:          $(SLICE)/cts.odb
 slice-global-route: $(SLICE)/global_route.odb
 slice-route:        $(SLICE)/route.odb
-slice-eco:          $(SLICE)/eco2.odb
+slice-eco:          $(SLICE)/eco3.odb
 slice-final:        $(SLICE)/6_final.odb $(SLICE)/6_final.gds
 slice-views:        $(SLICE)/views/views.done
 

@@ -7,7 +7,7 @@ source flow/common/setup.tcl
 source flow/common/final.tcl
 source flow/emp_slice/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
-read_db $build/eco2.odb
+read_db $build/eco3.odb
 
 # ------------------------------------------------------------------------------
 # Fill

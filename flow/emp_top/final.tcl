@@ -7,7 +7,7 @@ source flow/common/setup.tcl
 source flow/common/final.tcl
 source flow/emp_top/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
-# The last ECO round, eco4 in the flow (flow/emp_top/eco_last.tcl)
+# The last ECO round, eco4 in the flow (flow/common/eco_split.tcl)
 read_db $build/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco4"}].odb
 set ::slice_view_latency [view_clock_latency $views/emp_slice_slow.lib]
 

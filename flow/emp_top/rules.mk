@@ -155,17 +155,17 @@ $(TOP)/eco3.odb: $(TOP)/eco3.stamp $(TOP)/eco2.odb $(TOP)/eco2.spef
 
 # A last round on the third's extraction splits the far loads of the long
 # wires that the third round's repair reads without wires
-# (flow/emp_top/eco_last.tcl)
+# (flow/common/eco_split.tcl)
 $(TOP)/eco3.spef: export EXTRACT_STAGE = eco3
 $(TOP)/eco3.spef: export SLICE_VIEW_DIR := $(TOP_SLICE_VIEW_DIR)
 $(TOP)/eco3.spef: $(TOP)/eco3.odb flow/emp_slice/extract.tcl
 	$(call stage_run,emp_top,flow/emp_slice/extract.tcl,extract_eco3)
 
-$(TOP)/eco4.stamp: $(TOP)/eco3.stamp flow/emp_top/eco_last.tcl FORCE
+$(TOP)/eco4.stamp: $(TOP)/eco3.stamp flow/common/eco_split.tcl FORCE
 	$(stamp_recipe)
 $(TOP)/eco4.odb: $(TOP)/eco4.stamp $(TOP)/eco3.odb $(TOP)/eco3.spef
-	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco3 \
-	  bash flow/common/eco_run.sh emp_top flow/emp_top/eco_last.tcl eco4
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) OPENROAD=$(OPENROAD) ECO_FROM=eco3 ECO_STAGE=eco4 \
+	  bash flow/common/eco_run.sh emp_top flow/common/eco_split.tcl eco4
 
 $(TOP)/final.stamp: $(TOP)/eco4.stamp flow/common/final.tcl flow/common/clock_tree.tcl flow/emp_top/final.tcl FORCE
 	$(stamp_recipe)

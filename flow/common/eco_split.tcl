@@ -1,48 +1,52 @@
 # ==============================================================================
-# eco_last.tcl
-# Top's last round: far loads of long wires on the third round's database
+# eco_split.tcl
+# Last ECO round of a level: far loads of long wires
 # ==============================================================================
 # The resizer times a net that it changes with no wire at all (EST-0027), so
-# the third round's repair can put a cell at the far end of a long route and
-# read it as sound. In run emp_top r28 it cloned a BUFx4 (clone28921) next
-# to eight flops of u_port2.u_input, on net26734, which a BUFx24 at x = 509
-# um drives to 68 loads between x = 483 and 503 um. The router laid that net
-# as one chain of 75 resistor segments from pin to pin, 2.39 kOhm from the
-# driver to the clone's input, which then saw 75.3 ps of wire and a 227 ps
-# edge on the final extraction: setup read -54.3 ps at SS where the round
-# had repaired to +9.5 ps. No round repairs after the third.
+# a round's repair can leave a cell at the far end of a long route and read
+# it as sound. In run emp_top r28 the third round cloned a BUFx4
+# (clone28921) next to eight flops of u_port2.u_input, on net26734, which a
+# BUFx24 at x = 509 um drives to 68 loads between x = 483 and 503 um. The
+# router laid that net as one chain of 75 resistor segments from pin to pin,
+# 2.39 kOhm from the driver to the clone's input, which then saw 75.3 ps of
+# wire and a 227 ps edge on the final extraction: setup read -54.3 ps at SS
+# where the round had repaired to +9.5 ps. In the slice's build of commit
+# eda423b the sizing round's reroute left the reset net's 56-load branch
+# 52.8 ps of wire from place4290 to _21783_/C, and setup read -3.4 ps.
 #
-# This round reads the third round's extraction. On each setup path under
-# the margin at SS it finds the net stage with the most wire delay. If that
-# is over the bound, the loads of that net whose edge is slower than halfway
-# between the driver's and the path's load move, in runs of at most 16, to
-# new buffers at their centres, driven from the net. Each buffer takes the
-# drive that leaves the worst setup slack best, without taking hold at
-# either corner below its floor. Only the new buffers move in legalization,
-# and the nets on them are routed again. The round's own figures leave out
-# the wires of the nets that it changes; the final stage's extraction is
-# the one that counts.
+# The round reads the previous round's extraction (ECO_FROM, with its SPEF)
+# and saves ECO_STAGE. On each setup path under the margin at SS it finds
+# the net stage with the most wire delay. If that is over the bound, the
+# loads of that net whose edge is slower than halfway between the driver's
+# and the path's load move, in runs of at most 16, to new buffers at their
+# centres, driven from the net. Each buffer takes the drive that leaves the
+# worst setup slack best, without taking hold at either corner below its
+# floor. Only the new buffers move in legalization, and the nets on them are
+# routed again. The round's own figures leave out the wires of the nets that
+# it changes; the final stage's extraction is the one that counts.
 
 source flow/common/setup.tcl
-source flow/emp_top/clock_tree.tcl
+source flow/$level/clock_tree.tcl
 source flow/emp_slice/route_report.tcl
 set ::clock_tree_built 1
-read_db $build/eco3.odb
+set from  $::env(ECO_FROM)
+set stage $::env(ECO_STAGE)
+read_db $build/$from.odb
 set block [ord::get_db_block]
 
 # Extracted in a session of its own (flow/emp_slice/extract.tcl); read before
 # the SDC, so that it picks its reference register as sign-off does, and
 # again after it for the SDC's loads
 proc annotate {} {
-  global build corners
+  global build corners from
   foreach corner $corners {
-    read_spef -corner $corner $build/eco3.spef
+    read_spef -corner $corner $build/$from.spef
   }
 }
 annotate
 read_constraints
 annotate
-report_routed_stage eco4_before
+report_routed_stage ${stage}_before
 
 set locations {}
 foreach inst [$block getInsts] {
@@ -53,7 +57,7 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 # Far loads
 # ------------------------------------------------------------------------------
-# Setup to 8 ps at SS, as the third round asks before its reroute; a stage
+# Setup to 8 ps at SS, as the rounds before ask ahead of their reroutes; a stage
 # of 20 ps of wire or more is split. Hold stays at or above 10 ps at each
 # corner, or, where it is already below that, no lower than it was.
 set setup_margin 8.0
@@ -113,11 +117,12 @@ for {set step 0} {$step < 50} {incr step} {
   }
   if {$path eq ""} break
   # A path object lasts only until the next timing query
-  set end [get_full_name [get_property $path endpoint]]
+  set end_pin [get_property $path endpoint]
+  set end [get_full_name $end_pin]
   set before [get_property $path slack]
   set longest [longest_wire $path]
   if {$longest eq "" || [lindex $longest 1] < $wire_bound} {
-    puts [format "eco4: %s at %.1f ps: no stage with %.0f ps of wire" $end $before $wire_bound]
+    puts [format "$stage: %s at %.1f ps: no stage with %.0f ps of wire" $end $before $wire_bound]
     lappend stuck $end
     continue
   }
@@ -135,7 +140,7 @@ for {set step 0} {$step < 50} {incr step} {
   # A buffer helps only where it takes loads off the wire: it is not put on
   # a single far load, nor on every load of the net
   if {[llength $far] < 2 || [llength $far] == $loads} {
-    puts [format "eco4: %s at %.1f ps: %d of %d loads of %s are far, not split" \
+    puts [format "$stage: %s at %.1f ps: %d of %d loads of %s are far, not split" \
       $end $before [llength $far] $loads [$net getName]]
     lappend stuck $end
     continue
@@ -166,7 +171,7 @@ for {set step 0} {$step < 50} {incr step} {
     }
     set x [expr {round($x / double([llength $group]))}]
     set y [expr {round($y / double([llength $group]))}]
-    set name split_eco4_$count
+    set name split_${stage}_$count
     incr count
     set output [odb::dbNet_create $block ${name}_net]
     foreach iterm $group {
@@ -201,11 +206,19 @@ for {set step 0} {$step < 50} {incr step} {
       break
     }
     replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
-    puts [format "eco4: %d loads of %s moved to %s (%s) at (%.1f, %.1f)" \
+    puts [format "$stage: %d loads of %s moved to %s (%s) at (%.1f, %.1f)" \
       [llength $group] [$net getName] $name $best [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
+  # A split that does not lift its own path by half a picosecond is undone
+  set after_end [get_property [lindex [find_timing_paths -to $end_pin -corner slow -path_delay max] 0] slack]
+  if {$kept && $after_end < $before + 0.5} {
+    set kept 0
+    set reason [format "its path reads %.1f ps with the buffers" $after_end]
+  } else {
+    set reason "no drive keeps hold"
+  }
   if {!$kept} {
-    # No drive keeps hold: the loads go back to the net
+    # The loads go back to the net
     foreach buffer $buffers {
       lassign $buffer name inst output group
       foreach iterm $group {
@@ -215,16 +228,16 @@ for {set step 0} {$step < 50} {incr step} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
     }
-    puts [format "eco4: %s at %.1f ps: no buffer on %s keeps hold" $end $before [$net getName]]
+    puts [format "$stage: %s at %.1f ps: %s not split, %s" $end $before [$net getName] $reason]
     lappend stuck $end
     continue
   }
-  puts [format "eco4: %s at %.1f ps, %.1f ps of wire to %s: %d of %d loads of %s on %d buffers, worst setup %.1f ps" \
+  puts [format "$stage: %s at %.1f ps, %.1f ps of wire to %s: %d of %d loads of %s on %d buffers, worst setup %.1f ps" \
     $end $before $wire [get_full_name $load] [llength $far] $loads \
     [$net getName] [llength $buffers] [worst_slack -corner slow -max]]
   incr split
 }
-puts [format "eco4: %d nets split on %d buffers, setup %.1f ps at SS, hold %.1f ps" \
+puts [format "$stage: %d nets split on %d buffers, setup %.1f ps at SS, hold %.1f ps" \
   $split $count [worst_slack -corner slow -max] [hold_worst]]
 
 # ------------------------------------------------------------------------------
@@ -272,14 +285,14 @@ source flow/common/eco_access.tcl
 reroute_nets $changed
 
 detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $build/reports/eco4_route_drc.rpt
+  -output_drc $build/reports/${stage}_route_drc.rpt
 for {set round 0} {$round < 3} {incr round} {
   if {![repair_antennas]} break
   detailed_route -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $build/reports/eco4_antennas.rpt
+check_antennas -report_file $build/reports/${stage}_antennas.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 global_connect
-save_stage eco4
+save_stage $stage
