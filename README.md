@@ -11,7 +11,7 @@ register port on a 250 MHz management clock.
 
 *The top of run emp_top r29 (commit 5c55437), written by `flow/common/picture.tcl` (`make top-picture-final`), with its
 four slices as blocks along the south edge and the clock's routes drawn. The slice, with its clock routes,
-is in [runs/emp_slice_final.png](runs/emp_slice_final.png) (run emp_slice r25, commit 4cc02fc).*
+is in [runs/emp_slice_final.png](runs/emp_slice_final.png) (run emp_slice r27, commit 41fe700).*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is kept in
@@ -41,10 +41,10 @@ another run were not measured by it. The slice of r22 has every sign-off figure 
 | Top's own logic, estimated 15,000 cells (plan corrected to about 27,000), ceiling 30,000 | 17,525 synthesized; 38,822 placed at sign-off; 47,153 in the final database with taps, clock, slew and hold buffers | 3efefd5, run emp_top r25 |
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
 | Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | 6604589, runs emp_slice r19 (goal passes), emp_top r07 |
-| Core clock 833 ps at SS with 5% OCV, slice | setup +0.26 ps at SS, hold +10.5 ps at FF; `SIGNOFF PASS`, and with `--release` | 4cc02fc, run emp_slice r25 (the first slice with the hold-off) |
-| Core clock 833 ps at SS with 5% OCV, top | run r29: all 42 signoff `slack` items pass, setup +7.4 ps at SS, hold +19.8 ps at SS and +13.1 ps at FF; run r25: all 42 pass, setup +5.7 ps | 5c55437, run emp_top r29; 3efefd5, run emp_top r25 |
-| Flat timing across both levels | run r29: `FLAT PASS` in all four sessions: func SS setup +8.1 ps, hold +19.8 ps, 5,120 boundary paths within budget; func FF hold +13.1 ps; shift SS and FF hold +21.2 ps and +13.2 ps | 5c55437, runs emp_top r29 and emp_slice r25, `make flat-timing` in `make signoff` |
-| Clock insertion at most 600 ps, skew within 100 ps | met in run r29: flat, late derate at SS, 508.8 to 591.4 ps, skew 82.7 ps; at FF 309.7 to 356.7 ps, skew 47.0 ps | 5c55437, run emp_top r29 |
+| Core clock 833 ps at SS with 5% OCV, slice | run r27: setup +2.47 ps at SS, hold +12.7 ps at FF, `SIGNOFF PASS` (29 passed, `signoff run` with its own `--out`, not in `make signoff`); run r26, the same build before the round `eco3`: FAIL, -2.66 ps at SS on `rst_n` to `_34581_/D` | 41fe700, run emp_slice r27; eda423b, run emp_slice r26 |
+| Core clock 833 ps at SS with 5% OCV, top | not met at the latest commit that reached sign-off: `make signoff` from an empty build folder at 5c5ccfd fails `setup/func/SS` at -12.6 ps (`stage0_req_valid` to `u_port0.u_input.entry1[62]`, 9 of 12,482 endpoints). The layout with the input buffer's change (run r31) has not reached sign-off. Run r29 read +7.4 ps with all 42 items passing on stages kept from run r27, which no commit rebuilds | 5c5ccfd, build from an empty folder; 41fe700, run emp_top r31; 5c55437, run emp_top r29 |
+| Flat timing across both levels | run r29 (not rebuildable, see the row above): `FLAT PASS` in all four sessions: func SS setup +8.1 ps, hold +19.8 ps, 5,120 boundary paths within budget; func FF hold +13.1 ps; shift SS and FF hold +21.2 ps and +13.2 ps | 5c55437, runs emp_top r29 and emp_slice r25, `make flat-timing` in `make signoff` |
+| Clock insertion at most 600 ps, skew within 100 ps | met in run r29 (not rebuildable): flat, late derate at SS, 508.8 to 591.4 ps, skew 82.7 ps; at FF 309.7 to 356.7 ps, skew 47.0 ps | 5c55437, run emp_top r29 |
 | Slice clock pins within a few ps | 238.4 to 259.0 ps nominal at SS | 3efefd5, run emp_top r25 |
 | Clock slew at most 60 ps at TT | slice and top pass every clock item | 3efefd5, runs emp_slice r22, emp_top r25 |
 | Static IR drop: slice 0.5%, top 2.5% | slice 0.29% (2.05 mV), run r25; top at sign-off 6.478% (45.3 mV) on VDD and 4.508% (31.6 mV) on VSS, with each register file at its Liberty power plus 0.5 mW (open, `tool:`); own check (`make ir-spec`), each register file at 0.5 mW and each slice at its sign-off 57.66 mW: 2.295% (16.07 mV) on VDD and 1.919% (13.43 mV) on VSS | 4cc02fc, run emp_slice r25; 5c55437, run emp_top r29 |
@@ -60,53 +60,61 @@ another run were not measured by it. The slice of r22 has every sign-off figure 
 
 Release 1.0 has not been made, and the pool is not signed off.
 
-- The management logic holds a withdrawn core request low for four `mgmt_clk` cycles (commit 4b2367a,
-  design review M2), because the late acknowledge of a withdrawn request could complete the next
-  `COMMIT` or `PORT_CFG_P` access. `+test=withdrawn` fails on the RTL before it and passes after it.
-  The latest layout with it is runs emp_slice r25 and emp_top r29
-  ([runs/emp_top_r28_signoff.rst](runs/emp_top_r28_signoff.rst),
-  [runs/emp_top_r29_eco4.rst](runs/emp_top_r29_eco4.rst)), built by `make signoff JOBS=8` in a clean
-  clone, at commit 4cc02fc and then at 5c55437, on the build folder of runs r24 and r27, whose stages
-  before the changed ones stood by their content stamps. It is not a release run.
-  - Slice r25: the first ECO round ran again unchanged, and a new sizing round (`eco2`,
-    `flow/emp_slice/eco_last.tcl`) resized 4 cells on the reset path that failed run r24's sign-off
-    (-3.94 ps). `SIGNOFF PASS` (28 passed, again in the run at 5c55437), and with `--release`: setup
-    +0.26 ps at SS, hold +10.5 ps at FF, 57.66 mW, drop 0.29%.
-  - Top r29: run r28's three ECO rounds on the new slice views, then a fourth round (`eco4`,
-    `flow/emp_top/eco_last.tcl`) on the third round's extraction. In run r28 the third round's repair,
-    which times the nets it changes without wires, had put a clone at the far end of a 68-load net that
-    the router laid as one 2.39 kOhm chain from pin to pin, and setup read -54.3 ps at SS. The fourth
-    round moved 58 of that net's loads to 4 buffers at their centres. The final stage reads setup
-    +7.4 ps at SS, hold +19.8 ps at SS and +13.1 ps at FF (45,928 cells).
-  - Top sign-off of r29 in `make signoff`: all 42 timing items of `slack` pass (setup +7.4 ps at SS,
-    hold +13.1 ps at FF), and every other check passes except `ir` (`tool:` row, 6.478% and 4.508%).
-    The step ended `SIGNOFF FAIL` on the one further `slack` item that sign-off adds for the pending
-    row `emp_top:slack`: the row, written for run r28, had nothing left under it, and it is gone since
-    (commit 3e3689a).
-    The top's `signoff run --release` on the same database, with the row gone (its own `--out`, 00:26
-    to 02:17 UTC), ended `SIGNOFF FAIL emp_top (not signed off): 29 passed; failed: ir`: all 42 slack
-    items and every other check pass, and `--release` takes no pending row, so the `tool:` item `ir`
-    counts as failed there.
-  - Own drop check on r29's routed top, each slice at its sign-off power (57.66 mW) and each register
-    file at 0.5 mW (`make ir-spec`): 2.295% (16.07 mV) on VDD and 1.919% (13.43 mV) on VSS against
-    2.5%, worst at `u_slice0`'s supply pins.
-  - Flat timing of r29 (`make flat-timing`): `FLAT PASS` in all four sessions, func SS setup +8.1 ps,
-    hold +19.8 ps, 5,120 boundary paths within the slice budgets, `clk` at 508.8 to 591.4 ps with
-    82.7 ps of skew. The scan shift (59 chains, 14,256 bits), the SLVT check (0.00%), the floorplan
-    checks and the hand-off pass on r29.
-- Weaknesses found with the hold-off: `+test=withdrawn` reproduces cases B and C of the old RTL
-  only with exactly coincident clock edges, as the zero-delay simulation resolves them; its check that
-  a core access's `ctl_ack` comes at least two edges after the request is the only bound the interface
-  supports; the Murphi messages model takes 188 s of its 300 s limit. The slice's sizing round took
-  setup to +7.1 ps on its estimate, and the reroute of its 12 nets left -0.7 ps on the flow's timing
-  and +0.26 ps at sign-off, on a reset-net branch that the round did not reroute (cause not traced).
-  `repair_timing` could not run on the slice's first ECO database (`RSZ-0074`, and a segmentation fault
-  without the incremental route), so the sizing round is the project's own script. The top's fourth
-  round, also the project's own script, times the nets that it changes without wires (it read +7.8 ps;
-  the final stage +7.4 ps), picks far loads by their edge rate, not by the route, and its reroute of
-  5 nets took the detailed router 26 minutes over the whole top. It repeats the routing lines of
-  `flow/emp_top/eco.tcl` and the path loop of `flow/emp_slice/eco_last.tcl`; they were not made one,
-  since a change to either file would have built the stages that it feeds again.
+- `make signoff` from an empty build folder at commit 5c5ccfd fails the top's sign-off on one item:
+  `setup/func/SS` at -12.6 ps, `stage0_req_valid` to `u_port0.u_input.entry1[62]`, 9 of 12,482
+  endpoints, 35.8 ps in all. Run emp_top r29 (commit 5c55437), which read +7.4 ps, kept its stages through
+  the detailed route from run r27, placed and routed on the views of run emp_slice r24: the top's stamps
+  before the first ECO round held the slice's abstract but not its timing views, which every top stage
+  reads. Since commit eda423b the views are in the floorplan's stamp, so a new slice builds the top anew.
+  No commit rebuilds run r29 ([runs/emp_top_r29_eco4.rst](runs/emp_top_r29_eco4.rst)), and its figures
+  in the table above are marked so. The runs of this bullet list are recorded in
+  [runs/emp_top_r31_clean.rst](runs/emp_top_r31_clean.rst).
+- The input buffer's entries load on every cycle in which the port is ready, whether a request is
+  present or not, and a request moves the write pointer (commit 449a384). `stageN_req_valid`, which
+  arrives 330 ps into the cycle, drove the load enables of all 152 entry flops of its port; it now
+  reaches four occupancy and pointer flops within three cell levels, and the enables come from
+  registers. `make bench`, `make mutants` (30 of 30, 20 of 20 in control), `make coverage` (100% of
+  lines and branches) and `make four-state` pass; with the enables taken from the write pointer alone,
+  8 of the 16 bench runs fail.
+- Slice, run emp_slice r26, the slice of a clean clone of commit eda423b on an empty build folder:
+  `signoff run` fails `setup/func/SS` at -2.66 ps on `rst_n` to `_34581_/D` (2 of 10,833 endpoints),
+  every other check passing. The sizing round's reroute left a 56-load branch of the reset net with
+  52.8 ps of wire to `_21783_/C`. The far-load round of the top is now `flow/common/eco_split.tcl` and
+  also runs on the slice as `eco3` (commit 41fe700); it undoes a split that does not lift its own path.
+  On run r26's database it moved 22 of the 56 loads to two buffers. Run emp_slice r27: final stage
+  +2.5 ps at SS, and `signoff run` with its own `--out`: `SIGNOFF PASS` (29 passed), setup +2.47 ps at
+  SS, hold +12.7 ps at FF, 57.66 mW. It has not run inside `make signoff`.
+- Top, run emp_top r31: `make signoff JOBS=8` in a clean clone of commit 41fe700, on run r27's slice
+  build folder, from 06:35 UTC on 2026-12-26. At 08:50 UTC it was in its first ECO round. The global
+  route read -300.0 ps of setup at SS (one write-bus bit on its wire estimate), and the detailed
+  route's extraction -58.9 ps of setup and -47.9 ps (SS) and -52.5 ps (FF) of hold, ahead of the ECO
+  rounds (run r27 read -46.3 ps of setup there). No sign-off of the top has run at commit 449a384 or
+  later.
+- Paths from `stageN_req_valid`, read on routed extractions with the flow's SDC at SS (a probe outside
+  the flow): 108.4 to 167.5 ps of setup slack on the first ECO round of run emp_top r30 (the top of
+  commit eda423b on slice r26), and 118.3 to 188.7 ps on the detailed route of run r31, each ending on
+  an occupancy flop. Run r30 was stopped in its second ECO round to give run r31 the machine; on the
+  first round's extraction its worst setup paths at SS were write-bus and lane paths (-29.2 ps,
+  `u_core_ctl.wr_bank[1]`).
+- Weaknesses: the stages do not always repeat on the same inputs (the slice's final stage read +0.2 ps
+  in run r23 and -3.7 ps in run r24; the top's global route -39.1 ps in run r25 and -45.1 ps in runs
+  r23 and r24), so a path within a few picoseconds of its limit can pass in one build and fail in the
+  next. The extraction rules list their script by
+  date, not by stamp, so a build folder copied under a newer checkout runs its ECO rounds again (seen
+  when run r31 first started; the clone's files were then dated before the copied folder). The split
+  round times the nets that it changes without wires and picks far loads by their edge rate. The top's
+  ECO rounds can stop on a pin without an access point (`DRT-1231`); run r31's first round needed
+  two restarts, one for each of two such pins, after about 25 minutes each.
+- Hold-off of a withdrawn core request: `emp_mgmt` holds a withdrawn request low for four `mgmt_clk`
+  cycles (commit 4b2367a, design review M2). `+test=withdrawn` fails on the RTL before it and passes
+  after it, but reproduces cases B and C of the old RTL only with exactly coincident clock edges; its
+  check that `ctl_ack` comes at least two edges after the request is the only bound the interface
+  supports; the Murphi messages model takes 188 s of its 300 s limit.
+- Other open items: the top's `ir` stays open as a `tool:` row (sign-off counts each register file at
+  its Liberty power plus 0.5 mW and reads 6.478% on VDD and 4.508% on VSS on run r29; `make ir-spec`,
+  with each register file at 0.5 mW, read 2.295% and 1.919% against 2.5% on the same run).
+  `repair_timing` could not run on the slice's first ECO database (`RSZ-0074`, and a segmentation
+  fault without the incremental route), so the slice's sizing round is the project's own script.
 
 The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst)), before the hold-off, gives:
 
@@ -159,7 +167,7 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
 - Every open item is listed with its figure and run in `signoff/pending`.
 - Known weaknesses: the SRAM and register-file timing views are typical only, so every slack that
   touches them is an estimate, and the register files' typical Liberty gives them 13 times the
-  specification's power. The slice's setup room is thin (+0.26 ps at sign-off in run r25; +2.37 ps in run r22, +4.5 ps in its flat timing).
+  specification's power. The slice's setup room is thin (+2.47 ps at sign-off in run r27, -2.66 ps in run r26, +0.26 ps in run r25; +2.37 ps in run r22, +4.5 ps in its flat timing).
   In run r25 the top's third ECO round asked 15 ps of setup and reached +4.7 ps (`RSZ-0062` on
   `u_slice3/wr_data[15]`); the final stage read +5.7 ps. In run r26 the second round stopped at
   -12.7 ps on `u_slice3/wr_data[14]` and the final stage read +2.8 ps. Gated clock branches are
@@ -185,8 +193,10 @@ The release run of commit 3efefd5 ([runs/release_r25.rst](runs/release_r25.rst))
   [runs/release_r24.rst](runs/release_r24.rst)) did not reach the top's sign-off.
 
 RTL freeze is declared at commit b58bf68. Later RTL changes need a reason from a report, a review or a
-failing test. One has been made since: the hold-off of a withdrawn core request (commit 4b2367a,
-finding M2 of the design review, failing run `+test=withdrawn`).
+failing test. Two have been made since: the hold-off of a withdrawn core request (commit 4b2367a,
+finding M2 of the design review, failing run `+test=withdrawn`), and the input buffer's entry loads
+(commit 449a384, the top's failing setup item from `stage0_req_valid` in `make signoff` from an empty
+build folder at commit 5c5ccfd).
 
 
 ## Building and testing
