@@ -158,20 +158,38 @@ extraction (the same probe)::
     stage2_req_valid: worst setup 188.7 ps to u_port2.u_input.in_ready$_SDFF_PP0_/D
     stage3_req_valid: worst setup 131.2 ps to u_port3.u_input.full$_SDFF_PP0_/D
 
+Later stages (setup SS / hold SS / hold FF)::
+
+    eco2_before     -62.1 ps -12.4 ps   +0.7 ps   44,294 cells
+    eco3_before      -7.7 ps  +1.7 ps  -10.0 ps   44,393 cells
+    eco4_before      +5.1 ps +17.0 ps   +7.1 ps   45,716 cells
+    final            +5.1 ps +17.0 ps   +7.1 ps   45,716 cells
+
+Before the second round the worst paths were write-bus and lane paths
+into ``u_slice0`` (-62.1 ps, ``u_core_ctl.wr_data[70]``), before the
+third into ``u_slice3`` (-7.7 ps, ``u_core_ctl.wr_data[209]``). The third
+round repaired to +6.7 ps on its estimate (``RSZ-0062``) and rerouted
+16,741 nets; the fourth found no stage with 20 ps of wire on the two paths
+under 8 ps and split nothing. The final stage's worst setup path runs from
+``stage3_rsp_ready`` to ``u_port3.u_output.entry0[55]`` (+5.08 ps), the
+next from ``stage1_rsp_ready`` (+7.35 ps): ``stageN_rsp_ready`` is the one
+stage input that enters logic, the output buffer's load select. The top's
+build step passed at 10:20 UTC (``top_build pass 12814 s``).
+
 The first ECO round stopped twice on pins without an access point
 (``DRT-1231``, ``u_core_ctl.bucket_word[4]`` and
 ``u_port1.u_output.entry0[37]``), after about 25 minutes each, and
 ``flow/common/eco_run.sh`` started it again with those flops' neighbours
 routed afresh.
 
-At 08:50 UTC the first round's third attempt was routing.
+The third attempt routed with 0 violations.
 
 Not done
 ========
 
-Run r31's ECO rounds, final stage, views, the sign-off of both levels
-inside ``make signoff``, flat timing, scan shift, the drop check and the
-hand-off had not ended when this record was written. Run r30 was stopped.
-No sign-off of the top has run at commit 449a384 or later, and the slice
-of run r27 has been signed off only by ``signoff run`` with its own
+The sign-off of both levels inside run r31's ``make signoff``, flat
+timing, scan shift, the drop check and the hand-off had started and not
+ended when this record was written (10:30 UTC). Run r30 was stopped. No
+sign-off of the top has ended at commit 449a384 or later, and the slice of
+run r27 has been signed off only by ``signoff run`` with its own
 ``--out``.

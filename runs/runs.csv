@@ -75,3 +75,4 @@ emp_top_r29,emp_top,final,2026-12-24T23:27Z,5c55437,0.0074,0.0,0.0131,,,5268.1,4
 emp_slice_r26,emp_slice,final,2026-12-26T05:55Z,eda423b,-0.0034,-0.0042,0.0136,,,4503.6,35025,"clean clone on an empty build folder, make slice-final slice-views; the sizing round eco2 resized 3 cells (+4.0 ps on its estimate) and its reroute left the reset net's 56-load branch with 52.8 ps of wire to _21783_/C; flow timing -3.4 ps at SS; signoff run (own --out) FAIL on setup/func/SS -2.66 ps (rst_n to _34581_/D, 2 of 10,833 endpoints), every other check passes (emp_top_r31_clean.rst)"
 emp_slice_r27,emp_slice,final,2026-12-26T06:34Z,41fe700,0.0025,0.0,0.0138,,,4503.8,35027,"run r26's stages through eco2, then the far-load round eco3 (flow/common/eco_split.tcl): 22 of net4290's 56 loads on 2 buffers, 3 nets rerouted; flow timing +2.5 ps at SS; signoff run (own --out, not in make signoff) SIGNOFF PASS, 29 passed, setup +2.47 ps SS, hold +12.7 ps FF, 57.66 mW (emp_top_r31_clean.rst)"
 emp_top_r30,emp_top,eco2_before,2026-12-26T08:08Z,eda423b,-0.0292,-0.1700,-0.0183,,,5170.1,44255,"clean clone on an empty build folder, top on slice r26; first top with the input buffer's entry loads (449a384); stopped in the second ECO round to give run r31 the machine; stageN_req_valid paths 108.4 to 167.5 ps at SS on the first round's extraction (probe); worst before the second round: write bus, -29.2 ps (emp_top_r31_clean.rst)"
+emp_top_r31,emp_top,final,2026-12-26T10:15Z,41fe700,0.0051,0.0,0.0071,,,5289.8,45716,"make signoff JOBS=8 in a clean clone, top from synthesis on slice r27; detailed route -58.9 ps before the ECO rounds, the first round routed on its third attempt (DRT-1231 twice); the third round +6.7 ps on its estimate, the fourth split nothing; final +5.1 ps SS (stage3_rsp_ready to u_port3.u_output.entry0[55]), hold +17.0 ps SS and +7.1 ps FF; stageN_req_valid paths 118.3 to 188.7 ps at SS on the detailed route's extraction (probe); sign-off not ended when recorded (emp_top_r31_clean.rst)"

@@ -42,7 +42,7 @@ another run were not measured by it. The slice of r22 has every sign-off figure 
 | Slice utilization 52% | 52.01% at detailed placement (r08); 54.60% at sign-off with the tree and repair | a18e174, run emp_slice r16 |
 | Die area: slice at most 29,450 um2, top at most 196,000 um2 | 29,162 um2 (200.016 x 145.8 um); 194,063 um2 (824.256 x 235.44 um) | 6604589, runs emp_slice r19 (goal passes), emp_top r07 |
 | Core clock 833 ps at SS with 5% OCV, slice | run r27: setup +2.47 ps at SS, hold +12.7 ps at FF, `SIGNOFF PASS` (29 passed, `signoff run` with its own `--out`, not in `make signoff`); run r26, the same build before the round `eco3`: FAIL, -2.66 ps at SS on `rst_n` to `_34581_/D` | 41fe700, run emp_slice r27; eda423b, run emp_slice r26 |
-| Core clock 833 ps at SS with 5% OCV, top | not met at the latest commit that reached sign-off: `make signoff` from an empty build folder at 5c5ccfd fails `setup/func/SS` at -12.6 ps (`stage0_req_valid` to `u_port0.u_input.entry1[62]`, 9 of 12,482 endpoints). The layout with the input buffer's change (run r31) has not reached sign-off. Run r29 read +7.4 ps with all 42 items passing on stages kept from run r27, which no commit rebuilds | 5c5ccfd, build from an empty folder; 41fe700, run emp_top r31; 5c55437, run emp_top r29 |
+| Core clock 833 ps at SS with 5% OCV, top | not met at the latest commit that reached sign-off: `make signoff` from an empty build folder at 5c5ccfd fails `setup/func/SS` at -12.6 ps (`stage0_req_valid` to `u_port0.u_input.entry1[62]`, 9 of 12,482 endpoints). The layout with the input buffer's change (run r31) ends its final stage at +5.1 ps on the flow's timing (hold +7.1 ps at FF); its sign-off had not ended when this was written. Run r29 read +7.4 ps with all 42 items passing on stages kept from run r27, which no commit rebuilds | 5c5ccfd, build from an empty folder; 41fe700, run emp_top r31; 5c55437, run emp_top r29 |
 | Flat timing across both levels | run r29 (not rebuildable, see the row above): `FLAT PASS` in all four sessions: func SS setup +8.1 ps, hold +19.8 ps, 5,120 boundary paths within budget; func FF hold +13.1 ps; shift SS and FF hold +21.2 ps and +13.2 ps | 5c55437, runs emp_top r29 and emp_slice r25, `make flat-timing` in `make signoff` |
 | Clock insertion at most 600 ps, skew within 100 ps | met in run r29 (not rebuildable): flat, late derate at SS, 508.8 to 591.4 ps, skew 82.7 ps; at FF 309.7 to 356.7 ps, skew 47.0 ps | 5c55437, run emp_top r29 |
 | Slice clock pins within a few ps | 238.4 to 259.0 ps nominal at SS | 3efefd5, run emp_top r25 |
@@ -85,11 +85,13 @@ Release 1.0 has not been made, and the pool is not signed off.
   +2.5 ps at SS, and `signoff run` with its own `--out`: `SIGNOFF PASS` (29 passed), setup +2.47 ps at
   SS, hold +12.7 ps at FF, 57.66 mW. It has not run inside `make signoff`.
 - Top, run emp_top r31: `make signoff JOBS=8` in a clean clone of commit 41fe700, on run r27's slice
-  build folder, from 06:35 UTC on 2026-12-26. At 08:50 UTC it was in its first ECO round. The global
-  route read -300.0 ps of setup at SS (one write-bus bit on its wire estimate), and the detailed
-  route's extraction -58.9 ps of setup and -47.9 ps (SS) and -52.5 ps (FF) of hold, ahead of the ECO
-  rounds (run r27 read -46.3 ps of setup there). No sign-off of the top has run at commit 449a384 or
-  later.
+  build folder, from 06:35 UTC on 2026-12-26. Its top build passed at 10:20 UTC (12,814 s): the final
+  stage reads setup +5.1 ps at SS, hold +17.0 ps at SS and +7.1 ps at FF, 45,716 cells, on the flow's
+  timing. The detailed route's extraction read -58.9 ps of setup before the ECO rounds, the third round
+  +5.1 ps, and the fourth round split no net. The worst path starts at `stage3_rsp_ready`, the one stage
+  input that enters logic (the output buffer's load select), +5.1 ps into `u_port3.u_output.entry0[55]`.
+  Its sign-off, flat timing, scan shift, drop check and hand-off were running when this was written,
+  and have no verdict here: no sign-off of the top has ended at commit 449a384 or later.
 - Paths from `stageN_req_valid`, read on routed extractions with the flow's SDC at SS (a probe outside
   the flow): 108.4 to 167.5 ps of setup slack on the first ECO round of run emp_top r30 (the top of
   commit eda423b on slice r26), and 118.3 to 188.7 ps on the detailed route of run r31, each ending on
