@@ -184,12 +184,87 @@ routed afresh.
 
 The third attempt routed with 0 violations.
 
+Sign-off and own checks of run r31
+==================================
+
+In run r31's ``make signoff`` the slice's sign-off and check passed on
+run r27's database::
+
+    slice_signoff    pass    1214 s
+    slice_check      pass       1 s
+    SIGNOFF PASS emp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+setup +2.47 ps at SS, hold +12.69 ps at FF, 57.66 mW, as in the slice's
+own ``signoff run`` above. The top's sign-off had passed 13 checks when
+the session that ran it ended at 10:47 UTC, and the run ended with it.
+
+In the next session the top's sign-off ran again on the same build folder
+(11:07 to 12:12 UTC), in a clone of commit 0ed0441 whose files were dated
+before the folder, with the row ``emp_top:slack`` taken out of
+``signoff/pending``: ``signoff run signoff/emp_top.toml --record -j 6``::
+
+    PASS  slack        42 of 42 items passed, 2242 s
+    OPEN  ir           0 of 2 items passed, 2906 s
+            fail drop/VDD: 6.485 % (at most 2.5), 45.4 mV at u_port1.u_handle_rf.u_macro
+            fail drop/VSS: 4.5039 % (at most 2.5), 31.5 mV at u_port2.u_result_rf2.u_macro
+    SIGNOFF OPEN emp_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack items at SS and FF::
+
+    setup/func/SS  +5.726 ps  stage3_rsp_ready to u_port3.u_output.entry0[55]$_SDFFE_PP0P_/D
+    setup/func/FF  +218.6 ps  stage1_rsp_ready to u_port1.u_output.entry1[3]$_DFFE_PP_/D
+    hold/func/SS   +19.9 ps   u_lane_p2_s2.req_data_out[52] to u_lane_p3_s1.req_data_out[10] (scan input)
+    hold/func/FF   +7.1 ps    u_port2.receive_data[118] to u_port2.u_result_rf3.u_macro/wdata_in[13]
+
+385.57 mW. Every ``clocks`` item passes: port skew of ``clk`` 22.3 ps at
+SS (at most 41.65 ps), of ``mgmt_clk`` 98.5 ps (at most 200 ps), clock
+slew 57.6 ps at TT (at most 60 ps); the mean clock arrival at SS is
+513.6 ps. ``runs/signoff.csv`` holds the top's figures of
+this run, written by ``--record``, and the slice's figures of run r31's
+slice sign-off, taken from its ``report.json``, since its ``--record``
+wrote into the clone of the session that ended.
+
+The own checks then ran as ``make`` targets on the same folder, in the
+order of ``scripts/signoff_all.sh``::
+
+    flat_timing      FAIL    1558 s
+    scan_shift       pass     221 s
+    slvt             pass       1 s
+    ir_spec          pass     498 s
+    handoff          pass     149 s
+
+``make flat-timing``::
+
+    FLAT FAIL slow func: setup 2.5 ps, hold 19.9 ps, 1 over budget, 0 clock limits missed
+    FLAT PASS fast func: setup 218.6 ps, hold 7.1 ps, 5120 boundary paths within budget
+    FLAT FAIL slow shift: setup 648.6 ps, hold 30.9 ps, 1 over budget, 0 clock limits missed
+    FLAT PASS fast shift: setup 741.0 ps, hold 7.1 ps, 1272 boundary paths within budget
+
+    clock clk registers 24028 insertion_min_ps 511.3 insertion_max_ps 599.9 skew_ps 88.6 ok
+    u_slice3/lane2_rsp_action[3] output min figure_ps -62.2 budget_ps -55.0 OVER
+
+In the shift SS session the same port reads -58.8 ps. The path's own hold
+slack is +136.6 ps at SS: the slice's output changes late at SS, but the
+top's capture of it asks for the data 62.2 ps after the early mean of
+slice 3's registers, where the budget gives 55.0 ps. The top's flow times
+the slice's outputs from the slice's reference register
+(``flow/common/view_budget.tcl``), not from that mean, and its hold margin
+did not cover the difference at this port. No fix has been made; the row
+``flat_timing:budget`` of ``signoff/pending`` lists it.
+
+``make ir-spec``: 2.295% (16.07 mV) on VDD and 1.918% (13.43 mV) on VSS
+at ``u_slice0``'s supply pins, each register file at 0.5 mW and each slice
+at 57.66 mW. ``make scan-shift``: 59 chains, 14,256 bits. ``make
+handoff``: 40 files.
+
+The top's picture ``runs/emp_top_final.png`` is of this run's final
+database (``flow/common/picture.tcl``, the recipe of ``make
+top-picture-final``).
+
 Not done
 ========
 
-The sign-off of both levels inside run r31's ``make signoff``, flat
-timing, scan shift, the drop check and the hand-off had started and not
-ended when this record was written (10:30 UTC). Run r30 was stopped. No
-sign-off of the top has ended at commit 449a384 or later, and the slice of
-run r27 has been signed off only by ``signoff run`` with its own
-``--out``.
+Run r31 was not one uninterrupted ``make signoff`` from an empty build
+folder: the slice came from a copied build folder, and the top's
+sign-off and own checks were run again by hand, as above. Run r30 was
+stopped.

@@ -73,6 +73,6 @@ emp_slice_r25,emp_slice,final,2026-12-24T19:16Z,4cc02fc,-0.0007,-0.0007,0.0110,,
 emp_top_r28,emp_top,final,2026-12-24T21:24Z,4cc02fc,-0.0543,-0.4325,0.0129,,,5267.6,45924,"run r27's stages through detailed route; ECO rounds, final, GDS and views again on slice r25's views in make signoff; rounds repaired to +2.1, +3.2 and +9.5 ps (RSZ-0062); final -54.3 ps SS behind clone28921 of the last round (net26734 reaches it after 75.3 ps of wire); sign-off slack fails setup/func/SS -54.8 ps on 9 of 12,482 endpoints, every other ended check passes, ir not ended at close; flat timing fails func SS on that setup alone, clock limits met (508.8 to 588.6 ps, skew 79.8 ps); own drop 2.295% VDD, 1.919% VSS (emp_top_r28_signoff.rst)"
 emp_top_r29,emp_top,final,2026-12-24T23:27Z,5c55437,0.0074,0.0,0.0131,,,5268.1,45928,"run r28 with the new fourth ECO round eco4 (flow/emp_top/eco_last.tcl) on the third round's extraction: 58 of net26734's 68 loads on 4 buffers, -54.3 ps to +7.8 ps on its estimate, 5 nets rerouted; final +7.4 ps SS, hold +19.8 ps SS and +13.1 ps FF; sign-off in make signoff: 42 timing slack items pass, every other check passes but ir (tool: 6.478% VDD, 4.508% VSS), FAIL only on the stale pending row emp_top:slack; flat timing FLAT PASS in four sessions (clk 508.8 to 591.4 ps, skew 82.7 ps); own drop 2.295% VDD, 1.919% VSS; 385.38 mW (emp_top_r29_eco4.rst)"
 emp_slice_r26,emp_slice,final,2026-12-26T05:55Z,eda423b,-0.0034,-0.0042,0.0136,,,4503.6,35025,"clean clone on an empty build folder, make slice-final slice-views; the sizing round eco2 resized 3 cells (+4.0 ps on its estimate) and its reroute left the reset net's 56-load branch with 52.8 ps of wire to _21783_/C; flow timing -3.4 ps at SS; signoff run (own --out) FAIL on setup/func/SS -2.66 ps (rst_n to _34581_/D, 2 of 10,833 endpoints), every other check passes (emp_top_r31_clean.rst)"
-emp_slice_r27,emp_slice,final,2026-12-26T06:34Z,41fe700,0.0025,0.0,0.0138,,,4503.8,35027,"run r26's stages through eco2, then the far-load round eco3 (flow/common/eco_split.tcl): 22 of net4290's 56 loads on 2 buffers, 3 nets rerouted; flow timing +2.5 ps at SS; signoff run (own --out, not in make signoff) SIGNOFF PASS, 29 passed, setup +2.47 ps SS, hold +12.7 ps FF, 57.66 mW (emp_top_r31_clean.rst)"
+emp_slice_r27,emp_slice,final,2026-12-26T06:34Z,41fe700,0.0025,0.0,0.0138,,,4503.8,35027,"run r26's stages through eco2, then the far-load round eco3 (flow/common/eco_split.tcl): 22 of net4290's 56 loads on 2 buffers, 3 nets rerouted; flow timing +2.5 ps at SS; signoff run (own --out) SIGNOFF PASS, 29 passed, setup +2.47 ps SS, hold +12.7 ps FF, 57.66 mW; in run emp_top r31's make signoff on a copy of this build folder, signoff run --record SIGNOFF PASS (28 passed) with the same setup and hold, and make slice-check 13 of 13 (emp_top_r31_clean.rst)"
 emp_top_r30,emp_top,eco2_before,2026-12-26T08:08Z,eda423b,-0.0292,-0.1700,-0.0183,,,5170.1,44255,"clean clone on an empty build folder, top on slice r26; first top with the input buffer's entry loads (449a384); stopped in the second ECO round to give run r31 the machine; stageN_req_valid paths 108.4 to 167.5 ps at SS on the first round's extraction (probe); worst before the second round: write bus, -29.2 ps (emp_top_r31_clean.rst)"
-emp_top_r31,emp_top,final,2026-12-26T10:15Z,41fe700,0.0051,0.0,0.0071,,,5289.8,45716,"make signoff JOBS=8 in a clean clone, top from synthesis on slice r27; detailed route -58.9 ps before the ECO rounds, the first round routed on its third attempt (DRT-1231 twice); the third round +6.7 ps on its estimate, the fourth split nothing; final +5.1 ps SS (stage3_rsp_ready to u_port3.u_output.entry0[55]), hold +17.0 ps SS and +7.1 ps FF; stageN_req_valid paths 118.3 to 188.7 ps at SS on the detailed route's extraction (probe); sign-off not ended when recorded (emp_top_r31_clean.rst)"
+emp_top_r31,emp_top,final,2026-12-26T10:15Z,41fe700,0.0051,0.0,0.0071,,,5289.8,45716,"make signoff JOBS=8 in a clean clone, top from synthesis on slice r27; detailed route -58.9 ps before the ECO rounds, the first round routed on its third attempt (DRT-1231 twice); the third round +6.7 ps on its estimate, the fourth split nothing; final +5.1 ps SS (stage3_rsp_ready to u_port3.u_output.entry0[55]), hold +17.0 ps SS and +7.1 ps FF; stageN_req_valid paths 118.3 to 188.7 ps at SS on the detailed route's extraction (probe); signoff run --record on this database, run again by hand after the session that started it ended: SIGNOFF OPEN, 28 passed, only ir open (tool:), slack 42 of 42, setup +5.73 ps SS (stage3_rsp_ready to u_port3.u_output.entry0[55]), hold +7.13 ps FF, 385.57 mW; make flat-timing FAIL, 1 of 5,120 boundary paths over budget (u_slice3/lane2_rsp_action[3] output minimum -62.2 ps against -55.0 ps at func SS, -58.8 ps at shift SS), flat setup +2.5 ps and hold +19.9 ps at func SS, hold +7.1 ps at func FF; scan-shift, slvt-check, ir-spec (2.295%, 1.918%) and handoff pass (emp_top_r31_clean.rst)"
