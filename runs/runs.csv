@@ -76,3 +76,5 @@ emp_slice_r26,emp_slice,final,2026-12-26T05:55Z,eda423b,-0.0034,-0.0042,0.0136,,
 emp_slice_r27,emp_slice,final,2026-12-26T06:34Z,41fe700,0.0025,0.0,0.0138,,,4503.8,35027,"run r26's stages through eco2, then the far-load round eco3 (flow/common/eco_split.tcl): 22 of net4290's 56 loads on 2 buffers, 3 nets rerouted; flow timing +2.5 ps at SS; signoff run (own --out) SIGNOFF PASS, 29 passed, setup +2.47 ps SS, hold +12.7 ps FF, 57.66 mW; in run emp_top r31's make signoff on a copy of this build folder, signoff run --record SIGNOFF PASS (28 passed) with the same setup and hold, and make slice-check 13 of 13 (emp_top_r31_clean.rst)"
 emp_top_r30,emp_top,eco2_before,2026-12-26T08:08Z,eda423b,-0.0292,-0.1700,-0.0183,,,5170.1,44255,"clean clone on an empty build folder, top on slice r26; first top with the input buffer's entry loads (449a384); stopped in the second ECO round to give run r31 the machine; stageN_req_valid paths 108.4 to 167.5 ps at SS on the first round's extraction (probe); worst before the second round: write bus, -29.2 ps (emp_top_r31_clean.rst)"
 emp_top_r31,emp_top,final,2026-12-26T10:15Z,41fe700,0.0051,0.0,0.0071,,,5289.8,45716,"make signoff JOBS=8 in a clean clone, top from synthesis on slice r27; detailed route -58.9 ps before the ECO rounds, the first round routed on its third attempt (DRT-1231 twice); the third round +6.7 ps on its estimate, the fourth split nothing; final +5.1 ps SS (stage3_rsp_ready to u_port3.u_output.entry0[55]), hold +17.0 ps SS and +7.1 ps FF; stageN_req_valid paths 118.3 to 188.7 ps at SS on the detailed route's extraction (probe); signoff run --record on this database, run again by hand after the session that started it ended: SIGNOFF OPEN, 28 passed, only ir open (tool:), slack 42 of 42, setup +5.73 ps SS (stage3_rsp_ready to u_port3.u_output.entry0[55]), hold +7.13 ps FF, 385.57 mW; make flat-timing FAIL, 1 of 5,120 boundary paths over budget (u_slice3/lane2_rsp_action[3] output minimum -62.2 ps against -55.0 ps at func SS, -58.8 ps at shift SS), flat setup +2.5 ps and hold +19.9 ps at func SS, hold +7.1 ps at func FF; scan-shift, slvt-check, ir-spec (2.295%, 1.918%) and handoff pass (emp_top_r31_clean.rst)"
+emp_slice_r28,emp_slice,final,2026-12-26T12:33Z,0ed0441,0.0054,0.0,0.0110,,,4503.4,35029,"make signoff JOBS=8 in a clean clone on an empty build folder; the first ECO round routed on its third attempt (DRT-1231 twice); eco3 moved 23 of net4290's 56 loads to 2 buffers; flow timing +5.4 ps at SS; signoff run --record in make signoff SIGNOFF PASS, 28 passed, setup +4.99 ps SS, hold +10.57 ps, 57.66 mW; make slice-check passes (emp_top_r32_clean.rst)"
+emp_top_r32,emp_top,final,2026-12-26T15:30Z,0ed0441,0.0058,0.0,0.0115,,,5300.8,45739,"the same make signoff, top from synthesis on slice r28; global route -54.1 ps, the first ECO round routed on its second attempt (DRT-1231), eco3 ended on RSZ-0062, eco4 split nothing; final +5.8 ps SS, hold +15.0 ps SS and +11.5 ps FF; signoff run --record in make signoff SIGNOFF OPEN, 28 passed, only ir open (tool:, 6.490%, 4.507%), slack 42 of 42, setup +5.2 ps SS (stage2_rsp_ready to u_port2.u_output.entry1[21]), hold +11.5 ps FF, 385.87 mW; make flat-timing FAIL, 2 of 5,120 boundary budgets over at func SS (u_slice0/lane3_req_key[15] and [18], 531.8 and 529.8 ps against 525.0 ps; flat setup +5.2 ps, hold +17.9 ps; the other three sessions pass); scan-shift, slvt-check, ir-spec (2.296%, 1.919%) and four-state pass (emp_top_r32_clean.rst)"
